@@ -1,0 +1,312 @@
+Lenana-TXF interface
+====================
+
+Lenana-TXF takes a stream of 512-bit FEC codeword rows and sends one 128-slot symbol word per ``core_clk`` cycle on four source-synchronous lanes. Software loads a rate schedule, a pilot sequence and training words over AXI4-Lite, sets the pilot pitch and enables the framer. This page gives every port, register, table format and rule that a testbench needs, including the outcome wherever two requests can meet on one address or resource.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - main clock, 1.125 GHz (888.9 ps)
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - configuration clock, 562.5 MHz, rising edges aligned with every other ``core_clk`` rising edge
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core domain reset, active low
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - configuration domain reset, active low
+   * - ``fec_data``
+     - in
+     - 512
+     - ``core_clk``
+     - one codeword row, bit 0 first in the bit stream
+   * - ``fec_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - ``fec_data`` holds a row
+   * - ``fec_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - the block takes a row at the next edge
+   * - ``lane_data``
+     - out
+     - 512
+     - ``lane_fclk[i]``
+     - 128 bits a lane, slot order below
+   * - ``lane_ctl``
+     - out
+     - 16
+     - ``lane_fclk[i]``
+     - four format and marker bits a lane
+   * - ``lane_valid``
+     - out
+     - 4
+     - ``lane_fclk[i]``
+     - the lane carries a word this cycle
+   * - ``lane_fclk``
+     - out
+     - 4
+     -
+     - forwarded lane clocks, ``core_clk`` inverted
+   * - ``axi_awaddr``, ``axi_awvalid``, ``axi_awready``
+     - in, in, out
+     - 13, 1, 1
+     - ``cfg_clk``
+     - write address channel
+   * - ``axi_wdata``, ``axi_wstrb``, ``axi_wvalid``, ``axi_wready``
+     - in, in, in, out
+     - 32, 4, 1, 1
+     - ``cfg_clk``
+     - write data channel
+   * - ``axi_bresp``, ``axi_bvalid``, ``axi_bready``
+     - out, out, in
+     - 2, 1, 1
+     - ``cfg_clk``
+     - write response channel
+   * - ``axi_araddr``, ``axi_arvalid``, ``axi_arready``
+     - in, in, out
+     - 13, 1, 1
+     - ``cfg_clk``
+     - read address channel
+   * - ``axi_rdata``, ``axi_rresp``, ``axi_rvalid``, ``axi_rready``
+     - out, out, out, in
+     - 32, 2, 1, 1
+     - ``cfg_clk``
+     - read data channel
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 0 in functional use; 1 clocks the configuration domain from ``core_clk`` and holds both synchronized resets inactive
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - ``core_clk``
+     - scan chains; ``scan_out`` is 0 in the RTL and is driven by the chains after scan insertion
+
+A transfer on a valid/ready pair happens at a rising edge of its clock at which both are high. Every output is driven from a register or, for a ready or valid, from a register gated by its domain's synchronized reset (see Resets).
+
+Bit stream and codeword rows
+----------------------------
+
+Accepted rows form one bit stream: row n holds stream bits 512n to 512n+511, with ``fec_data[k]`` as bit 512n+k. The framer reads the stream in order and never skips or repeats a bit. A data word takes the next ``bps × (128 − pilots)`` bits, where ``bps`` is 2, 3 or 4 for QPSK, 8QAM and 16QAM, and pilots is the number of pilot slots in that word.
+
+``fec_ready`` is high while the core domain is out of reset and the gearbox has room for another row. The gearbox holds 64 rows. ``fec_ready`` can fall once fewer than four rows are free, and it stays high while the framer is idle until the gearbox is full. The source may hold ``fec_valid`` low at any time.
+
+Rows and the read position survive a disable and a reset of the configuration domain: the next enable continues at the next unread bit. Only a core reset discards the stored rows and returns the read position to the start of the next accepted row.
+
+Words and slots
+---------------
+
+Every word has 128 four-bit slots. Lane ``i`` carries slots 32i to 32i+31 in ``lane_data[128i+127:128i]``, with slot 32i+j in bits 128i+4j+3 to 128i+4j. All four lanes carry one word in the same cycle, with equal ``lane_ctl`` and ``lane_valid``.
+
+``lane_ctl[4i+3:4i]`` of each lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Meaning
+   * - 1:0
+     - ``FORMAT``
+     - 0 QPSK, 1 8QAM, 2 16QAM, 3 inserted word (framing or training)
+   * - 2
+     - ``SF_START``
+     - first word of a superframe
+   * - 3
+     - ``FRAMING``
+     - framing word
+
+When ``lane_valid`` is low, ``lane_data`` and ``lane_ctl`` are 0. ``lane_fclk[i]`` is ``core_clk`` inverted, so it rises half a period after the lane's data changes.
+
+A data word with format ``bps`` and pilot slot set P is built from the next bits of the stream, ``b[0]``, ``b[1]`` and so on, counted from the word's first bit. Data symbol k holds bits ``b[bps·k]`` (least significant) to ``b[bps·k+bps−1]`` and is zero-extended to four bits. Slot s is a pilot when s is in P, and otherwise carries data symbol s − k, where k is the number of pilot slots below s.
+
+A framing or training word replaces a whole word. Its slot s is symbol s of training row ``ROW`` of the schedule entry (see Training table). It takes no stream bits and no pilots.
+
+Pilots
+------
+
+``PILOT_PITCH`` of 0 turns pilots off. Otherwise pilots lie on a grid over the data words of a superframe: number the data words of a superframe from 0, skipping framing and training words, and give slot s of data word d the index g = 128·d + s. The slot is a pilot when g is a multiple of ``PILOT_PITCH``. Slot 0 of the first data word is always a pilot.
+
+The pilot slots of a superframe take pilot symbols in order. Pilot j (counted from 0 at the superframe start) carries pilot sequence symbol j mod (16 × (``PILOT_LAST_ROW`` + 1)), which is symbol j mod 16 of pilot row ⌊j / 16⌋ mod (``PILOT_LAST_ROW`` + 1).
+
+The densest pitch is ``max(ceil(128 / (XBAR_WINDOW − 1)), 8)``, which is 9 for the planned window of 16. ``PILOT_PITCH`` accepts 0 and the densest pitch up to 255. A write of 1 up to the densest pitch less one ends with SLVERR and no effect.
+
+Example at pitch 12: data word 0 has pilots at slots 0, 12, ..., 120 (11 pilots, 117 data symbols), and data word 1 has its first pilot at slot 4 (g = 132) and pilots at 4, 16, ..., 124 (11 pilots).
+
+Rate schedule
+-------------
+
+The schedule holds 128 entries of 64 bits. Each entry gives ``REPEAT`` + 1 words of one kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Meaning
+   * - 0
+     - ``INSERT``
+     - 0 data word, 1 word from the training table
+   * - 1
+     - ``FRAMING``
+     - with ``INSERT``, the words are framing words (``lane_ctl`` bit 3); ignored for data
+   * - 3:2
+     - ``FORMAT``
+     - data words: 0 QPSK, 1 8QAM, 2 16QAM; 3 is sent as 16QAM with format code 2
+   * - 4
+     - ``LAST``
+     - the superframe ends after this entry
+   * - 7:5
+     -
+     - reserved, read as written, no effect
+   * - 15:8
+     - ``REPEAT``
+     - the entry gives ``REPEAT`` + 1 words (1 to 256)
+   * - 21:16
+     - ``ROW``
+     - training row of inserted words
+   * - 63:22
+     -
+     - reserved, read as written, no effect
+
+The framer starts at entry 0 with a new superframe each time it leaves idle. After an entry with ``LAST`` set, and after entry 127, it continues at entry 0 with a new superframe. The first word of every superframe has ``SF_START`` set. Every word of an entry with ``REPEAT`` > 0 uses the same ``ROW``.
+
+The framer issues one word per cycle while the gearbox holds the rows that data words need. When a data word's bits are not all in the gearbox, no word is sent in that cycle (``lane_valid`` low) and the schedule waits, so the order of words never changes. Schedule fetch, one-word entries back to back, superframe starts and pilot reads cost no cycle. A data word is sent only when the row after the one holding its first bit has been written, so the stream's last row is held until the next row arrives.
+
+Enable, idle and draining
+-------------------------
+
+The framer is idle after reset. It leaves idle when ``ENABLE`` is 1, no table access is in progress and the core domain is out of reset. On leaving idle it copies ``PILOT_PITCH`` and ``PILOT_LAST_ROW`` into the core domain and uses those copies until it is idle again. When ``ENABLE`` falls (by a write or by a configuration reset), the framer stops issuing words within two ``core_clk`` cycles, sends the words already issued, and returns to idle. Words in flight keep the configuration they started with. If ``ENABLE`` is set again while the framer drains, the framer goes idle first and then starts a new superframe.
+
+Latency is fixed: a word leaves on the lane pins exactly seven ``core_clk`` cycles after it is issued. ``STATUS.RUNNING`` is 1 from leaving idle until the last issued word has left.
+
+Registers
+---------
+
+The AXI map has four regions. The two low address bits are ignored. Every address not listed answers SLVERR, with no effect and ``RDATA`` of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Region
+   * - 0x0000 to 0x03FF
+     - configuration registers
+   * - 0x0400 to 0x07FF
+     - schedule, entry e at 0x0400 + 8e, bits 31:0 then 63:32
+   * - 0x0800 to 0x0FFF
+     - pilot sequence, row r at 0x0800 + 8r, symbols 0 to 7 then 8 to 15, symbol m at bits 4m+3:4m of its word
+   * - 0x1000 to 0x1FFF
+     - training table, row r at 0x1000 + 64r, word w (0 to 15) holding slots 8w to 8w+7, slot 8w+m at bits 4m+3:4m
+
+Configuration registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0x0000_0000
+     - bit 0 ``ENABLE``; other bits read 0
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0x0000_0000
+     - bit 0 ``RUNNING``, bit 1 ``DRAINING`` (``ENABLE`` is 0 and words are still in flight), bit 2 ``CORE_RESET`` (core domain in reset)
+   * - 0x008
+     - ``PILOT_PITCH``
+     - RW
+     - 0x0000_0010
+     - bits 7:0 pitch, 0 for no pilots
+   * - 0x00C
+     - ``PILOT_LAST_ROW``
+     - RW
+     - 0x0000_00FF
+     - bits 7:0 last row of the pilot sequence
+   * - 0x010
+     - ``INFO``
+     - RO
+     - see fields
+     - bits 7:0 ``XBAR_WINDOW`` (16), bits 15:8 densest pitch (9), bits 23:16 latency in cycles (7)
+
+Register writes take only the byte lanes that ``WSTRB`` selects, and bits outside the fields are ignored and read 0. A write to ``STATUS`` or ``INFO`` ends with SLVERR and no effect. A write to ``PILOT_PITCH`` or ``PILOT_LAST_ROW`` while ``ENABLE`` is 1 or ``STATUS.RUNNING`` is 1 ends with SLVERR and no effect. The pitch check applies to the value after the byte lanes are merged. ``CTRL`` can be written at any time.
+
+Table accesses
+--------------
+
+A table read or write ends with OKAY only while ``ENABLE`` is 0, ``STATUS.RUNNING`` is 0 and the core domain is out of reset. Otherwise it ends with SLVERR, no effect and ``RDATA`` of 0. A table write changes only the bytes that ``WSTRB`` selects in the addressed 32-bit word: the block reads the whole row, merges the bytes and writes the row back, so the rest of the row keeps its contents. A write with ``WSTRB`` of 0 ends with OKAY and changes nothing. After reset the tables hold unknown values: software loads every entry and row that the framer will use.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Write (AW and W) and read (AR) valid in the same cycle while the slave is free
+     - the write is served first, then the read
+   * - AW and W arrive in different cycles
+     - the slave waits for both and takes them in one cycle (``AWREADY`` and ``WREADY`` rise together)
+   * - A second request while one is open
+     - it waits: the slave serves one transaction at a time, from acceptance to the end of its response handshake
+   * - Write of ``ENABLE`` = 1 and a table read valid in the same cycle
+     - the write goes first, so the read ends with SLVERR
+   * - Table access while the framer is enabled or draining
+     - SLVERR, no effect
+   * - Write of ``PILOT_PITCH`` or ``PILOT_LAST_ROW`` while enabled or draining
+     - SLVERR, no effect, words sent are unchanged
+   * - Gearbox read and write of one bank
+     - never on one address: a row is read only from the cycle after its write
+   * - Table access and the framer on one SRAM port
+     - never: the framer leaves idle only when no table access is in progress, and tables are served only while it is idle
+
+Resets
+------
+
+Each reset input passes through a two-flop synchronizer in its own domain, for assertion and release alike. Number the rising edges of the domain's clock at which the reset input is sampled low e0, e1 and so on. The synchronized reset is low from e1. From just after e1 every ready and every AXI valid output of the domain is low, so no handshake completes at e2 or later, and the domain's logic is reset at e2. We say the reset is seen at e2. The lane launch registers are reset at e2 too, so ``lane_valid`` falls at e2. On release the synchronized reset rises two edges after the input rises, and the domain's ports may accept a transfer from the first edge after that.
+
+While the core domain is in reset, ``fec_ready`` and ``lane_valid`` are low, ``lane_data`` and ``lane_ctl`` are 0, the gearbox is emptied, and table accesses end with SLVERR and no effect. Register accesses work as usual and ``STATUS.CORE_RESET`` reads 1. If ``ENABLE`` is still 1 when the core reset ends, the framer leaves idle and starts a new superframe.
+
+While the configuration domain is in reset, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low, and the registers return to their reset values, which clears ``ENABLE``. The framer then drains as after a disable, and the gearbox keeps its rows. A transaction accepted before the reset was seen gets no response.
+
+A table write is carried out in the core domain from a complete copy of the request, so a reset of either domain during it leaves the row either wholly old or wholly new. If the core domain is reset during a table access, the access ends with SLVERR.
+
+Scan and test
+-------------
+
+In scan shift, ``test_mode`` and ``scan_en`` are 1, ``core_clk`` runs at 200 MHz and also clocks the configuration domain. The 16 chains run from ``scan_in[c]`` to ``scan_out[c]``. ASAP7 scan flops have only an inverted output, so a chain may invert its data. In functional use both test inputs must be 0.

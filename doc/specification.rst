@@ -1,0 +1,193 @@
+Lenana-TXF specification
+========================
+
+Lenana-TXF is the transmit framer of one polarization in an 800G-class coherent DSP. It sits between the FEC encoder and the symbol mapper, cuts the 512-bit codeword stream into 128-slot symbol words at a format chosen word by word from a rate schedule, inserts pilots, framing and training words, and sends each word on four source-synchronous lanes. It is one flat ASAP7 block, ``lenana_txf``, clocked at 1.125 GHz (888.9 ps), and issues one word per cycle, which is 144 GBd against the 130 GBd needed at 16QAM.
+
+The behaviour at the ports and registers is given in the Lenana-TXF interface document. This page covers how the block is built, its clocks, floorplan and budgets.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Reaches
+   * - ``core_clk``
+     - port, transmit PLL
+     - 888.9 ps (func), 5.0 ns (shift)
+     - datapath, sequencer, all 12 SRAMs, lane launch registers
+   * - ``cfg_clk``
+     - port, chip divider, 2:1 synchronous with ``core_clk``
+     - 1777.8 ps
+     - AXI4-Lite slave and configuration registers
+   * - ``lane_fclk0`` to ``lane_fclk3``
+     - generated from ``core_clk`` on ports ``lane_fclk[3:0]``
+     - 888.9 ps, inverted
+     - one per lane, rising 444.4 ps after its lane's data
+
+The modes are ``func`` and ``shift``. In ``func``, ``test_mode`` and ``scan_en`` are 0 by case analysis. In ``shift`` both are 1, ``core_clk`` runs at 200 MHz and the configuration domain is clocked from ``core_clk`` through the test clock mux, so shift has one clock source.
+
+Paths between ``core_clk`` and ``cfg_clk`` are timed, not synchronized, because the two clocks share a source. A level that the configuration domain holds for one ``cfg_clk`` cycle is seen by two ``core_clk`` edges, and a core-domain signal that the configuration domain samples must hold for two ``core_clk`` cycles, so every handshake between the two domains uses levels or toggles held until answered.
+
+Integration must deliver the rising edges of ``cfg_clk`` within 20 ps of the matching ``core_clk`` edges at our pins. The constraints add those 20 ps to the uncertainty between the two clocks, in both directions, for setup and hold, on top of the 25 ps and 8 ps that apply everywhere.
+
+Each reset passes through a two-flop synchronizer (``txf_reset_sync``) in its own domain, which both asserts and releases on the clock. Assertion is synchronous too, because every functional register has a synchronous reset (ASAP7 scan flops have no asynchronous reset) and an asynchronous assertion would reach their D inputs at any time in the cycle. The synchronizer output gates every ready and AXI valid output through an AND gate, and resets the logic behind them one cycle later, as the interface description states. In ``shift`` the synchronized resets are held inactive by ``test_mode``. Wide datapath registers have no reset.
+
+Pipeline
+--------
+
+The sequencer runs ahead of the datapath and offers one word token per cycle. The datapath never stalls: when the gearbox does not hold the rows that the next data word needs, no token fires and a bubble travels down the pipeline with lane valid low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+     - Registered at its end
+   * - IN
+     -
+     - FEC input registers at the west edge
+     - 513 bits
+   * - WR
+     -
+     - write one 512-bit row into the eight gearbox banks
+     - SRAM
+   * - G0
+     - t
+     - read-offset loop: 9-bit offset plus 10-bit consumed count, the carry is the row advance; read address p + 1 + advance for the next word's upper row
+     - offset, row pointer, advance; the word's offset and token for R1; row window A and B
+   * - R1
+     - t+1
+     - rotator coarse shift of {B, A} by offset[8:5]; pilot positions
+     - 543 bits
+   * - R2
+     - t+2
+     - rotator fine shift by offset[4:0]; pilot thermometers
+     - 512 bits
+   * - M
+     - t+3
+     - format mapper: data symbol k takes bits bps·k to bps·k+bps−1; per-slot selects
+     - 128 symbols and selects
+   * - X1
+     - t+4
+     - crossbar first level of the window select; training row read issued
+     - partial selects
+   * - X2
+     - t+5
+     - crossbar last level, pilot and training insertion
+     - 128 slots
+   * - L
+     - t+6
+     - lane launch registers at the east edge, data forced to zero when not valid
+     - 4 × 133 bits
+
+The latency from the edge that starts a word's G0 cycle to the edge that launches it on the lane pins is 7 cycles and fixed. The limit is 10, so three transport stages are spare.
+
+The read-offset loop holds only the offset, the row pointer p and the advance bit. Its longest path is the add and the address spread to the eight banks' 48 read-address pins. A word's window (rows p and p+1 in A and B) and its shift amount are valid in the cycle after its G0. B loads the banks' read data every cycle. A loads B when the previous word advanced, with its enable taken from the advance register of the loop itself, not from a later copy. A bank's row is read only from the cycle after its write, and a data token fires only when its upper row was read in the previous cycle.
+
+Slot s of a data word carries data symbol s − k or a pilot, where k is the number of pilots below s. The window parameter ``XBAR_WINDOW`` (W, 16) bounds k to W − 1. A word at pitch P has at most ceil(128 / P) pilots, so the window allows a pitch of ceil(128 / (W − 1)), 9 for W = 16. The pilot SRAM gives one row of 16 symbols a cycle, which allows pitch 8. The densest pitch is therefore max(ceil(128 / (W − 1)), 8), and W above 19 buys nothing, so W stays within 9 to 19.
+
+The sequencer keeps the pilot phase without a divider. With 128 = q·P + r, computed once when the framer leaves idle, a word whose first pilot is at slot f has q + (f < r) pilots, and the next data word's first pilot is at f − r, or f − r + P when f < r.
+
+Internal interfaces
+-------------------
+
+All signals below are in the ``core_clk`` domain unless marked. ``rst_n`` of every unit is its domain's synchronized reset, used synchronously.
+
+Token, from ``txf_sequencer`` to the datapath, in G0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``tok_valid``
+     - 1
+     - a word is offered
+   * - ``tok_fire``
+     - 1
+     - the word enters G0 in this cycle: ``tok_valid & (tok_insert | gbx_ready)``
+   * - ``tok_insert``, ``tok_framing``, ``tok_sf_start``
+     - 1 each
+     - inserted word, framing marker, first word of a superframe
+   * - ``tok_format``
+     - 2
+     - 0 QPSK, 1 8QAM, 2 16QAM (schedule code 3 already mapped to 2)
+   * - ``tok_bits``
+     - 10
+     - stream bits the word consumes, 0 for an inserted word
+   * - ``tok_npilots``
+     - 5
+     - pilots in the word, 0 to 16
+   * - ``tok_first``
+     - 8
+     - first pilot slot, meaningful when ``tok_npilots`` > 0
+   * - ``tok_pitch``
+     - 8
+     - the shadow pitch, 0 for no pilots
+   * - ``tok_row``
+     - 6
+     - training row of an inserted word
+   * - ``gbx_ready``
+     - 1
+     - from ``txf_gearbox``: a data word may fire in this cycle (a register output)
+
+``txf_pilot`` drives ``pilot_symbols[63:0]`` from a register loaded at the end of G0: the pilots of the word fired in G0, pilot m in bits 4m+3:4m, valid in R1.
+
+Configuration, between ``txf_csr`` and ``txf_sequencer``: ``cfg_enable``, ``cfg_pitch[7:0]`` and ``cfg_last_row[7:0]`` are ``cfg_clk`` registers read in the core domain; ``tbl_busy`` is a core register that is high while a table access is in progress; ``running`` and ``draining`` are core registers read by the configuration domain.
+
+Table ports, from the table engine in ``txf_csr`` (core domain) to the unit that owns each SRAM. Each is a 1RW port with read data on the cycle after ``ce``, used only while the framer is idle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Owner
+     - Address
+     - Data
+   * - ``sch_tbl_ce``, ``_we``, ``_addr``, ``_wdata``, ``_rdata``
+     - ``txf_sequencer``
+     - 7
+     - 64
+   * - ``pil_tbl_ce``, ``_we``, ``_addr``, ``_wdata``, ``_rdata``
+     - ``txf_pilot``
+     - 8
+     - 64
+   * - ``trn_tbl_ce``, ``_we``, ``_addr``, ``_wdata``, ``_rdata``
+     - ``txf_training``
+     - 6
+     - 512, slot s in bits 4s+3:4s
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Count
+     - Wrapper
+   * - Gearbox banks, bank b holds row bits 64b to 64b+63
+     - ``fakeregfile_64x64``
+     - 8
+     - ``txf_sram_regfile``
+   * - Rate schedule, 128 entries
+     - ``fakeram7_128x64``
+     - 1
+     - ``txf_sram_schedule``
+   * - Pilot sequence, 16 four-bit symbols a row
+     - ``fakeram_256x64``
+     - 1
+     - ``txf_sram_pilot``
+   * - Training words, slots 0 to 63 (south) and 64 to 127 (north) of a row
+     - ``fakeram7_64x256``
+     - 2
+     - ``txf_sram_training``
+
+Each wrapper instantiates its macro, and each macro has a behavioural model of our own (``rtl/models/``), written from the LEF's pins: a synchronous read that gives the addressed row after the clock edge, and a write of the whole row. The regfile model asserts that its two ports never meet on one address. The macros' Liberty is typical-only, so their paths carry a 10% derate and every figure that rests on them is an estimate.
