@@ -191,3 +191,52 @@ Memories
      - ``txf_sram_training``
 
 Each wrapper instantiates its macro, and each macro has a behavioural model of our own (``rtl/models/``), written from the LEF's pins: a synchronous read that gives the addressed row after the clock edge, and a write of the whole row. The regfile model asserts that its two ports never meet on one address. The macros' Liberty is typical-only, so their paths carry a 10% derate and every figure that rests on them is an estimate.
+
+Budgets
+-------
+
+**Lane window.** Lane data leaves a launch register on the rising edge of ``core_clk``, and the lane clock is ``core_clk`` inverted, so at the pins it rises half a period (444.4 ps) after the data changes. Let d be the data's arrival at its pin less the clock's arrival at its pin, both counted from the same ``core_clk`` edge before the half period is added. The data is then valid 444.4 − d ps before the clock's rising edge and 444.4 + d ps after it. Both must be at least 280 ps, so d must stay within ±164.4 ps, and within ±139.4 ps once the 25 ps setup uncertainty is taken off. The lane clock inverter is placed in the middle of its lane's launch strip and hangs from the same clock branch as the lane's launch registers. Its delay then stands in for the registers' clock-to-output delay and d stays small. The pin skew limits (50 ps within a lane, counted with the clock edge shifted by half a period, and 200 ps across lanes) are tighter than the window, so they decide the strip.
+
+**Port budgets.** The FEC inputs have 888.9 − 400 − 25 = 463.9 ps after their input delay, less the flop's setup, so they go straight into flops at the west edge. ``fec_ready`` leaves a flop at the edge, with the same 463.9 ps for clock-to-output, the reset gate and the output buffer. The AXI ports have 1777.8 − 890 − 25 = 862.8 ps each way and are registered on both sides.
+
+**Read-offset loop.** The loop runs from the offset register through the 10-bit add, the advance decision and the read address p + 1 + advance, to the 48 read-address pins of the eight banks. At SS we expect about 50 ps of clock-to-output, 150 ps for the add, 100 ps for the address increment and select, 150 ps of buffered wire across the gearbox column, and 55 ps of SRAM setup with its 10% derate. That is about 505 ps against 888.9 − 25 = 863.9 ps.
+
+**Crossings.** The paths between ``core_clk`` and ``cfg_clk`` have one ``core_clk`` period, less 45 ps of setup uncertainty (25 ps plus the 20 ps pin offset allowed to integration).
+
+**Latency.** Seven cycles from G0 to the lane pins, three below the limit of 10.
+
+Size and floorplan
+------------------
+
+The pipeline registers alone hold about 6,200 flip-flops. The architecture's estimate is 29,000 cells at synthesis, and scan, hold repair and the clock tree add to that at placement. The first synthesis gives the real count, and ``XBAR_WINDOW`` is then set within 9 to 19 to come nearest the planned 48,000 placed cells. The design is never padded.
+
+The macros take 6,048 um² (eight regfiles of 234.1 um², the schedule SRAM of 361.2 um², the pilot SRAM of 702.2 um² and two training SRAMs of 1,556.1 um²). The die is 1.25 times as tall as wide, and the starting utilization (standard-cell area of the scan-inserted netlist plus macro area, over the core less the PLL keep-out) is 46%. The keep-out is a sixth of the width by a quarter of the height, so it takes 1/24 of the core. With about 5,800 um² of cells, the width W follows from 0.46 × (23/24) × 1.25 W² = 11,850 um², which gives W = 146.6 um and a height of 183.3 um. The outline is fixed from the frozen netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Contents
+   * - West edge
+     - FEC pins and input registers
+   * - West
+     - gearbox as four back-to-back pairs stacked south to north, bank 2p facing west (R0) and bank 2p+1 facing east (MY)
+   * - Centre-west
+     - row window and rotator, full height in bit order
+   * - Centre, south and north edges
+     - training SRAM for slots 0 to 63 on the south edge and for slots 64 to 127 on the north edge, both facing east (MY), with the mapper between them
+   * - Centre-east
+     - crossbar and insertion in slot order, with the sequencer, schedule and pilot SRAMs near the south centre and the AXI slave by the south pins
+   * - East edge below the keep-out
+     - lane launch strip, lane 0 south to lane 3 north, each lane clock pin in the middle of its lane's pins
+
+Data flows west to east, and bits and slots run south to north on every stage. The PLL keep-out in the northeast corner has no rows, cells, taps or M1 to M6 metal, the power grid included. Macro pins are all on one edge in M4, and the macros block M1 to M4, so only M5 to M7 cross them. No macro's pin edge faces the keep-out or the die edge, and each has a channel of at least 6 um in front of it.
+
+Signals use M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, and M7, M8 and M9 straps, with M8 and M9 as the block's supply pins. Static drop must stay within 2% per rail at the statement of work's macro powers.
+
+The ``core_clk`` tree uses M5 and above with a non-default rule and strong buffers, within 350 ps of insertion delay and 80 ps of skew. The ``cfg_clk`` tree ends within about 30 ps of it. Each lane's launch registers and its clock inverter hang from one branch. SRAM clock pins join the register tree after it is built, up to 50 ps early, so that the macro inputs need few hold buffers. Cells are LVT by default, with SLVT only where repair needs it (at most 35% of cells).
+
+Test
+----
+
+Every functional flip-flop becomes a scan flop in 16 chains, stitched by placement and balanced within 5%. The configuration domain's flops form chains of their own, clocked from ``core_clk`` through the test clock mux in shift. Clock gates are ICGs whose test enable is ``scan_en``. The scan shift simulation, the four-state reset simulation and the lane window and skew report are our own scripts, because the sign-off command does not measure them.
