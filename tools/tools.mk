@@ -1,0 +1,27 @@
+# Tool commands for the top Makefile and flow/layout.mk
+
+THREADS ?= 4
+
+# synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_SDC_DIR ?= /opt/signoff
+
+# place and route, OpenROAD commands
+PNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
+
+# simulation
+SIM := poppy sim
+
+# equivalence
+EQUIV := tools/eqcheck/prove.sh
+
+TOOL_VERSIONS := $(foreach tool,gatesyn laypnr poppy eqcheck,$(shell $(tool) --version 2>/dev/null | head -n 1))
+
+# $(call synth_run,out folder,file list,sdc)
+synth_run = SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(1) SYNTH_FILES=$(2) SYNTH_SDC=$(3) \
+	SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) SYNTH_LIBERTY="$(LIBERTY)" \
+	$(SYNTH) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1
+
+# $(call equiv_run,file list,netlist,synthesis stages,work folder)
+equiv_run = LIBERTY="$(LIBERTY)" $(EQUIV) $(DESIGN) $(1) $(2) $(3) $(4) > $(4).log 2>&1
