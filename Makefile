@@ -1,0 +1,100 @@
+# Lenana-TXF build, from RTL to the placed block
+
+DESIGN := lenana_txf
+BUILD := build/$(DESIGN)
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# SS libraries
+# LVT comes first and sets the units, the macros come last.
+STD_LIB_GROUPS := INVBUF_%_SS_nldm_220122.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz \
+	AO_%_SS_nldm_211120.lib.gz OA_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
+MACROS := fakeregfile_64x64 fakeram7_128x64 fakeram_256x64 fakeram7_64x256
+LIBERTY := $(foreach vt,LVT SLVT RVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(STD_LIB_GROUPS)))) \
+	$(patsubst %,$(LIB_DIR)/%.lib,$(MACROS))
+
+include tools/tools.mk
+
+# RTL, as design.json lists it
+# The macro models under rtl/models are for simulation only. The macros stay
+# black boxes from their Liberty.
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/models/")))' $(DESIGN_JSON) 2>/dev/null)
+
+.PHONY: all synth floorplan place equiv ci ci-function ci-early FORCE
+all: place
+
+# content stamps
+# A stage reruns when the hash of its inputs changes, not when a file is
+# newer, because every session checks the tree out afresh. The stamp keeps
+# its old time while the hash holds.
+stamp = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } > $@.new && \
+	{ cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+# synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+SYNTH_SDC := constraints/func.sdc
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL" >&2; exit 1; }
+	@$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(TOOL_VERSIONS) $(LIBERTY))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	rm -rf $(SYNTH_DIR)/stages
+	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/rtl.f
+	$(call synth_run,$(SYNTH_DIR),$(SYNTH_DIR)/rtl.f,$(SYNTH_SDC))
+	cat $(SYNTH_DIR)/cells_by_unit.txt
+
+synth: $(SYNTH_NETLIST)
+
+# floorplan, power grid and placement
+# flow/layout.mk gives the rules for these files. Each stage leaves a database
+# and a DEF.
+FLOORPLAN_DEF := $(BUILD)/floorplan/$(DESIGN).def
+PLACE_DEF := $(BUILD)/place/$(DESIGN).def
+PLACE_NETLIST := $(BUILD)/place/$(DESIGN).v
+
+-include flow/layout.mk
+
+floorplan: $(FLOORPLAN_DEF)
+place: $(PLACE_DEF)
+
+# equivalence of the placed, scan-stitched netlist with the RTL
+EQUIV_DIR := $(BUILD)/equiv
+
+$(EQUIV_DIR)/inputs.sha: $(PLACE_NETLIST) $(SYNTH_NETLIST) FORCE
+	@$(call stamp,$(PLACE_NETLIST) $(SYNTH_NETLIST) $(DESIGN_JSON) $(RTL_FILES) $(EQUIV) tools/eqcheck/$(DESIGN).yaml,$(TOOL_VERSIONS))
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
+	rm -f $@
+	$(call equiv_run,$(SYNTH_DIR)/rtl.f,$(PLACE_NETLIST),$(SYNTH_DIR)/stages,$(EQUIV_DIR)/work)
+	tail -n 1 $(EQUIV_DIR)/work.log
+	cp $(EQUIV_DIR)/inputs.sha $@
+
+equiv: $(EQUIV_DIR)/passed
+
+# continuous integration
+# Each step runs even when an earlier one failed, and the run fails if any
+# did. Mutants join the function checks once the testbench passes.
+CI_SIGNOFF_ONLY := lock,design,bench
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY)
+
+ci-early: $(PLACE_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
+
+ci:
+	@failed=; \
+	for step in ci-function place equiv ci-early check-floorplan; do \
+		echo "== $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; \
+	echo "ci passed"
+
+FORCE:
