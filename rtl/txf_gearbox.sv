@@ -1,0 +1,107 @@
+// Gearbox: eight register-file banks hold 64 rows of the codeword stream and
+// a one-cycle loop keeps the read position (row pointer and bit offset). Each
+// cycle we read the row above the pointer into window B, and window A takes
+// B whenever the previous word crossed into a new row, so a word fired in G0
+// finds its two rows in A and B, and its offset in window_shift, in R1. After
+// reset the pointer sits on a notional row 63 that counts as held; the first
+// read of row 0 advances past it without a word, which loads row 0 into A.
+module txf_gearbox (
+  input  logic         core_clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         wr_valid,
+  input  logic [5:0]   wr_addr,
+  input  logic [511:0] wr_data,
+  output logic [6:0]   gbx_rows_held,
+  input  logic         tok_fire,
+  input  logic         tok_insert,
+  input  logic [9:0]   tok_bits,
+  output logic         gbx_ready,
+  output logic [511:0] r1_window_low,
+  output logic [511:0] r1_window_high,
+  output logic [8:0]   r1_shift
+);
+
+  logic [8:0]   offset;
+  logic [5:0]   row;
+  logic [6:0]   held;
+  logic         advance_q;
+  logic         primed;
+  logic         upper_read;
+
+  logic [9:0]   consumed;
+  logic [9:0]   sum;
+  logic         prime;
+  logic         advance;
+  logic [5:0]   read_row;
+  logic         read_enable;
+  logic [511:0] read_data;
+  logic         window_clk;
+
+  // Read-offset loop
+  assign consumed = (tok_fire && !tok_insert) ? tok_bits : 10'd0;
+  assign sum = {1'b0, offset} + consumed;
+  assign prime = upper_read & ~primed;
+  assign advance = sum[9] | prime;
+  assign read_row = row + 6'd1 + {5'd0, advance};
+
+  // The row above the new pointer must have been written at an earlier edge
+  assign read_enable = advance ? (held >= 7'd3) : (held >= 7'd2);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      offset <= 9'd0;
+      row <= 6'd63;
+      held <= 7'd1;
+      advance_q <= 1'b0;
+      primed <= 1'b0;
+      upper_read <= 1'b0;
+      gbx_ready <= 1'b0;
+    end else begin
+      offset <= sum[8:0];
+      row <= row + {5'd0, advance};
+      held <= held + {6'd0, wr_valid} - {6'd0, advance};
+      advance_q <= advance;
+      primed <= primed | prime;
+      upper_read <= read_enable;
+      gbx_ready <= read_enable & (primed | prime);
+    end
+  end
+
+  assign gbx_rows_held = held;
+
+  // Banks
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+    txf_sram_regfile u_bank (
+      .clk   (core_clk),
+      .we    (wr_valid),
+      .waddr (wr_addr),
+      .wdata (wr_data[64*bank +: 64]),
+      .re    (read_enable),
+      .raddr (read_row),
+      .rdata (read_data[64*bank +: 64])
+    );
+  end
+
+  // Row window
+  always_ff @(posedge core_clk) begin
+    r1_window_high <= read_data;
+    r1_shift <= offset;
+  end
+
+  txf_clock_gate u_window_gate (
+    .clk_in      (core_clk),
+    .enable      (advance_q),
+    .test_enable (scan_en),
+    .clk_out     (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    r1_window_low <= r1_window_high;
+  end
+
+  // Writes land on the first row past those held
+  write_order : assert property (@(posedge core_clk) disable iff (!rst_n)
+    wr_valid |-> (wr_addr == row + held[5:0] && held <= 7'd63));
+
+endmodule
