@@ -20,7 +20,7 @@ TOOL_VERSIONS := $(foreach tool,gatesyn laypnr poppy eqcheck,$(shell $(tool) --v
 
 # $(call synth_run,out folder,file list,sdc)
 synth_run = SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(1) SYNTH_FILES=$(2) SYNTH_SDC=$(3) \
-	SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) SYNTH_LIBERTY="$(LIBERTY)" \
+	SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) SYNTH_LIBERTY="$(SYNTH_LIBERTY)" \
 	$(SYNTH) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1
 
 # $(call equiv_run,file list,netlist,synthesis stages,work folder)
