@@ -9,12 +9,15 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
 # SS libraries
-# LVT comes first and sets the units, the macros come last.
+# LVT comes first and sets the units, the macros come last. Synthesis maps to
+# LVT and SLVT only. RVT is left to the layout's hold and leakage repair.
 STD_LIB_GROUPS := INVBUF_%_SS_nldm_220122.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz \
 	AO_%_SS_nldm_211120.lib.gz OA_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
+std_libs = $(foreach vt,$(1),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(STD_LIB_GROUPS))))
 MACROS := fakeregfile_64x64 fakeram7_128x64 fakeram_256x64 fakeram7_64x256
-LIBERTY := $(foreach vt,LVT SLVT RVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(STD_LIB_GROUPS)))) \
-	$(patsubst %,$(LIB_DIR)/%.lib,$(MACROS))
+MACRO_LIBS := $(patsubst %,$(LIB_DIR)/%.lib,$(MACROS))
+LIBERTY := $(call std_libs,LVT SLVT RVT) $(MACRO_LIBS)
+SYNTH_LIBERTY := $(call std_libs,LVT SLVT) $(MACRO_LIBS)
 
 include tools/tools.mk
 
@@ -41,7 +44,7 @@ SYNTH_SDC := constraints/func.sdc
 
 $(SYNTH_DIR)/inputs.sha: FORCE
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL" >&2; exit 1; }
-	@$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(TOOL_VERSIONS) $(LIBERTY))
+	@$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(TOOL_VERSIONS) $(SYNTH_LIBERTY))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages
