@@ -25,3 +25,10 @@ synth_run = SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(1) SYNTH_FILES=$(2) SYNTH_SDC=$(3) \
 
 # $(call equiv_run,file list,netlist,synthesis stages,work folder)
 equiv_run = LIBERTY="$(LIBERTY)" $(EQUIV) $(DESIGN) $(1) $(2) $(3) $(4) > $(4).log 2>&1
+
+# $(call cell_models,model file,liberty files)
+# Delay-free models of every cell but the clock gates.
+cell_models = $(SYNTH) models $(addprefix --lib ,$(2)) -o $(1) > $(1).log 2>&1
+
+# $(call sim_run,testbench top,log,sources)
+sim_run = $(SIM) $(3) --top $(1) -nospecify --seed 1 > $(2) 2>&1
