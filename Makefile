@@ -27,7 +27,7 @@ include tools/tools.mk
 DESIGN_JSON ?= design.json
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/models/")))' $(DESIGN_JSON) 2>/dev/null)
 
-.PHONY: all synth floorplan place equiv ci ci-function ci-early FORCE
+.PHONY: all synth floorplan place equiv scan-sim ci ci-function ci-early FORCE
 all: place
 
 # content stamps
@@ -80,6 +80,19 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
 
 equiv: $(EQUIV_DIR)/passed
 
+# scan shift through every chain
+SCAN_DIR := $(BUILD)/scan
+SCAN_CHAINS := $(BUILD)/place/scan_chains.txt
+
+$(SCAN_DIR)/cells.v:
+	mkdir -p $(@D)
+	$(call cell_models,$@,$(filter-out $(MACRO_LIBS),$(LIBERTY)))
+
+scan-sim: $(PLACE_NETLIST) $(SCAN_DIR)/cells.v
+	python3 scripts/scan_shift_sim.py $(SCAN_CHAINS) $(PLACE_NETLIST) $(SCAN_DIR)/scan_shift_tb.sv
+	$(call sim_run,scan_shift_tb,$(SCAN_DIR)/scan_shift.log,$(SCAN_DIR)/cells.v rtl/models/*.sv $(PLACE_NETLIST) $(SCAN_DIR)/scan_shift_tb.sv)
+	tail -n 1 $(SCAN_DIR)/scan_shift.log
+
 # continuous integration
 # Each step runs even when an earlier one failed, and the run fails if any
 # did. Mutants join the function checks once the testbench passes.
@@ -93,7 +106,7 @@ ci-early: $(PLACE_DEF)
 
 ci:
 	@failed=; \
-	for step in ci-function place equiv ci-early check-floorplan; do \
+	for step in ci-function place equiv scan-sim ci-early check-floorplan; do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
