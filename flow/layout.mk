@@ -1,0 +1,61 @@
+# Layout stages, included by the top Makefile after FLOORPLAN_DEF, PLACE_DEF and PLACE_NETLIST
+
+LAYOUT_ENV := RESULTS_DIR=$(BUILD) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SYNTH_SDC)
+PDN_DEF := $(BUILD)/pdn/$(DESIGN).def
+
+# Runs one stage script and shows the end of its log when it fails.
+# $(call layout_run,script,log)
+layout_run = $(LAYOUT_ENV) $(PNR) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+
+# floorplan
+$(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
+	@$(call stamp,$(SYNTH_NETLIST) $(SYNTH_SDC) flow/settings.tcl flow/floorplan.tcl flow/macros.tcl \
+		flow/pins.tcl flow/scan_swap.tcl tools/tools.mk,$(TOOL_VERSIONS))
+
+$(FLOORPLAN_DEF): $(BUILD)/floorplan/inputs.sha
+	rm -f $@
+	$(call layout_run,flow/floorplan.tcl,$(@D)/floorplan.log)
+	grep '^floorplan:' $(@D)/floorplan.log
+
+# power grid
+$(BUILD)/pdn/inputs.sha: $(FLOORPLAN_DEF) FORCE
+	@$(call stamp,$(FLOORPLAN_DEF) flow/settings.tcl flow/pdn.tcl tools/tools.mk,$(TOOL_VERSIONS))
+
+$(PDN_DEF): $(BUILD)/pdn/inputs.sha
+	rm -f $@
+	$(call layout_run,flow/pdn.tcl,$(@D)/pdn.log)
+
+# placement
+$(BUILD)/place/inputs.sha: $(PDN_DEF) FORCE
+	@$(call stamp,$(PDN_DEF) $(SYNTH_SDC) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl \
+		tools/tools.mk,$(TOOL_VERSIONS))
+
+$(PLACE_DEF): $(BUILD)/place/inputs.sha
+	rm -f $@ $(PLACE_NETLIST)
+	$(call layout_run,flow/place.tcl,$(@D)/place.log)
+	grep -E '^(scan_stitch|worst slack|tns|Design area)' $(@D)/place.log
+
+$(PLACE_NETLIST): $(PLACE_DEF)
+	test -f $@
+
+pdn: $(PDN_DEF)
+
+# floorplan and scan targets
+check-floorplan: $(PLACE_DEF)
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(FLOORPLAN_DEF) \
+		--placed $(PLACE_DEF) --chains $(BUILD)/place/scan_chains.txt
+
+# The check must fail on this layout, which has a row and a cell in the keep-out, a gearbox
+# bank turned the wrong way and unbalanced chains.
+BAD_FLOORPLAN := tests/cases/floorplan_bad
+test-check-floorplan:
+	mkdir -p $(BUILD)/tests
+	! python3 scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(BAD_FLOORPLAN)/layout.def \
+		--placed $(BAD_FLOORPLAN)/layout.def --chains $(BAD_FLOORPLAN)/scan_chains.txt \
+		> $(BUILD)/tests/check_floorplan_bad.log
+	cat $(BUILD)/tests/check_floorplan_bad.log
+	grep -q '^FAIL keep-out' $(BUILD)/tests/check_floorplan_bad.log
+	grep -q '^FAIL macros' $(BUILD)/tests/check_floorplan_bad.log
+	grep -q '^FAIL scan chains' $(BUILD)/tests/check_floorplan_bad.log
+
+.PHONY: pdn check-floorplan test-check-floorplan

@@ -1,0 +1,83 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+set keepout_bottom [expr {double([[[lindex [$block getBlockages] 0] getBBox] yMin]) / $dbu}]
+
+proc ports_like {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return $names
+}
+
+# Places the pins in list order from bottom to top, evenly over the span, each on the
+# nearest track of the layer.
+proc place_column {names layer_name x bottom top} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]] getGridY]
+  set first [lindex $tracks 0]
+  set step [expr {[lindex $tracks 1] - $first}]
+  set pitch [expr {($top - $bottom) / [llength $names]}]
+  set i 0
+  foreach name $names {
+    set y [expr {$bottom + ($i + 0.5) * $pitch}]
+    set track [expr {$first + round(($y * $dbu - $first) / $step) * $step}]
+    place_pin -pin_name $name -layer $layer_name -location [list $x [expr {double($track) / $dbu}]] \
+      -force_to_die_boundary
+    incr i
+  }
+}
+
+# FEC input, west edge
+# Bit 0 is southmost, with valid and ready between the two halves of the row.
+set fec {}
+for {set bit 0} {$bit < 256} {incr bit} {
+  lappend fec "fec_data\[$bit\]"
+}
+lappend fec fec_valid fec_ready
+for {set bit 256} {$bit < 512} {incr bit} {
+  lappend fec "fec_data\[$bit\]"
+}
+place_column $fec $pin_edge_layer 0.0 $pin_corner_margin [expr {$die_height - $pin_corner_margin}]
+
+# lanes, east edge below the keep-out
+# Each lane takes a quarter of the edge, lane 0 southmost, with its forwarded clock in the
+# middle of its 133 data, control and valid pins.
+set lane_bottom $pin_corner_margin
+set lane_span [expr {($keepout_bottom - $pin_corner_margin - $lane_bottom) / 4.0}]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set lane_pins {}
+  for {set bit 0} {$bit < 128} {incr bit} {
+    lappend lane_pins "lane_data\[[expr {128 * $lane + $bit}]\]"
+  }
+  for {set bit 0} {$bit < 4} {incr bit} {
+    lappend lane_pins "lane_ctl\[[expr {4 * $lane + $bit}]\]"
+  }
+  lappend lane_pins "lane_valid\[$lane\]"
+  set lane_pins [linsert $lane_pins 67 "lane_fclk\[$lane\]"]
+  set bottom [expr {$lane_bottom + $lane * $lane_span}]
+  place_column $lane_pins $pin_edge_layer $die_width $bottom [expr {$bottom + $lane_span}]
+}
+
+# south edge, clear of the macros there
+set south_left $die_width
+set south_right 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == [[$block getCoreArea] yMin]} {
+    set south_left [expr {min($south_left, double([[$inst getBBox] xMin]) / $dbu)}]
+    set south_right [expr {max($south_right, double([[$inst getBBox] xMax]) / $dbu)}]
+  }
+}
+set test_ports [ports_like {^(scan_|test_mode)}]
+set config_ports [ports_like {^(axi_|core_clk|cfg_clk|core_rst_n|cfg_rst_n)}]
+set_io_pin_constraint -pin_names $test_ports \
+  -region [format "bottom:%.3f-%.3f" $pin_corner_margin [expr {$south_left - $pin_corner_margin}]]
+set_io_pin_constraint -pin_names $config_ports \
+  -region [format "bottom:%.3f-%.3f" [expr {$south_right + $pin_corner_margin}] [expr {$die_width - $pin_corner_margin}]]
+place_pins -hor_layers $pin_edge_layer -ver_layers $pin_south_layer

@@ -1,0 +1,86 @@
+# Lenana-TXF layout settings, by stage
+
+# design and run
+set design lenana_txf
+set thread_count 4
+set flow_dir [file normalize [file dirname [info script]]]
+set project_dir [file dirname $flow_dir]
+set results_dir [file join $project_dir build $design]
+if {[info exists ::env(RESULTS_DIR)]} {
+  set results_dir $::env(RESULTS_DIR)
+}
+set netlist [file join $results_dir synth $design.v]
+if {[info exists ::env(NETLIST)]} {
+  set netlist $::env(NETLIST)
+}
+set sdc_file [file join $project_dir constraints func.sdc]
+if {[info exists ::env(SDC_FILE)]} {
+  set sdc_file $::env(SDC_FILE)
+}
+
+# kit
+set flow_home /opt/orfs/flow
+if {[info exists ::env(FLOW_HOME)]} {
+  set flow_home $::env(FLOW_HOME)
+}
+set platform_dir [file join $flow_home platforms asap7]
+set lef_dir [file join $platform_dir lef]
+set lib_dir [file join $platform_dir lib NLDM]
+set macro_masters {fakeregfile_64x64 fakeram7_64x256 fakeram7_128x64 fakeram_256x64}
+set lef_files [list [file join $lef_dir asap7_tech_1x_201209.lef]]
+foreach flavor {L R SL} {
+  lappend lef_files [file join $lef_dir asap7sc7p5t_28_${flavor}_1x_220121a.lef]
+}
+# Standard cells come first, because the first Liberty file read sets the units (ps).
+set lib_files {}
+foreach vt {LVT RVT SLVT} {
+  lappend lib_files {*}[lsort [glob [file join $lib_dir asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]]]
+}
+foreach master $macro_masters {
+  lappend lef_files [file join $lef_dir $master.lef]
+  lappend lib_files [file join $lib_dir $master.lib]
+}
+set site asap7sc7p5t
+set rc_script [file join $platform_dir setRC.tcl]
+set tracks_script [file join $platform_dir openRoad make_tracks.tcl]
+
+# floorplan
+set aspect_ratio 1.25
+set start_utilization 0.46
+set core_margin 2.16
+set core_width_step 0.108
+set core_height_step 0.54
+set keepout_width_fraction [expr {1.0 / 6.0}]
+set keepout_height_fraction 0.25
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set row_halo 1.08
+
+# macros
+set macro_channel 6.0
+set macro_facing_reach 10.0
+set gearbox_west_channel 16.2
+set table_channel 12.0
+
+# pins
+set pin_edge_layer M4
+set pin_south_layer M5
+set pin_corner_margin 3.0
+
+# power grid
+set rail_width 0.018
+set m5_strap {0.12 0.072 5.4 0.3}
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 0.544 10.8 1.0}
+set m8_strap {1.6 1.6 21.6 2.0}
+set m9_strap {1.6 1.6 21.6 2.0}
+
+# placement
+set signal_layers M2-M7
+set clock_layers M5-M7
+set place_density 0.60
+
+# scan
+set scan_chain_list [file join $results_dir place scan_chains.txt]
+set scan_chain_count 16
+set scan_balance 0.05
