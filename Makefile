@@ -47,7 +47,7 @@ $(SYNTH_DIR)/inputs.sha: FORCE
 	@$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(TOOL_VERSIONS) $(SYNTH_LIBERTY))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
-	rm -rf $(SYNTH_DIR)/stages
+	rm -rf $@ $(SYNTH_DIR)/stages
 	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/rtl.f
 	$(call synth_run,$(SYNTH_DIR),$(SYNTH_DIR)/rtl.f,$(SYNTH_SDC))
 	cat $(SYNTH_DIR)/cells_by_unit.txt
