@@ -29,8 +29,9 @@ module txf_gearbox (
   logic         primed;
   logic         upper_read;
 
-  logic [9:0]   consumed;
+  logic         take;
   logic [9:0]   sum;
+  logic [8:0]   next_offset;
   logic         prime;
   logic         advance;
   logic [5:0]   read_row;
@@ -39,11 +40,14 @@ module txf_gearbox (
   logic         window_clk;
 
   // Read-offset loop
-  assign consumed = (tok_fire && !tok_insert) ? tok_bits : 10'd0;
-  assign sum = {1'b0, offset} + consumed;
+  // The sum does not wait for the fire decision, which comes late from the
+  // sequencer, and the row address is a choice between two precomputed rows.
+  assign take = tok_fire & ~tok_insert;
+  assign sum = {1'b0, offset} + tok_bits;
+  assign next_offset = take ? sum[8:0] : offset;
   assign prime = upper_read & ~primed;
-  assign advance = sum[9] | prime;
-  assign read_row = row + 6'd1 + {5'd0, advance};
+  assign advance = (take & sum[9]) | prime;
+  assign read_row = advance ? row + 6'd2 : row + 6'd1;
 
   // The row above the new pointer must have been written at an earlier edge
   assign read_enable = advance ? (held >= 7'd3) : (held >= 7'd2);
@@ -58,7 +62,7 @@ module txf_gearbox (
       upper_read <= 1'b0;
       gbx_ready <= 1'b0;
     end else begin
-      offset <= sum[8:0];
+      offset <= next_offset;
       row <= row + {5'd0, advance};
       held <= held + {6'd0, wr_valid} - {6'd0, advance};
       advance_q <= advance;

@@ -4,7 +4,7 @@ module txf_lane_clock (
   output logic lane_fclk
 );
 
-  INVx2_ASAP7_75t_R u_inv (
+  INVx2_ASAP7_75t_L u_inv (
     .A (core_clk),
     .Y (lane_fclk)
   );

@@ -32,6 +32,16 @@ module txf_slot_select #(
   output logic [63:0]             x1_pilots
 );
 
+  localparam int WindowPitch = (128 + XBAR_WINDOW - 2) / (XBAR_WINDOW - 1);
+  localparam int DensestPitch = (WindowPitch > 8) ? WindowPitch : 8;
+
+  // Pilots that fit below a slot at the densest legal pitch
+  function automatic int most_pilots(int slot);
+    int pilots_below;
+    pilots_below = (slot + DensestPitch - 1) / DensestPitch;
+    return (pilots_below < 16) ? pilots_below : 16;
+  endfunction
+
   typedef struct packed {
     logic       insert;
     logic       framing;
@@ -67,8 +77,6 @@ module txf_slot_select #(
   logic [15:0] fine_level [16];
   logic [15:0] below [129];
   logic [4:0]  count [129];
-  logic [128*SkipBits-1:0] skip;
-  logic [127:0] pilot_slot;
 
   // Pilots set the bit at which the count below a slot changes
   function automatic logic [4:0] thermometer_count(input logic [15:0] level);
@@ -164,11 +172,17 @@ module txf_slot_select #(
     end
     for (int s = 0; s < 128; s++) begin
       for (int m = 0; m < 16; m++) begin
-        below[s][m] = coarse_level[m][s/16] | (coarse_level[m][s/16+1] & fine_level[m][s%16]);
+        below[s][m] = 1'b0;
+        if (m < most_pilots(s)) begin
+          below[s][m] = coarse_level[m][s/16] | (coarse_level[m][s/16+1] & fine_level[m][s%16]);
+        end
       end
     end
     for (int m = 0; m < 16; m++) begin
-      below[128][m] = coarse_level[m][8];
+      below[128][m] = 1'b0;
+      if (m < most_pilots(128)) begin
+        below[128][m] = coarse_level[m][8];
+      end
     end
     for (int s = 0; s <= 128; s++) begin
       count[s] = thermometer_count(below[s]);
@@ -176,13 +190,6 @@ module txf_slot_select #(
   end
 
   // M: per-slot selects
-  always_comb begin
-    for (int s = 0; s < 128; s++) begin
-      skip[SkipBits*s +: SkipBits] = count[s][SkipBits-1:0];
-      pilot_slot[s] = count[s][0] ^ count[s+1][0];
-    end
-  end
-
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       x1_valid <= 1'b0;
@@ -198,8 +205,26 @@ module txf_slot_select #(
     x1_format <= m_info.format;
     x1_row <= m_info.row;
     x1_pilots <= m_pilots;
-    x1_skip <= skip;
-    x1_pilot_slot <= pilot_slot;
+    for (int s = 0; s < 128; s++) begin
+      x1_pilot_slot[s] <= count[s][0] ^ count[s+1][0];
+    end
+  end
+
+  // Each slot keeps only the bits its count can reach
+  for (genvar s = 0; s < 128; s++) begin : g_slot
+    localparam int Width = $clog2(most_pilots(s) + 1);
+
+    if (Width > 0) begin : g_skip
+      logic [Width-1:0] skip;
+
+      always_ff @(posedge core_clk) begin
+        skip <= count[s][Width-1:0];
+      end
+
+      assign x1_skip[SkipBits*s +: SkipBits] = SkipBits'(skip);
+    end else begin : g_first
+      assign x1_skip[SkipBits*s +: SkipBits] = '0;
+    end
   end
 
 endmodule
