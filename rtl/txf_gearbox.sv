@@ -1,10 +1,10 @@
-// Gearbox: eight register-file banks hold 64 rows of the codeword stream and
-// a one-cycle loop keeps the read position (row pointer and bit offset). Each
-// cycle we read the row above the pointer into window B, and window A takes
-// B whenever the previous word crossed into a new row, so a word fired in G0
-// finds its two rows in A and B, and its offset in window_shift, in R1. After
-// reset the pointer sits on a notional row 63 that counts as held; the first
-// read of row 0 advances past it without a word, which loads row 0 into A.
+// Gearbox. Eight register-file banks hold 64 rows of the stream, and a
+// one-cycle loop keeps the read position as a row pointer and bit offset.
+// Every cycle we read the row above the pointer into window B, and window A
+// takes B after each word that crossed into a new row, so a word fired in G0
+// finds its rows in A and B and its offset in r1_shift during R1. After reset
+// the pointer sits on a notional row 63 that counts as held, and the first
+// read of row 0 steps past it without a word, which is how row 0 reaches A.
 module txf_gearbox (
   input  logic         core_clk,
   input  logic         rst_n,

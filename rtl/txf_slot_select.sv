@@ -1,9 +1,8 @@
-// Slot selects for the insertion crossbar, computed beside R1 to M. For every
-// slot we need k, the number of pilots below it, and whether the slot is a
-// pilot itself. R1 places the pilots at first + m * pitch, R2 turns each
-// position into a coarse and a fine thermometer, and M combines them per
-// slot, counts the pilots below and marks the slots where the count steps.
-// The token fields and the pilot symbols travel alongside to X1.
+// Slot selects for the crossbar, worked out beside R1 to M: for each slot,
+// k (the pilots below it) and whether it is a pilot itself. R1 places the
+// pilots at first + m * pitch, R2 turns each position into a coarse and a
+// fine thermometer, and M counts per slot the pilots below and marks where
+// the count steps. The token fields and pilot symbols travel along to X1.
 module txf_slot_select #(
   parameter int XBAR_WINDOW = 16,
   localparam int SkipBits = $clog2(XBAR_WINDOW)
@@ -78,7 +77,7 @@ module txf_slot_select #(
   logic [15:0] below [129];
   logic [4:0]  count [129];
 
-  // Pilots set the bit at which the count below a slot changes
+  // Count of a thermometer code
   function automatic logic [4:0] thermometer_count(input logic [15:0] level);
     logic [31:0] padded;
     logic [4:0]  result;
