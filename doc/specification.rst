@@ -137,7 +137,11 @@ Token, from ``txf_sequencer`` to the datapath, in G0:
      - 1
      - from ``txf_gearbox``: a data word may fire in this cycle (a register output)
 
-``txf_pilot`` drives ``pilot_symbols[63:0]`` from a register loaded at the end of G0: the pilots of the word fired in G0, pilot m in bits 4m+3:4m, valid in R1.
+``txf_pilot`` drives ``pilot_symbols[63:0]`` from a register loaded at the end of G0: the pilots of the word fired in G0, pilot m in bits 4m+3:4m, valid in R1. It is zero when no data word fired. The sequencer hands the pilot reader its shadow ``pilot_last_row`` and ``running``, and waits for ``pilot_ready`` before the first token. When ``running`` rises, the pilot reader loads sequence rows 0 and 1 into a head buffer. After that a four-row ring is refilled one row a cycle, and it restarts from row 2 whenever a token with ``tok_sf_start`` is offered, so a superframe start costs no cycle.
+
+The sequencer registers ``cfg_enable`` in the core domain first, so offers stop at the second edge after the enable falls. On leaving idle it computes q and r by repeated subtraction, which takes up to 18 cycles before the first token. Draining lasts exactly seven cycles after the last cycle in which a token could fire. A four-entry queue holds prefetched schedule entries, and the next schedule address is steered straight from the macro's read data (the ``LAST`` bit), which lets one-word entries and superframe ends run without a bubble.
+
+The gearbox counts the rows it holds (``gbx_rows_held``), and ``txf_fec_in`` raises ``fec_ready`` for the next cycle while the held rows plus the row in the input register are at most 62. After reset the row pointer stands on a notional row 63, and the first read of row 0 steps past it without a word, which loads row 0 into A through the normal path. Low slots can have fewer pilots below them than W − 1 at the densest legal pitch, so each slot's window in the crossbar is sized by ceil(s / floor pitch), which keeps the crossbar near 12,000 cells.
 
 Configuration, between ``txf_csr`` and ``txf_sequencer``: ``cfg_enable``, ``cfg_pitch[7:0]`` and ``cfg_last_row[7:0]`` are ``cfg_clk`` registers read in the core domain; ``tbl_busy`` is a core register that is high while a table access is in progress; ``running`` and ``draining`` are core registers read by the configuration domain.
 
