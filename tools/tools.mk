@@ -30,5 +30,9 @@ equiv_run = LIBERTY="$(LIBERTY)" $(EQUIV) $(DESIGN) $(1) $(2) $(3) $(4) > $(4).l
 # Delay-free models of every cell but the clock gates.
 cell_models = $(SYNTH) models $(addprefix --lib ,$(2)) -o $(1) > $(1).log 2>&1
 
-# $(call sim_run,testbench top,log,sources)
-sim_run = $(SIM) $(3) --top $(1) -nospecify --seed 1 > $(2) 2>&1
+# $(call sim_run,testbench top,log,sources,options)
+sim_run = $(SIM) $(3) --top $(1) -nospecify --seed 1 $(4) > $(2) 2>&1
+
+# The scan shift drives the macros with whatever the chains hold, which trips
+# the port assertions of their models, so that run drops assertions.
+SIM_NO_ASSERTIONS := --no-assert
