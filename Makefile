@@ -21,6 +21,8 @@ SYNTH_LIBERTY := $(call std_libs,LVT SLVT) $(MACRO_LIBS)
 
 include tools/tools.mk
 
+.DELETE_ON_ERROR:
+
 # RTL, as design.json lists it
 # The macro models under rtl/models are for simulation only. The macros stay
 # black boxes from their Liberty.
@@ -90,7 +92,7 @@ $(SCAN_DIR)/cells.v:
 
 scan-sim: $(PLACE_NETLIST) $(SCAN_DIR)/cells.v
 	python3 scripts/scan_shift_sim.py $(SCAN_CHAINS) $(PLACE_NETLIST) $(SCAN_DIR)/scan_shift_tb.sv
-	$(call sim_run,scan_shift_tb,$(SCAN_DIR)/scan_shift.log,$(SCAN_DIR)/cells.v rtl/models/*.sv $(PLACE_NETLIST) $(SCAN_DIR)/scan_shift_tb.sv)
+	$(call sim_run,scan_shift_tb,$(SCAN_DIR)/scan_shift.log,$(SCAN_DIR)/cells.v rtl/models/*.sv $(PLACE_NETLIST) $(SCAN_DIR)/scan_shift_tb.sv,$(SIM_NO_ASSERTIONS))
 	tail -n 1 $(SCAN_DIR)/scan_shift.log
 
 # continuous integration

@@ -16,6 +16,11 @@ CLOCK_GATE_MODEL = """module {cell} (input CLK, input ENA, input SE, output GCLK
 endmodule
 """
 
+# Taps, fillers and decaps have no logic and no pins in the netlist.
+PHYSICAL_MODEL = """module {cell} ();
+endmodule
+"""
+
 # Every chain shifts a pseudo-random stream for its length plus 64 cycles at
 # 200 MHz. A scan flop stores the complement of SI, so a chain of n flops gives
 # scan_in back n cycles later, inverted when n is odd. Lockup latches add
@@ -99,8 +104,10 @@ def main():
 
     netlist = Path(args.netlist).read_text()
     gates = sorted(set(re.findall(r"^\s*(ICG\w+)\s", netlist, re.M)))
+    physical = sorted(set(re.findall(r"^\s*((?:TAPCELL|FILLER|DECAP)\w+)\s", netlist, re.M)))
 
     text = "".join(CLOCK_GATE_MODEL.format(cell=cell) for cell in gates)
+    text += "".join(PHYSICAL_MODEL.format(cell=cell) for cell in physical)
     text += TESTBENCH.format(
         chains=chains,
         lengths=", ".join(str(lengths[c]) for c in range(chains)),
