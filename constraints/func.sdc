@@ -84,6 +84,8 @@ set_output_delay {*}$cfg_outside -min 0 $axi_outputs
 #   -min -280  the old word stays valid until 280 ps after the previous rising edge
 # Counting each from the core_clk edge that starts it, a bit may reach its pin up to 444.45 - 280 - 25 =
 # 139.45 ps after the lane clock reaches its own pin, or up to 444.45 - 280 - 8 = 156.45 ps before.
+# Before the tree is built the lane clocks are ideal at their pins and leave out their inverter's delay, so the
+# setup side reads pessimistic by that delay until then.
 foreach lane {0 1 2 3} {
     set names [list "lane_valid\[$lane\]"]
     for {set bit [expr {128 * $lane}]} {$bit < 128 * $lane + 128} {incr bit} {
