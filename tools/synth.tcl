@@ -47,6 +47,8 @@ synthesize -stages $out/stages
 # results
 report_results
 report_results > $out/results.txt
+report_estimate -path_count 4 > $out/estimate.txt
+report_checks -path_count 50 -format end > $out/endpoints.txt
 report_cell_usage -flat > $out/cell_usage.txt
 write_register_record -flat $out/registers.tsv
 write_netlist -flat -paths $out/$top.v
