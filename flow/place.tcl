@@ -44,11 +44,33 @@ write_verilog [file join $stage_dir $design.v]
 # checks
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# unconstrained endpoints
+# check_setup also lists the forwarded clock ports and the reset synchronizer inputs that
+# only a set_max_delay bounds, so each listed endpoint is traced again and only those with
+# no timed path fail the stage.
+set clock_sources {}
+foreach clock [all_clocks] {
+  lappend clock_sources {*}[get_full_name [get_property $clock sources]]
+}
 set setup_report [file join $stage_dir check_setup.rpt]
 check_setup -unconstrained_endpoints -verbose > $setup_report
 set report_file [open $setup_report]
-set setup_text [read $report_file]
+set unconstrained {}
+foreach line [split [read $report_file] "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning:*" $name] || $name in $clock_sources} {
+    continue
+  }
+  set endpoint [concat [get_pins -quiet $name] [get_ports -quiet $name]]
+  with_output_to_variable path_text {
+    report_checks -to $endpoint -format end
+  }
+  if {![regexp {\((MET|VIOLATED)\)} $path_text]} {
+    lappend unconstrained $name
+  }
+}
 close $report_file
-if {[regexp {(\d+) unconstrained endpoints} $setup_text -> count]} {
-  error "place: $count unconstrained endpoints, listed in $setup_report"
+if {[llength $unconstrained]} {
+  error "place: [llength $unconstrained] unconstrained endpoints: [join [lrange $unconstrained 0 9] {, }]"
 }

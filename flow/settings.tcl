@@ -78,7 +78,7 @@ set m9_strap {1.6 1.6 21.6 2.0}
 # placement
 set signal_layers M2-M7
 set clock_layers M5-M7
-set place_density 0.60
+set place_density 0.45
 
 # scan
 set scan_chain_list [file join $results_dir place scan_chains.txt]
