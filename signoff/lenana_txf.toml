@@ -3,18 +3,13 @@ include = "signoff/lenana_txf.limits.toml"
 design = "design.json"
 patience = 3
 
+# core_clk and cfg_clk come from one PLL, 2:1 with aligned rising edges, and their paths are timed
+related_clocks = [["core_clk", "cfg_clk"]]
+
 [files]
 synth = "build/lenana_txf/synth/lenana_txf.v"
 def = "build/lenana_txf/final/lenana_txf.def"
 gds = "build/lenana_txf/final/lenana_txf.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # macros: the kit's views, with behavioural models of our own
 [[macro]]
@@ -35,3 +30,76 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 
 [power]
 workload = "test=workload"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# port budgets that the locked limits leave open
+# The scan ports and the functional ports in shift have no budget in the specification. These state the
+# values that the SDC gives them.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "fec_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.89]
+output_ns = [0.0, 0.89]
+
+[[timing.port]]
+name = "lane_data*"
+modes = ["shift"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "lane_ctl*"
+modes = ["shift"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "lane_valid*"
+modes = ["shift"]
+output_ns = [0.0, 0.4]
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "Each raw reset goes only into the first stage of its own two-flop synchronizer (txf_reset_sync), clocked in its domain, which asserts and releases on that clock."
+
+# In shift, test_mode holds both synchronized resets inactive and scan_en makes the synchronizer flops shift,
+# so the raw resets reach nothing that is captured.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "In shift test_mode holds the synchronized resets inactive and the synchronizer flops take SI, so the raw resets reach no captured input."
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops replace the functional flops after the floorplan and are stitched into 16 chains after global placement. The RTL has the scan ports, with scan_out tied low."
