@@ -77,11 +77,12 @@ set north_y [expr {floor(($core_top - $training_height) / $m4_pitch) * $m4_pitch
 place_macro -macro_name [lindex $south 1] -location [list $training_x $core_bottom] -orientation MY
 place_macro -macro_name [lindex $north 1] -location [list $training_x $north_y] -orientation MY
 
-# pilot and schedule tables
-# They stand in one column east of the south training memory, behind a channel for its pins.
-set pilot [instances_of fakeram_256x64]
+# schedule and pilot tables
+# They stand in one column east of the south training memory, behind a channel for its pins,
+# with the schedule on the south edge under the pilot table.
 set schedule [instances_of fakeram7_128x64]
-lassign [macro_size $pilot] pilot_width pilot_height
+set pilot [instances_of fakeram_256x64]
+lassign [macro_size $schedule] schedule_width schedule_height
 set table_x [expr {$training_x + $training_width + $table_channel}]
-place_macro -macro_name $pilot -location [list $table_x $core_bottom] -orientation MY
-place_macro -macro_name $schedule -location [list $table_x [expr {$core_bottom + $pilot_height}]] -orientation MY
+place_macro -macro_name $schedule -location [list $table_x $core_bottom] -orientation MY
+place_macro -macro_name $pilot -location [list $table_x [expr {$core_bottom + $schedule_height}]] -orientation MY

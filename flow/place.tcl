@@ -10,6 +10,7 @@ foreach lib $lib_files {
 read_db [file join $results_dir pdn $design.odb]
 read_sdc $sdc_file
 source $rc_script
+set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # global placement

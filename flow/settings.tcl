@@ -76,6 +76,9 @@ set m8_strap {1.6 1.6 21.6 2.0}
 set m9_strap {1.6 1.6 21.6 2.0}
 
 # placement
+# Repairs keep to the cells that synthesis may use: no weak xp cells, no flop without a scan
+# twin and no latch (the stitch script places its lockup latches itself).
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
 set signal_layers M2-M7
 set clock_layers M5-M7
 set place_density 0.45
