@@ -33,6 +33,7 @@ estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
 report_tns
+report_worst_slack -min
 report_checks -path_delay max -group_path_count 10 -format end > [file join $stage_dir setup.rpt]
 report_checks -path_delay max -fields {slew capacitance fanout} > [file join $stage_dir worst_path.rpt]
 global_route -verbose -allow_congestion -congestion_report_file [file join $stage_dir congestion.rpt]
