@@ -163,15 +163,19 @@ module txf_table_engine (
   end
 
   // Row merge
+  // Only the training table is wider than 64 bits, so the upper part of the
+  // row is taken from the training port alone.
   always_comb begin
     if (training) begin
-      row_read = trn_tbl_rdata;
+      row_read[63:0] = trn_tbl_rdata[63:0];
     end else if (pilot) begin
-      row_read = {448'd0, pil_tbl_rdata};
+      row_read[63:0] = pil_tbl_rdata;
     end else begin
-      row_read = {448'd0, sch_tbl_rdata};
+      row_read[63:0] = sch_tbl_rdata;
     end
   end
+
+  assign row_read[511:64] = trn_tbl_rdata[511:64];
 
   always_comb begin
     for (int w = 0; w < 16; w++) begin
@@ -185,7 +189,6 @@ module txf_table_engine (
     end
   end
 
-  // Only the low 64 bits are loaded for the schedule and pilot tables.
   always_ff @(posedge clk) begin
     if (state == MERGE && write) begin
       row_write[63:0] <= row_merged[63:0];
