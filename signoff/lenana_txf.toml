@@ -103,3 +103,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops replace the functional flops after the floorplan and are stitched into 16 chains after global placement. The RTL has the scan ports, with scan_out tied low."
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "The slave answers only OKAY (0) and SLVERR (2), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "The register map ignores the two low address bits, as AXI4-Lite allows for a 32-bit slave"
