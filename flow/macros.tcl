@@ -80,8 +80,8 @@ place_macro -macro_name [lindex $north 1] -location [list $training_x $north_y] 
 # schedule and pilot tables
 # They stand in one column east of the south training memory, behind a channel for its pins,
 # with the schedule on the south edge under the pilot table.
-set schedule [instances_of fakeram7_128x64]
-set pilot [instances_of fakeram_256x64]
+lassign [instances_of fakeram7_128x64] schedule
+lassign [instances_of fakeram_256x64] pilot
 lassign [macro_size $schedule] schedule_width schedule_height
 set table_x [expr {$training_x + $training_width + $table_channel}]
 place_macro -macro_name $schedule -location [list $table_x $core_bottom] -orientation MY

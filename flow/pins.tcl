@@ -47,7 +47,7 @@ for {set bit 256} {$bit < 512} {incr bit} {
 place_column $fec $pin_edge_layer 0.0 $pin_corner_margin [expr {$die_height - $pin_corner_margin}]
 
 # lanes, east edge below the keep-out
-# Each lane takes a quarter of the edge, lane 0 southmost, with its forwarded clock in the
+# Each lane takes a quarter of the edge below the keep-out, lane 0 southmost, with its clock in the
 # middle of its 133 data, control and valid pins.
 set lane_bottom $pin_corner_margin
 set lane_span [expr {($keepout_bottom - $pin_corner_margin - $lane_bottom) / 4.0}]

@@ -68,6 +68,7 @@ set pin_south_layer M5
 set pin_corner_margin 3.0
 
 # power grid
+# straps: width, spacing, pitch and offset (um)
 set rail_width 0.018
 set m5_strap {0.12 0.072 5.4 0.3}
 set m6_strap {0.288 0.096 5.4 0.513}
