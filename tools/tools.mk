@@ -15,6 +15,7 @@ SIM := poppy sim
 
 # equivalence
 EQUIV := tools/eqcheck/prove.sh
+EQUIV_JOB := tools/eqcheck/$(DESIGN).yaml
 
 TOOL_VERSIONS := $(foreach tool,gatesyn laypnr poppy eqcheck,$(shell $(tool) --version 2>/dev/null | head -n 1))
 
