@@ -72,7 +72,7 @@ place: $(PLACE_DEF)
 EQUIV_DIR := $(BUILD)/equiv
 
 $(EQUIV_DIR)/inputs.sha: $(PLACE_NETLIST) $(SYNTH_NETLIST) FORCE
-	@$(call stamp,$(PLACE_NETLIST) $(SYNTH_NETLIST) $(DESIGN_JSON) $(RTL_FILES) $(EQUIV) tools/eqcheck/$(DESIGN).yaml,$(TOOL_VERSIONS))
+	@$(call stamp,$(PLACE_NETLIST) $(SYNTH_NETLIST) $(DESIGN_JSON) $(RTL_FILES) $(EQUIV) $(EQUIV_JOB),$(TOOL_VERSIONS))
 
 $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
 	rm -f $@
