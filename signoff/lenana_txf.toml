@@ -114,3 +114,8 @@ reason = "The slave answers only OKAY (0) and SLVERR (2), so bit 0 of each respo
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "The register map ignores the two low address bits, as AXI4-Lite allows for a 32-bit slave"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches where a scan chain passes between the core and configuration clock branches, so shift keeps its hold margin"
