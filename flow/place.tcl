@@ -28,6 +28,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# supplies of the cells added since the power grid
+global_connect
+
 # reports
 estimate_parasitics -placement
 report_design_area
@@ -46,6 +49,17 @@ write_verilog [file join $stage_dir $design.v]
 # checks
 check_power_grid -net VDD
 check_power_grid -net VSS
+set floating {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend floating [$inst getName]
+    }
+  }
+}
+if {[llength $floating]} {
+  error "place: [llength $floating] supply pins unconnected, such as [lindex $floating 0]"
+}
 
 # unconstrained endpoints
 # check_setup also lists the forwarded clock ports and the reset synchronizer inputs that

@@ -70,7 +70,7 @@ set pin_corner_margin 3.0
 # power grid
 # straps: width, spacing, pitch and offset (um)
 set rail_width 0.018
-set m5_strap {0.12 0.072 5.4 0.3}
+set m5_strap {0.12 0.072 2.7 0.3}
 set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.544 10.8 1.0}
 set m8_strap {1.6 1.6 21.6 2.0}

@@ -415,14 +415,20 @@ def contains(outer, inner):
 
 
 def widened(shape, layer_widths, dbu):
+    """Box of a path segment: special wires end at their points, regular ones half a width on."""
     kind, layer, width, rect = shape
     if kind != "wire":
         return rect
-    if width is None:
+    special = width is not None
+    if not special:
         width = round(layer_widths.get(layer, 0.0) * dbu)
     half = width // 2
-    return (min(rect[0], rect[2]) - half, min(rect[1], rect[3]) - half,
-            max(rect[0], rect[2]) + half, max(rect[1], rect[3]) + half)
+    along = 0 if special else half
+    x1, x2 = sorted((rect[0], rect[2]))
+    y1, y2 = sorted((rect[1], rect[3]))
+    if y1 == y2:
+        return (x1 - along, y1 - half, x2 + along, y2 + half)
+    return (x1 - half, y1 - along, x2 + half, y2 + along)
 
 
 def pin_edge(master):
