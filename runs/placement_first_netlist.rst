@@ -72,9 +72,32 @@ The schedule and pilot SRAMs stand in one column east of the south training memo
 
 The difference is near the seed noise, but the schedule on the south edge was steadier in slack and never more congested, so we kept it.
 
+Power grid
+----------
+
+We estimated the static drop on the placed design with the grid's own M9 straps as sources, the statement of work's macro powers, the SS supply of 0.63 V and an input activity of 0.2. The worst node sat beside the north-east corner of gearbox pair 0, where a cluster of large buffers hung on a rail 4 um from the nearest M5 strap. Halving the M5 strap pitch took the drop well inside the 2% limit, with no change in congestion or slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M5 strap pitch
+     - Worst drop, VDD
+     - Worst drop, VSS
+     - Congested cells
+   * - 5.4 um
+     - 2.40%
+     - 1.81%
+     - 1.9%
+   * - 2.7 um
+     - 1.18%
+     - 0.94%
+     - 1.8%
+
+The same run showed 18 cells without a supply connection, the scan-out buffers among them, because the stitch and the repair add cells after the grid is built. The placement stage now connects them and fails on any supply pin left open.
+
 What failed and what was not checked
 ------------------------------------
 
 The first placement stopped on six unconstrained endpoints. Four were the forwarded lane clock ports, which carry generated clocks, and two were the first stages of the reset synchronizers, which only a set_max_delay bounds. The stage now traces each listed endpoint again and fails only on those without a timed path.
 
-Barring the xp cells from repair, as synthesis does, cost slack on the first order (+36.9 ps before, +2.8 ps after on seed 1). Every slack here is at SS with ideal clocks and placement parasitics, and the SRAM paths rest on typical-only Liberty, so they are estimates. Hold (−5.0 ps before the clock tree), the clock tree, routing, IR drop and DRC were not run.
+Barring the xp cells from repair, as synthesis does, cost slack on the first order (+36.9 ps before, +2.8 ps after on seed 1). Every slack here is at SS with ideal clocks and placement parasitics, and the SRAM paths rest on typical-only Liberty, so they are estimates. The drop figures rest on a guessed activity rather than the workload run. Hold (−5.0 ps before the clock tree), the clock tree, routing, the sign-off drop check and DRC were not run.
