@@ -95,6 +95,8 @@ scan-sim: $(PLACE_NETLIST) $(SCAN_DIR)/cells.v
 	$(call sim_run,scan_shift_tb,$(SCAN_DIR)/scan_shift.log,$(SCAN_DIR)/cells.v rtl/models/*.sv $(PLACE_NETLIST) $(SCAN_DIR)/scan_shift_tb.sv,$(SIM_NO_ASSERTIONS))
 	tail -n 1 $(SCAN_DIR)/scan_shift.log
 
+include scripts/checks.mk
+
 # continuous integration
 # Each step runs even when an earlier one failed, and the run fails if any
 # did. Mutants join the function checks once the testbench passes.

@@ -1,0 +1,62 @@
+# Checks of our own that the sign-off command does not make, included by the top Makefile
+
+CHECKS_DIR ?= $(BUILD)/checks
+FINAL_DEF ?= $(BUILD)/final/$(DESIGN).def
+FINAL_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+
+# four-state reset check
+XCHECK_TB := scripts/xcheck/xcheck_tb.sv
+XCHECK_NETLIST ?= $(FINAL_NETLIST)
+XCHECK_BAD_PATCH := tests/cases/xcheck_bad.patch
+
+# $(call xcheck_sim,sources,log)
+# The run passes only with a zero exit and its PASS line, so a run that stops
+# early or never starts fails too.
+xcheck_sim = $(call sim_run,xcheck_tb,$(2),$(SCAN_DIR)/cells.v $(1) $(XCHECK_TB)); status=$$?; \
+	grep -E '^(PASS|FAIL)' $(2) || tail -n 20 $(2); \
+	test $$status -eq 0 && grep -q '^PASS xcheck' $(2)
+
+xcheck: $(SCAN_DIR)/cells.v
+	@test -n "$(RTL_FILES)" || { echo "FAIL xcheck: design.json lists no RTL"; exit 1; }
+	mkdir -p $(CHECKS_DIR)/xcheck
+	python3 scripts/xcheck/kit_stubs.py $(CHECKS_DIR)/xcheck/rtl_stubs.v $(RTL_FILES)
+	$(call xcheck_sim,$(CHECKS_DIR)/xcheck/rtl_stubs.v rtl/models/*.sv $(RTL_FILES),$(CHECKS_DIR)/xcheck/rtl.log)
+
+xcheck-netlist: $(SCAN_DIR)/cells.v
+	@test -f $(XCHECK_NETLIST) || { echo "FAIL xcheck-netlist: no netlist at $(XCHECK_NETLIST)"; exit 1; }
+	mkdir -p $(CHECKS_DIR)/xcheck
+	python3 scripts/xcheck/kit_stubs.py $(CHECKS_DIR)/xcheck/netlist_stubs.v $(XCHECK_NETLIST)
+	$(call xcheck_sim,$(CHECKS_DIR)/xcheck/netlist_stubs.v rtl/models/*.sv $(XCHECK_NETLIST),$(CHECKS_DIR)/xcheck/netlist.log)
+
+# The check must fail on a copy of the RTL whose AXI slave leaves the write
+# response code out of reset.
+XCHECK_BAD_DIR := $(CHECKS_DIR)/xcheck/bad
+
+test-xcheck: $(SCAN_DIR)/cells.v
+	rm -rf $(XCHECK_BAD_DIR)
+	mkdir -p $(XCHECK_BAD_DIR)
+	cp -r rtl $(XCHECK_BAD_DIR)/
+	patch -s -p1 -d $(XCHECK_BAD_DIR) < $(XCHECK_BAD_PATCH)
+	python3 scripts/xcheck/kit_stubs.py $(XCHECK_BAD_DIR)/stubs.v $(RTL_FILES)
+	! { $(call xcheck_sim,$(XCHECK_BAD_DIR)/stubs.v $(XCHECK_BAD_DIR)/rtl/models/*.sv \
+		$(addprefix $(XCHECK_BAD_DIR)/,$(RTL_FILES)),$(XCHECK_BAD_DIR)/xcheck.log); }
+	grep -q '^FAIL axi_bresp' $(XCHECK_BAD_DIR)/xcheck.log
+
+# threshold voltage mix of the routed layout
+VT_MIX_DEF ?= $(FINAL_DEF)
+
+vt-mix:
+	python3 scripts/vt_mix.py $(VT_MIX_DEF)
+
+# The check must fail on this layout, where 4 of the 10 logic cells are SLVT.
+# Its taps, fillers, decap and macro would take the share under the limit if
+# they were counted.
+VT_MIX_BAD := tests/cases/vt_mix_bad/layout.def
+
+test-vt-mix:
+	mkdir -p $(CHECKS_DIR)
+	! python3 scripts/vt_mix.py $(VT_MIX_BAD) > $(CHECKS_DIR)/vt_mix_bad.log
+	cat $(CHECKS_DIR)/vt_mix_bad.log
+	grep -q '^FAIL slvt: 40.0%' $(CHECKS_DIR)/vt_mix_bad.log
+
+.PHONY: xcheck xcheck-netlist test-xcheck vt-mix test-vt-mix
