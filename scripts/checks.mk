@@ -7,7 +7,6 @@ FINAL_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 # four-state reset check
 XCHECK_TB := scripts/xcheck/xcheck_tb.sv
 XCHECK_NETLIST ?= $(FINAL_NETLIST)
-XCHECK_BAD_PATCH := tests/cases/xcheck_bad.patch
 
 # $(call xcheck_sim,sources,log)
 # The run passes only with a zero exit and its PASS line, so a run that stops
@@ -30,6 +29,7 @@ xcheck-netlist: $(SCAN_DIR)/cells.v
 
 # The check must fail on a copy of the RTL whose AXI slave leaves the write
 # response code out of reset.
+XCHECK_BAD_PATCH := tests/cases/xcheck_bad.patch
 XCHECK_BAD_DIR := $(CHECKS_DIR)/xcheck/bad
 
 test-xcheck: $(SCAN_DIR)/cells.v
