@@ -59,3 +59,18 @@ test-check-floorplan:
 	grep -q '^FAIL scan chains' $(BUILD)/tests/check_floorplan_bad.log
 
 .PHONY: pdn check-floorplan test-check-floorplan
+
+# clock tree and timing repair
+CTS_DEF := $(BUILD)/cts/$(DESIGN).def
+
+$(BUILD)/cts/inputs.sha: $(PLACE_DEF) FORCE
+	@$(call stamp,$(PLACE_DEF) $(SYNTH_SDC) flow/settings.tcl flow/cts.tcl tools/tools.mk,$(TOOL_VERSIONS))
+
+$(CTS_DEF): $(BUILD)/cts/inputs.sha
+	rm -f $@
+	$(call layout_run,flow/cts.tcl,$(@D)/cts.log)
+	grep -E '^(cts: [0-9]|worst slack|tns|Design area)' $(@D)/cts.log
+
+cts: $(CTS_DEF)
+
+.PHONY: cts

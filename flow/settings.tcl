@@ -88,3 +88,27 @@ set place_density 0.45
 set scan_chain_list [file join $results_dir place scan_chains.txt]
 set scan_chain_count 16
 set scan_balance 0.05
+
+# corners
+# Setup is repaired at SS alone, hold at SS and FF. The SRAMs have one typical view, read at both.
+set corners {SS FF}
+set corner_lib_files [dict create SS $lib_files]
+# The FF files are named after their SS twins, because the kit has a second, newer FF
+# release of some groups that must not be mixed in.
+set ff_lib_files [lmap lib $lib_files {string map {_SS_ _FF_} $lib}]
+dict set corner_lib_files FF $ff_lib_files
+
+# clock tree
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_lane_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 40
+set clock_buffer_distance 70
+set clock_ndr_layers M5:M7
+set macro_clock_pins {clk rclk wclk}
+set macro_clock_lead 50
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set cfg_clock_window 30
+set cfg_delay_buffer BUFx4_ASAP7_75t_L
+set hold_margin 10

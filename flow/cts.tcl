@@ -1,0 +1,339 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+set stage_dir [file join $results_dir cts]
+file mkdir $stage_dir
+
+# read design at both corners
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [dict get $corner_lib_files $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db [file join $results_dir place $design.odb]
+read_sdc $sdc_file
+source $rc_script
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc center_of {insts} {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count [llength $insts]
+  return [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
+}
+
+# Walks back from an output port through buffers to the register that drives it.
+proc launch_register {port_name} {
+  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  for {set depth 0} {$depth < 6} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "no driver on $port_name"
+    }
+    if {[$driver findITerm CLK] ne "NULL"} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "no register within reach of $port_name"
+}
+
+# SRAM clock pins off the tree
+# The tree builder would give the macros a tree of their own, clocked well before the
+# registers. They are hung on the register tree once it stands.
+set macro_clock_iterms {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin_name $macro_clock_pins {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend macro_clock_iterms $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $macro_clock_iterms] SRAM clock pins taken off core_clk"
+
+# lane branches
+# Each lane's launch registers and its clock inverter get one buffer of their own, at
+# the centre of the lane strip, so that the lane clock and its data share every cell
+# of the tree above it.
+set core_clock_net [$block findNet core_clk]
+foreach lane {0 1 2 3} {
+  set names [list "lane_valid\[$lane\]"]
+  for {set bit [expr {128 * $lane}]} {$bit < 128 * $lane + 128} {incr bit} {
+    lappend names "lane_data\[$bit\]"
+  }
+  for {set bit [expr {4 * $lane}]} {$bit < 4 * $lane + 4} {incr bit} {
+    lappend names "lane_ctl\[$bit\]"
+  }
+  set insts [lsort -unique [lmap name $names {launch_register $name}]]
+  set inverter [$block findInst "u_lanes.g_lane\\\[$lane\\\].u_clock.u_inv"]
+  if {$inverter eq "NULL"} {
+    error "cts: no clock inverter for lane $lane"
+  }
+  lappend insts $inverter
+  set load_pins {}
+  foreach inst $insts {
+    set pin_name [expr {$inst eq $inverter ? "A" : "CLK"}]
+    if {[[[$inst findITerm $pin_name] getNet] getName] ne "core_clk"} {
+      error "cts: [$inst getName] is not on core_clk"
+    }
+    lappend load_pins [get_pins "[$inst getName]/$pin_name"]
+  }
+  set lane_buffer [insert_buffer -buffer_cell $clock_lane_buffer -load_pins $load_pins \
+    -location [center_of $insts] -buffer_name lane${lane}_clock_buf -net_name lane${lane}_clock]
+  set_dont_touch $lane_buffer
+  puts "cts: lane $lane branch with [llength $load_pins] sinks"
+}
+
+
+# tree
+# The lane buffers are leaf gates, so the builder keeps them and balances the lane
+# registers behind them against the rest of the tree.
+estimate_parasitics -placement
+set lane_buffers [lmap cell [get_cells lane*_clock_buf*] {get_full_name $cell}]
+set_cts_config -leaf_gates $lane_buffers
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+  -distance_between_buffers $clock_buffer_distance \
+  -apply_ndr none
+
+# double width and spacing on the clock layers
+create_ndr -name clock_double -width [list $clock_ndr_layers *2] -spacing [list $clock_ndr_layers *2]
+assign_ndr -ndr clock_double -all_clocks
+
+# Late rising arrival of a clock at a pin, as report_arrival prints it.
+proc clock_arrival {pin_name clock scene} {
+  with_output_to_variable text {
+    report_arrival -scene $scene -digits 2 [get_pins $pin_name]
+  }
+  if {![regexp "\\($clock \\^\\) r \\S+:(\\S+)" $text -> late] || ![string is double -strict $late]} {
+    error "no arrival of $clock at $pin_name"
+  }
+  return $late
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# SRAM clock pins onto the register tree
+# Each macro gets a buffer of its own, fed from the input net of the nearest free leaf
+# buffer. It then runs ahead of the registers by about the leaf's delay less its own,
+# and its wire loads no net that registers hang from.
+estimate_parasitics -placement
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]] || [$inst findITerm Y] eq "NULL"} {
+    continue
+  }
+  set output_net [[$inst findITerm Y] getNet]
+  if {$output_net eq "NULL" || [$output_net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] findITerm CLK] ne "NULL"} {
+      lappend leaf_buffers $inst
+      break
+    }
+  }
+}
+
+# Only buffers straight from the core_clk port qualify, so no SRAM lands behind a clock gate.
+proc on_free_core_clock {net} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "core_clk"} {
+        return 1
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+set leaf_buffers [lmap buffer $leaf_buffers {
+  expr {[$buffer getName] ni $lane_buffers && [on_free_core_clock [[$buffer findITerm A] getNet]] ? $buffer : [continue]}
+}]
+
+foreach iterm $macro_clock_iterms {
+  dict lappend macro_pins [[$iterm getInst] getName] $iterm
+}
+set macro_buffers {}
+dict for {macro_name iterms} $macro_pins {
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+  set nearest {}
+  foreach buffer $leaf_buffers {
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $buffer]
+    }
+  }
+  set leaf [lindex $nearest 1]
+  set load_pins {}
+  foreach iterm $iterms {
+    $iterm connect [[$leaf findITerm A] getNet]
+    lappend load_pins [get_pins "$macro_name/[[$iterm getMTerm] getName]"]
+  }
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set location [list [expr {($leaf_x + $x) / 2.0 / $dbu}] [expr {($leaf_y + $y) / 2.0 / $dbu}]]
+  set macro_buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $load_pins \
+    -location $location -buffer_name macro_clock_buf -net_name macro_clock]
+  set macro_buffer [$block findInst [get_full_name $macro_buffer]]
+  lappend macro_buffers [list $macro_buffer $leaf $load_pins]
+}
+estimate_parasitics -placement
+foreach entry $macro_buffers {
+  lassign $entry macro_buffer leaf load_pins
+  set register_pin {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set register_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      break
+    }
+  }
+  set register_arrival [clock_arrival $register_pin core_clk SS]
+  set pin_name [get_full_name [lindex $load_pins 0]]
+  set lead [expr {$register_arrival - [clock_arrival $pin_name core_clk SS]}]
+  # A macro that comes late moves one level up the tree, once.
+  if {$lead < 0} {
+    set feed [[$macro_buffer findITerm A] getNet]
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set upper_net [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    [$macro_buffer findITerm A] disconnect
+    [$macro_buffer findITerm A] connect $upper_net
+    estimate_parasitics -placement
+    set lead [expr {$register_arrival - [clock_arrival $pin_name core_clk SS]}]
+  }
+  foreach pin $load_pins {
+    puts [format "cts: %s %.1f ps ahead of its neighbour registers at SS" [get_full_name $pin] \
+      [expr {$register_arrival - [clock_arrival [get_full_name $pin] core_clk SS]}]]
+  }
+}
+
+# cfg_clk delay
+# The configuration tree is short, so delay buffers ahead of the test clock mux bring
+# its registers to the mean arrival of core_clk's.
+proc mean_register_arrival {clock scene} {
+  set pins [get_pins -of_objects [all_registers -clock $clock -cells] -filter "direction == input"]
+  set arrivals {}
+  set step [expr {max(1, [llength $pins] / 300)}]
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    set pin [lindex $pins $index]
+    if {[get_property $pin is_register_clock]
+        && ![catch {clock_arrival [get_full_name $pin] $clock $scene} arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  return [mean $arrivals]
+}
+set cfg_mux_input {}
+foreach pin [get_pins -of_objects [get_nets cfg_clk] -filter "direction == input"] {
+  set cfg_mux_input [get_full_name $pin]
+}
+set cfg_mux [$block findInst [file dirname $cfg_mux_input]]
+set gap [expr {[mean_register_arrival core_clk SS] - [mean_register_arrival cfg_clk SS]}]
+set delay_count 0
+while {$gap > $cfg_clock_window / 2.0 && $delay_count < 12} {
+  set delay_buffer [insert_buffer -buffer_cell $cfg_delay_buffer -load_pins [get_pins $cfg_mux_input] \
+    -location [center_of [list $cfg_mux]] -buffer_name cfg_clock_delay -net_name cfg_clock_delayed]
+  set_dont_touch $delay_buffer
+  incr delay_count
+  estimate_parasitics -placement
+  set gap [expr {[mean_register_arrival core_clk SS] - [mean_register_arrival cfg_clk SS]}]
+}
+puts [format "cts: %d delay buffers on cfg_clk, its registers %.1f ps ahead of core_clk's at SS" $delay_count $gap]
+
+# constraints with the tree
+# The port budgets count from the mean clock arrival, which the SDC finds again once
+# the tree is built.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+# timing repair
+# Setup repair would otherwise resize and rebuffer the tree, which undid its balance
+# behind the input clock gate.
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend clock_cells [get_cells [[$iterm getInst] getName]]
+    }
+  }
+}
+set_dont_touch $clock_cells
+puts "cts: [llength $clock_cells] cells of the clock network kept as they are"
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+# detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# reports
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+foreach corner $corners {
+  report_checks -path_delay max -corner $corner -group_path_count 10 -format end \
+    > [file join $stage_dir setup_$corner.rpt]
+  report_checks -path_delay min -corner $corner -group_path_count 10 -format end \
+    > [file join $stage_dir hold_$corner.rpt]
+  report_clock_latency -corner $corner
+}
+set cell_count 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+    continue
+  }
+  incr cell_count
+  if {[string match *_SL [$master getName]]} {
+    incr slvt_count
+  }
+}
+puts [format "cts: %d cells, %d SLVT (%.1f%%)" $cell_count $slvt_count [expr {100.0 * $slvt_count / $cell_count}]]
+
+# results
+write_db [file join $stage_dir $design.odb]
+write_def [file join $stage_dir $design.def]
