@@ -74,3 +74,49 @@ $(CTS_DEF): $(BUILD)/cts/inputs.sha
 cts: $(CTS_DEF)
 
 .PHONY: cts
+
+# routing
+ROUTE_DEF := $(BUILD)/route/$(DESIGN).def
+
+$(BUILD)/route/inputs.sha: $(CTS_DEF) FORCE
+	@$(call stamp,$(CTS_DEF) $(SYNTH_SDC) flow/settings.tcl flow/route.tcl tools/tools.mk,$(TOOL_VERSIONS))
+
+$(ROUTE_DEF): $(BUILD)/route/inputs.sha
+	rm -f $@
+	$(call layout_run,flow/route.tcl,$(@D)/route.log)
+	grep -E '^(worst slack|tns|Violations left)|GRT-9038\] Overflow:' $(@D)/route.log | tail -n 8
+
+route: $(ROUTE_DEF)
+
+# fill, final checks and views
+FINAL_DIR := $(BUILD)/final
+FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
+
+$(FINAL_DIR)/inputs.sha: $(ROUTE_DEF) FORCE
+	@$(call stamp,$(ROUTE_DEF) $(SYNTH_SDC) flow/settings.tcl flow/final.tcl tools/tools.mk,$(TOOL_VERSIONS))
+
+$(FINAL_DEF): $(FINAL_DIR)/inputs.sha
+	rm -f $@ $(FINAL_DIR)/$(DESIGN).*.spef $(FINAL_DIR)/$(DESIGN).v
+	$(call layout_run,flow/final.tcl,$(@D)/final.log)
+	grep -E '^(worst slack|tns|Design area|Violations left)|DPL-0001' $(@D)/final.log
+
+final: $(FINAL_DEF)
+
+# GDS, with the kit's cell layouts merged in
+PYTHON_EXE ?= python3
+LEF_DIR := $(PLATFORM_DIR)/lef
+GDS_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(patsubst %,$(LEF_DIR)/%.lef,$(MACROS))
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	rm -f $@
+	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --cells ,$(CELL_GDS)) --allow-empty '^fake' \
+		--output $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -n 20 $(FINAL_DIR)/gds.log; exit 1; }
+	tail -n 1 $(FINAL_DIR)/gds.log
+
+gds: $(FINAL_GDS)
+
+.PHONY: route final gds

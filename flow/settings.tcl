@@ -112,3 +112,18 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set cfg_clock_window 30
 set cfg_delay_buffer BUFx4_ASAP7_75t_L
 set hold_margin 10
+
+# routing
+set rcx_rules [file join $platform_dir rcx_patterns.rules]
+set route_layer_adjustments {}
+set route_thread_count 8
+
+# fill and final views
+# The filler of a gap must match the threshold implant of the cells beside it, so every
+# flavour in use gets its own set.
+set fill_cells {}
+foreach flavor {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
