@@ -20,6 +20,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# input buffers
+# Every switching input gets a buffer at its pin, so no port drives logic directly. The
+# clock and case-analysis inputs are left out.
+buffer_ports -inputs -buffer_cell $port_buffer
+
 proc center_of {insts} {
   set x 0.0
   set y 0.0
@@ -300,6 +305,67 @@ set_dont_touch $clock_cells
 puts "cts: [llength $clock_cells] cells of the clock network kept as they are"
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# lane clock delay
+# A lane bit leaves through its flop and an inverter, while the lane clock passes one
+# inverter, so buffers go between that inverter and the pin until the clock's edge, less
+# half a period, meets the lane's mean data arrival at SS. This follows timing repair, which
+# resizes the cells on the data side. The timer is asked for core_clk
+# at the last cell before the pin, because a generated clock's latency mixes the corners
+# in a session that holds both.
+set half_period [expr {[get_property [get_clocks core_clk] period] / 2.0}]
+proc late_arrival {pin clock edge scene} {
+  with_output_to_variable text {
+    report_arrival -scene $scene -digits 2 $pin
+  }
+  set edge_pattern [expr {$edge eq "^" ? "\\^" : $edge}]
+  if {![regexp "\\($clock $edge_pattern\\) r (\\S+):(\\S+) f (\\S+):(\\S+)" $text -> rise_early rise_late fall_early fall_late]} {
+    error "no arrival of $clock $edge at [get_full_name $pin]"
+  }
+  return [list $rise_late $fall_late]
+}
+proc lane_gap {lane scene} {
+  global half_period
+  set block [ord::get_db_block]
+  set arrivals {}
+  foreach port [get_ports [list "lane_data\\\[*\\\]" "lane_ctl\\\[*\\\]" "lane_valid\\\[$lane\\\]"]] {
+    set name [get_full_name $port]
+    regexp {\[(\d+)\]} $name -> bit
+    if {([string match lane_data* $name] && $bit / 128 != $lane) || ([string match lane_ctl* $name] && $bit / 4 != $lane)} {
+      continue
+    }
+    lappend arrivals {*}[lsearch -all -inline -not -exact [late_arrival $port core_clk ^ $scene] ---]
+  }
+  set clock_net [[$block findBTerm "lane_fclk\[$lane\]"] getNet]
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  set clock_rise [lindex [late_arrival [get_pins $driver] core_clk v $scene] 0]
+  return [expr {[mean $arrivals] - ($clock_rise - $half_period)}]
+}
+foreach lane {0 1 2 3} {
+  set gap [lane_gap $lane SS]
+  set delay_count 0
+  while {$gap > $lane_delay_step / 2.0 && $delay_count < 10} {
+    set clock_net [[$block findBTerm "lane_fclk\[$lane\]"] getNet]
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [get_cells [[$iterm getInst] getName]]
+      }
+    }
+    unset_dont_touch $driver
+    set delay_buffer [insert_buffer -buffer_cell $lane_delay_buffer -net [$clock_net getName] \
+      -buffer_name lane${lane}_clock_delay -net_name lane${lane}_clock_delayed]
+    set_dont_touch [list $driver $delay_buffer]
+    incr delay_count
+    estimate_parasitics -placement
+    set gap [lane_gap $lane SS]
+  }
+  puts [format "cts: lane %d clock behind %d delay buffers, data %.1f ps after it at SS and %.1f at FF" \
+    $lane $delay_count $gap [lane_gap $lane FF]]
+}
 
 # detailed placement
 detailed_placement

@@ -120,3 +120,9 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 gds: $(FINAL_GDS)
 
 .PHONY: route final gds
+
+# core_clk insertion and skew on the final views
+clock-report: $(FINAL_DEF)
+	$(PNR) scripts/clock_report.tcl
+
+.PHONY: clock-report

@@ -99,6 +99,7 @@ set ff_lib_files [lmap lib $lib_files {string map {_SS_ _FF_} $lib}]
 dict set corner_lib_files FF $ff_lib_files
 
 # clock tree
+set port_buffer BUFx2_ASAP7_75t_L
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_lane_buffer BUFx24_ASAP7_75t_L
@@ -111,6 +112,8 @@ set macro_clock_lead 50
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set cfg_clock_window 30
 set cfg_delay_buffer BUFx4_ASAP7_75t_L
+set lane_delay_buffer BUFx4_ASAP7_75t_L
+set lane_delay_step 20
 set hold_margin 10
 
 # routing

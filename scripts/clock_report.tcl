@@ -1,0 +1,147 @@
+# core_clk insertion delay and skew at SS and FF, registers and SRAMs apart, from the final layout
+
+set script [file normalize [info script]]
+set project [file dirname [file dirname $script]]
+set corners {SS FF}
+
+# one session a corner
+if {![info exists ::env(CLOCK_CORNER)]} {
+    set failed 0
+    foreach corner $corners {
+        set ::env(CLOCK_CORNER) $corner
+        set status [catch {exec [info nameofexecutable] -no_init -no_splash -exit $script 2>@1} output]
+        puts [join [lsearch -all -inline -not -regexp [split $output \n] {^\[(INFO|WARNING)|^read |^generated-by|^  DFF|^child process exited}] \n]
+        if {$status} {
+            set failed 1
+        }
+    }
+    puts [expr {$failed ? "clock report: FAIL" : "clock report: PASS"}]
+    exit $failed
+}
+set corner $::env(CLOCK_CORNER)
+
+# limits at the registers, in ps
+set insertion_limit 350.0
+set skew_limit 80.0
+
+# inputs
+# CLOCK_DEF, CLOCK_SPEF (with %s for the corner) and CLOCK_SDC point elsewhere.
+set def $project/build/lenana_txf/final/lenana_txf.def
+if {[info exists ::env(CLOCK_DEF)]} {
+    set def $::env(CLOCK_DEF)
+}
+set spef_pattern $project/build/lenana_txf/final/lenana_txf.%s.spef
+if {[info exists ::env(CLOCK_SPEF)]} {
+    set spef_pattern $::env(CLOCK_SPEF)
+}
+set spef [format $spef_pattern $corner]
+set sdc $project/constraints/func.sdc
+if {[info exists ::env(CLOCK_SDC)]} {
+    set sdc $::env(CLOCK_SDC)
+}
+set platform $::env(FLOW_HOME)/platforms/asap7
+foreach path [list $def $spef $sdc $platform] {
+    if {![file exists $path]} {
+        puts "clock report $corner: FAIL, missing input $path"
+        exit 1
+    }
+}
+
+# views
+set macros {fakeregfile_64x64 fakeram7_128x64 fakeram_256x64 fakeram7_64x256}
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+}
+# The first Liberty sets the units, so the standard cells (ps) go ahead of the macros (ns).
+foreach vt {LVT RVT SLVT} {
+    foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz AO_%s_%s_nldm_211120.lib.gz
+                   OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+    }
+}
+foreach macro $macros {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# layout and constraints
+read_def $def
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $sdc
+
+# Late rising arrival of a clock at a pin, as report_arrival prints it.
+proc clock_arrival {pin clock} {
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {![regexp "\\($clock \\^\\) r \\S+:(\\S+)" $text -> late] || ![string is double -strict $late]} {
+        return {}
+    }
+    return $late
+}
+
+# clock pins by kind
+# Arrivals are late, with the constraints' derates, so insertion reads at its longest. Skew is
+# the spread of those arrivals over the pins of one kind.
+set rows {}
+foreach clock {core_clk cfg_clk} {
+    set arrivals [dict create registers {} SRAMs {}]
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -cells] -filter "direction == input"] {
+        if {![get_property $pin is_register_clock]} {
+            continue
+        }
+        set arrival [clock_arrival $pin $clock]
+        if {$arrival eq {}} {
+            continue
+        }
+        set kind registers
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $macros} {
+            set kind SRAMs
+        }
+        dict lappend arrivals $kind [list $arrival [get_full_name $pin]]
+    }
+    dict for {kind list} $arrivals {
+        if {![llength $list]} {
+            continue
+        }
+        set sorted [lsort -real -index 0 $list]
+        lassign [lindex $sorted 0] earliest first_pin
+        lassign [lindex $sorted end] latest last_pin
+        set sum 0.0
+        foreach entry $sorted {
+            set sum [expr {$sum + [lindex $entry 0]}]
+        }
+        lappend rows [list $clock $kind [llength $sorted] $earliest [expr {$sum / [llength $sorted]}] \
+            $latest [expr {$latest - $earliest}] $first_pin $last_pin]
+    }
+}
+
+set failed 0
+puts [format "clock insertion and skew at %s, in ps" $corner]
+puts [format "%-9s %-9s %6s %8s %8s %8s %8s  %s" clock pins count earliest mean latest skew "latest pin"]
+foreach row $rows {
+    lassign $row clock kind count earliest mean latest skew first_pin last_pin
+    puts [format "%-9s %-9s %6d %8.1f %8.1f %8.1f %8.1f  %s" $clock $kind $count $earliest $mean $latest $skew $last_pin]
+    if {$clock eq "core_clk" && $kind eq "registers"} {
+        set register_mean $mean
+        set register_row $row
+        if {$latest > $insertion_limit || $skew > $skew_limit} {
+            set failed 1
+        }
+    }
+}
+if {![info exists register_row]} {
+    puts "clock report $corner: FAIL, no register of core_clk is timed"
+    exit 1
+}
+foreach row $rows {
+    lassign $row clock kind count earliest mean
+    if {$clock ne "core_clk" || $kind ne "registers"} {
+        puts [format "%s %s: mean %.1f ps from the core_clk registers' mean" $clock $kind [expr {$mean - $register_mean}]]
+    }
+}
+puts [format "limits: insertion at most %.0f and skew at most %.0f at the core_clk registers" $insertion_limit $skew_limit]
+puts "clock report $corner: [expr {$failed ? "FAIL" : "PASS"}]"
+exit $failed
