@@ -6,10 +6,15 @@ patience = 3
 # core_clk and cfg_clk come from one PLL, 2:1 with aligned rising edges, and their paths are timed
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# the final views; -D final=FOLDER points a run at a saved copy
+[vars]
+final = "build/lenana_txf/final"
+synthesized = "build/lenana_txf/synth/lenana_txf.v"
+
 [files]
-synth = "build/lenana_txf/synth/lenana_txf.v"
-def = "build/lenana_txf/final/lenana_txf.def"
-gds = "build/lenana_txf/final/lenana_txf.gds"
+synth = "$synthesized"
+def = "$final/lenana_txf.def"
+gds = "$final/lenana_txf.gds"
 
 # macros: the kit's views, with behavioural models of our own
 [[macro]]
