@@ -20,10 +20,25 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# input buffers
+# port buffers
 # Every switching input gets a buffer at its pin, so no port drives logic directly. The
-# clock and case-analysis inputs are left out.
+# clock and case-analysis inputs are left out. Outputs already leave through a buffer or
+# an inverter, except the readies and valids that the reset gates.
 buffer_ports -inputs -buffer_cell $port_buffer
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![regexp {^(BUF|INV|TIE)} [[[$iterm getInst] getMaster] getName]]} {
+      set box [$bterm getBBox]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      insert_buffer -buffer_cell $port_buffer -net [$net getName] -location $location \
+        -buffer_name output_buf -net_name output
+    }
+  }
+}
 
 proc center_of {insts} {
   set x 0.0
@@ -251,15 +266,16 @@ foreach entry $macro_buffers {
 # The configuration tree is short, so delay buffers ahead of the test clock mux bring
 # its registers to the mean arrival of core_clk's.
 proc mean_register_arrival {clock scene} {
-  set pins [get_pins -of_objects [all_registers -clock $clock -cells] -filter "direction == input"]
+  set pins [all_registers -clock $clock -clock_pins]
   set arrivals {}
   set step [expr {max(1, [llength $pins] / 300)}]
   for {set index 0} {$index < [llength $pins]} {incr index $step} {
-    set pin [lindex $pins $index]
-    if {[get_property $pin is_register_clock]
-        && ![catch {clock_arrival [get_full_name $pin] $clock $scene} arrival]} {
+    if {![catch {clock_arrival [get_full_name [lindex $pins $index]] $clock $scene} arrival]} {
       lappend arrivals $arrival
     }
+  }
+  if {![llength $arrivals]} {
+    error "cts: no register of $clock is timed"
   }
   return [mean $arrivals]
 }
