@@ -1,7 +1,7 @@
 Runs
 ====
 
-Slacks are at SS in the functional mode. Before the clock tree they are taken with ideal clocks and estimated parasitics. Overflow is the global router's, in tracks.
+Slacks are in the functional mode. Setup is at SS, and hold at SS before the clock tree and at the worse of SS and FF from the tree on. Before the clock tree slacks are taken with ideal clocks and estimated parasitics, and from the final views on with extracted parasitics. Overflow is the global router's, in tracks, and DRC counts the router's markers after fill.
 
 .. list-table::
    :header-rows: 1
@@ -22,3 +22,27 @@ Slacks are at SS in the functional mode. Before the clock tree they are taken wi
      - 0
      - not run
      - 12,056
+   * - `First clock trees <clock_tree_first.rst>`_
+     - clock tree
+     - +31.8
+     - 0
+     - +9.5
+     - —
+     - not run
+     - 12,369
+   * - `First routed block <routed_block_first.rst>`_, commit a5d729a
+     - final views, GDS
+     - +29.2
+     - 0
+     - +3.7
+     - 0
+     - 1
+     - 12,448
+   * - `First routed block <routed_block_first.rst>`_, commit be8ec60
+     - final views, GDS
+     - +77.9
+     - 0
+     - +4.6
+     - 0
+     - 1
+     - 12,466

@@ -1,0 +1,98 @@
+First routed block
+==================
+
+We took the block from the clock tree through ``make gds`` (``flow/route.tcl``, ``flow/final.tcl`` and ``flow/gds.py``) three times, first at commit a5d729a and last at be8ec60. From placement to GDS takes about 2 min with four threads: 45 s for the tree and its repair, 30 s for routing (8 s of it detailed routing), 10 s for fill and the views, and 40 s for the GDS merge. Global routing ended with no overflow each time, and the tightest gcell stayed near 120% of what the detailed router can fill, beside the schedule and pilot SRAMs. Timing repair on the global routes added about 720 hold buffers. Slacks below come from the final stage with extracted parasitics, setup at SS and hold at FF.
+
+Lane window
+-----------
+
+The lane window and skew report (``scripts/lane_window.tcl``) failed on the first routed block. The window itself was wide, but each lane clock ran 84 ps ahead of its data at SS::
+
+   lane    before    after     skew  worst before     worst after
+   0        337.1    469.1     86.1  lane_data[91]    lane_data[79]
+   3        334.1    473.2     89.0  lane_data[388]   lane_data[385]
+   lane window SS: FAIL
+
+A lane bit leaves through its flop's clock-to-output (75 ps at SS) and the output inverter (58 ps), while the lane clock passes only the INVx2 of ``txf_lane_clock``. The clock stage now adds BUFx4 cells between that inverter and the pin until the clock's rising edge, less half a period, meets the lane's mean data arrival at SS. Four buffers did it in every lane, and because the buffers scale with the corner as the flops do, FF came out within 8 ps as well. The window is then nearly even on both sides.
+
+Port buffers
+------------
+
+The sign-off command failed ``electrical`` on the first block because 67 inputs (the AXI addresses, data, strobes and handshakes) drove logic straight from their pins. ``buffer_ports -inputs`` in the clock stage cured those, and the next run named the four outputs that the synchronized reset gates (``axi_arready``, ``axi_awready``, ``axi_bvalid``, ``axi_rvalid``). They now get a buffer at their pins too.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - a5d729a
+     - be8ec60
+   * - WNS at SS (ps)
+     - +29.2
+     - +77.9
+   * - worst hold at SS / FF (ps)
+     - +24.3 / +3.7
+     - +28.5 / +4.6
+   * - lane skew at SS, worst lane / across lanes (ps)
+     - 89.0 / 94.1
+     - 46.7 / 50.2
+   * - lane skew at FF, worst lane / across lanes (ps)
+     - 50.1 / 53.9
+     - 20.1 / 23.8
+   * - narrowest lane window at SS (ps)
+     - 334.1
+     - 382.9
+   * - ``core_clk`` insertion at the registers, SS / FF (ps)
+     - 268.0 / 167.0
+     - 268.1 / 167.4
+   * - ``core_clk`` skew at the registers, SS / FF (ps)
+     - 27.3 / 21.2
+     - 27.6 / 21.2
+   * - cells (without taps and fill), SLVT share
+     - 41,268, 2.2%
+     - 41,294, 2.3%
+   * - router markers after fill
+     - 1
+     - 1
+
+The WNS rose because the lane outputs were the worst setup paths until their clock moved later. Insertion and skew come from ``scripts/clock_report.tcl``, as the latest late arrival and the spread of late arrivals over the 8,160 register clock pins. The SRAM clock pins arrive 10 ps (SS) and 7 ps (FF) ahead of the registers' mean, and the configuration registers 13 ps and 14 ps ahead.
+
+Router marker
+-------------
+
+One metal spacing marker on M4 stays after every route, between the net on ``rd_out[0]`` of the pilot SRAM and the schedule SRAM below it::
+
+   violation type: Metal Spacing
+       srcs: net:_5208_ inst:u_sequencer.u_fetch.u_sram.u_ram
+       bbox = (119.8950, 23.7600) - (119.9190, 23.8080) on Layer M4
+
+The floorplan stacks the pilot SRAM flush on the schedule SRAM, and ``rd_out[0]`` lies 48 nm above the pilot's bottom edge, so any wire that leaves it is too close to the schedule SRAM's obstruction. The router warns of it (DRT-9934). In a scratch copy of the flow with the pilot SRAM 1.08 um (two rows) higher, the route ended with no marker, WNS +56.9 ps and hold +5.2 ps. That gap belongs in the macro placement.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Layout
+     - Verdict
+   * - slack, electrical, clocks
+     - a5d729a
+     - slack and clocks passed, electrical failed on 67 input ports
+   * - slack, electrical, clocks
+     - dfc9b20
+     - slack passed, electrical failed on 4 output ports
+   * - slack, electrical, clocks
+     - be8ec60
+     - see below
+   * - placement, macros, grid, routing
+     - be8ec60
+     - placement, macros and grid passed, see below for routing
+
+Not checked
+-----------
+
+The SS and FF SPEF files hold the same values, because the kit has one set of extraction rules. Every slack that touches an SRAM rests on its typical-only Liberty and is an estimate. DRC, LVS, antennas, power and IR drop were not run on this layout, and neither was the full sign-off.
