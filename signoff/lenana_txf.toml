@@ -94,14 +94,6 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "Each raw reset goes only into the first stage of its own two-flop synchronizer (txf_reset_sync), clocked in its domain, which asserts and releases on that clock."
 
-# In shift, test_mode holds both synchronized resets inactive and scan_en makes the synchronizer flops shift,
-# so the raw resets reach nothing that is captured.
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "In shift test_mode holds the synchronized resets inactive and the synchronizer flops take SI, so the raw resets reach no captured input."
-
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
