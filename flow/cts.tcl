@@ -96,7 +96,6 @@ puts "cts: [llength $macro_clock_iterms] SRAM clock pins taken off core_clk"
 # Each lane's launch registers and its clock inverter get one buffer of their own, at
 # the centre of the lane strip, so that the lane clock and its data share every cell
 # of the tree above it.
-set core_clock_net [$block findNet core_clk]
 foreach lane {0 1 2 3} {
   set names [list "lane_valid\[$lane\]"]
   for {set bit [expr {128 * $lane}]} {$bit < 128 * $lane + 128} {incr bit} {
@@ -125,7 +124,6 @@ foreach lane {0 1 2 3} {
   puts "cts: lane $lane branch with [llength $load_pins] sinks"
 }
 
-
 # tree
 # The lane buffers are leaf gates, so the builder keeps them and balances the lane
 # registers behind them against the rest of the tree.
@@ -140,13 +138,23 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 create_ndr -name clock_double -width [list $clock_ndr_layers *2] -spacing [list $clock_ndr_layers *2]
 assign_ndr -ndr clock_double -all_clocks
 
-# Late rising arrival of a clock at a pin, as report_arrival prints it.
-proc clock_arrival {pin_name clock scene} {
+# Late arrivals at a pin, rise and fall, for one edge of a clock as report_arrival prints
+# them, and the late rising arrival of a clock at a register or macro clock pin.
+proc late_arrivals {pin clock edge scene} {
   with_output_to_variable text {
-    report_arrival -scene $scene -digits 2 [get_pins $pin_name]
+    report_arrival -scene $scene -digits 2 $pin
   }
-  if {![regexp "\\($clock \\^\\) r \\S+:(\\S+)" $text -> late] || ![string is double -strict $late]} {
-    error "no arrival of $clock at $pin_name"
+  set edge_pattern [expr {$edge eq "^" ? "\\^" : $edge}]
+  if {![regexp "\\($clock $edge_pattern\\) r (\\S+):(\\S+) f (\\S+):(\\S+)" $text -> rise_early rise_late fall_early fall_late]} {
+    error "no arrival of $clock $edge at [get_full_name $pin]"
+  }
+  return [list $rise_late $fall_late]
+}
+
+proc clock_arrival {pin_name clock scene} {
+  set late [lindex [late_arrivals [get_pins $pin_name] $clock ^ $scene] 0]
+  if {![string is double -strict $late]} {
+    error "no rising arrival of $clock at $pin_name"
   }
   return $late
 }
@@ -324,22 +332,12 @@ repair_timing -hold -hold_margin $hold_margin
 
 # lane clock delay
 # A lane bit leaves through its flop and an inverter, while the lane clock passes one
-# inverter, so buffers go between that inverter and the pin until the clock's edge, less
-# half a period, meets the lane's mean data arrival at SS. This follows timing repair, which
-# resizes the cells on the data side. The timer is asked for core_clk
-# at the last cell before the pin, because a generated clock's latency mixes the corners
-# in a session that holds both.
+# inverter. Buffers go between that inverter and the pin until the clock's rising edge,
+# less half a period, meets the lane's mean data arrival at SS. This follows timing
+# repair, which resizes the data side. The timer is asked for core_clk at the last cell
+# before the pin, because a generated clock's latency mixes the corners in a session
+# that holds both.
 set half_period [expr {[get_property [get_clocks core_clk] period] / 2.0}]
-proc late_arrival {pin clock edge scene} {
-  with_output_to_variable text {
-    report_arrival -scene $scene -digits 2 $pin
-  }
-  set edge_pattern [expr {$edge eq "^" ? "\\^" : $edge}]
-  if {![regexp "\\($clock $edge_pattern\\) r (\\S+):(\\S+) f (\\S+):(\\S+)" $text -> rise_early rise_late fall_early fall_late]} {
-    error "no arrival of $clock $edge at [get_full_name $pin]"
-  }
-  return [list $rise_late $fall_late]
-}
 proc lane_gap {lane scene} {
   global half_period
   set block [ord::get_db_block]
@@ -350,7 +348,7 @@ proc lane_gap {lane scene} {
     if {([string match lane_data* $name] && $bit / 128 != $lane) || ([string match lane_ctl* $name] && $bit / 4 != $lane)} {
       continue
     }
-    lappend arrivals {*}[lsearch -all -inline -not -exact [late_arrival $port core_clk ^ $scene] ---]
+    lappend arrivals {*}[lsearch -all -inline -not -exact [late_arrivals $port core_clk ^ $scene] ---]
   }
   set clock_net [[$block findBTerm "lane_fclk\[$lane\]"] getNet]
   foreach iterm [$clock_net getITerms] {
@@ -358,7 +356,7 @@ proc lane_gap {lane scene} {
       set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
   }
-  set clock_rise [lindex [late_arrival [get_pins $driver] core_clk v $scene] 0]
+  set clock_rise [lindex [late_arrivals [get_pins $driver] core_clk v $scene] 0]
   return [expr {[mean $arrivals] - ($clock_rise - $half_period)}]
 }
 foreach lane {0 1 2 3} {

@@ -35,9 +35,6 @@ foreach net [$block getNets] {
 set_dont_touch $clock_cells
 
 # global route
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 global_route -verbose -congestion_report_file [file join $stage_dir congestion.rpt]
 
 # repair on global routes
@@ -62,9 +59,7 @@ foreach corner $corners {
 }
 
 # detailed route
-set_thread_count $route_thread_count
 detailed_route -output_drc [file join $stage_dir route_drc.rpt] -verbose 1
-set_thread_count $thread_count
 check_antennas -report_file [file join $stage_dir antenna.rpt]
 
 # results

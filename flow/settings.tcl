@@ -90,7 +90,7 @@ set scan_chain_count 16
 set scan_balance 0.05
 
 # corners
-# Setup is repaired at SS alone, hold at SS and FF. The SRAMs have one typical view, read at both.
+# Timing is repaired at both corners. The SRAMs have one typical view, read at both.
 set corners {SS FF}
 set corner_lib_files [dict create SS $lib_files]
 # The FF files are named after their SS twins, because the kit has a second, newer FF
@@ -108,7 +108,6 @@ set clock_max_skew 40
 set clock_buffer_distance 70
 set clock_ndr_layers M5:M7
 set macro_clock_pins {clk rclk wclk}
-set macro_clock_lead 50
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set cfg_clock_window 30
 set cfg_delay_buffer BUFx4_ASAP7_75t_L
@@ -118,8 +117,6 @@ set hold_margin 10
 
 # routing
 set rcx_rules [file join $platform_dir rcx_patterns.rules]
-set route_layer_adjustments {}
-set route_thread_count 8
 
 # fill and final views
 # The filler of a gap must match the threshold implant of the cells beside it, so every
