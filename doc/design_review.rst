@@ -56,7 +56,7 @@ The plan was reviewed against the statement of work before design work began, by
      - During an underrun the reader re-read row p+1 every cycle, including the cycle in which that row was written.
      - minor
      - A row is read only from the cycle after its write, and a data token fires only when its upper row was read in the previous cycle.
-     - underrun run with the source stalling one row at a time, and an assertion in the bank model that the ports never meet on one address (planned)
+     - underrun run with the source stalling one row at a time, and an assertion in the gearbox that a bank's two ports never meet on one address (planned)
    * - 10
      - The write of ``ENABLE`` and an AXI read of a schedule entry completed at one edge, and the sequencer's first fetch and the table read drove one 1RW port together.
      - minor

@@ -25,9 +25,4 @@ module fakeregfile_64x64 (
     end
   end
 
-  // The macro gives no defined result when both ports use one row in a cycle.
-  // Unknown enables before the first reset are not counted as a collision.
-  port_collision : assert property (@(posedge rclk)
-    !(wen_in === 1'b1 && ren_in === 1'b1 && waddr_in === raddr_in));
-
 endmodule
