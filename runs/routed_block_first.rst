@@ -73,6 +73,8 @@ The floorplan stacks the pilot SRAM flush on the schedule SRAM, and ``rd_out[0]`
 Sign-off
 --------
 
+The groups below ran on the final DEF and GDS of each commit, each in its own output folder. The timing groups take 10 to 20 min because ``clocks`` times both modes at three corners.
+
 .. list-table::
    :header-rows: 1
 
@@ -81,18 +83,23 @@ Sign-off
      - Verdict
    * - slack, electrical, clocks
      - a5d729a
-     - slack and clocks passed, electrical failed on 67 input ports
+     - slack and clocks passed, electrical failed on 67 input ports (setup +44.0 ps, hold +3.5 ps)
    * - slack, electrical, clocks
      - dfc9b20
-     - slack passed, electrical failed on 4 output ports
+     - slack and clocks passed, electrical failed on 4 output ports (setup +95.4 ps, hold +3.9 ps)
    * - slack, electrical, clocks
      - be8ec60
-     - see below
+     - all three passed (setup +92.0 ps, hold +3.6 ps)
    * - placement, macros, grid, routing
      - be8ec60
-     - placement, macros and grid passed, see below for routing
+     - placement, macros and grid passed, routing failed on the one M4 marker
+   * - antenna, drc, lvs
+     - be8ec60
+     - drc and lvs passed, antenna not applicable (the kit has no antenna rules)
+
+The sign-off command's DRC ran on 57 of the die's 285 windows. Its LVS takes the SRAMs as black boxes from their LEF pins, because the kit ships no layout for them and the GDS merge leaves them as empty cells. The final netlist was also proved equal to the RTL by the equivalence checker, with scan shift held off and the SRAMs compared at their pins, which covers the SRAM clocks that the clock stage moves onto the tree.
 
 Not checked
 -----------
 
-The SS and FF SPEF files hold the same values, because the kit has one set of extraction rules. Every slack that touches an SRAM rests on its typical-only Liberty and is an estimate. DRC, LVS, antennas, power and IR drop were not run on this layout, and neither was the full sign-off.
+The SS and FF SPEF files hold the same values, because the kit has one set of extraction rules. Every slack that touches an SRAM rests on its typical-only Liberty and is an estimate. Power, IR drop and the full sign-off were not run on this layout.
