@@ -110,7 +110,10 @@ GDS_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(LEF_DIR)/a
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
 
-$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+$(FINAL_DIR)/gds.sha: $(FINAL_DEF) FORCE
+	@$(call stamp,$(FINAL_DEF) flow/gds.py,$(GDS_LEFS) $(CELL_GDS))
+
+$(FINAL_GDS): $(FINAL_DIR)/gds.sha
 	rm -f $@
 	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --cells ,$(CELL_GDS)) --allow-empty '^fake' \

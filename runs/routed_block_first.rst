@@ -3,6 +3,11 @@ First routed block
 
 We took the block from the clock tree through ``make gds`` (``flow/route.tcl``, ``flow/final.tcl`` and ``flow/gds.py``) three times, first at commit a5d729a and last at be8ec60. From placement to GDS takes about 2 min with four threads: 45 s for the tree and its repair, 30 s for routing (8 s of it detailed routing), 10 s for fill and the views, and 40 s for the GDS merge. Global routing ended with no overflow each time, and the tightest gcell stayed near 120% of what the detailed router can fill, beside the schedule and pilot SRAMs. Timing repair on the global routes added about 720 hold buffers. Slacks below come from the final stage with extracted parasitics, setup at SS and hold at FF.
 
+.. image:: lenana_txf_route.png
+   :width: 50%
+
+The picture shows the routed DEF of be8ec60 without the supply nets, drawn by OpenROAD's ``save_image``.
+
 Lane window
 -----------
 
