@@ -16,6 +16,7 @@ module txf_fec_in (
   logic accept;
   logic in_clk;
   logic room;
+  logic [6:0] in_flight;
 
   // Handshake
   assign fec_ready = ready_q & rst_n;
@@ -51,9 +52,11 @@ module txf_fec_in (
   end
 
   // Ready for the next cycle
-  // The row taken at this edge and one more at the next may both be in
-  // flight before this decision is seen, so we keep two rows in hand.
-  assign room = wr_valid ? (gbx_rows_held <= 7'd61) : (gbx_rows_held <= 7'd62);
+  // The row in the input register and the row taken at this edge are both
+  // still to be written, and one more can be taken at the next edge, so the
+  // gearbox fills to exactly 64 rows and no further.
+  assign in_flight = {6'd0, wr_valid} + {6'd0, accept};
+  assign room = (gbx_rows_held + in_flight) <= 7'd63;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
