@@ -110,6 +110,7 @@ foreach lane {0 1 2 3} {
     error "cts: no clock inverter for lane $lane"
   }
   lappend insts $inverter
+  set lane_fixed {}
   set load_pins {}
   foreach inst $insts {
     set pin_name [expr {$inst eq $inverter ? "A" : "CLK"}]
@@ -118,9 +119,29 @@ foreach lane {0 1 2 3} {
     }
     lappend load_pins [get_pins "[$inst getName]/$pin_name"]
   }
+  # One master for every launch register and every pin driver of the lane, kept from
+  # repair, so that its 133 paths stay alike. Repair had mixed three flavours into them
+  # and spread the data over 54 ps at SS.
+  foreach inst $insts {
+    if {$inst ne $inverter} {
+      replace_cell [get_cells [$inst getName]] $lane_register_master
+    }
+  }
+  foreach name $names {
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      if {![string match INV* [[[$iterm getInst] getMaster] getName]]} {
+        error "cts: $name is not driven by an inverter"
+      }
+      replace_cell [get_cells [[$iterm getInst] getName]] $lane_driver_master
+      lappend lane_fixed [get_cells [[$iterm getInst] getName]]
+    }
+  }
   set lane_buffer [insert_buffer -buffer_cell $clock_lane_buffer -load_pins $load_pins \
     -location [center_of $insts] -buffer_name lane${lane}_clock_buf -net_name lane${lane}_clock]
-  set_dont_touch $lane_buffer
+  set_dont_touch [concat $lane_buffer $lane_fixed [lmap inst $insts {get_cells [$inst getName]}]]
   puts "cts: lane $lane branch with [llength $load_pins] sinks"
 }
 
@@ -163,6 +184,11 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# A clock gate has a CLK pin too, but it is reached well before the registers.
+proc is_register {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"}]
+}
+
 # SRAM clock pins onto the register tree
 # Each macro gets a buffer of its own, fed from the input net of the nearest free leaf
 # buffer. It then runs ahead of the registers by about the leaf's delay less its own,
@@ -179,7 +205,7 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach iterm [$output_net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] findITerm CLK] ne "NULL"} {
+    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
       lappend leaf_buffers $inst
       break
     }
@@ -243,7 +269,7 @@ foreach entry $macro_buffers {
   lassign $entry macro_buffer leaf load_pins
   set register_pin {}
   foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
       set register_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       break
     }
@@ -251,18 +277,22 @@ foreach entry $macro_buffers {
   set register_arrival [clock_arrival $register_pin core_clk SS]
   set pin_name [get_full_name [lindex $load_pins 0]]
   set lead [expr {$register_arrival - [clock_arrival $pin_name core_clk SS]}]
-  # A macro that comes late moves one level up the tree, once.
+  # A macro that comes late moves one level up the tree, unless that puts it further
+  # ahead than the lead allows.
   if {$lead < 0} {
-    set feed [[$macro_buffer findITerm A] getNet]
-    foreach iterm [$feed getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set upper_net [[[$iterm getInst] findITerm A] getNet]
-      }
-    }
-    [$macro_buffer findITerm A] disconnect
-    [$macro_buffer findITerm A] connect $upper_net
+    set buffer_input [get_pins "[$macro_buffer getName]/A"]
+    set feed [get_nets -of_objects $buffer_input]
+    set upper_driver [get_cells -of_objects [get_pins -of_objects $feed -filter "direction == output"]]
+    set upper_net [get_nets -of_objects [get_pins -of_objects $upper_driver -filter "direction == input"]]
+    disconnect_pin $feed $buffer_input
+    connect_pin $upper_net $buffer_input
     estimate_parasitics -placement
-    set lead [expr {$register_arrival - [clock_arrival $pin_name core_clk SS]}]
+    set upper_lead [expr {$register_arrival - [clock_arrival $pin_name core_clk SS]}]
+    if {$upper_lead > $macro_clock_lead} {
+      disconnect_pin $upper_net $buffer_input
+      connect_pin $feed $buffer_input
+      estimate_parasitics -placement
+    }
   }
   foreach pin $load_pins {
     puts [format "cts: %s %.1f ps ahead of its neighbour registers at SS" [get_full_name $pin] \
@@ -328,6 +358,8 @@ foreach net [$block getNets] {
 set_dont_touch $clock_cells
 puts "cts: [llength $clock_cells] cells of the clock network kept as they are"
 repair_timing -setup
+# The lane pins are left to the lane window report, as in the routing stage.
+set_false_path -hold -to [get_ports {lane_data[*] lane_ctl[*] lane_valid[*]}]
 repair_timing -hold -hold_margin $hold_margin
 
 # lane clock delay

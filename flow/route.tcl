@@ -34,6 +34,14 @@ foreach net [$block getNets] {
 }
 set_dont_touch $clock_cells
 
+# lane pins out of hold repair
+# With both corners in one session a generated clock's latency mixes them, which showed
+# hold misses on the lane pins that the lane window report, one corner at a time, does not
+# see. Repair then put a buffer into 95 of a lane's 133 paths and widened its skew, so the
+# lane pins are left to that report.
+set lane_pins [get_ports {lane_data[*] lane_ctl[*] lane_valid[*]}]
+set_false_path -hold -to $lane_pins
+
 # global route
 global_route -verbose -congestion_report_file [file join $stage_dir congestion.rpt]
 

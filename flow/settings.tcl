@@ -103,17 +103,21 @@ set port_buffer BUFx2_ASAP7_75t_L
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_lane_buffer BUFx24_ASAP7_75t_L
+set lane_register_master SDFHx1_ASAP7_75t_L
+set lane_driver_master INVx3_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 40
 set clock_buffer_distance 70
 set clock_ndr_layers M5:M7
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_lead 50
 set cfg_clock_window 30
 set cfg_delay_buffer BUFx4_ASAP7_75t_L
 set lane_delay_buffer BUFx4_ASAP7_75t_L
 set lane_delay_step 20
-set hold_margin 10
+# Extraction read hold up to 12 ps worse than the global routes on the scan inputs.
+set hold_margin 15
 
 # routing
 set rcx_rules [file join $platform_dir rcx_patterns.rules]
