@@ -107,11 +107,11 @@ module txf_gearbox (
   // The banks give no defined result when both ports use one row in a cycle.
   // This is checked here rather than in the macro model, because gate-level
   // runs start the model from random state before any reset has acted.
-  bank_ports_apart : assert property (@(posedge core_clk) disable iff (!rst_n)
+  bank_ports_apart : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     !(wr_valid && read_enable && wr_addr == read_row));
 
   // Writes land on the first row past those held
-  write_order : assert property (@(posedge core_clk) disable iff (!rst_n)
+  write_order : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     wr_valid |-> (wr_addr == row + held[5:0] && held <= 7'd63));
 
 endmodule

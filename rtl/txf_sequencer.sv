@@ -306,6 +306,6 @@ module txf_sequencer (
 
   // Checks
   // Pitches 1 to 7 would need more than 16 pilots a word.
-  assert property (@(posedge clk) disable iff (!rst_n) state == Run |-> (pitch == 8'd0 || pitch >= 8'd8));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) state == Run |-> (pitch == 8'd0 || pitch >= 8'd8));
 
 endmodule

@@ -48,6 +48,6 @@ module txf_training (
   assign trn_tbl_rdata = rdata;
 
   // Tables are served only while the framer is idle
-  table_idle : assert property (@(posedge core_clk) disable iff (!rst_n) !(trn_tbl_ce && word_read));
+  table_idle : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) !(trn_tbl_ce && word_read));
 
 endmodule
