@@ -16,7 +16,7 @@ The inputs then missed hold by up to 251 ps, and hold repair added 6,612 buffers
 SRAM clocks
 -----------
 
-The SRAM clock pins are taken off the net before the tree is built and hung on it afterwards. Putting each pin straight onto the input net of the nearest leaf buffer went wrong twice. The gearbox banks on the west edge found a leaf buffer behind the input clock gate, which would have gated the bank clocks. After that was barred, the macro pins and their wires loaded nets that also fed register leaves, so those registers came late and bank 7 ended 47 ps behind its neighbours. Each SRAM now gets a BUFx12f of its own, fed from the input net of the nearest leaf buffer on the free ``core_clk`` tree, or one level higher where that still leaves it late. The banks then run 20 to 37 ps ahead of their neighbouring registers and the table SRAMs 1 to 4 ps ahead.
+The SRAM clock pins are taken off the net before the tree is built and hung on it afterwards. Putting each pin straight onto the input net of the nearest leaf buffer went wrong twice. The gearbox banks on the west edge found a leaf buffer behind the input clock gate, which would have gated the bank clocks. After that was barred, the macro pins and their wires loaded nets that also fed register leaves, so those registers came late and bank 7 ended 47 ps behind its neighbours. Each SRAM now gets a BUFx12f of its own, fed from the input net of the nearest leaf buffer on the free ``core_clk`` tree, or one level higher where that still leaves it late. The banks then run 20 to 37 ps ahead of their neighbouring registers and the table SRAMs 1 to 4 ps ahead. On a later netlist one bank came out 110 ps ahead: its nearest "leaf" drove the input clock gate, which is reached 100 ps before the registers, so the lead was measured against the wrong pin and the bank was moved two levels up. Leaves now count only where they drive registers, and a move up is taken back if it puts a macro more than 50 ps ahead.
 
 The configuration registers behind the test clock mux came 100 ps before the ``core_clk`` registers. Four BUFx4 ahead of the mux bring them within 11 ps.
 

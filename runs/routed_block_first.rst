@@ -1,12 +1,12 @@
 First routed block
 ==================
 
-We took the block from the clock tree through ``make gds`` (``flow/route.tcl``, ``flow/final.tcl`` and ``flow/gds.py``) three times, first at commit a5d729a and last at be8ec60. From placement to GDS takes about 2 min with four threads: 45 s for the tree and its repair, 30 s for routing (8 s of it detailed routing), 10 s for fill and the views, and 40 s for the GDS merge. Global routing ended with no overflow each time, and the tightest gcell stayed near 120% of what the detailed router can fill, beside the schedule and pilot SRAMs. Timing repair on the global routes added about 720 hold buffers. Slacks below come from the final stage with extracted parasitics, setup at SS and hold at FF.
+We took the block from the clock tree through ``make gds`` (``flow/route.tcl``, ``flow/final.tcl`` and ``flow/gds.py``) several times, first at commit a5d729a and last at 0d8faf6. The last run also took in a new netlist, after the FEC input change of commit ad06d12. From placement to GDS takes about 2 min with four threads: 45 s for the tree and its repair, 30 s for routing (8 s of it detailed routing), 10 s for fill and the views, and 40 s for the GDS merge. Global routing ended with no overflow each time, and the tightest gcell stayed near 120% of what the detailed router can fill, beside the schedule and pilot SRAMs. Timing repair on the global routes added about 720 hold buffers at first and 311 once the lane pins were left out of it. Slacks below come from the final stage with extracted parasitics, setup at SS and hold at both corners.
 
 .. image:: lenana_txf_route.png
    :width: 50%
 
-The picture shows the routed DEF of be8ec60 without the supply nets, drawn by OpenROAD's ``save_image``.
+The picture shows the routed DEF of 0d8faf6 without the supply nets, drawn by OpenROAD's ``save_image``.
 
 Lane window
 -----------
@@ -19,6 +19,21 @@ The lane window and skew report (``scripts/lane_window.tcl``) failed on the firs
    lane window SS: FAIL
 
 A lane bit leaves through its flop's clock-to-output (75 ps at SS) and the output inverter (58 ps), while the lane clock passes only the INVx2 of ``txf_lane_clock``. The clock stage now adds BUFx4 cells between that inverter and the pin until the clock's rising edge, less half a period, meets the lane's mean data arrival at SS. Four buffers did it in every lane, and because the buffers scale with the corner as the flops do, FF came out within 8 ps as well. The window is then nearly even on both sides.
+
+Lane data paths
+---------------
+
+Two later runs widened the lane skew again. In the first, the hold repair on global routes put a BUFx2 between the launch register and the pin inverter of 95 of lane 0's 128 data bits, which delayed those bits by 32 ps. Those lane pins met hold by over 100 ps at each corner. The repair saw misses there because a session with both corners mixes them in a generated clock's latency, as the sign-off notes warn. The lane pins are now left out of hold repair in the flow sessions (``set_false_path -hold`` there, not in the constraints), and the lane window report checks their hold one corner at a time. Without those buffers the lane skew at SS fell to 25 to 34 ps.
+
+In the second, on the new netlist, the lane window failed at SS::
+
+   lane    before    after     skew  worst before     worst after
+   2        385.5    384.3     61.9  lane_data[278]   lane_data[330]
+   lane window SS: FAIL
+
+Timing repair had sized the launch registers and pin inverters of the lanes into all three flavours (SDFHx1 in L, R and SL, INVx2 in SL, L and R), and the data arrivals of lane 0 spread from 367.8 to 421.6 ps. The clock stage now gives every launch register SDFHx1_ASAP7_75t_L and every pin driver INVx3_ASAP7_75t_L, under dont_touch, before the tree is built. Each lane then needed three delay buffers on its clock, and the skew fell to 14 to 26 ps at SS.
+
+The same run showed the worst hold at FF 12 ps lower after extraction than on the global routes, on a scan input (``scan_in[4]`` to ``u_crossbar.l_slots[9]``), so the hold margin of repair went from 10 to 15 ps.
 
 Port buffers
 ------------
@@ -34,35 +49,49 @@ Results
    * - Figure
      - a5d729a
      - be8ec60
+     - 0d8faf6
    * - WNS at SS (ps)
      - +29.2
      - +77.9
+     - +97.3
    * - worst hold at SS / FF (ps)
      - +24.3 / +3.7
      - +28.5 / +4.6
+     - +36.3 / +9.1
    * - lane skew at SS, worst lane / across lanes (ps)
      - 89.0 / 94.1
      - 46.7 / 50.2
+     - 26.0 / 26.2
    * - lane skew at FF, worst lane / across lanes (ps)
      - 50.1 / 53.9
      - 20.1 / 23.8
+     - 14.9 / 15.9
    * - narrowest lane window at SS (ps)
      - 334.1
      - 382.9
+     - 398.4
    * - ``core_clk`` insertion at the registers, SS / FF (ps)
      - 268.0 / 167.0
      - 268.1 / 167.4
+     - 290.8 / 185.7
    * - ``core_clk`` skew at the registers, SS / FF (ps)
      - 27.3 / 21.2
      - 27.6 / 21.2
+     - 31.3 / 27.3
    * - cells (without taps and fill), SLVT share
      - 41,268, 2.2%
      - 41,294, 2.3%
+     - 41,523, 0.7%
+   * - hold buffers
+     - 3,431
+     - 3,458
+     - 3,401
    * - router markers after fill
      - 1
      - 1
+     - 1
 
-The WNS rose because the lane outputs were the worst setup paths until their clock moved later. Insertion and skew come from ``scripts/clock_report.tcl``, as the latest late arrival and the spread of late arrivals over the 8,160 register clock pins. The SRAM clock pins arrive 10 ps (SS) and 7 ps (FF) ahead of the registers' mean, and the configuration registers 13 ps and 14 ps ahead.
+The WNS rose because the lane outputs were the worst setup paths until their clock moved later. Insertion and skew come from ``scripts/clock_report.tcl``, as the latest late arrival and the spread of late arrivals over the register clock pins. On 0d8faf6 the SRAM clock pins arrive 15 ps (SS) and 9 ps (FF) ahead of the registers' mean, and the configuration registers 16 ps and 19 ps ahead.
 
 Router marker
 -------------

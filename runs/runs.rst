@@ -46,3 +46,11 @@ Slacks are in the functional mode. Setup is at SS, and hold at SS before the clo
      - 0
      - 1
      - 12,466
+   * - `First routed block <routed_block_first.rst>`_, commit 0d8faf6
+     - final views, GDS
+     - +97.3
+     - 0
+     - +9.1
+     - 0
+     - 1
+     - 12,458
