@@ -59,4 +59,6 @@ foreach corner $corners {
   report_checks -path_delay min -corner $corner -fields {slew capacitance fanout} \
     > [file join $stage_dir worst_hold_$corner.rpt]
 }
+# Limits are checked with scan_en free, so that its buffer tree is seen too.
+unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators

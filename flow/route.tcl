@@ -46,9 +46,15 @@ set_false_path -hold -to $lane_pins
 global_route -verbose -congestion_report_file [file join $stage_dir congestion.rpt]
 
 # repair on global routes
+# Slew and load are repaired with scan_en free. Under its case analysis the timer gave
+# the scan enable tree ideal edges, while sign-off read 326 ps on it against the kit's
+# 320 ps limit at SS.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -121,6 +121,8 @@ set hold_margin 15
 
 # routing
 set rcx_rules [file join $platform_dir rcx_patterns.rules]
+set route_slew_margin 10
+set route_cap_margin 10
 
 # fill and final views
 # The filler of a gap must match the threshold implant of the cells beside it, so every
