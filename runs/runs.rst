@@ -54,3 +54,11 @@ Slacks are in the functional mode. Setup is at SS, and hold at SS before the clo
      - 0
      - 1
      - 12,458
+   * - `First routed block <routed_block_first.rst>`_, commit 2537f9a
+     - final views, GDS
+     - +97.5
+     - 0
+     - +9.3
+     - 0
+     - 1
+     - 12,458
