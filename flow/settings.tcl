@@ -102,7 +102,9 @@ dict set corner_lib_files FF $ff_lib_files
 set port_buffer BUFx2_ASAP7_75t_L
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set clock_lane_buffer BUFx24_ASAP7_75t_L
+# Each lane buffer drives 134 pins alone, and in LVT their clock slew came to 60.2 ps at
+# TT against a limit of 60 ps.
+set clock_lane_buffer BUFx24_ASAP7_75t_SL
 set lane_register_master SDFHx1_ASAP7_75t_L
 set lane_driver_master INVx3_ASAP7_75t_L
 set clock_wire_layer M5
