@@ -103,18 +103,45 @@ include scripts/checks.mk
 CI_SIGNOFF_ONLY := lock,design,bench
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY)
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY) --out $(BUILD)/signoff/function
 
 ci-early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
 
 ci:
 	@failed=; \
-	for step in ci-function place equiv scan-sim ci-early check-floorplan; do \
+	for step in ci-function place equiv scan-sim ci-early check-floorplan test-check-floorplan \
+		xcheck test-xcheck test-vt-mix; do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; \
 	echo "ci passed"
+
+# lane pin window and skew at SS and FF
+OPENROAD ?= openroad
+
+lane-window: $(FINAL_DEF)
+	$(OPENROAD) -no_init -no_splash -exit scripts/lane_window.tcl
+
+# whole sign-off
+# Every stage to the GDS, the sign-off command on the final views, then our
+# own checks of the targets that it does not measure. Each step runs even
+# when an earlier one failed, and the target fails if any did.
+SIGNOFF_OUT := $(BUILD)/signoff/whole
+
+signoff-run: $(FINAL_GDS) $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+
+signoff:
+	@failed=; \
+	for step in gds signoff-run scan-sim xcheck xcheck-netlist vt-mix lane-window clock-report check-floorplan; do \
+		echo "== $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
+	echo "signoff passed"
+
+.PHONY: lane-window signoff-run signoff
 
 FORCE:
