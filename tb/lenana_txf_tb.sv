@@ -16,8 +16,8 @@ module lenana_txf_tb;
   localparam logic [12:0] PILOT_BASE = 13'h0800;
   localparam logic [12:0] TRAINING_BASE = 13'h1000;
 
-  localparam logic [31:0] INFO_VALUE = 32'h0007_0910;
-  localparam int DENSEST_PITCH = 9;
+  localparam logic [31:0] INFO_VALUE = 32'h0007_0813;
+  localparam int DENSEST_PITCH = 8;
   localparam int GEARBOX_ROWS = 64;
   localparam int MAX_ROWS = 16384;
 
@@ -1258,7 +1258,7 @@ module lenana_txf_tb;
     fec_percent = percent;
   endtask
 
-  // Fill the idle gearbox; the monitor holds fec_ready to "high until full"
+  // fill the idle gearbox, which must take exactly 64 rows
   task automatic fill_gearbox();
     source(FEC_ALWAYS);
     while (held_rows() < GEARBOX_ROWS)
@@ -1366,9 +1366,9 @@ module lenana_txf_tb;
     load_training_row(3);
 
     // the pitch floor, checked after the byte lanes merge
-    wr(PILOT_PITCH, 32'h8);
+    wr(PILOT_PITCH, DENSEST_PITCH - 1);
     wr(PILOT_PITCH, 32'h1);
-    wr(PILOT_PITCH, 32'h0000_0108, 4'b0001);
+    wr(PILOT_PITCH, 32'h0000_0100 | (DENSEST_PITCH - 1), 4'b0001);
     wr(PILOT_PITCH, DENSEST_PITCH);
     wr(PILOT_PITCH, 32'h0000_0700, 4'b0010);
     rd(PILOT_PITCH);
@@ -1789,12 +1789,13 @@ module lenana_txf_tb;
     axi_b_delay = 0;
     axi_r_delay = 0;
 
-    // status and a table read while draining
+    // steady traffic again
     source(FEC_ALWAYS);
     core_wait(200);
     no_bubble = 1'b1;
     core_wait(20);
     no_bubble = 1'b0;
+
     // Each read waits behind the disable, so it is accepted as the words
     // drain. The drain lasts only about nine cycles, so each check applies
     // only when the read was accepted well before the last word left.
