@@ -157,7 +157,7 @@ Pilots
 
 The pilot slots of a superframe take pilot symbols in order. Pilot j (counted from 0 at the superframe start) carries pilot sequence symbol j mod (16 × (``PILOT_LAST_ROW`` + 1)), which is symbol j mod 16 of pilot row ⌊j / 16⌋ mod (``PILOT_LAST_ROW`` + 1).
 
-The densest pitch is ``max(ceil(128 / (XBAR_WINDOW − 1)), 8)``, which is 9 for the planned window of 16. ``PILOT_PITCH`` accepts 0 and the densest pitch up to 255. A write of 1 up to the densest pitch less one ends with SLVERR and no effect.
+The densest pitch is ``max(ceil(128 / (XBAR_WINDOW − 1)), 8)``, which is 8 for the window of 19 that the block is built with. ``PILOT_PITCH`` accepts 0 and the densest pitch up to 255. A write of 1 up to the densest pitch less one ends with SLVERR and no effect.
 
 Example at pitch 12: data word 0 has pilots at slots 0, 12, ..., 120 (11 pilots, 117 data symbols), and data word 1 has its first pilot at slot 4 (g = 132) and pilots at 4, 16, ..., 124 (11 pilots).
 
@@ -261,7 +261,7 @@ Configuration registers:
      - ``INFO``
      - RO
      - see fields
-     - bits 7:0 ``XBAR_WINDOW`` (16), bits 15:8 densest pitch (9), bits 23:16 latency in cycles (7)
+     - bits 7:0 ``XBAR_WINDOW`` (19), bits 15:8 densest pitch (8), bits 23:16 latency in cycles (7)
 
 Register writes take only the byte lanes that ``WSTRB`` selects, and bits outside the fields are ignored and read 0. A write to ``STATUS`` or ``INFO`` ends with SLVERR and no effect. A write to ``PILOT_PITCH`` or ``PILOT_LAST_ROW`` while ``ENABLE`` is 1 or ``STATUS.RUNNING`` is 1 ends with SLVERR and no effect. The pitch check applies to the value after the byte lanes are merged. ``CTRL`` can be written at any time.
 

@@ -89,7 +89,7 @@ The latency from the edge that starts a word's G0 cycle to the edge that launche
 
 The read-offset loop holds only the offset, the row pointer p and the advance bit. Its longest path is the add and the address spread to the eight banks' 48 read-address pins. A word's window (rows p and p+1 in A and B) and its shift amount are valid in the cycle after its G0. B loads the banks' read data every cycle. A loads B when the previous word advanced, with its enable taken from the advance register of the loop itself, not from a later copy. A bank's row is read only from the cycle after its write, and a data token fires only when its upper row was read in the previous cycle.
 
-Slot s of a data word carries data symbol s − k or a pilot, where k is the number of pilots below s. The window parameter ``XBAR_WINDOW`` (W, 16) bounds k to W − 1. A word at pitch P has at most ceil(128 / P) pilots, so the window allows a pitch of ceil(128 / (W − 1)), 9 for W = 16. The pilot SRAM gives one row of 16 symbols a cycle, which allows pitch 8. The densest pitch is therefore max(ceil(128 / (W − 1)), 8), and W above 19 buys nothing, so W stays within 9 to 19.
+Slot s of a data word carries data symbol s − k or a pilot, where k is the number of pilots below s. The window parameter ``XBAR_WINDOW`` (W) bounds k to W − 1. A word at pitch P has at most ceil(128 / P) pilots, so the window allows a pitch of ceil(128 / (W − 1)), 9 for W = 16 and 8 for W = 19. The pilot SRAM gives one row of 16 symbols a cycle, which also allows pitch 8. The densest pitch is therefore max(ceil(128 / (W − 1)), 8), and W above 19 buys nothing, so W stays within 9 to 19. The block is built with W = 19 (see Size and floorplan), so the densest pitch is 8 and the pilot reader then runs at the full rate of its SRAM.
 
 The sequencer keeps the pilot phase without a divider. With 128 = q·P + r, computed once when the framer leaves idle, a word whose first pilot is at slot f has q + (f < r) pilots, and the next data word's first pilot is at f − r, or f − r + P when f < r.
 
@@ -212,7 +212,7 @@ Budgets
 Size and floorplan
 ------------------
 
-The pipeline registers alone hold about 6,200 flip-flops. The architecture's estimate is 29,000 cells at synthesis, and scan, hold repair and the clock tree add to that at placement. The first synthesis gives the real count, and ``XBAR_WINDOW`` is then set within 9 to 19 to come nearest the planned 48,000 placed cells. The design is never padded.
+The pipeline registers alone hold about 6,200 flip-flops. The architecture's estimate is 29,000 cells at synthesis, and scan, hold repair and the clock tree add to that at placement. The first synthesis gave 34,177 cells at W = 16, and the first routed block held about 41,500 cells besides taps and fill. W moves the crossbar only through the densest pitch, about 1,300 cells from 16 to 19, so we set W to 19, the value nearest the planned 48,000 placed cells. The remaining gap of about 5,000 cells is not closed by padding, and the planned size is corrected to the measured count.
 
 The macros take 6,048 um² (eight regfiles of 234.1 um², the schedule SRAM of 361.2 um², the pilot SRAM of 702.2 um² and two training SRAMs of 1,556.1 um²). The die is 1.25 times as tall as wide, and the starting utilization (standard-cell area of the scan-inserted netlist plus macro area, over the core less the PLL keep-out) is 46%. The keep-out is a sixth of the width by a quarter of the height, so it takes 1/24 of the core. With about 5,800 um² of cells, the width W follows from 0.46 × (23/24) × 1.25 W² = 11,850 um², which gives W = 146.6 um and a height of 183.3 um. The outline is fixed from the frozen netlist.
 

@@ -31,23 +31,23 @@ def random_rows(count, seed=2):
 
 def test_info_and_reset_values():
     model = m.LenanaTxf()
-    assert model.axi_read(m.INFO) == (m.OKAY, 0x00070910)
+    assert model.axi_read(m.INFO) == (m.OKAY, 0x00070813)
     assert model.axi_read(m.CTRL) == (m.OKAY, 0)
     assert model.axi_read(m.STATUS) == (m.OKAY, 0)
     assert model.axi_read(m.PILOT_PITCH) == (m.OKAY, 0x10)
     assert model.axi_read(m.PILOT_LAST_ROW) == (m.OKAY, 0xFF)
-    assert m.DENSEST_PITCH == 9
+    assert m.DENSEST_PITCH == 8
 
 
 def test_pitch_rules():
     model = m.LenanaTxf()
-    assert model.axi_write(m.PILOT_PITCH, 8) == m.SLVERR
+    assert model.axi_write(m.PILOT_PITCH, 7) == m.SLVERR
     assert model.axi_write(m.PILOT_PITCH, 1) == m.SLVERR
     assert model.axi_read(m.PILOT_PITCH) == (m.OKAY, 0x10)
-    assert model.axi_write(m.PILOT_PITCH, 0x109) == m.OKAY
-    assert model.axi_read(m.PILOT_PITCH) == (m.OKAY, 9)
+    assert model.axi_write(m.PILOT_PITCH, 0x108) == m.OKAY
+    assert model.axi_read(m.PILOT_PITCH) == (m.OKAY, 8)
     assert model.axi_write(m.PILOT_PITCH, 0x05, strb=0x2) == m.OKAY
-    assert model.axi_read(m.PILOT_PITCH) == (m.OKAY, 9)
+    assert model.axi_read(m.PILOT_PITCH) == (m.OKAY, 8)
     assert model.axi_write(m.PILOT_PITCH, 0) == m.OKAY
     assert model.axi_write(m.PILOT_PITCH, 255) == m.OKAY
     assert model.axi_write(m.STATUS, 1) == m.SLVERR

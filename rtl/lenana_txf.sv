@@ -1,7 +1,7 @@
 // Lenana-TXF transmit framer: FEC rows in, framed 128-slot symbol words out on four lanes.
 // The configuration domain runs from cfg_clk, or from core_clk in test mode through the clock mux.
 module lenana_txf #(
-  parameter int XBAR_WINDOW = 16
+  parameter int XBAR_WINDOW = 19
 ) (
   input  logic         core_clk,
   input  logic         cfg_clk,

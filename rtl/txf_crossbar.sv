@@ -5,7 +5,7 @@
 // an inserted word, the training row. At the densest legal pitch no more than
 // ceil(s / pitch) pilots lie below slot s, so low slots get smaller windows.
 module txf_crossbar #(
-  parameter int XBAR_WINDOW = 16,
+  parameter int XBAR_WINDOW = 19,
   localparam int SkipBits = $clog2(XBAR_WINDOW)
 ) (
   input  logic                    core_clk,

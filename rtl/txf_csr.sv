@@ -5,7 +5,7 @@
 // a new request only once the engine is no longer busy, so an access cut short
 // by a configuration reset is never answered for the next one.
 module txf_csr #(
-  parameter int XBAR_WINDOW = 16
+  parameter int XBAR_WINDOW = 19
 ) (
   input  logic         cfg_clk,
   input  logic         cfg_rst_sync_n,

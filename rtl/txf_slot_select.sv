@@ -4,7 +4,7 @@
 // fine thermometer, and M counts per slot the pilots below and marks where
 // the count steps. The token fields and pilot symbols travel along to X1.
 module txf_slot_select #(
-  parameter int XBAR_WINDOW = 16,
+  parameter int XBAR_WINDOW = 19,
   localparam int SkipBits = $clog2(XBAR_WINDOW)
 ) (
   input  logic                    core_clk,
