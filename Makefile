@@ -99,8 +99,8 @@ include scripts/checks.mk
 
 # continuous integration
 # Each step runs even when an earlier one failed, and the run fails if any
-# did. Mutants join the function checks once the testbench passes.
-CI_SIGNOFF_ONLY := lock,design,bench
+# did.
+CI_SIGNOFF_ONLY := lock,design,bench,mutants,coverage
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY) --out $(BUILD)/signoff/function
