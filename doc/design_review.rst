@@ -1,7 +1,7 @@
 Lenana-TXF design review
 ========================
 
-The plan was reviewed against the statement of work before design work began, by reading it through concrete cases: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading added the cases from row 12 on. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. A cover that has not run yet is marked as planned.
+The plan was reviewed against the statement of work before design work began, by reading it through concrete cases: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading added the cases from row 12 on. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Every bench run named here passes on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -16,74 +16,74 @@ The plan was reviewed against the statement of work before design work began, by
      - QPSK without pilots gives offsets 0, 256, 0, 256 and advances 0, 1, 0, 1. If row window A loaded from a copy of the advance one cycle behind the loop, word 2 would send row 0 bits 0 to 255 again and row 1 would never be sent. 16QAM without pilots hides it.
      - serious
      - A's enable is the advance registered on the same edge as the loop's own advance bit. Only the shift amount is a delayed copy.
-     - testbench runs at QPSK and 8QAM with and without pilots against the reference model (planned)
+     - bench runs ``formats`` (QPSK, 8QAM and 16QAM at pitch 0, 12 and 20) and ``vectors`` (a case from the reference model)
    * - 2
      - With G0, G1, G2 before R1, a token reached R1 two cycles after G0 while its window and shift were valid one cycle after. 16QAM then QPSK sent bits 2816 to 3071 twice.
      - serious
      - A word's window and shift amount are valid in the cycle after its G0, and its token passes G0 to R1 through one register.
-     - testbench run with a format change, a training word and a bubble between two data words (planned)
+     - bench run ``formats``, with a slow source so that bubbles fall between data words
    * - 3
      - The 1RW pilot SRAM gives 16 symbols a cycle. W = 20 allowed pitch 7 (19 pilots a word), so the pilot memory could not keep up.
      - serious
      - The densest pitch is max(ceil(128 / (W − 1)), 8), a lower pitch is refused with SLVERR, and W stays within 9 to 19.
-     - workload run at the densest pitch reporting one word per cycle, and a write of the pitch one below the floor expecting SLVERR (planned)
+     - bench run ``densest``: one word per cycle at pitch 8 (the floor for W = 19), and pitch 7 and 1 refused
    * - 4
      - At pitch 12 a reset of the configuration domain returned the pitch to its default while a word with 117 data symbols was in the mapper, so the word left with three symbols lost.
      - serious
      - Core-domain shadow copies, loaded when the framer leaves idle and held through draining. Writes to them while enabled or draining end with SLVERR.
-     - testbench runs with a configuration reset alone in mid-traffic at a non-default pitch, and a pitch write while enabled (planned)
+     - bench run ``cfgreset``
    * - 5
      - A registered ready loaded before the reset was seen completed a transfer while the logic behind it was being reset, and the row was lost.
      - serious
      - Every ready and AXI valid is gated by its domain's synchronized reset, and the logic behind it is reset one cycle later.
-     - testbench runs that reset each domain alone in mid-traffic, check that no handshake completes at or after the edge where the reset is seen, and access every port in the first cycle after the reset ends (planned)
+     - bench run ``resets``, with a monitor of each synchronizer that fails any ready or AXI valid from the edge the reset is seen
    * - 6
      - The table macros have no write mask. A staging register merged a partial write into the wrong entry, and a write of only the first word of an entry stored nothing.
      - serious
      - Every table write is a read-modify-write of its row, merged under WSTRB, with no staging register.
-     - testbench run with single-word and single-byte writes to each table, read back and then used in traffic (planned)
+     - bench run ``tables``
    * - 7
      - At 147 by 184 um the north training SRAM facing east put 505 of its 521 pins against the PLL keep-out.
      - serious
      - Both training SRAMs sit at the centre of the south and north edges, facing east toward the crossbar. No macro's pin edge faces the keep-out or the die edge, and each has a channel of at least 6 um.
-     - the floorplan check in CI and the placement run's congestion map (planned)
+     - ``make check-floorplan`` in CI (orientation, 6 um channels, pin edges against the die edge and keep-out), and the congestion figures of the first placement record
    * - 8
      - The latency count did not fix its start, so a word wholly in row A counted 8 cycles and the spare stages would have taken it to 11.
      - minor
      - Latency is counted from the edge that starts the word's G0 cycle and is 7 cycles, fixed.
-     - an assertion in the RTL that each fired token leaves the lane registers exactly 7 cycles later (planned)
+     - the ``latency`` assertion in ``txf_lanes``, live in every bench run
    * - 9
      - During an underrun the reader re-read row p+1 every cycle, including the cycle in which that row was written.
      - minor
      - A row is read only from the cycle after its write, and a data token fires only when its upper row was read in the previous cycle.
-     - underrun run with the source stalling one row at a time, and an assertion in the gearbox that a bank's two ports never meet on one address (planned)
+     - bench run ``backpressure`` (one row every other cycle, long stalls) and the ``bank_ports_apart`` assertion in ``txf_gearbox``
    * - 10
      - The write of ``ENABLE`` and an AXI read of a schedule entry completed at one edge, and the sequencer's first fetch and the table read drove one 1RW port together.
      - minor
      - The AXI slave serves one transaction at a time, a write before a read, and the framer leaves idle only when no table access is in progress.
-     - testbench run issuing an enable write and a table read on the two channels at once (planned)
+     - bench run ``collide``
    * - 11
      - The pipeline registers alone are 6,200 flip-flops, and with early SRAM clocks few hold buffers are needed, so the placed count may land near 35,000 against the planned 48,000.
      - minor
      - The first synthesis gives the real count. W is set within 9 to 19 to come nearest 48,000, and otherwise the planned size is corrected. The design is never padded.
-     - first-synthesis and placement cell counts in the run records (planned)
+     - the run record of the first synthesis and the window trial, which set W to 19
    * - 12
      - A reset that asserts asynchronously reaches the D inputs of synchronous-reset registers at any time in the cycle, so the enable register can go metastable while the core domain reads it without a synchronizer. A configuration reset alone could then upset the core domain.
      - serious
      - Both reset synchronizers assert and release on their clock through plain flops. The ready and AXI valid outputs are gated by the synchronized reset, a register output, and the logic behind them is reset one cycle later.
-     - reset-alone testbench runs, and the crossing check at sign-off (planned)
+     - bench run ``resets``, and the crossing check of the whole sign-off run
    * - 13
      - The offset between ``core_clk`` and ``cfg_clk`` at the pins had no limit. A 40 ps offset breaks a hold-repaired crossing path by 32 ps while block sign-off stays clean.
      - serious
      - Integration must keep the two edges within 20 ps at our pins, and the constraints add 20 ps to the uncertainty between the two clocks for setup and hold in both directions.
-     - the functional-mode constraints and sign-off timing (planned)
+     - ``constraints/func.sdc`` (45 ps setup and 28 ps hold between the two clocks) and the slack check of the whole sign-off run
    * - 14
      - After a disable with 30 rows stored and a read offset of 100, the fate of the stored bits was not defined, so the FEC side could misalign every later codeword.
      - serious
      - Disable and a configuration reset keep the rows and the read position, and the next enable resumes at the next unread bit. Only a core reset discards them. ``fec_ready`` stays high while idle until the gearbox is full.
-     - testbench run that disables in mid-traffic, re-enables and checks the stream continues at the next unread bit (planned)
+     - bench runs ``cfgreset`` and ``schedule`` (resume at the next unread bit, idle gearbox filling to 64 rows)
    * - 15
      - A table write cut off by a core reset could change the row and still answer SLVERR, with the outcome of a configuration reset not given at all.
      - minor
      - A table write runs in the core domain from a complete copy of the request, so either reset leaves the row wholly old or wholly new. A core reset during the access answers SLVERR.
-     - testbench run with a core reset during a table write, reading the row back afterwards (planned)
+     - bench run ``collide`` (table writes cut off by each reset, row read back)
