@@ -1,7 +1,7 @@
 First routed block
 ==================
 
-We took the block from the clock tree through ``make gds`` (``flow/route.tcl``, ``flow/final.tcl`` and ``flow/gds.py``) several times, first at commit a5d729a and last at 2537f9a. The last run also took in a new netlist, after the FEC input change of commit ad06d12. From placement to GDS takes about 2 min with four threads: 45 s for the tree and its repair, 30 s for routing (8 s of it detailed routing), 10 s for fill and the views, and 40 s for the GDS merge. Global routing ended with no overflow each time, and the tightest gcell stayed near 120% of what the detailed router can fill, beside the schedule and pilot SRAMs. Timing repair on the global routes added about 720 hold buffers at first and 311 once the lane pins were left out of it. Slacks below come from the final stage with extracted parasitics, setup at SS and hold at both corners.
+We took the block from the clock tree through ``make gds`` (``flow/route.tcl``, ``flow/final.tcl`` and ``flow/gds.py``) several times, first at commit a5d729a and last at b83998a. The last run also took in a new netlist, after the FEC input change of commit ad06d12. From placement to GDS takes about 2 min with four threads: 45 s for the tree and its repair, 30 s for routing (8 s of it detailed routing), 10 s for fill and the views, and 40 s for the GDS merge. Global routing ended with no overflow each time, and the tightest gcell stayed near 120% of what the detailed router can fill, beside the schedule and pilot SRAMs. Timing repair on the global routes added about 720 hold buffers at first and 311 once the lane pins were left out of it. Slacks below come from the final stage with extracted parasitics, setup at SS and hold at both corners.
 
 .. image:: lenana_txf_route.png
    :width: 50%
@@ -49,49 +49,49 @@ Results
    * - Figure
      - a5d729a
      - be8ec60
-     - 2537f9a
+     - b83998a
    * - WNS at SS (ps)
      - +29.2
      - +77.9
-     - +97.5
+     - +95.1
    * - worst hold at SS / FF (ps)
      - +24.3 / +3.7
      - +28.5 / +4.6
-     - +36.3 / +9.3
+     - +36.8 / +8.8
    * - lane skew at SS, worst lane / across lanes (ps)
      - 89.0 / 94.1
      - 46.7 / 50.2
-     - 25.9 / 26.1
+     - 26.6 / 27.6
    * - lane skew at FF, worst lane / across lanes (ps)
      - 50.1 / 53.9
      - 20.1 / 23.8
-     - 15.0 / 15.3
+     - 15.1 / 20.0
    * - narrowest lane window at SS (ps)
      - 334.1
      - 382.9
-     - 398.4
+     - 397.4
    * - ``core_clk`` insertion at the registers, SS / FF (ps)
      - 268.0 / 167.0
      - 268.1 / 167.4
-     - 289.8 / 185.2
+     - 277.2 / 175.2
    * - ``core_clk`` skew at the registers, SS / FF (ps)
      - 27.3 / 21.2
      - 27.6 / 21.2
-     - 31.5 / 27.4
+     - 39.6 / 26.2
    * - cells (without taps and fill), SLVT share
      - 41,268, 2.2%
      - 41,294, 2.3%
-     - 41,525, 0.7%
+     - 41,568, 0.5%
    * - hold buffers
      - 3,431
      - 3,458
-     - 3,401
+     - 3,438
    * - router markers after fill
      - 1
      - 1
      - 1
 
-The WNS rose because the lane outputs were the worst setup paths until their clock moved later. Insertion and skew come from ``scripts/clock_report.tcl``, as the latest late arrival and the spread of late arrivals over the register clock pins. On 2537f9a the SRAM clock pins arrive 15 ps (SS) and 9 ps (FF) ahead of the registers' mean, and the configuration registers 15 ps and 19 ps ahead.
+The WNS rose because the lane outputs were the worst setup paths until their clock moved later. Insertion and skew come from ``scripts/clock_report.tcl``, as the latest late arrival and the spread of late arrivals over the register clock pins. On b83998a the SRAM clock pins arrive 19 ps (SS) and 12 ps (FF) ahead of the registers' mean, and the configuration registers 4 ps and 12 ps ahead.
 
 Scan enable slew
 ----------------
@@ -101,6 +101,15 @@ On 0d8faf6 the sign-off command failed ``electrical`` at SS in both modes, on th
    fail slew/func/SS: 10 pins over; worst rebuffer406/A 0.3266 ns (at most 0.32), rebuffer459/A 0.3265 ns (at most 0.32)
 
 Our own sessions read 29 ps there, because ``scan_en`` is held at 0 by case analysis and the timer then gives its net ideal edges, so repair never saw the tree. With the case analysis taken off, our timer read 334.6 ps at the same pin. The routing stage now repairs slew and load on the global routes with ``scan_en`` free and a 10 ps margin, and the final stage checks the limits the same way. Two buffers and five resizes cleared it, with no change in slack.
+
+Lane clock slew
+---------------
+
+On 2537f9a the sign-off command failed ``clocks`` on six lane registers, by a fraction of a picosecond::
+
+   fail slew/func/TT: 60.227 ps (at most 60), u_lanes.lane_data[276]$_DFF_P_/CLK; 6 of 8305 pins over
+
+Each lane buffer drives its 133 launch registers and the lane clock inverter alone, and the LVT launch registers that the lane paths now use load it a little more. The lane buffers are now BUFx24 in SLVT, four cells in all (commit b83998a). Their registers then come up to 19 ps before the registers' mean at SS, which takes the skew at the registers from 31.5 to 39.6 ps, still inside 80 ps.
 
 Router marker
 -------------
@@ -145,10 +154,25 @@ The groups below ran on the final DEF and GDS of each commit, each in its own ou
    * - placement, macros, grid, routing
      - 0d8faf6
      - placement, macros and grid passed, routing failed on the one M4 marker
+   * - slack, electrical, clocks
+     - 2537f9a
+     - slack and electrical passed, clocks failed on the lane clock slew at TT (setup +113.2 ps, hold +8.9 ps)
+   * - placement, macros, grid, routing
+     - 2537f9a
+     - placement, macros and grid passed, routing failed on the one M4 marker
+   * - drc, lvs
+     - 2537f9a
+     - both passed
+   * - slack, electrical, clocks
+     - b83998a
+     - all three passed (setup +111.6 ps, hold +7.6 ps)
+   * - drc, lvs
+     - b83998a
+     - both passed
 
-The sign-off command's DRC ran on 57 of the die's 285 windows. Its LVS takes the SRAMs as black boxes from their LEF pins, because the kit ships no layout for them and the GDS merge leaves them as empty cells. The final netlists of be8ec60 and 2537f9a were also proved equal to the RTL by the equivalence checker, with scan shift held off and the SRAMs compared at their pins, which covers the SRAM clocks that the clock stage moves onto the tree.
+The sign-off command's DRC ran on 57 of the die's 285 windows. Its LVS takes the SRAMs as black boxes from their LEF pins, because the kit ships no layout for them and the GDS merge leaves them as empty cells. The final netlists of be8ec60, 2537f9a and b83998a were also proved equal to the RTL by the equivalence checker, with scan shift held off and the SRAMs compared at their pins, which covers the SRAM clocks that the clock stage moves onto the tree.
 
 Not checked
 -----------
 
-The SS and FF SPEF files hold the same values, because the kit has one set of extraction rules. Every slack that touches an SRAM rests on its typical-only Liberty and is an estimate. Power, IR drop and the full sign-off were not run on this layout.
+The SS and FF SPEF files hold the same values, because the kit has one set of extraction rules. Every slack that touches an SRAM rests on its typical-only Liberty and is an estimate. Placement, macros, grid and routing were not run again on b83998a, whose router marker is the same. Power, IR drop and the full sign-off were not run.

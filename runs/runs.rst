@@ -62,3 +62,11 @@ Slacks are in the functional mode. Setup is at SS, and hold at SS before the clo
      - 0
      - 1
      - 12,458
+   * - `First routed block <routed_block_first.rst>`_, commit b83998a
+     - final views, GDS
+     - +95.1
+     - 0
+     - +8.8
+     - 0
+     - 1
+     - 12,474
