@@ -33,7 +33,7 @@ In the second, on the new netlist, the lane window failed at SS::
 
 Timing repair had sized the launch registers and pin inverters of the lanes into all three flavours (SDFHx1 in L, R and SL, INVx2 in SL, L and R), and the data arrivals of lane 0 spread from 367.8 to 421.6 ps. The clock stage now gives every launch register SDFHx1_ASAP7_75t_L and every pin driver INVx3_ASAP7_75t_L, under dont_touch, before the tree is built. Each lane then needed three delay buffers on its clock, and the skew fell to 14 to 26 ps at SS.
 
-The same run showed the worst hold at FF 12 ps lower after extraction than on the global routes, on a scan input (``scan_in[4]`` to ``u_crossbar.l_slots[9]``), so the hold margin of repair went from 10 to 15 ps.
+Trial routes of these changes showed the worst hold at FF up to 12 ps lower after extraction than on the global routes, on a scan input (``scan_in[4]`` to ``u_crossbar.l_slots[9]``), so the hold margin of repair went from 10 to 15 ps.
 
 Port buffers
 ------------
