@@ -79,10 +79,10 @@ place_macro -macro_name [lindex $north 1] -location [list $training_x $north_y] 
 
 # schedule and pilot tables
 # They stand in one column east of the south training memory, behind a channel for its pins,
-# with the schedule on the south edge under the pilot table.
+# with the schedule on the south edge under the pilot table and a gap of two rows between them.
 lassign [instances_of fakeram7_128x64] schedule
 lassign [instances_of fakeram_256x64] pilot
 lassign [macro_size $schedule] schedule_width schedule_height
 set table_x [expr {$training_x + $training_width + $table_channel}]
 place_macro -macro_name $schedule -location [list $table_x $core_bottom] -orientation MY
-place_macro -macro_name $pilot -location [list $table_x [expr {$core_bottom + $schedule_height}]] -orientation MY
+place_macro -macro_name $pilot -location [list $table_x [expr {$core_bottom + $schedule_height + $table_gap}]] -orientation MY

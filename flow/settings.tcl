@@ -61,6 +61,9 @@ set macro_channel 6.0
 set macro_facing_reach 10.0
 set gearbox_west_channel 16.2
 set table_channel 12.0
+# Two rows between the schedule and pilot tables: the pilot's lowest read pin sits 48 nm above
+# its edge, and a wire leaving it flush on the schedule breaks M4 spacing to that macro.
+set table_gap 1.08
 
 # pins
 set pin_edge_layer M4
