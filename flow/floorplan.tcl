@@ -76,9 +76,11 @@ set row_site [[lindex [$block getRows] 0] getSite]
 set site_width [$row_site getWidth]
 set row_height [$row_site getHeight]
 set keepout_sites [expr {int(($keepout_x - $m) * $dbu / $site_width)}]
+# A row whose top rail lies on or near the keep-out's lower edge is shortened as well, because
+# the grid has no rail inside the keep-out and the cells under it would lose their supply.
 foreach row [$block getRows] {
   set origin [$row getOrigin]
-  if {[lindex $origin 1] + $row_height <= round($keepout_y * $dbu)} {
+  if {[lindex $origin 1] + $row_height + $row_height / 2 <= round($keepout_y * $dbu)} {
     continue
   }
   set name [$row getName]
