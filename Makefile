@@ -124,6 +124,12 @@ OPENROAD ?= openroad
 lane-window: $(FINAL_DEF)
 	$(OPENROAD) -no_init -no_splash -exit scripts/lane_window.tcl
 
+# picture of the routed block for the README and run records
+picture: $(FINAL_DEF)
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(CURDIR)/runs/lenana_txf_route.png \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl > $(BUILD)/picture.log 2>&1
+	test -s runs/lenana_txf_route.png
+
 # whole sign-off
 # Every stage to the GDS, the sign-off command on the final views, then our
 # own checks of the targets that it does not measure. Each step runs even
@@ -142,6 +148,6 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff passed"
 
-.PHONY: lane-window signoff-run signoff
+.PHONY: lane-window picture signoff-run signoff
 
 FORCE:
