@@ -124,6 +124,19 @@ OPENROAD ?= openroad
 lane-window: $(FINAL_DEF)
 	$(OPENROAD) -no_init -no_splash -exit scripts/lane_window.tcl
 
+# hand-off views
+# GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and the SDC of both modes.
+HANDOFF_DIR := $(BUILD)/handoff
+
+handoff: $(FINAL_GDS)
+	mkdir -p $(HANDOFF_DIR)
+	HANDOFF_VIEW=lef $(call layout_run,flow/handoff.tcl,$(HANDOFF_DIR)/lef.log)
+	HANDOFF_VIEW=SS $(call layout_run,flow/handoff.tcl,$(HANDOFF_DIR)/SS.log)
+	HANDOFF_VIEW=FF $(call layout_run,flow/handoff.tcl,$(HANDOFF_DIR)/FF.log)
+	cp $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).SS.spef $(FINAL_DIR)/$(DESIGN).FF.spef \
+		constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
+
 # picture of the routed block for the README and run records
 picture: $(FINAL_DEF)
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(CURDIR)/runs/lenana_txf_route.png \
@@ -148,6 +161,6 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff passed"
 
-.PHONY: lane-window picture signoff-run signoff
+.PHONY: lane-window handoff picture signoff-run signoff
 
 FORCE:
