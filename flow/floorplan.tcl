@@ -57,6 +57,15 @@ set die_height [expr {$core_height + 2.0 * $m}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um (ratio %.4f)" \
   $cell_area $macro_area $die_width $die_height [expr {$die_height / $die_width}]]
 
+# frozen outline
+if {[llength $frozen_die] == 2} {
+  lassign $frozen_die die_width die_height
+  set core_width [expr {$die_width - 2.0 * $m}]
+  set core_height [expr {$die_height - 2.0 * $m}]
+  puts [format "floorplan: frozen die %.3f x %.3f um (ratio %.4f)" \
+    $die_width $die_height [expr {$die_height / $die_width}]]
+}
+
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]

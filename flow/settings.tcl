@@ -47,6 +47,9 @@ set tracks_script [file join $platform_dir openRoad make_tracks.tcl]
 # floorplan
 set aspect_ratio 1.25
 set start_utilization 0.46
+# Outline frozen at RTL freeze, from the netlist of commit db08d61 (46.0% starting utilization).
+# Left empty, the floorplan sizes the die from the netlist again.
+set frozen_die {150.228 187.920}
 set core_margin 2.16
 set core_width_step 0.108
 set core_height_step 0.54
