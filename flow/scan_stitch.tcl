@@ -168,7 +168,11 @@ proc strip_path {strip} {
   }
 
   # A chain must not end on a reset synchronizer's first stage, so such a
-  # flop moves back past the last ordinary one.
+  # flop moves back past the last ordinary one. A segment that holds nothing
+  # else moves to the front of the chain instead.
+  if {[llength $segments] > 1 && [llength [lindex $segments end]] == 1 && [lindex $segments end 0 4]} {
+    set segments [linsert [lrange $segments 0 end-1] 0 [lindex $segments end]]
+  }
   set last [lindex $segments end]
   set tail {}
   while {[llength $last] > 1 && [lindex $last end 4]} {
