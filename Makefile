@@ -149,8 +149,10 @@ picture: $(FINAL_DEF)
 # when an earlier one failed, and the target fails if any did.
 SIGNOFF_OUT := $(BUILD)/signoff/whole
 
+SIGNOFF_FLAGS ?=
+
 signoff-run: $(FINAL_GDS) $(SYNTH_NETLIST)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 signoff:
 	@failed=; \
