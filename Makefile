@@ -90,9 +90,12 @@ $(SCAN_DIR)/cells.v:
 	mkdir -p $(@D)
 	$(call cell_models,$@,$(filter-out $(MACRO_LIBS),$(LIBERTY)))
 
-scan-sim: $(PLACE_NETLIST) $(SCAN_DIR)/cells.v
-	python3 scripts/scan_shift_sim.py $(SCAN_CHAINS) $(PLACE_NETLIST) $(SCAN_DIR)/scan_shift_tb.sv
-	$(call sim_run,scan_shift_tb,$(SCAN_DIR)/scan_shift.log,$(SCAN_DIR)/cells.v rtl/models/*.sv $(PLACE_NETLIST) $(SCAN_DIR)/scan_shift_tb.sv,$(SIM_NO_ASSERTIONS))
+# The placed netlist in CI, the final one in the whole sign-off.
+SCAN_NETLIST ?= $(PLACE_NETLIST)
+
+scan-sim: $(SCAN_NETLIST) $(SCAN_DIR)/cells.v
+	python3 scripts/scan_shift_sim.py $(SCAN_CHAINS) $(SCAN_NETLIST) $(SCAN_DIR)/scan_shift_tb.sv
+	$(call sim_run,scan_shift_tb,$(SCAN_DIR)/scan_shift.log,$(SCAN_DIR)/cells.v rtl/models/*.sv $(SCAN_NETLIST) $(SCAN_DIR)/scan_shift_tb.sv,$(SIM_NO_ASSERTIONS))
 	tail -n 1 $(SCAN_DIR)/scan_shift.log
 
 include scripts/checks.mk
@@ -158,7 +161,7 @@ signoff:
 	@failed=; \
 	for step in gds signoff-run scan-sim xcheck xcheck-netlist vt-mix lane-window clock-report check-floorplan; do \
 		echo "== $$step"; \
-		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+		$(MAKE) --no-print-directory $$step SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff passed"
