@@ -238,7 +238,7 @@ Data flows west to east, and bits and slots run south to north on every stage. T
 
 Signals use M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, and M7, M8 and M9 straps, with M8 and M9 as the block's supply pins. Static drop must stay within 2% per rail at the statement of work's macro powers.
 
-The ``core_clk`` tree uses M5 and above with a non-default rule and strong buffers, within 350 ps of insertion delay and 80 ps of skew. The ``cfg_clk`` tree ends within about 30 ps of it. Each lane's launch registers and its clock inverter hang from one branch. SRAM clock pins join the register tree after it is built, up to 50 ps early, so that the macro inputs need few hold buffers. Cells are LVT by default, with SLVT only where repair needs it (at most 35% of cells).
+The ``core_clk`` tree uses M5 and above with a non-default rule and strong buffers, within 350 ps of insertion delay and 80 ps of skew. The ``cfg_clk`` tree ends within about 30 ps of it. Each lane's launch registers and its clock inverter hang from one branch. SRAM clock pins join the register tree after it is built, up to 50 ps early, so that the macro inputs need few hold buffers. Synthesis maps to LVT, with SLVT only where a path needs it, and the layout's repair moves cells that have slack to RVT, which has far less leakage. SLVT must stay at or below 35% of cells. The routed block at commit 2d60f35 was 93.3% RVT, 5.7% LVT and 1.0% SLVT.
 
 Test
 ----
