@@ -497,6 +497,7 @@ module lenana_txf_tb;
   logic cfg_sync1 = 1'b1;
   logic cfg_sync2 = 1'b1;
   int core_low_start = 0;
+  bit core_low_start_on_cfg = 1'b0;
   int core_low_last = 0;
   int ready_history [4];
 
@@ -539,8 +540,10 @@ module lenana_txf_tb;
   endfunction
 
   function automatic void core_reset_seen();
-    if (core_sync3)
+    if (core_sync3) begin
       core_low_start = cycle;
+      core_low_start_on_cfg = cfg_clk;
+    end
     core_low_last = cycle;
     stream_base = rows_accepted;
     position = 0;
@@ -801,7 +804,7 @@ module lenana_txf_tb;
     snap.enable = enable_model;
     snap.idle_settled = framer_idle_settled();
     snap.core_out_settled = core_sync2 && at_cycle - core_low_last > 6;
-    snap.core_in_reset = !core_sync2 && at_cycle - core_low_start >= 2;
+    snap.core_in_reset = !core_sync2 && core_low_last == at_cycle && at_cycle - core_low_start >= 2;
     snap.enable_rise = enable_rise_cycle;
     snap.core_release = core_low_last;
     return snap;
@@ -1115,6 +1118,14 @@ module lenana_txf_tb;
       fail($sformatf("read of %h ended with %s and RDATA %h, not 0", addr, resp_name(result.resp), result.rdata));
     if (result.resp == OKAY && ((result.rdata ^ data) & mask) != 0)
       fail($sformatf("read of %h: expected %h (mask %h) got %h", addr, data, mask, result.rdata));
+
+    // CORE_RESET reads 1 from e1 of a core reset and the logic is reset at e2,
+    // so CORE_RESET with RUNNING or DRAINING needs a sample taken at e2, on a
+    // cfg_clk edge between the AR handshake and the edge that raised RVALID.
+    if ((addr & 13'h1FFC) == STATUS && result.resp == OKAY && result.rdata[2] && result.rdata[1:0] != 2'b00 &&
+        !(core_low_start_on_cfg && core_low_start >= result.accept_cycle && core_low_start <= result.valid_cycle - 2))
+      fail($sformatf("STATUS %h with RVALID at cycle %0d, but the core reset was seen at cycle %0d", result.rdata,
+                     result.valid_cycle, core_low_start));
   endtask
 
   task automatic wr(input logic [12:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF);
@@ -1212,6 +1223,36 @@ module lenana_txf_tb;
     cfg_rst_n = 1'b1;
     repeat (3) @(posedge cfg_clk);
     #(SKEW);
+  endtask
+
+  // STATUS read against the lanes once the drain is over. RDATA is loaded no
+  // later than the edge that raises RVALID, two core cycles before the bench
+  // sees RVALID, so a word seen after that edge was still to come when STATUS
+  // was sampled, and RUNNING and DRAINING must both read 1.
+  function automatic void check_drain_status(input axi_result_t result);
+    if (result.rdata[1] && !result.rdata[0])
+      fail($sformatf("STATUS %h: DRAINING without RUNNING", result.rdata));
+    if (last_word_cycle > result.valid_cycle - 2 && result.rdata[2:0] !== 3'b011)
+      fail($sformatf("STATUS %h with RVALID at cycle %0d, but the last word of the drain came at cycle %0d",
+                     result.rdata, result.valid_cycle, last_word_cycle));
+  endfunction
+
+  // configuration reset of one cfg cycle in traffic, with a STATUS read that
+  // waits through it
+  task automatic status_after_cfg_reset();
+    axi_result_t result;
+
+    @(posedge cfg_clk);
+    #(SKEW);
+    cfg_rst_n = 1'b0;
+    @(posedge cfg_clk);
+    #(SKEW);
+    cfg_rst_n = 1'b1;
+    axi_hold_through_reset = 1'b1;
+    axi_read_check(STATUS, -1, '0, result);
+    axi_hold_through_reset = 1'b0;
+    wait_idle();
+    check_drain_status(result);
   endtask
 
   task automatic check_register_defaults();
@@ -1372,6 +1413,7 @@ module lenana_txf_tb;
     wr(PILOT_PITCH, DENSEST_PITCH);
     wr(PILOT_PITCH, 32'h0000_0700, 4'b0010);
     rd(PILOT_PITCH);
+    rd(PILOT_LAST_ROW);
     wr(PILOT_LAST_ROW, 0);
     rd(INFO);
 
@@ -1384,6 +1426,19 @@ module lenana_txf_tb;
     if (rate != 1000)
       fail($sformatf("%0d words per 1000 cycles at pitch %0d, not 1000", rate, DENSEST_PITCH));
     disable_and_wait();
+
+    // Disabled while starting, straight after the enable and by a
+    // configuration reset a few cycles after it. The next enable must still
+    // begin at entry 0 with a new superframe.
+    enable();
+    wr(CTRL, 32'h0);
+    wait_idle();
+    rd(STATUS);
+    enable();
+    pulse_cfg_reset(1);
+    wait_idle();
+    rd(STATUS);
+    check_register_defaults();
 
     // sparsest pitch
     set_pilots(255, 1);
@@ -1429,6 +1484,23 @@ module lenana_txf_tb;
     source(FEC_RANDOM, -1, 60);
     wait_words(words_seen + 60);
     disable_and_wait();
+
+    // Drains cut by a configuration reset, with STATUS read at the first edge
+    // after each release. The reset starts at every phase of the core cycle
+    // count modulo eight, so a drain counter that does not restart is seen.
+    source(FEC_ALWAYS);
+    for (int phase = 0; phase < 8; phase++) begin
+      wr(PILOT_LAST_ROW, 3);
+      enable();
+      wait_words(words_seen + 16);
+      while (cycle % 8 != phase)
+        core_wait(1);
+      status_after_cfg_reset();
+    end
+    wr(PILOT_LAST_ROW, 5);
+    enable();
+    wait_words(words_seen + 40);
+    disable_and_wait();
   endtask
 
   // access on every port from the first edge after each reset ends
@@ -1469,6 +1541,29 @@ module lenana_txf_tb;
     if (rows_accepted == rows_before)
       fail("no FEC row accepted in the first cycles after the core reset");
     wait_words(words_seen + 80);
+
+    // a core reset seen at one edge only
+    core_rst_n = 1'b0;
+    core_wait(1);
+    core_rst_n = 1'b1;
+    wait_words(words_seen + 40);
+
+    // STATUS read around a core reset, the reset starting zero to four core
+    // cycles after ARVALID
+    for (int delay = 0; delay < 5; delay++) begin
+      @(posedge cfg_clk);
+      #(SKEW);
+      fork
+        rd(STATUS);
+        begin
+          core_wait(delay);
+          core_rst_n = 1'b0;
+          core_wait(6);
+          core_rst_n = 1'b1;
+        end
+      join
+      wait_words(words_seen + 20);
+    end
     disable_and_wait();
 
     // core reset while idle: tables refuse, registers answer
@@ -1614,6 +1709,7 @@ module lenana_txf_tb;
     wr(PILOT_PITCH, 32'hFFFF_0B00, 4'b1110);
     wr(PILOT_PITCH, 32'hFFFF_FF0B, 4'b0001);
     wr(PILOT_LAST_ROW, 32'h0000_0703, 4'b0001);
+    wr(PILOT_LAST_ROW, 32'h0000_0500, 4'b1110);
     rd(PILOT_PITCH);
     rd(PILOT_LAST_ROW);
 
@@ -1622,7 +1718,12 @@ module lenana_txf_tb;
     core_wait(40);
     wr(TRAINING_BASE + 13'(64 * 7 + 4 * 9), 32'h0F1E_2D3C);
     enable();
-    wait_words(words_seen + 200);
+    wait_words(words_seen + 100);
+
+    // a CTRL write without byte lane 0 leaves the framer running
+    wr(CTRL, 32'h0, 4'b1110);
+    rd(CTRL);
+    wait_words(words_seen + 100);
     disable_and_wait();
     rd(SCHEDULE_BASE + 13'd12);
   endtask
