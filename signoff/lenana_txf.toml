@@ -116,3 +116,24 @@ reason = "The register map ignores the two low address bits, as AXI4-Lite allows
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "Lockup latches where a scan chain passes between the core and configuration clock branches, so shift keeps its hold margin"
+
+# coverage
+[[coverage.exclude]]
+module = "txf_sequencer"
+text = ["end else if (w_move) begin"]
+reason = "Unreachable. When generating is 0 the reset arm clears w_valid first. While generating, the four-entry schedule queue is never empty, because Start lasts at least two cycles, so the queue holds an entry with a read in flight when Run begins, and after that at most one entry is popped a cycle while a read is issued in every cycle in which the queue and the reads in flight hold fewer than four. head_valid is therefore 1, and w_move (w_valid and b_take) also makes w_load true, which takes the first arm."
+
+[[coverage.exclude]]
+module = "txf_sequencer"
+text = ["end else if (tok_fire) begin"]
+reason = "Unreachable. While generating, w_valid never falls, since its only other clearing arm is the w_move arm above, and tok_valid is set only by w_move, so a token that fires always has a word in W behind it and w_move takes the first arm. When generating is 0 the reset arm clears tok_valid first."
+
+[[coverage.exclude]]
+module = "txf_crossbar"
+text = ["if (in_window) begin"]
+reason = "The else arm needs more pilots below slot s than ceil(s / 8), which is MostSkip. Pilots are at least the densest pitch of 8 apart, since PILOT_PITCH refuses 1 to 7 with SLVERR (the sequencer asserts the same in Run), so x1_skip never exceeds MostSkip. Only the power-up contents of datapath registers, which have no reset, could reach it, in cycles with no valid word."
+
+[[coverage.exclude]]
+module = "txf_slot_select"
+text = ["if (m < most_pilots(128)) begin"]
+reason = "most_pilots(128) is 16 at XBAR_WINDOW 19, whose densest pitch is 8, so the test holds for every m from 0 to 15. The else arm only has an effect for a window below 19, where the densest pitch is above 8."
