@@ -76,11 +76,15 @@ set pin_corner_margin 3.0
 # power grid
 # straps: width, spacing, pitch and offset (um)
 set rail_width 0.018
-set m5_strap {0.12 0.072 2.7 0.3}
+# M5 is 0.216, the next width in the kit's M5 width table, which doubles the V5 cuts to M6 and
+# the V2 and V3 cuts of the rail stacks. The offset keeps each VDD strap on its old track.
+set m5_strap {0.216 0.072 2.7 0.252}
 set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.544 10.8 1.0}
-set m8_strap {1.6 1.6 21.6 2.0}
-set m9_strap {1.6 1.6 21.6 2.0}
+# M8 and M9 carry no signals, so they run at the M7 pitch. Each M7 strap is then fed every
+# 10.8 um instead of every 21.6 um.
+set m8_strap {1.6 1.6 10.8 2.0}
+set m9_strap {1.6 1.6 10.8 2.0}
 
 # placement
 # Repairs keep to the cells that synthesis may use: no weak xp cells, no flop without a scan

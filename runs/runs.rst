@@ -70,3 +70,11 @@ Slacks are in the functional mode. Setup is at SS, and hold at SS before the clo
      - 0
      - 1
      - 12,474
+   * - `Static drop over the gearbox <power_grid_drop.rst>`_, wider M5 and denser M8 and M9
+     - final views, GDS
+     - +86.6
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 12,648
