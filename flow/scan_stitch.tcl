@@ -110,6 +110,55 @@ if {$flop_count < $chain_count} {
   error "scan_stitch: only $flop_count scan flops"
 }
 
+# synchronizer pairs
+# A first stage may feed only its second stage, and in functional mode the
+# next flop's SI is held off but a lockup latch or a scan_out port is not. So
+# each first stage is stitched straight into its own second stage, found as
+# the flop whose D its output reaches through buffers and inverters at most.
+proc second_stage {inst} {
+  set net [[$inst findITerm QN] getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[regexp {^SDF} [[$load getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+        return $load
+      }
+      set outputs [lsearch -all -inline -not [lmap term [$load getITerms] {expr {[$term isOutputSignal] ? $term : ""}}] {}]
+      if {[llength [$load getITerms]] <= 4 && [llength $outputs] == 1} {
+        set next [[lindex $outputs 0] getNet]
+      }
+    }
+    set net $next
+  }
+  return "NULL"
+}
+
+set partner_of [dict create]
+foreach flop $flops {
+  if {[lindex $flop 4]} {
+    set second [second_stage [lindex $flop 0]]
+    if {$second eq "NULL"} {
+      error "scan_stitch: no second stage found for [[lindex $flop 0] getName]"
+    }
+    dict set partner_of [$second getName] [lindex $flop 0]
+  }
+}
+
+# A second stage takes its first stage's place, so the two fall into one strip.
+set flops [lmap flop $flops {
+  set name [[lindex $flop 0] getName]
+  if {[dict exists $partner_of $name]} {
+    lassign [[dict get $partner_of $name] getLocation] x y
+    lset flop 1 $x
+    lset flop 2 $y
+  }
+  set flop
+}]
+
 # strips of equal count, west to east
 set flops [lsort -integer -index 1 $flops]
 set strips {}
@@ -166,6 +215,32 @@ proc strip_path {strip} {
   foreach domain $domains {
     lappend segments [lsearch -all -inline -exact -index 3 $path $domain]
   }
+
+  # each second stage right after its first stage
+  global partner_of
+  set ordered {}
+  foreach segment $segments {
+    set seconds {}
+    foreach flop $segment {
+      set name [[lindex $flop 0] getName]
+      if {[dict exists $partner_of $name]} {
+        dict set seconds [[dict get $partner_of $name] getName] $flop
+      }
+    }
+    set new_segment {}
+    foreach flop $segment {
+      set name [[lindex $flop 0] getName]
+      if {[dict exists $partner_of $name] && [dict exists $seconds [[dict get $partner_of $name] getName]]} {
+        continue
+      }
+      lappend new_segment $flop
+      if {[dict exists $seconds $name]} {
+        lappend new_segment [dict get $seconds $name]
+      }
+    }
+    lappend ordered $new_segment
+  }
+  set segments $ordered
 
   # A chain must not end on a reset synchronizer's first stage, so such a
   # flop moves back past the last ordinary one. A segment that holds nothing
@@ -237,6 +312,7 @@ for {set s 0} {$s < $chain_count} {incr s} {
       $si disconnect
       $si connect $previous
       set previous [net_of $inst QN]
+      lassign [$inst getLocation] x y
       puts $report [format "%d\t%d\t%s\t%s\t%s\t%.3f\t%.3f" $c $position [$inst getName] \
         [[$inst getMaster] getName] $domain [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       incr position
