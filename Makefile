@@ -29,7 +29,7 @@ include tools/tools.mk
 DESIGN_JSON ?= design.json
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/models/")))' $(DESIGN_JSON) 2>/dev/null)
 
-.PHONY: all synth floorplan place equiv scan-sim ci ci-function ci-early FORCE
+.PHONY: all synth floorplan place equiv scan-sim test-scan-sim ci ci-function ci-early FORCE
 all: place
 
 # content stamps
@@ -95,8 +95,25 @@ SCAN_NETLIST ?= $(PLACE_NETLIST)
 
 scan-sim: $(SCAN_NETLIST) $(SCAN_DIR)/cells.v
 	python3 scripts/scan_shift_sim.py $(SCAN_CHAINS) $(SCAN_NETLIST) $(SCAN_DIR)/scan_shift_tb.sv
-	$(call sim_run,scan_shift_tb,$(SCAN_DIR)/scan_shift.log,$(SCAN_DIR)/cells.v rtl/models/*.sv $(SCAN_NETLIST) $(SCAN_DIR)/scan_shift_tb.sv,$(SIM_NO_ASSERTIONS))
-	tail -n 1 $(SCAN_DIR)/scan_shift.log
+	$(call sim_run,scan_shift_tb,$(SCAN_DIR)/scan_shift.log,$(SCAN_DIR)/cells.v rtl/models/*.sv $(SCAN_NETLIST) $(SCAN_DIR)/scan_shift_tb.sv,$(SIM_NO_ASSERTIONS)) \
+		|| { tail -n 20 $(SCAN_DIR)/scan_shift.log; exit 1; }
+	$(call scan_passed,$(SCAN_DIR)/scan_shift.log)
+
+# The run passes only on its summary line with bits checked and none wrong.
+scan_passed = grep -E '^scan shift: ' $(1) || { echo "FAIL scan shift: no summary line in $(1)"; exit 1; }; \
+	grep -qE '^scan shift: [1-9][0-9]* bits checked over [1-9][0-9]* chains, 0 wrong$$' $(1)
+
+# The check must fail on a copy of the netlist whose chain is cut at one flop.
+SCAN_BAD_DIR := $(SCAN_DIR)/bad
+
+test-scan-sim: $(SCAN_NETLIST) $(SCAN_DIR)/cells.v
+	rm -rf $(SCAN_BAD_DIR)
+	mkdir -p $(SCAN_BAD_DIR)
+	python3 tests/cases/scan_sim_bad/break_chain.py $(SCAN_NETLIST) $(SCAN_BAD_DIR)/netlist.v
+	python3 scripts/scan_shift_sim.py $(SCAN_CHAINS) $(SCAN_BAD_DIR)/netlist.v $(SCAN_BAD_DIR)/scan_shift_tb.sv
+	-$(call sim_run,scan_shift_tb,$(SCAN_BAD_DIR)/scan_shift.log,$(SCAN_DIR)/cells.v rtl/models/*.sv $(SCAN_BAD_DIR)/netlist.v $(SCAN_BAD_DIR)/scan_shift_tb.sv,$(SIM_NO_ASSERTIONS))
+	! { $(call scan_passed,$(SCAN_BAD_DIR)/scan_shift.log); }
+	grep -qE '^scan shift: [1-9][0-9]* bits checked over 16 chains, [1-9][0-9]* wrong$$' $(SCAN_BAD_DIR)/scan_shift.log
 
 include scripts/checks.mk
 
@@ -113,8 +130,8 @@ ci-early: $(PLACE_DEF)
 
 ci:
 	@failed=; \
-	for step in ci-function place equiv scan-sim ci-early check-floorplan test-check-floorplan \
-		xcheck test-xcheck test-vt-mix; do \
+	for step in ci-function place equiv scan-sim test-scan-sim ci-early check-floorplan test-check-floorplan \
+		xcheck test-xcheck test-vt-mix test-clock-report; do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

@@ -128,4 +128,14 @@ gds: $(FINAL_GDS)
 clock-report: $(FINAL_DEF)
 	$(PNR) scripts/clock_report.tcl
 
-.PHONY: clock-report
+# The check must fail on the placed block, which has no clock tree yet: the
+# clock port's driver then loads every clock pin of its domain.
+test-clock-report: $(PLACE_DEF)
+	mkdir -p $(BUILD)/checks
+	! CLOCK_DEF=$(CURDIR)/$(PLACE_DEF) CLOCK_SPEF=placement $(PNR) scripts/clock_report.tcl \
+		> $(BUILD)/checks/clock_report_bad.log 2>&1
+	grep -E '^core_clk +registers|clock report' $(BUILD)/checks/clock_report_bad.log
+	grep -q '^clock report SS: FAIL$$' $(BUILD)/checks/clock_report_bad.log
+	grep -q '^clock report FF: FAIL$$' $(BUILD)/checks/clock_report_bad.log
+
+.PHONY: clock-report test-clock-report

@@ -26,6 +26,8 @@ set skew_limit 80.0
 
 # inputs
 # CLOCK_DEF, CLOCK_SPEF (with %s for the corner) and CLOCK_SDC point elsewhere.
+# CLOCK_SPEF = placement takes the wires from placement estimates, for a layout
+# that is not routed yet, such as the placed block that the failure test reads.
 set def $project/build/lenana_txf/final/lenana_txf.def
 if {[info exists ::env(CLOCK_DEF)]} {
     set def $::env(CLOCK_DEF)
@@ -34,13 +36,19 @@ set spef_pattern $project/build/lenana_txf/final/lenana_txf.%s.spef
 if {[info exists ::env(CLOCK_SPEF)]} {
     set spef_pattern $::env(CLOCK_SPEF)
 }
-set spef [format $spef_pattern $corner]
 set sdc $project/constraints/func.sdc
 if {[info exists ::env(CLOCK_SDC)]} {
     set sdc $::env(CLOCK_SDC)
 }
 set platform $::env(FLOW_HOME)/platforms/asap7
-foreach path [list $def $spef $sdc $platform] {
+set inputs [list $def $sdc $platform]
+if {$spef_pattern eq "placement"} {
+    set spef {}
+} else {
+    set spef [format $spef_pattern $corner]
+    lappend inputs $spef
+}
+foreach path $inputs {
     if {![file exists $path]} {
         puts "clock report $corner: FAIL, missing input $path"
         exit 1
@@ -69,7 +77,13 @@ foreach macro $macros {
 
 # layout and constraints
 read_def $def
-read_spef $spef
+if {$spef eq {}} {
+    puts "clock report $corner: wires estimated from placement, not extracted"
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    read_spef $spef
+}
 set ::clock_tree_built 1
 read_sdc $sdc
 
