@@ -78,3 +78,11 @@ Slacks are in the functional mode. Setup is at SS, and hold at SS before the clo
      - 0
      - 0
      - 12,648
+   * - `Whole sign-off from a clean checkout <signoff_clean.rst>`_, commit ae11062
+     - final views, GDS, SIGNOFF PASS
+     - +100.3
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 12,665

@@ -4,33 +4,41 @@ Lenana-TXF is the transmit framer of one polarization in an 800G-class coherent 
 
 <img src="runs/lenana_txf_route.png" width="320" alt="routed block">
 
-The block is **not signed off**. The latest whole sign-off run and its open items are listed below and in `signoff/pending`.
+The whole sign-off run from a clean checkout of commit ae11062 (`make signoff`) ended in **SIGNOFF PASS**: 28 checks passed, both modes, SS, TT and FF, and six do not apply to this block (see [the run's record](runs/signoff_clean.rst)). Our own checks of the targets passed on the same build. One item stays on `signoff/pending`: a control mutant that no port shows survives the bench.
 
 ## Targets and results
 
-Figures come from the run named in the last column, by commit. Slacks that touch an SRAM rest on the macros' typical-only Liberty and are estimates. The layout of commit a6c282e is also the one that the whole run from a clean checkout rebuilt (see below).
+Figures come from the run named in the last column, by commit. "Clean run, ae11062" is `make signoff` from a clean checkout of that commit: the whole sign-off run and our own checks on the layout it rebuilt. Slacks that touch an SRAM rest on the macros' typical-only Liberty and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, functional mode | 888.9 ps at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF | setup slack +96.7 ps, hold slack +10.0 ps | second whole sign-off run, 2d60f35 |
-| Throughput | one 128-slot word per cycle | 1000 lane words per 1000 cycles | bench run `workload`, CI at 2d60f35 |
-| Lane window at the pins | valid 280 ps before and after the lane clock, SS and FF | narrowest 413.9 ps (SS), 422.6 ps (FF) | `make lane-window`, a6c282e |
-| Skew within a lane | 50 ps, SS and FF | 16.0 ps (SS), 12.8 ps (FF) | `make lane-window`, a6c282e |
-| Skew across lanes | 200 ps, SS and FF | 21.9 ps (SS), 15.4 ps (FF) | `make lane-window`, a6c282e |
-| `core_clk` insertion delay at the registers | 350 ps | 282.5 ps (SS), 180.4 ps (FF) | `make clock-report`, a6c282e |
-| `core_clk` skew at the registers | 80 ps | 25.0 ps (SS), 22.3 ps (FF) | `make clock-report`, a6c282e |
-| SLVT share | at most 35% of cells | 1.1% of 43,122 (LVT 5.0%, RVT 93.8%) | `make vt-mix`, a6c282e |
-| Starting utilization | 46% | 46.00% | `make check-floorplan`, a6c282e |
+| Clock, functional mode | 888.9 ps at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF | setup slack +115.4 ps (SS), hold slack +9.3 ps (FF) | sign-off, clean run, ae11062 |
+| Scan shift mode | shift clock at SS, TT and FF | setup slack +838.8 ps, hold slack +9.3 ps | sign-off, clean run, ae11062 |
+| Throughput | one 128-slot word per cycle | 1000 lane words per 1000 cycles | bench run `workload`, clean run, ae11062 |
+| Lane window at the pins | valid 280 ps before and after the lane clock, SS and FF | narrowest 416.3 ps (SS), 424.6 ps (FF) | `make lane-window`, clean run, ae11062 |
+| Skew within a lane | 50 ps, SS and FF | 14.8 ps (SS), 9.4 ps (FF) | `make lane-window`, clean run, ae11062 |
+| Skew across lanes | 200 ps, SS and FF | 15.6 ps (SS), 14.3 ps (FF) | `make lane-window`, clean run, ae11062 |
+| `core_clk` insertion delay at the registers | 350 ps | 289.2 ps (SS), 183.2 ps (FF), latest register | `make clock-report`, clean run, ae11062 |
+| `core_clk` skew at the registers | 80 ps | 41.4 ps (SS), 33.5 ps (FF) | `make clock-report`, clean run, ae11062 |
+| SLVT share | at most 35% of cells | 1.0% of 43,557 (LVT 5.8%, RVT 93.3%) | `make vt-mix`, clean run, ae11062 |
+| Starting utilization | 46% | 46.00% | `make check-floorplan`, clean run, ae11062 |
 | Outline | 1.25 times as tall as wide | 150.228 by 187.920 um (1.2509), 28,231 um² | `make floorplan`, frozen at RTL freeze |
-| Static IR drop | 2% per rail | 2.61% VDD, 2.32% VSS (**open**) | second whole sign-off run, 2d60f35 |
+| Static IR drop | 2% per rail | 1.57% VDD, 1.38% VSS | sign-off, clean run, ae11062 |
+| Power | recorded | 109.8 mW at TT on the workload run, 83.3 mW of it in the SRAMs (their views' figures) | sign-off, clean run, ae11062 |
 | Latency, gearbox read to lane pins | at most 10 cycles | 7 cycles, fixed | `latency` assertion in every bench run |
-| Placed cells | 48,000 planned | 43,122 besides taps and fill (35,460 at synthesis) | `make vt-mix`, a6c282e |
+| Coverage | 90% of lines and branches | 100% of both, with four written exclusions | sign-off, clean run, ae11062 |
+| Mutants | 26 of 30 overall, 14 of 20 in control | bars met; one control survivor | sign-off, clean run, ae11062 |
+| Placed cells | 48,000 planned | 43,557 besides taps, fill and decaps (35,460 at synthesis) | `make vt-mix`, clean run, ae11062 |
 
 ## What is closed and what is open
 
-The RTL was frozen at commit db08d61, with the crossbar window set to 19, the value nearest the planned cell count. The outline was then fixed from that netlist at 150.228 by 187.920 um. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit db08d61, with the crossbar window set to 19, the value nearest the planned cell count; the count stays under the plan, as `runs/synthesis_size.rst` explains, and the design was neither padded nor cut. The outline was then fixed from that netlist at 150.228 by 187.920 um. Later RTL changes need a reason from a report, a review or a failing test.
 
-The second whole sign-off run passed 26 checks, among them the bench, gate-level runs, coverage (99.0% of lines, 97.7% of branches), mutants, equivalence, the RTL match, structure, timing in both modes at SS and FF, clocks, electrical, placement, macros, grid, routing, power, DRC and LVS. It failed the crossing check on a scan chain that ended on a reset synchronizer, since fixed in the scan stitch, the static IR drop over the gearbox, and the recorded figures, which the run from a clean checkout records. The rows of `signoff/pending` carry each open item with its figure. Two control mutants survive the bench, within the bars, and are listed there as well.
+Closed: every sign-off check that applies, in both modes at SS, TT and FF, on the layout rebuilt from a clean checkout; the lane window, skew and clock targets; the Vt mix; the floorplan targets; the scan shift simulation through all 16 chains of the final netlist; the four-state reset check on the RTL and on the final netlist.
+
+Open, on `signoff/pending`: one control mutant survives the bench. It lets the table engine drop its busy flag as it returns to idle, before the configuration domain drops its request; no port shows this, since the AXI slave serves one transaction at a time, and the bench may not look inside the design. The bars are met.
+
+Not run in full: the DRC deck of the sign-off command checks a drawn sample of the die's windows in each run, 61 of 304 in the clean run; two more draws on the same layout (seeds 2 and 3) passed as well, and may overlap the first, so part of the die has never been checked by the deck. The SRAMs' timing and power come from their typical-only views.
 
 This is a flat block, so flat timing across a hierarchy does not apply.
 
@@ -43,6 +51,7 @@ The tools the project needs are the sign-off command `signoff` (the project's si
 | `make ci` | the test command: the function sign-off (lock, design, bench, mutants, coverage), the flow through placement, equivalence of the placed netlist with the RTL, the scan shift simulation, the early sign-off on the placed DEF, the floorplan check, the four-state reset check, and the failure demonstrations of our own checks |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make gds` | the flow, one stage each, each leaving a database and a DEF under `build/lenana_txf/` |
 | `make equiv`, `make scan-sim`, `make xcheck`, `make xcheck-netlist`, `make vt-mix`, `make lane-window`, `make clock-report`, `make check-floorplan` | our own checks of the targets that the sign-off command does not measure |
+| `make test-check-floorplan`, `make test-xcheck`, `make test-vt-mix`, `make test-scan-sim`, `make test-clock-report` | each of our own checks run on a bad input, on which it must fail: a floorplan that breaks each target, RTL whose write response has no reset, a layout with 40% SLVT, a netlist whose scan chain is cut at one flop, and the placed block before its clock tree; the lane window report failed on the first routed block (`runs/routed_block_first.rst`) |
 | `make handoff` | the hand-off views: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and the SDC of both modes |
 | `make picture` | the layout picture in `runs/` |
 | `make signoff` | every stage from a clean checkout to the GDS, then the whole sign-off run and our own checks |
