@@ -86,3 +86,11 @@ Slacks are in the functional mode. Setup is at SS, and hold at SS before the clo
      - 0
      - 0
      - 12,665
+   * - `Release run from a clean checkout <signoff_clean.rst>`_, commit 0d3807e
+     - final views, GDS, SIGNOFF PASS at the release bars
+     - +100.3
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 12,665

@@ -9,7 +9,14 @@ Whole sign-off run from a clean checkout
    setup_slack_ns=0.1154 hold_slack_ns=0.009297 timed_endpoints=37736 exceptions=12
    excepted_endpoints=8 max_delays_ns=2.6667
 
-The record check wrote the fourteen figures to ``runs/signoff.csv``, which later runs compare against. Checks that are not applicable: no view is frozen or rebuilt, ASAP7 has no antenna rules, the macros are the kit's, and no fault is listed.
+The record check wrote the fourteen figures to ``runs/signoff.csv``, which later runs compare against.
+
+A second run from a fresh clone, of commit 0d3807e (which adds that file and the failure tests of the scan shift and clock checks), used the release bars: ``make signoff SIGNOFF_FLAGS=--release``. It rebuilt the same layout, gave the same figures, and passed with the record compared::
+
+   SIGNOFF PASS lenana_txf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       16 of 16 items passed
+
+Our own checks gave the same figures as below. Checks that are not applicable: no view is frozen or rebuilt, ASAP7 has no antenna rules, the macros are the kit's, and no fault is listed.
 
 Worst items of the slack check
 ------------------------------

@@ -4,7 +4,7 @@ Lenana-TXF is the transmit framer of one polarization in an 800G-class coherent 
 
 <img src="runs/lenana_txf_route.png" width="320" alt="routed block">
 
-The whole sign-off run from a clean checkout of commit ae11062 (`make signoff`) ended in **SIGNOFF PASS**: 28 checks passed, both modes, SS, TT and FF, and six do not apply to this block (see [the run's record](runs/signoff_clean.rst)). Our own checks of the targets passed on the same build. One item stays on `signoff/pending`: a control mutant that no port shows survives the bench.
+The whole sign-off run from a clean checkout of commit ae11062 (`make signoff`) ended in **SIGNOFF PASS**: 28 checks passed, both modes, SS, TT and FF, and six do not apply to this block (see [the run's record](runs/signoff_clean.rst)). A second clean run, of commit 0d3807e at the release bars (`make signoff SIGNOFF_FLAGS=--release`), rebuilt the same layout and figures and passed 29 checks, the recorded figures among them. Our own checks of the targets passed on the same build. One item stays on `signoff/pending`: a control mutant that no port shows survives the bench.
 
 ## Targets and results
 
