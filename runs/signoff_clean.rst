@@ -92,4 +92,4 @@ Our own checks on the same build
 - ``make scan-sim`` on the final netlist: 1,032 bits over 16 chains, 0 wrong.
 - ``make xcheck`` and ``make xcheck-netlist``: control outputs known in 205 samples, 4 of them in reset.
 
-The flow's own final report gave +100.3 ps setup and +9.9 ps hold, 12,665 um² of cell and macro area, no global-route overflow, and 0 markers after detailed routing.
+The placement stage of the same build reported setup WNS +16.5 ps and TNS 0 at SS with ideal clocks (hold −5.2 ps before the tree and its repair). The flow's own final report gave +100.3 ps setup and +9.9 ps hold, 12,665 um² of cell and macro area, no global-route overflow, and 0 markers after detailed routing.
