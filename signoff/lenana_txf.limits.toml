@@ -84,3 +84,9 @@ macro_mw.fakeram7_128x64 = 1.2
 [[goal]]
 figure = "bench_lane_words_per_kcycle"
 min = 1000
+
+# outline fixed at RTL freeze: 150.228 by 187.920 um, 1.25 tall, 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 28230
+max = 28232
