@@ -10,6 +10,9 @@ SYNTH_SDC_DIR ?= /opt/signoff
 # place and route, OpenROAD commands
 PNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
 
+# post-route repair, sourced by the ECO stage
+ECO_REPAIR_HOOK := tools/hooks/eco_repair.tcl
+
 # simulation
 SIM := poppy sim
 
