@@ -176,7 +176,7 @@ signoff-run: $(FINAL_GDS) $(SYNTH_NETLIST)
 
 signoff:
 	@failed=; \
-	for step in gds signoff-run scan-sim xcheck xcheck-netlist vt-mix lane-window clock-report check-floorplan; do \
+	for step in gds signoff-run scan-sim xcheck xcheck-netlist vt-mix lane-window clock-report check-floorplan test-eco; do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v || failed="$$failed $$step"; \
 	done; \

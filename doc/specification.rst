@@ -207,6 +207,10 @@ Budgets
 
 **Crossings.** The paths between ``core_clk`` and ``cfg_clk`` have one ``core_clk`` period, less 45 ps of setup uncertainty (25 ps plus the 20 ps pin offset allowed to integration).
 
+**Hold margins.** Timing repair aims at 15 ps of hold slack at every register at SS and FF, because extraction read hold up to 12 ps worse than the global routes on the scan inputs. The SRAMs' hold requirement comes only from their typical view, 50 ps on every input pin (address, write data, enables and write mask) after the rising edge of ``clk``, ``rclk`` or ``wclk``, at every transition. Their SS and FF figures are not characterized, so we allow them the same 10% that the constraints put on the macros' own delays. That adds 5 ps to the register margin, and every SRAM input pin must keep 20 ps of hold slack at SS and FF on the extracted layout. The post-route repair works to these two margins on extracted parasitics and fails when one is left short.
+
+**Clock transitions.** Every clock transition keeps a tenth of its limit in hand: at most 54 ps at the clock pins at TT, where the limit for ASAP7 is 60 ps, and at most 288 ps on any pin of a tree at any corner, against the kit's 320 ps. A single buffer for a lane's 134 clock pins gave 58.7 ps at TT, so each lane strip is split south to north between two buffers of the same size.
+
 **Latency.** Seven cycles from G0 to the lane pins, three below the limit of 10.
 
 Size and floorplan
@@ -238,9 +242,9 @@ Data flows west to east, and bits and slots run south to north on every stage. T
 
 Signals use M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, and M7, M8 and M9 straps, with M8 and M9 as the block's supply pins. Static drop must stay within 2% per rail at the statement of work's macro powers.
 
-The ``core_clk`` tree uses M5 and above with a non-default rule and strong buffers, within 350 ps of insertion delay and 80 ps of skew. The ``cfg_clk`` tree ends within about 30 ps of it. Each lane's launch registers and its clock inverter hang from one branch. SRAM clock pins join the register tree after it is built, up to 50 ps early, so that the macro inputs need few hold buffers. Synthesis maps to LVT, with SLVT only where a path needs it, and the layout's repair moves cells that have slack to RVT, which has far less leakage. SLVT must stay at or below 35% of cells. The routed block at commit 2d60f35 was 93.3% RVT, 5.7% LVT and 1.0% SLVT.
+The ``core_clk`` tree uses M5 and above with a non-default rule and strong buffers, within 350 ps of insertion delay and 80 ps of skew. The ``cfg_clk`` tree ends within about 30 ps of it. Each lane's launch registers and its clock inverter hang from one branch, which ends in two buffers of the same size. SRAM clock pins join the register tree after it is built, up to 50 ps early, so that the macro inputs need few hold buffers. Synthesis maps to LVT, with SLVT only where a path needs it, and the layout's repair moves cells that have slack to RVT, which has far less leakage. SLVT must stay at or below 35% of cells. The routed block at commit 2d60f35 was 93.3% RVT, 5.7% LVT and 1.0% SLVT.
 
 Test
 ----
 
-Every functional flip-flop becomes a scan flop in 16 chains, stitched by placement and balanced within 5%. The configuration domain's flops form chains of their own, clocked from ``core_clk`` through the test clock mux in shift. Clock gates are ICGs whose test enable is ``scan_en``. The scan shift simulation, the four-state reset simulation and the lane window and skew report are our own scripts, because the sign-off command does not measure them.
+Every functional flip-flop becomes a scan flop in 16 chains, stitched by placement and balanced within 5%. Chains are stitched by placement, so the configuration domain's 143 flops fall into three chains near the AXI slave, where each forms one segment behind a lockup latch (``DLLx1``). In shift both domains are clocked from ``core_clk``, the configuration side through the test clock mux. Clock gates are ICGs whose test enable is ``scan_en``. The scan shift simulation, the four-state reset simulation and the lane window and skew report are our own scripts, because the sign-off command does not measure them.

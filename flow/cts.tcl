@@ -139,10 +139,23 @@ foreach lane {0 1 2 3} {
       lappend lane_fixed [get_cells [[$iterm getInst] getName]]
     }
   }
-  set lane_buffer [insert_buffer -buffer_cell $clock_lane_buffer -load_pins $load_pins \
-    -location [center_of $insts] -buffer_name lane${lane}_clock_buf -net_name lane${lane}_clock]
-  set_dont_touch [concat $lane_buffer $lane_fixed [lmap inst $insts {get_cells [$inst getName]}]]
-  puts "cts: lane $lane branch with [llength $load_pins] sinks"
+  # The strip is split south to north into groups of about equal count, each with a
+  # buffer at its centre. One buffer for all 134 pins gave 58.7 ps of clock slew at TT,
+  # against the limit of 60 ps.
+  set order [lsort -integer -index 0 [lmap inst $insts pin $load_pins {
+    list [lindex [$inst getLocation] 1] $inst $pin
+  }]]
+  set group_size [expr {int(ceil([llength $order] / double($clock_lane_buffer_count)))}]
+  set lane_buffers_here {}
+  for {set group 0} {$group < $clock_lane_buffer_count} {incr group} {
+    set members [lrange $order [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]]
+    set lane_buffer [insert_buffer -buffer_cell $clock_lane_buffer -load_pins [lmap member $members {lindex $member 2}] \
+      -location [center_of [lmap member $members {lindex $member 1}]] \
+      -buffer_name lane${lane}_clock_buf -net_name lane${lane}_clock]
+    lappend lane_buffers_here $lane_buffer
+    puts "cts: lane $lane branch [get_full_name $lane_buffer] with [llength $members] sinks"
+  }
+  set_dont_touch [concat $lane_buffers_here $lane_fixed [lmap inst $insts {get_cells [$inst getName]}]]
 }
 
 # tree

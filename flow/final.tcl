@@ -10,7 +10,7 @@ foreach corner $corners {
     read_liberty -corner $corner $lib
   }
 }
-read_db [file join $results_dir route $design.odb]
+read_db [file join $results_dir eco $design.odb]
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $rc_script

@@ -88,12 +88,26 @@ $(ROUTE_DEF): $(BUILD)/route/inputs.sha
 
 route: $(ROUTE_DEF)
 
+# post-route repair on extracted parasitics
+# The stage fails when the repair leaves a margin short, a limit broken or a router marker.
+ECO_DEF := $(BUILD)/eco/$(DESIGN).def
+
+$(BUILD)/eco/inputs.sha: $(ROUTE_DEF) FORCE
+	@$(call stamp,$(ROUTE_DEF) $(SYNTH_SDC) flow/settings.tcl flow/eco.tcl $(ECO_REPAIR_HOOK) tools/tools.mk,$(TOOL_VERSIONS))
+
+$(ECO_DEF): $(BUILD)/eco/inputs.sha
+	rm -f $@
+	ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) $(call layout_run,flow/eco.tcl,$(@D)/eco.log)
+	grep -E '^eco' $(@D)/eco.log
+
+eco: $(ECO_DEF)
+
 # fill, final checks and views
 FINAL_DIR := $(BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
 
-$(FINAL_DIR)/inputs.sha: $(ROUTE_DEF) FORCE
-	@$(call stamp,$(ROUTE_DEF) $(SYNTH_SDC) flow/settings.tcl flow/final.tcl tools/tools.mk,$(TOOL_VERSIONS))
+$(FINAL_DIR)/inputs.sha: $(ECO_DEF) FORCE
+	@$(call stamp,$(ECO_DEF) $(SYNTH_SDC) flow/settings.tcl flow/final.tcl tools/tools.mk,$(TOOL_VERSIONS))
 
 $(FINAL_DEF): $(FINAL_DIR)/inputs.sha
 	rm -f $@ $(FINAL_DIR)/$(DESIGN).*.spef $(FINAL_DIR)/$(DESIGN).v
@@ -122,7 +136,7 @@ $(FINAL_GDS): $(FINAL_DIR)/gds.sha
 
 gds: $(FINAL_GDS)
 
-.PHONY: route final gds
+.PHONY: route eco final gds
 
 # core_clk insertion and skew on the final views
 clock-report: $(FINAL_DEF)
@@ -137,5 +151,21 @@ test-clock-report: $(PLACE_DEF)
 	grep -E '^core_clk +registers|clock report' $(BUILD)/checks/clock_report_bad.log
 	grep -q '^clock report SS: FAIL$$' $(BUILD)/checks/clock_report_bad.log
 	grep -q '^clock report FF: FAIL$$' $(BUILD)/checks/clock_report_bad.log
+	grep -q '^clock transition at TT: .* at the clock pins .*: FAIL$$' $(BUILD)/checks/clock_report_bad.log
 
 .PHONY: clock-report test-clock-report
+
+# The ECO stage must fail on the routed block when its repair does nothing, since
+# extraction reads SRAM input and register hold there below the margins.
+ECO_BAD_DIR := $(BUILD)/tests/eco_bad
+
+test-eco: $(ROUTE_DEF)
+	rm -rf $(ECO_BAD_DIR)
+	mkdir -p $(ECO_BAD_DIR)
+	ln -s $(abspath $(BUILD)/route) $(ECO_BAD_DIR)/route
+	! RESULTS_DIR=$(ECO_BAD_DIR) ECO_REPAIR_HOOK=tests/cases/eco_bad/no_repair.tcl $(PNR) flow/eco.tcl \
+		> $(ECO_BAD_DIR)/eco.log 2>&1
+	grep -E '^eco|short of' $(ECO_BAD_DIR)/eco.log
+	grep -q 'eco: short of .*SRAM input hold at FF' $(ECO_BAD_DIR)/eco.log
+
+.PHONY: test-eco

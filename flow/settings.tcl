@@ -112,9 +112,10 @@ dict set corner_lib_files FF $ff_lib_files
 set port_buffer BUFx2_ASAP7_75t_L
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-# Each lane buffer drives 134 pins alone, and in LVT their clock slew came to 60.2 ps at
-# TT against a limit of 60 ps.
+# Two buffers a lane, each driving half of the 134 pins of its strip. One in LVT gave
+# 60.2 ps of clock slew at TT against the limit of 60 ps, and one in SLVT 58.7 ps.
 set clock_lane_buffer BUFx24_ASAP7_75t_SL
+set clock_lane_buffer_count 2
 set lane_register_master SDFHx1_ASAP7_75t_L
 set lane_driver_master INVx3_ASAP7_75t_L
 set clock_wire_layer M5
@@ -135,6 +136,16 @@ set hold_margin 15
 set rcx_rules [file join $platform_dir rcx_patterns.rules]
 set route_slew_margin 10
 set route_cap_margin 10
+
+# post-route repair
+# SRAM inputs keep the register margin plus a tenth of the macros' 50 ps typical hold
+# figure, because their FF and SS hold is not characterized.
+set sram_hold_margin 20
+# hold uncertainty of the functional constraints
+set clock_hold_uncertainty 8
+# The repair aims this far past each margin, because sign-off's extraction read hold
+# 0.6 ps below the flow's on the same layout.
+set eco_hold_extra 2
 
 # fill and final views
 # The filler of a gap must match the threshold implant of the cells beside it, so every

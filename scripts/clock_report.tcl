@@ -1,8 +1,9 @@
-# core_clk insertion delay and skew at SS and FF, registers and SRAMs apart, from the final layout
+# core_clk insertion delay and skew at SS and FF, registers and SRAMs apart, and clock transitions at SS,
+# FF and TT, from the final layout
 
 set script [file normalize [info script]]
 set project [file dirname [file dirname $script]]
-set corners {SS FF}
+set corners {SS FF TT}
 
 # one session a corner
 if {![info exists ::env(CLOCK_CORNER)]} {
@@ -23,6 +24,11 @@ set corner $::env(CLOCK_CORNER)
 # limits at the registers, in ps
 set insertion_limit 350.0
 set skew_limit 80.0
+# Clock transitions keep a tenth in hand below their limits: 60 ps at the clock pins at TT, which the
+# sign-off command sets for ASAP7, and the kit's 320 ps on every pin of the tree at every corner.
+set sink_slew_limit [expr {$corner eq "TT" ? 60.0 : 320.0}]
+set tree_slew_limit 320.0
+set slew_share 0.9
 
 # inputs
 # CLOCK_DEF, CLOCK_SPEF (with %s for the corner) and CLOCK_SDC point elsewhere.
@@ -45,7 +51,8 @@ set inputs [list $def $sdc $platform]
 if {$spef_pattern eq "placement"} {
     set spef {}
 } else {
-    set spef [format $spef_pattern $corner]
+    # The kit has one set of extraction rules, so TT reads the SS file.
+    set spef [format $spef_pattern [expr {$corner eq "TT" ? "SS" : $corner}]]
     lappend inputs $spef
 }
 foreach path $inputs {
@@ -132,7 +139,44 @@ foreach clock {core_clk cfg_clk} {
     }
 }
 
+# clock transitions
+set block [ord::get_db_block]
+set sink_worst {0.0 none}
+set tree_worst {0.0 none}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            puts "clock report $corner: FAIL, no transition at [get_full_name $pin]"
+            exit 1
+        }
+        if {$slew > [lindex $tree_worst 0]} {
+            set tree_worst [list $slew [get_full_name $pin]]
+        }
+        if {[$iterm isInputSignal] && [get_property $pin is_clock] && $slew > [lindex $sink_worst 0]} {
+            set sink_worst [list $slew [get_full_name $pin]]
+        }
+    }
+}
+if {[lindex $sink_worst 1] eq "none"} {
+    puts "clock report $corner: FAIL, no clock net in the layout"
+    exit 1
+}
 set failed 0
+foreach {where worst limit} [list "at the clock pins" $sink_worst $sink_slew_limit "in the tree" $tree_worst $tree_slew_limit] {
+    set verdict PASS
+    if {[lindex $worst 0] > $slew_share * $limit} {
+        set verdict FAIL
+        set failed 1
+    }
+    puts [format "clock transition at %s: %.1f ps %s (%s), target %.1f of %.0f: %s" $corner [lindex $worst 0] $where \
+        [lindex $worst 1] [expr {$slew_share * $limit}] $limit $verdict]
+}
+
 puts [format "clock insertion and skew at %s, in ps" $corner]
 puts [format "%-9s %-9s %6s %8s %8s %8s %8s  %s" clock pins count earliest mean latest skew "latest pin"]
 foreach row $rows {

@@ -1,0 +1,214 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+set stage_dir [file join $results_dir eco]
+file mkdir $stage_dir
+
+# read design at both corners
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [dict get $corner_lib_files $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db [file join $results_dir route $design.odb]
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $rc_script
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Extracts the routed block and reads the result back for each corner, as sign-off does.
+proc extract {name} {
+  global rcx_rules corners stage_dir design
+  extract_parasitics -ext_model_file $rcx_rules
+  foreach corner $corners {
+    write_spef [file join $stage_dir $design.$name.$corner.spef]
+  }
+  foreach corner $corners {
+    read_spef -corner $corner [file join $stage_dir $design.$name.$corner.spef]
+  }
+}
+
+# endpoint groups
+set sram_cells [get_cells -filter "ref_name =~ fake*"]
+set sram_clock_pins [get_pins -of_objects $sram_cells -filter "is_clock"]
+set sram_inputs [get_pins -of_objects $sram_cells -filter "direction == input && !is_clock"]
+set sram_names [lmap cell $sram_cells {get_full_name $cell}]
+set register_inputs {}
+foreach pin [all_registers -data_pins] {
+  set name [get_full_name $pin]
+  if {[string range $name 0 [string last / $name]-1] ni $sram_names} {
+    lappend register_inputs $pin
+  }
+}
+set lane_pins [get_ports {lane_data[*] lane_ctl[*] lane_valid[*]}]
+set lane_names [lmap port $lane_pins {get_full_name $port}]
+set other_outputs [lmap port [all_outputs] {
+  expr {[get_full_name $port] ni $lane_names && ![string match lane_fclk* [get_full_name $port]] ? $port : [continue]}
+}]
+
+# Worst slack over a set of endpoints at one corner, Inf when none is timed.
+proc worst_slack {pins corner min_max} {
+  set worst Inf
+  if {![llength $pins]} {
+    error "eco: an empty group of endpoints"
+  }
+  foreach end [find_timing_paths -to $pins -path_delay $min_max -corner $corner -group_path_count 1 -sort_by_slack] {
+    set slack [get_property $end slack]
+    if {![string is double -strict $slack]} {
+      error "eco: no slack on a path to [get_full_name [get_property $end endpoint]]"
+    }
+    set worst [expr {min($worst, $slack)}]
+  }
+  if {$worst == Inf} {
+    error "eco: no timed path to [get_full_name [lindex $pins 0]] and the rest of its group"
+  }
+  return $worst
+}
+
+proc worst_setup {corner} {
+  set worst Inf
+  foreach end [find_timing_paths -path_delay max -corner $corner -group_path_count 1 -sort_by_slack] {
+    set worst [expr {min($worst, [get_property $end slack])}]
+  }
+  return $worst
+}
+
+# Slew, capacitance and fanout are checked with scan_en free, so that its buffer tree
+# is seen too.
+proc limit_violations {} {
+  unset_case_analysis [get_ports scan_en]
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  return [regexp -all -line {\(VIOLATED\)} $text]
+}
+
+# Setup, hold by endpoint group and limit violations of the extracted block.
+proc report_figures {label} {
+  global corners sram_inputs register_inputs other_outputs
+  set figures {}
+  foreach corner $corners {
+    dict set figures $corner setup [worst_setup $corner]
+    dict set figures $corner sram [worst_slack $sram_inputs $corner min]
+    dict set figures $corner register [worst_slack $register_inputs $corner min]
+    dict set figures $corner ports [worst_slack $other_outputs $corner min]
+    puts [format "eco %s %s: setup %.1f ps, hold at SRAM inputs %.1f ps, at registers %.1f ps, at output ports %.1f ps" \
+      $label $corner [dict get $figures $corner setup] [dict get $figures $corner sram] \
+      [dict get $figures $corner register] [dict get $figures $corner ports]]
+  }
+  dict set figures limits [limit_violations]
+  puts "eco $label: [dict get $figures limits] slew, capacitance and fanout violations"
+  return $figures
+}
+
+# Names what falls short of the margins, empty when nothing does.
+proc misses {figures} {
+  global corners sram_hold_margin hold_margin
+  set found {}
+  foreach corner $corners {
+    if {[dict get $figures $corner setup] < 0} {
+      lappend found "setup at $corner"
+    }
+    if {[dict get $figures $corner sram] < $sram_hold_margin} {
+      lappend found "SRAM input hold at $corner"
+    }
+    foreach group {register ports} {
+      if {[dict get $figures $corner $group] < $hold_margin} {
+        lappend found "$group hold at $corner"
+      }
+    }
+  }
+  if {[dict get $figures limits] > 0} {
+    lappend found "slew, capacitance or fanout"
+  }
+  return $found
+}
+
+# the routed block as it stands
+extract before
+set before [report_figures before]
+
+# cells kept as they are
+# The clock tree, the lane launch registers and the lane pin drivers stay, so the
+# tree's balance and the lane window do not move.
+set kept {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend kept [[$iterm getInst] getName]
+    }
+  }
+}
+foreach port $lane_pins {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    lappend kept [$driver getName]
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        foreach source [[$input getNet] getITerms] {
+          if {[$source isOutputSignal] && [[$source getInst] findITerm CLK] ne "NULL"} {
+            lappend kept [[$source getInst] getName]
+          }
+        }
+      }
+    }
+  }
+}
+set kept [lsort -unique $kept]
+set_dont_touch [get_cells $kept]
+puts "eco: [llength $kept] clock, lane register and lane driver cells kept"
+
+# The lane pins are left to the lane window report, as in the routing stage.
+set_false_path -hold -to $lane_pins
+
+# SRAM input margin
+# The uncertainty on the SRAM clock pins replaces the clock's for paths that end there,
+# so a repair to the register margin leaves the SRAM inputs the extra they need.
+set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $sram_hold_margin - $hold_margin}] $sram_clock_pins
+
+# repair
+# The repair itself is the router's own: it repairs on the extracted block, routes the
+# changes, extracts again and keeps a round only if it gains.
+set hold_aim [expr {$hold_margin + $eco_hold_extra}]
+set cells_before [llength [$block getInsts]]
+set drc_report [file join $stage_dir route_drc.rpt]
+file delete $drc_report
+if {![info exists ::env(ECO_REPAIR_HOOK)]} {
+  error "eco: ECO_REPAIR_HOOK names no repair script"
+}
+source $::env(ECO_REPAIR_HOOK)
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+
+# checks
+# The SRAM clock pins go back to the clock's uncertainty, so the margins are judged
+# against the constraints as sign-off reads them.
+unset_clock_uncertainty -hold $sram_clock_pins
+extract after
+set after [report_figures after]
+set failed [misses $after]
+detailed_route -check_only -output_drc $drc_report
+if {![file exists $drc_report]} {
+  error "eco: no marker report from the router"
+}
+if {[file size $drc_report] > 0} {
+  lappend failed "router markers in $drc_report"
+}
+if {[llength $failed]} {
+  error "eco: short of [join $failed {, }]"
+}
+check_antennas -report_file [file join $stage_dir antenna.rpt]
+
+# results
+write_db [file join $stage_dir $design.odb]
+write_def [file join $stage_dir $design.def]

@@ -1,0 +1,1 @@
+# A repair that changes nothing, on which the ECO stage must fail
