@@ -163,6 +163,13 @@ picture: $(FINAL_DEF)
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl > $(BUILD)/picture.log 2>&1
 	test -s runs/lenana_txf_route.png
 
+# placement picture for the top of the README: macros, cells, keep-out and pins, no wires
+picture-layout: $(FINAL_DEF)
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(CURDIR)/runs/lenana_txf_layout.png PICTURE_VIEW=layout \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl > $(BUILD)/picture_layout.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/picture_layout.log; exit 1; }
+	test -s runs/lenana_txf_layout.png
+
 # whole sign-off
 # Every stage to the GDS, the sign-off command on the final views, then our
 # own checks of the targets that it does not measure. Each step runs even
@@ -183,6 +190,6 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff passed"
 
-.PHONY: lane-window handoff picture signoff-run signoff
+.PHONY: lane-window handoff picture picture-layout signoff-run signoff
 
 FORCE:
