@@ -2,9 +2,9 @@
 
 Lenana-TXF is the transmit framer of one polarization in an 800G-class coherent DSP. It takes the 512-bit FEC codeword stream, cuts it into 128-slot symbol words at a format chosen word by word from a rate schedule (QPSK, 8QAM or 16QAM), inserts pilots, framing and training words, and sends one word per 888.9 ps cycle on four source-synchronous lanes with forwarded clocks. It is one flat ASAP7 block, `lenana_txf`, at 1.125 GHz, with twelve SRAM macros (eight gearbox banks, the schedule, the pilot sequence and two training memories), configured over AXI4-Lite.
 
-<img src="runs/lenana_txf_route.png" width="320" alt="routed block">
+<img src="runs/lenana_txf_layout.png" width="360" alt="final layout without wires: macros, cells, PLL keep-out and pins">
 
-The whole sign-off run from a clean checkout of commit ae11062 (`make signoff`) ended in **SIGNOFF PASS**: 28 checks passed, both modes, SS, TT and FF, and six do not apply to this block (see [the run's record](runs/signoff_clean.rst)). A second clean run, of commit 0d3807e at the release bars (`make signoff SIGNOFF_FLAGS=--release`), rebuilt the same layout and figures and passed 29 checks, the recorded figures among them. Our own checks of the targets passed on the same build. One item stays on `signoff/pending`: a control mutant that no port shows survives the bench.
+The final layout of the clean run of ae11062 without its wires (`make picture-layout`). It shows the gearbox banks on the west side, the training SRAMs on the south and north edges, the schedule and pilot SRAMs on the south edge east of centre, the PLL keep-out in the northeast corner, and the pins: FEC on the west edge, lanes on the east edge, and AXI, clocks, resets and test on the south edge. The routed block is in `runs/lenana_txf_route.png` (`make picture`).
 
 ## Targets and results
 
@@ -30,6 +30,8 @@ Figures come from the run named in the last column, by commit. "Clean run, ae110
 | Mutants | 26 of 30 overall, 14 of 20 in control | bars met; one control survivor | sign-off, clean run, ae11062 |
 | Placed cells | 48,000 planned | 43,557 besides taps, fill and decaps (35,460 at synthesis) | `make vt-mix`, clean run, ae11062 |
 
+The whole sign-off run from a clean checkout of commit ae11062 (`make signoff`) ended in **SIGNOFF PASS**: 28 checks passed, both modes, SS, TT and FF, and six do not apply to this block (see [the run's record](runs/signoff_clean.rst)). A second clean run, of commit 0d3807e at the release bars (`make signoff SIGNOFF_FLAGS=--release`), rebuilt the same layout and figures and passed 29 checks, the recorded figures among them. Our own checks of the targets passed on the same build. One item stays on `signoff/pending`: a control mutant that no port shows survives the bench.
+
 ## What is closed and what is open
 
 The RTL was frozen at commit db08d61, with the crossbar window set to 19, the value nearest the planned cell count; the count stays under the plan, as `runs/synthesis_size.rst` explains, and the design was neither padded nor cut. The outline was then fixed from that netlist at 150.228 by 187.920 um. Later RTL changes need a reason from a report, a review or a failing test.
@@ -53,7 +55,7 @@ The tools the project needs are the sign-off command `signoff` (the project's si
 | `make equiv`, `make scan-sim`, `make xcheck`, `make xcheck-netlist`, `make vt-mix`, `make lane-window`, `make clock-report`, `make check-floorplan` | our own checks of the targets that the sign-off command does not measure |
 | `make test-check-floorplan`, `make test-xcheck`, `make test-vt-mix`, `make test-scan-sim`, `make test-clock-report` | each of our own checks run on a bad input, on which it must fail: a floorplan that breaks each target, RTL whose write response has no reset, a layout with 40% SLVT, a netlist whose scan chain is cut at one flop, and the placed block before its clock tree; the lane window report failed on the first routed block (`runs/routed_block_first.rst`) |
 | `make handoff` | the hand-off views: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and the SDC of both modes |
-| `make picture` | the layout picture in `runs/` |
+| `make picture`, `make picture-layout` | the layout pictures in `runs/`, routed and without wires |
 | `make signoff` | every stage from a clean checkout to the GDS, then the whole sign-off run and our own checks |
 
 Each stage reruns only when the content of its inputs changes. `build/` may be a link to a cache folder.
@@ -62,7 +64,7 @@ Each stage reruns only when the content of its inputs changes. `build/` may be a
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the specification, the interface (ports, registers, tables, rules), the design review |
+| `doc/` | the specification, the interface (ports, registers, tables, rules), the design review, and the [integration notes](doc/integration.rst) for the chip team that places two instances |
 | `rtl/` | the SystemVerilog RTL, one module per file, and `rtl/models/` with our own SRAM models |
 | `tb/`, `model/`, `tests/` | the top-level testbench, the Python reference model and the test inputs |
 | `constraints/` | the SDC of the functional and scan shift modes |
