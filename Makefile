@@ -139,14 +139,16 @@ ci:
 	echo "ci passed"
 
 # lane pin window and skew at SS and FF
+# The report goes into the hand-off folder as well as to the terminal.
 OPENROAD ?= openroad
+HANDOFF_DIR := $(BUILD)/handoff
 
 lane-window: $(FINAL_DEF)
-	$(OPENROAD) -no_init -no_splash -exit scripts/lane_window.tcl
+	mkdir -p $(HANDOFF_DIR)
+	LANE_REPORT=$(CURDIR)/$(HANDOFF_DIR)/lane_window.rpt $(OPENROAD) -no_init -no_splash -exit scripts/lane_window.tcl
 
 # hand-off views
 # GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and the SDC of both modes.
-HANDOFF_DIR := $(BUILD)/handoff
 
 handoff: $(FINAL_GDS)
 	mkdir -p $(HANDOFF_DIR)
