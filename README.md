@@ -52,7 +52,7 @@ The tools the project needs are the sign-off command `signoff` (the project's si
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make gds` | the flow, one stage each, each leaving a database and a DEF under `build/lenana_txf/` |
 | `make equiv`, `make scan-sim`, `make xcheck`, `make xcheck-netlist`, `make vt-mix`, `make lane-window`, `make clock-report`, `make check-floorplan` | our own checks of the targets that the sign-off command does not measure |
 | `make test-check-floorplan`, `make test-xcheck`, `make test-vt-mix`, `make test-scan-sim`, `make test-clock-report` | each of our own checks run on a bad input, on which it must fail: a floorplan that breaks each target, RTL whose write response has no reset, a layout with 40% SLVT, a netlist whose scan chain is cut at one flop, and the placed block before its clock tree; the lane window report failed on the first routed block (`runs/routed_block_first.rst`) |
-| `make handoff` | the hand-off views: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and the SDC of both modes |
+| `make handoff` | the hand-off views in `build/lenana_txf/handoff/`: GDS, the LEF abstract with the PLL keep-out and its read-back, Liberty, SPEF and plain SDC of both modes at SS and FF (each SDC timed against the working constraints), the final netlist with its traced scan chains, and the lane window report |
 | `make picture` | the layout picture in `runs/` |
 | `make signoff` | every stage from a clean checkout to the GDS, then the whole sign-off run and our own checks |
 
