@@ -3,7 +3,7 @@ Lenana-TXF integration notes
 
 Lenana-TXF is the transmit framer of one polarization. It takes 512-bit FEC codeword rows on its west edge and sends one 128-slot symbol word every 888.9 ps on four source-synchronous lanes with forwarded clocks on its east edge, and software configures it over AXI4-Lite. It is one flat ASAP7 hard block, ``lenana_txf``, with twelve SRAM macros inside, and the chip places two instances of it, one for each polarization.
 
-The behaviour at the ports is given in the interface, and the reasons behind the numbers in the specification. Unless a figure says otherwise, it comes from the clean run, commit ae11062, which is ``make signoff`` from a clean checkout of that commit, recorded in the run record "Whole sign-off run from a clean checkout". Every figure names its run, so it can be found and refreshed after a new run.
+The behaviour at the ports is given in the interface, and the reasons behind the numbers in the specification. Unless a figure says otherwise, it comes from the clean run, commit 6f9ae50, which is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit, recorded in the run record "Closure: post-route repair and clock transition margins". That run rebuilt the block from synthesis to GDS and passed sign-off (29 checks) and our own checks. Every figure names its run, so it can be found and refreshed after a new run.
 
 The block
 ---------
@@ -12,7 +12,7 @@ The block
    :width: 360
    :alt: placed block with macros, PLL keep-out and pins
 
-The picture is drawn by ``make picture-layout`` from the final layout of the clean run, commit ae11062, without wires. The eight gearbox banks stand in four back-to-back pairs on the west side, the two training SRAMs sit at the centre of the south and north edges, and the schedule and pilot SRAMs stand together on the south edge, east of centre. The dark box in the northeast corner is the PLL keep-out.
+The picture is drawn by ``make picture-layout`` from the final layout of the clean run, commit ae11062, without wires. The macros, pins and keep-out are at the same places in the clean run, commit 6f9ae50, where only the standard cells moved. The eight gearbox banks stand in four back-to-back pairs on the west side, the two training SRAMs sit at the centre of the south and north edges, and the schedule and pilot SRAMs stand together on the south edge, east of centre. The dark box in the northeast corner is the PLL keep-out.
 
 Outline and keep-out
 ~~~~~~~~~~~~~~~~~~~~
@@ -33,7 +33,9 @@ Outline and keep-out
    * - Supply layers at the pins
      - M8 and M9
 
-The keep-out has no rows, cells or taps, and no metal of the block on M1 to M6, the power grid included. In the clean run, commit ae11062, no signal wire crosses it on M7 either, but M7 is not blocked there, so a later run may use it. The block's M8 and M9 supply straps do cross the keep-out. If the PLL needs M7 to M9 clear as well, the block must change.
+The keep-out has no rows, cells or taps, and no metal of the block on M1 to M6, the power grid included. The layout's routing blockage there covers M1 to M6 only, so the block's router may use M7 over the keep-out in a later run. In the clean run, commit 6f9ae50, no signal wire of the block enters it on any layer. The block's M8 and M9 supply straps do cross the keep-out. If the PLL needs M7 to M9 clear as well, the block must change.
+
+Note that the LEF abstract does not show the keep-out as free. It obstructs the whole outline on every metal layer, the keep-out included (see Hand-off views).
 
 Supply pins
 ~~~~~~~~~~~
@@ -43,7 +45,7 @@ Supply pins
 Signal pins
 ~~~~~~~~~~~
 
-The counts below are taken from the final DEF of the clean run, commit ae11062. The north edge has no pins.
+The counts below are taken from the final DEF of the clean run, commit 6f9ae50. No pin moved from the layout of commit ae11062. The north edge has no pins.
 
 .. list-table::
    :header-rows: 1
@@ -174,12 +176,12 @@ Clocks
    * - ``lane_fclk[3:0]``
      - east edge, M4, see Signal pins
      - 888.9 ps
-     - ``core_clk`` through one inverter in each lane's launch strip
+     - ``core_clk`` through one inverter and three delay buffers in each lane's launch strip
      - the receiver of each lane
 
 Paths between ``core_clk`` and ``cfg_clk`` are timed as synchronous paths, with no synchronizer, because both clocks come from one PLL. The chip must therefore deliver every rising edge of ``cfg_clk`` within 20 ps of the matching ``core_clk`` edge at our pins. The constraints add these 20 ps to the uncertainty between the two clocks in both directions, which gives 45 ps for setup and 28 ps for hold on the crossing paths (25 ps and 8 ps everywhere else). A larger offset is not covered by the sign-off. The design review (row 13) shows how a 40 ps offset breaks a hold-repaired crossing path by 32 ps while block sign-off stays clean.
 
-Inside the block the two trees end close together. The figures below come from ``make clock-report`` on the layout of the clean run, commit ae11062, and count from the clock pins.
+Inside the block the two trees end close together. The figures below come from ``make clock-report`` on the layout of the clean run, commit 6f9ae50, and count from the clock pins. They are late arrivals with the constraints' derates, so the insertion reads at its longest. The port budgets count from a register near the constraints' own mean, which reads lower (267.7 ps for ``core_clk`` at SS, see Port budgets and Hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -188,27 +190,51 @@ Inside the block the two trees end close together. The figures below come from `
      - SS
      - FF
    * - ``core_clk``, mean
-     - 262.8 ps
-     - 162.5 ps
+     - 289.4 ps
+     - 181.7 ps
    * - ``core_clk``, latest (limit 350 ps)
-     - 289.2 ps
-     - 183.2 ps
+     - 308.3 ps
+     - 197.0 ps
    * - ``core_clk``, skew (limit 80 ps)
-     - 41.4 ps
-     - 33.5 ps
+     - 42.5 ps
+     - 30.6 ps
    * - ``cfg_clk``, mean
-     - 253.1 ps
-     - 148.0 ps
+     - 278.9 ps
+     - 162.9 ps
    * - SRAM clock pins, mean against the ``core_clk`` registers
-     - −15.8 ps
-     - −9.2 ps
+     - −22.8 ps
+     - −14.1 ps
+
+Every clock transition keeps a tenth of its limit in hand, as the specification derives under Budgets. Each lane strip has two clock buffers, one for its south half and one for its north half, because a single buffer for all 134 clock pins of a strip gave 58.7 ps at TT. The first two rows come from the same clock report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock transition
+     - Worst
+     - Kept below
+     - Limit
+   * - Clock pins at TT (rclk of gearbox bank 7)
+     - 48.0 ps
+     - 54 ps
+     - 60 ps
+   * - Any pin of a tree, at SS, the worst corner
+     - 77.8 ps
+     - 288 ps
+     - 320 ps
+   * - Register clock pins at TT, sign-off's clock slew check
+     - 37.0 ps
+     -
+     - 60 ps
+
+Sign-off's check covers the 8,491 register clock pins only. The clock report covers the SRAM clock pins as well, and its worst pin is one of them.
 
 Forwarded lane clocks
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each ``lane_fclk[i]`` is ``core_clk`` through one inverter, placed in the middle of lane i's launch strip and clocked from the same branch as the lane's launch registers. It therefore rises half a period (444.4 ps) after the ``core_clk`` edge that launches the lane's data. The receiver samples lane i on the rising edge of ``lane_fclk[i]``. At our pins, ``lane_data``, ``lane_ctl`` and ``lane_valid`` of lane i must be valid 280 ps before that edge and stay valid 280 ps after it. The skew between the pins of one lane must stay within 50 ps (with the clock edge shifted by half a period), and the skew across lanes within 200 ps.
+Each ``lane_fclk[i]`` is ``core_clk`` through one inverter in lane i's launch strip, followed by delay buffers up to the pin. The inverter hangs on one of the strip's two clock buffers, which also clock the lane's launch registers and are both fed from the same leaf of the tree. The delay buffers (three in every lane in the clean run, commit 6f9ae50) were added until the clock's rising edge, less half a period, met the lane's mean data arrival at SS. So at the pins the clock rises half a period (444.4 ps) after the lane's data changes, in the middle of the data eye. The receiver samples lane i on the rising edge of ``lane_fclk[i]``. At our pins, ``lane_data``, ``lane_ctl`` and ``lane_valid`` of lane i must be valid 280 ps before that edge and stay valid 280 ps after it. The skew between the pins of one lane must stay within 50 ps (with the clock edge shifted by half a period), and the skew across lanes within 200 ps.
 
-The figures below come from ``make lane-window`` on the layout of the clean run, commit ae11062. The window is the narrowest valid time before and after the rising edge of the lane's clock at the pins.
+The figures below come from ``make lane-window`` on the layout of the clean run, commit 6f9ae50. The window is the narrowest valid time before and after the rising edge of the lane's clock at the pins.
 
 .. list-table::
    :header-rows: 1
@@ -221,42 +247,42 @@ The figures below come from ``make lane-window`` on the layout of the clean run,
      - After, FF
      - Skew, FF
    * - 0
-     - 423.8 ps
-     - 416.3 ps
-     - 13.7 ps
-     - 435.5 ps
-     - 425.3 ps
-     - 8.9 ps
+     - 423.2 ps
+     - 404.2 ps
+     - 14.3 ps
+     - 435.1 ps
+     - 417.7 ps
+     - 12.5 ps
    * - 1
-     - 419.7 ps
-     - 418.6 ps
-     - 14.8 ps
-     - 436.2 ps
-     - 424.6 ps
-     - 9.4 ps
+     - 420.7 ps
+     - 402.4 ps
+     - 16.6 ps
+     - 435.6 ps
+     - 415.8 ps
+     - 14.7 ps
    * - 2
-     - 421.1 ps
-     - 419.9 ps
-     - 13.0 ps
-     - 435.9 ps
-     - 425.5 ps
-     - 8.8 ps
+     - 424.4 ps
+     - 405.0 ps
+     - 13.6 ps
+     - 436.0 ps
+     - 418.3 ps
+     - 11.7 ps
    * - 3
-     - 420.3 ps
-     - 419.4 ps
-     - 14.5 ps
+     - 422.3 ps
+     - 405.1 ps
+     - 13.5 ps
      - 434.6 ps
-     - 426.2 ps
-     - 8.2 ps
+     - 418.2 ps
+     - 11.8 ps
    * - across lanes
      -
      -
-     - 15.6 ps
+     - 18.5 ps
      -
      -
-     - 14.3 ps
+     - 17.2 ps
 
-The narrowest side at our pins is 416.3 ps at SS, so the chip's wiring from our pins to the receiver may take up to 136.3 ps of difference between a lane's data and its clock before the 280 ps are lost, if the receiver needs them at its own pins.
+The narrowest side at our pins is 402.4 ps at SS (after the edge, lane 1), so the chip's wiring from our pins to the receiver may take up to 122.4 ps of difference between a lane's data and its clock before the 280 ps are lost, if the receiver needs them at its own pins.
 
 Scan shift
 ~~~~~~~~~~
@@ -297,7 +323,7 @@ A bring-up that follows these rules runs as below.
 Port budgets
 ------------
 
-These are the budgets that sign-off checked, from the constraints of the functional and scan shift modes. Input and output delays count from the mean arrival of the port's clock at the block's registers in the final tree (see Clocks for the figures), not from the clock pin. So for ``fec_data``, the outside has 400 ps from the moment the block's registers see ``core_clk`` on average, and the block keeps 888.9 − 400 − 25 = 463.9 ps. Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output drives 10 fF, in both modes.
+These are the budgets that sign-off checked, from the constraints of the functional and scan shift modes. Input and output delays count from the clock arrival at a reference register of the port's clock, the one whose arrival is nearest the mean over that clock's registers in the final tree, and not from the clock pin. So for ``fec_data``, the outside has 400 ps from the moment the reference register sees ``core_clk``, and the block keeps 888.9 − 400 − 25 = 463.9 ps. The plain SDC in the hand-off writes these budgets out as numbers for each corner (see Hand-off views). Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output drives 10 fF, in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -350,14 +376,34 @@ These are the budgets that sign-off checked, from the constraints of the functio
 
 In scan shift every port sits on ``core_clk``, and the functional ports keep their functional budgets so that the paths behind them stay timed. The lane outputs take the FEC budget there, because their window is only checked in the functional mode.
 
-At these budgets the clean run, commit ae11062, signed off with a setup slack of +115.4 ps at SS (on ``lane_data[171]``) and a hold slack of +9.3 ps at FF in the functional mode, and +838.8 ps setup and +9.3 ps hold in scan shift.
+At these budgets the clean run, commit 6f9ae50, signed off with a setup slack of +101.1 ps at SS (register to register in the slot selector) and a hold slack of +17.3 ps at FF (from ``fec_data[164]``) in the functional mode, and +832.9 ps setup and +17.8 ps hold in scan shift. The worst setup slack at an output is +117.6 ps at SS, on ``lane_data[171]``.
+
+Hold is closed by a repair on the extracted parasitics of the routed block. It works to 15 ps of hold slack at every register and 20 ps at every SRAM input, at SS and FF, and the flow stops if either is left short. The specification derives both margins under Budgets. The repair of the clean run, commit 6f9ae50, added 1,670 cells and left the figures below. Sign-off reads the worst register hold at FF 0.4 ps lower, at +17.3 ps from ``fec_data[164]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst hold slack after the repair
+     - SS
+     - FF
+     - Margin
+   * - SRAM inputs
+     - 108.5 ps
+     - 22.4 ps
+     - 20 ps
+   * - Registers
+     - 43.3 ps
+     - 17.7 ps
+     - 15 ps
+
+The SRAM figures rest on their typical timing views (see Estimates and gaps).
 
 Scan
 ----
 
 Every functional flip-flop is a scan flop in one of 16 chains, from ``scan_in[c]`` to ``scan_out[c]``, balanced within 5%. The chains shift on ``core_clk`` in the scan shift mode described under Clocks. ASAP7 scan flops (``SDFHx1`` to ``SDFHx4``) have only an inverted output, so each flop stores the complement of its scan input, and a chain with an odd number of flops returns its input inverted. The flops of the configuration domain are in chains 6, 7 and 8, each with one lockup latch where the chain passes between the configuration and core clock branches. A lockup latch adds neither a cycle nor an inversion.
 
-The table comes from the chain list of the clean run, commit ae11062, which the scan shift simulation of the final netlist passed with 1,032 bits over the 16 chains and none wrong.
+The table comes from the chain description that ``make handoff`` traced in the final netlist of the clean run, commit 6f9ae50. The scan shift simulation of that netlist passed with 1,032 bits over the 16 chains and none wrong.
 
 .. list-table::
    :header-rows: 1
@@ -393,13 +439,13 @@ The block's static drop is its own, from its M8 and M9 pins inward, at the workl
      - Run
    * - Static drop, VDD
      - 1.57% (11 mV), worst at gearbox bank 5, limit 2%
-     - clean run, commit ae11062
+     - clean run, commit 6f9ae50
    * - Static drop, VSS
-     - 1.38%, limit 2%
-     - clean run, commit ae11062
+     - 1.38% (9.7 mV), limit 2%
+     - clean run, commit 6f9ae50
    * - Power at TT on the workload
-     - 109.8 mW, 83.3 mW of it in the SRAMs
-     - clean run, commit ae11062
+     - 110.1 mW, 83.3 mW of it in the SRAMs
+     - clean run, commit 6f9ae50
 
 Against the block's 2% limit, 0.43% is left on VDD and 0.62% on VSS. The SRAM power is only what their views state. The sign-off power check adds the per-macro powers below, from the specification's locked limits, to each macro's Liberty internal power, and the drop analysis uses the sum.
 
@@ -432,7 +478,7 @@ The gearbox banks draw the most, and the worst drop sits over them. The run reco
 Hand-off views
 --------------
 
-``make handoff`` writes the views to ``build/lenana_txf/handoff/``.
+``make handoff`` writes the views to ``build/lenana_txf/handoff/``. The abstract, the plain SDC, the scan chain description and the lane window report each have a check, and the target fails if any step fails. The figures in this section come from ``make handoff`` on the final layout of the clean run, commit 6f9ae50. Its DEF has the SHA-256 hash ba0e17a5…, which the headers of the plain SDC and the lane window report give.
 
 .. list-table::
    :header-rows: 1
@@ -440,29 +486,133 @@ Hand-off views
    * - File
      - Contents and how it is made
    * - ``lenana_txf.gds``
-     - the routed layout, with the kit's cells merged
-   * - ``lenana_txf.lef``
-     - the abstract, with the keep-out as an obstruction on M1 to M6. ``lef_readback.rpt`` reports on reading it back
+     - the routed layout, with the kit's standard cells merged
+   * - ``lenana_txf.lef``, ``lef_readback.rpt``
+     - the abstract, and the report on reading it back against the final DEF
    * - ``lenana_txf_SS.lib``, ``lenana_txf_FF.lib``
-     - timing models, each written in a session with only that corner loaded and with the constraints read without their driving cells
+     - timing models of the functional mode at SS and FF
    * - ``lenana_txf.v``
-     - the final netlist, with the scan chains
+     - the final netlist, with the scan chains and the cells of the post-route repair
    * - ``lenana_txf.SS.spef``, ``lenana_txf.FF.spef``
-     - parasitics of the final layout at each corner
-   * - ``lenana_txf.func.SS.sdc``, ``lenana_txf.func.FF.sdc``, ``lenana_txf.shift.SS.sdc``, ``lenana_txf.shift.FF.sdc``
-     - plain SDC of each mode and corner, generated from the final layout, with the port budgets as numbers counted from the mean clock arrival at that corner
+     - parasitics of the final layout. The two files are identical, because one set of extraction rules serves both corners
+   * - ``lenana_txf.func.SS.sdc``, ``lenana_txf.func.FF.sdc``, ``lenana_txf.shift.SS.sdc``, ``lenana_txf.shift.FF.sdc``, ``sdc_check.rpt``
+     - plain SDC of each mode and corner, and the report that times each of them against the working constraints
    * - ``lenana_txf.scan_chains.txt``
-     - the scan chain description
+     - the scan chain description, traced in the final netlist
    * - ``lane_window.rpt``
-     - window and skew of each lane at SS and FF, from ``make lane-window``
+     - window and skew of each lane at SS and FF, from ``make lane-window``, with a verdict for every figure. Its figures are those under Forwarded lane clocks
+
+Plain SDC
+~~~~~~~~~
+
+Each file holds SDC commands with literal values and object lists only. It needs neither the helper procedures of our working constraints nor any timer variable. It is meant for the routed block with the SPEF of its own corner, every clock propagated and the timer's reconvergence pessimism removal on, as in our own sessions. The commands are grouped as clocks, case analysis of the test inputs, uncertainty, derates, drivers and loads, port budgets by interface and the reset exceptions, and every case value and reset exception carries its reason in a comment. In the shift files every port budget counts from ``core_clk`` at 5.0 ns, and ``cfg_clk`` is declared only so that its pin still counts as a clock input.
+
+The working constraints count each port budget from a reference register (see Port budgets), which a plain file cannot look up. The generator therefore sources the working constraints on the final layout at the file's corner, reads the timer's arrivals at the reference register back and folds them into the numbers. Each ``-max`` value takes the late arrival and each ``-min`` value the early one, added to an input budget and subtracted from an output budget. The header of each file gives the mean register arrival, the reference pin and both of its arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Clock
+     - Mean
+     - Reference pin
+     - Early
+     - Late
+   * - ``func.SS``
+     - ``core_clk``
+     - 267.674 ps
+     - ``u_mapper.x1_symbols[290]$_DFF_P_/CLK``
+     - 245.171 ps
+     - 290.183 ps
+   * - ``func.SS``
+     - ``cfg_clk``
+     - 260.495 ps
+     - ``u_csr.u_axi.axi_rdata[31]$_DFFE_PP_/CLK``
+     - 241.441 ps
+     - 279.616 ps
+   * - ``func.FF``
+     - ``core_clk``
+     - 168.639 ps
+     - ``u_crossbar.l_slots[424]$_DFF_P_/CLK``
+     - 155.648 ps
+     - 181.630 ps
+   * - ``func.FF``
+     - ``cfg_clk``
+     - 152.698 ps
+     - ``u_csr.rsp_rdata[1]$_DFFE_PP_/CLK``
+     - 142.365 ps
+     - 163.016 ps
+   * - ``shift.SS``
+     - ``core_clk``
+     - 267.703 ps
+     - ``u_rotator.r2_coarse[387]$_DFF_P_/CLK``
+     - 245.754 ps
+     - 289.652 ps
+   * - ``shift.FF``
+     - ``core_clk``
+     - 168.699 ps
+     - ``u_crossbar.l_slots[469]$_DFF_P_/CLK``
+     - 155.703 ps
+     - 181.693 ps
+
+For example, ``lenana_txf.func.SS.sdc`` sets the FEC inputs to ``-max 690.1834`` (400 + 290.183) and ``-min 245.1714`` (0 + 245.171), and ``fec_ready`` to ``-max 109.8166`` (400 − 290.183) and ``-min -245.1714``. The lane outputs take no arrival, because their budgets count from ``lane_fclk[i]`` at its own pin. The resets keep their functional bounds from the pin in both modes (888.9 ps and 1777.8 ps, with ``-ignore_clock_latency``), and no hold check. Because the arrivals belong to this layout, a file is valid only on this layout and with its own corner's SPEF, and it must be made again after any change to the block.
+
+Each file was then timed on its own, in a session without the sign-off installation on its path, and its worst setup and hold slack for each port group (FEC, AXI, lanes, scan) and from register to register was held against the working constraints' on the same layout. All 40 figures agreed to 0.0 ps, within the check's tolerance of 0.5 ps (``sdc_check.rpt``).
+
+LEF abstract
+~~~~~~~~~~~~
+
+The abstract is a ``CLASS BLOCK`` macro of 150.228 by 187.920 um, the size of the die in the final DEF. The read-back (``lef_readback.rpt``) found the pins below, with every signal pin of the final DEF in the LEF on the same edge and layer, none missing and none extra, and it passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Count
+   * - Signal
+     - west
+     - M4
+     - 514
+   * - Signal
+     - east
+     - M4
+     - 536
+   * - Signal
+     - south
+     - M5
+     - 146
+   * - ``VDD`` (power), ``VSS`` (ground)
+     - the straps of Supply pins
+     - M8 and M9
+     - 17 M8 and 14 M9 shapes each
+
+The abstract writer obstructs every layer that the block uses over the whole outline. So M1 to M9, and the six threshold-voltage implant layers, each carry one obstruction from (0, 0) to (150.228, 187.920). M1 to M6 carry the keep-out as a second rectangle, which the flow adds because the writer leaves out the floorplan's routing blockages, and which the read-back checks on each of those layers.
+
+For routing over the block, the whole-outline obstructions mean that the chip router will put no wire over it on any layer from M1 to M9. Chip signals must go around the block, and the chip's supply reaches it only through the M8 and M9 pin shapes. For the keep-out they mean that the abstract does not show it as free. It is obstructed on M1 to M9 like the rest of the outline, so its own rectangles on M1 to M6 change nothing for the chip router, and M7, which the block's layout leaves open over the keep-out, is closed in the abstract. A PLL placed in the keep-out therefore overlaps the block's abstract on every layer. The chip floorplan must allow that overlap on purpose, and the chip router cannot reach PLL pins inside the keep-out against this abstract. That needs an abstract whose whole-outline obstructions are cut around the keep-out.
+
+Liberty models
+~~~~~~~~~~~~~~
+
+Each model is written from the final layout and the SPEF of its corner, in a session with only that corner loaded, because with both corners loaded the fast model took the slow corner's clock-to-output. Both models cover the functional mode only, with the functional constraints read without their driving cells, because the model would otherwise count our assumed input driver into every arc. ``test_mode``, ``scan_en``, ``axi_araddr[1:0]``, ``axi_awaddr[1:0]``, ``axi_bresp[0]`` and ``axi_rresp[0]`` have no arcs. Every other FEC, AXI and scan input has setup and hold arcs to its clock, every other output a clock-to-output arc, each ``lane_fclk[i]`` a combinational arc from ``core_clk``, and each reset a setup arc only. ``core_clk`` and ``cfg_clk`` carry their insertion delay, minimum period and minimum pulse width. The models' area attribute (12,502.9 um²) is not the outline's area, so the chip floorplan must take the block's size from the LEF.
+
+Scan chain description
+~~~~~~~~~~~~~~~~~~~~~~
+
+The description gives the shift conditions (``scan_en`` and ``test_mode`` high, ``core_clk`` at 200 MHz), then a line for each chain with its ports, flops, lockup latches, the inverters on its way and whether ``scan_out`` returns ``scan_in`` true or inverted, and then every stop of every chain with its cell, clock domain and instance. Each chain was traced in the final netlist from its ``scan_in`` through the SI pins, lockup latches, buffers and inverters to its ``scan_out``, and the SE pin of every flop back to ``scan_en``. The trace matched the scan stitch's list on all 16 chains, and the check passed.
 
 Estimates and gaps
 ------------------
 
 The SRAMs have typical Liberty only. Their delays carry a 10% derate each way at SS and FF alike, so every slack through an SRAM is an estimate, and so is their share of the power.
 
-The kit has no layout for its SRAMs, so the four SRAM masters are empty cells in the block's GDS. The merge of the clean run, commit ae11062, reported "201 cells from the kit, 4 left empty". The keep-out is not in the GDS either, only in the LEF abstract.
+The kit has no layout for its SRAMs, so the four SRAM masters are empty cells in the block's GDS. The merge of the clean run, commit 6f9ae50, reported "202 cells from the kit, 4 left empty". The keep-out is not drawn in the GDS either, and it appears only in the LEF abstract.
 
-The sign-off DRC deck checks a sample of the die's windows that it draws in each run, 61 of the 304 in the clean run, commit ae11062. Two more draws on the same layout passed as well, but they may overlap the first, so part of the die has never been through the deck. ASAP7 has no antenna rules, so no antenna check was run.
+The sign-off DRC deck checks a sample of the die's windows that it draws in each run, 61 of the 304 in the clean run, commit 6f9ae50. The two further draws that passed were made on the layout of commit ae11062, and none on this one, so 243 of its windows have not been through the deck. ASAP7 has no antenna rules, so no antenna check was run.
 
 The drop is static, at the average power of the workload run. Peak current and current density were not judged.
+
+The kit has one set of extraction rules for the slow and the fast corner, so the wire parasitics are the same at SS and FF and only the cells differ.
+
+Scan capture, with ``test_mode`` high and ``scan_en`` low, is neither constrained nor timed, and no hand-off view covers it.
