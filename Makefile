@@ -241,7 +241,7 @@ test-lef-readback: $(PLACE_DEF)
 handoff: $(FINAL_GDS)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@failed=; \
-	for step in lane-window handoff-lef handoff-liberty handoff-sdc scan-chains; do \
+	for step in lane-window handoff-lef handoff-liberty handoff-sdc test-handoff-sdc scan-chains; do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

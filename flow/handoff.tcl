@@ -40,10 +40,17 @@ if {$view eq "lef"} {
     incr at [string length "  OBS\n"]
   }
   set text "[string range $text 0 [expr {$at - 1}]]$obstruction[string range $text $at end]"
+
+  # M8 and M9 hold nothing but the supply straps, which are pins, so their whole-die
+  # obstruction is taken out and the chip may route between the straps.
+  set count [regsub -all {\n    LAYER (M8|M9) ;\n     RECT  [^;\n]* ;} $text "" text]
+  if {$count != 2} {
+    error "handoff: expected one obstruction on each of M8 and M9, found $count"
+  }
   set channel [open $lef_file w]
   puts -nonewline $channel $text
   close $channel
-  puts "handoff: PLL keep-out $keepout added to the abstract on M1 to M6"
+  puts "handoff: PLL keep-out $keepout added to the abstract on M1 to M6, M8 and M9 left open but for the supply pins"
   exit
 }
 

@@ -94,3 +94,11 @@ Slacks are in the functional mode. Setup is at SS, and hold at SS before the clo
      - 0
      - 0
      - 12,665
+   * - `Closure: post-route repair and clock transition margins <closure_eco.rst>`_, commit 6f9ae50
+     - ECO stage, final views, GDS, SIGNOFF PASS at the release bars
+     - +92.7
+     - 0
+     - +17.7
+     - 0
+     - 0
+     - 12,780

@@ -4,43 +4,52 @@ Lenana-TXF is the transmit framer of one polarization in an 800G-class coherent 
 
 <img src="runs/lenana_txf_layout.png" width="360" alt="final layout without wires: macros, cells, PLL keep-out and pins">
 
-The final layout of the clean run of ae11062 without its wires (`make picture-layout`). It shows the gearbox banks on the west side, the training SRAMs on the south and north edges, the schedule and pilot SRAMs on the south edge east of centre, the PLL keep-out in the northeast corner, and the pins: FEC on the west edge, lanes on the east edge, and AXI, clocks, resets and test on the south edge. The routed block is in `runs/lenana_txf_route.png` (`make picture`).
+The final layout of the clean run of 6f9ae50 without its wires (`make picture-layout`). It shows the gearbox banks on the west side, the training SRAMs on the south and north edges, the schedule and pilot SRAMs on the south edge east of centre, the PLL keep-out in the northeast corner, and the pins: FEC on the west edge, lanes on the east edge, and AXI, clocks, resets and test on the south edge. The routed block is in `runs/lenana_txf_route.png` (`make picture`).
 
 ## Targets and results
 
-Figures come from the run named in the last column, by commit. "Clean run, ae11062" is `make signoff` from a clean checkout of that commit: the whole sign-off run and our own checks on the layout it rebuilt. Slacks that touch an SRAM rest on the macros' typical-only Liberty and are estimates.
+Figures come from the run named in the last column, by commit. "Clean run, 6f9ae50" is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit: every stage from synthesis to the GDS, the whole sign-off run at the release bars, and our own checks on the layout it rebuilt ([its record](runs/closure_eco.rst)). Slacks that touch an SRAM rest on the macros' typical-only Liberty and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, functional mode | 888.9 ps at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF | setup slack +115.4 ps (SS), hold slack +9.3 ps (FF) | sign-off, clean run, ae11062 |
-| Scan shift mode | shift clock at SS, TT and FF | setup slack +838.8 ps, hold slack +9.3 ps | sign-off, clean run, ae11062 |
-| Throughput | one 128-slot word per cycle | 1000 lane words per 1000 cycles | bench run `workload`, clean run, ae11062 |
-| Lane window at the pins | valid 280 ps before and after the lane clock, SS and FF | narrowest 416.3 ps (SS), 424.6 ps (FF) | `make lane-window`, clean run, ae11062 |
-| Skew within a lane | 50 ps, SS and FF | 14.8 ps (SS), 9.4 ps (FF) | `make lane-window`, clean run, ae11062 |
-| Skew across lanes | 200 ps, SS and FF | 15.6 ps (SS), 14.3 ps (FF) | `make lane-window`, clean run, ae11062 |
-| `core_clk` insertion delay at the registers | 350 ps | 289.2 ps (SS), 183.2 ps (FF), latest register | `make clock-report`, clean run, ae11062 |
-| `core_clk` skew at the registers | 80 ps | 41.4 ps (SS), 33.5 ps (FF) | `make clock-report`, clean run, ae11062 |
-| SLVT share | at most 35% of cells | 1.0% of 43,557 (LVT 5.8%, RVT 93.3%) | `make vt-mix`, clean run, ae11062 |
-| Starting utilization | 46% | 46.00% | `make check-floorplan`, clean run, ae11062 |
-| Outline | 1.25 times as tall as wide | 150.228 by 187.920 um (1.2509), 28,231 um² | `make floorplan`, frozen at RTL freeze |
-| Static IR drop | 2% per rail | 1.57% VDD, 1.38% VSS | sign-off, clean run, ae11062 |
-| Power | recorded | 109.8 mW at TT on the workload run, 83.3 mW of it in the SRAMs (their views' figures) | sign-off, clean run, ae11062 |
+| Clock, functional mode | 888.9 ps at SS (0.63 V, 100 C) with 5% OCV, hold at SS, TT and FF | setup slack +101.1 ps (SS), hold slack +17.3 ps (FF) | sign-off, clean run, 6f9ae50 |
+| Scan shift mode | shift clock at SS, TT and FF | setup slack +832.9 ps, hold slack +17.8 ps | sign-off, clean run, 6f9ae50 |
+| Hold margin at the registers | 15 ps at SS and FF, extracted | +17.7 ps (FF), +43.3 ps (SS) | ECO stage, clean run, 6f9ae50 |
+| Hold margin at the SRAM inputs | 20 ps at SS and FF, extracted | +22.4 ps (FF), +108.5 ps (SS) | ECO stage, clean run, 6f9ae50 |
+| Clock transition at the clock pins | 60 ps at TT, kept under 54 ps | 48.0 ps (SRAM clock pin), 37.0 ps at the registers | `make clock-report`; sign-off, clean run, 6f9ae50 |
+| Throughput | one 128-slot word per cycle | 1000 lane words per 1000 cycles | bench run `workload`, clean run, 6f9ae50 |
+| Lane window at the pins | valid 280 ps before and after the lane clock, SS and FF | narrowest 402.4 ps (SS), 415.8 ps (FF) | `make lane-window`, clean run, 6f9ae50 |
+| Skew within a lane | 50 ps, SS and FF | 16.6 ps (SS), 14.7 ps (FF) | `make lane-window`, clean run, 6f9ae50 |
+| Skew across lanes | 200 ps, SS and FF | 18.5 ps (SS), 17.2 ps (FF) | `make lane-window`, clean run, 6f9ae50 |
+| `core_clk` insertion delay at the registers | 350 ps | 308.3 ps (SS), 197.0 ps (FF), latest register | `make clock-report`, clean run, 6f9ae50 |
+| `core_clk` skew at the registers | 80 ps | 42.5 ps (SS), 30.6 ps (FF) | `make clock-report`, clean run, 6f9ae50 |
+| SLVT share | at most 35% of cells | 0.7% of 44,691 | `make vt-mix`, clean run, 6f9ae50 |
+| Starting utilization | 46% | 46.00% | `make check-floorplan`, clean run, 6f9ae50 |
+| Outline | 150.228 by 187.920 um, 28,230 to 28,232 um² | 28,231 um² (ratio 1.2509) | sign-off goal, clean run, 6f9ae50 |
+| Static IR drop | 2% per rail | 1.57% VDD, 1.38% VSS | sign-off, clean run, 6f9ae50 |
+| Power | recorded | 110.1 mW at TT on the workload run, 83.3 mW of it in the SRAMs (their views' figures) | sign-off, clean run, 6f9ae50 |
 | Latency, gearbox read to lane pins | at most 10 cycles | 7 cycles, fixed | `latency` assertion in every bench run |
-| Coverage | 90% of lines and branches | 100% of both, with four written exclusions | sign-off, clean run, ae11062 |
-| Mutants | 26 of 30 overall, 14 of 20 in control | bars met; one control survivor | sign-off, clean run, ae11062 |
-| Placed cells | 48,000 planned | 43,557 besides taps, fill and decaps (35,460 at synthesis) | `make vt-mix`, clean run, ae11062 |
+| Coverage | 90% of lines and branches | 100% of both, with four written exclusions | sign-off, clean run, 6f9ae50 |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 19 of 20 in control; one control survivor | sign-off, clean run, 6f9ae50 |
+| Placed cells | 48,000 planned | 44,691 besides taps, fill and decaps (35,460 at synthesis) | `make vt-mix`, clean run, 6f9ae50 |
 
-The whole sign-off run from a clean checkout of commit ae11062 (`make signoff`) ended in **SIGNOFF PASS**: 28 checks passed, both modes, SS, TT and FF, and six do not apply to this block (see [the run's record](runs/signoff_clean.rst)). A second clean run, of commit 0d3807e at the release bars (`make signoff SIGNOFF_FLAGS=--release`), rebuilt the same layout and figures and passed 29 checks, the recorded figures among them. Our own checks of the targets passed on the same build. One item stays on `signoff/pending`: a control mutant that no port shows survives the bench.
+The whole sign-off run from a clean checkout of commit 6f9ae50 at the release bars (`make signoff SIGNOFF_FLAGS=--release`) ended in **SIGNOFF PASS**: 29 checks passed, both modes, SS, TT and FF, the outline goal and the recorded figures among them, and five do not apply to this block (see [the run's record](runs/closure_eco.rst)). Our own checks of the targets passed on the same build. One item stays on `signoff/pending`: a control mutant that no port shows survives the bench. Earlier runs are listed in [the run table](runs/runs.rst).
 
 ## What is closed and what is open
 
-The RTL was frozen at commit db08d61, with the crossbar window set to 19, the value nearest the planned cell count; the count stays under the plan, as `runs/synthesis_size.rst` explains, and the design was neither padded nor cut. The outline was then fixed from that netlist at 150.228 by 187.920 um. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit db08d61, with the crossbar window set to 19, the value nearest the planned cell count; the count stays under the plan, as `runs/synthesis_size.rst` explains, and the design was neither padded nor cut. The outline was then fixed from that netlist at 150.228 by 187.920 um, and the locked limits hold it as a goal. Later RTL changes need a reason from a report, a review or a failing test.
 
-Closed: every sign-off check that applies, in both modes at SS, TT and FF, on the layout rebuilt from a clean checkout; the lane window, skew and clock targets; the Vt mix; the floorplan targets; the scan shift simulation through all 16 chains of the final netlist; the four-state reset check on the RTL and on the final netlist.
+Closed: every sign-off check that applies, in both modes at SS, TT and FF, at the release bars, on the layout rebuilt from a clean checkout, the outline goal and the recorded figures among them; the post-route ECO stage, which leaves 15 ps of hold at every register and 20 ps at every SRAM input at SS and FF on the extracted layout, as the specification derives (Budgets, hold margins); every clock transition at least a tenth under its limit; the lane window, skew and clock targets; the Vt mix; the floorplan targets; the scan shift simulation through all 16 chains of the final netlist; the four-state reset check on the RTL and on the final netlist; the hand-off views of `make handoff`, each with its own check, and the [integration notes](doc/integration.rst).
 
 Open, on `signoff/pending`: one control mutant survives the bench. It lets the table engine drop its busy flag as it returns to idle, before the configuration domain drops its request; no port shows this, since the AXI slave serves one transaction at a time, and the bench may not look inside the design. The bars are met.
 
-Not run in full: the DRC deck of the sign-off command checks a drawn sample of the die's windows in each run, 61 of 304 in the clean run; two more draws on the same layout (seeds 2 and 3) passed as well, and may overlap the first, so part of the die has never been checked by the deck. The SRAMs' timing and power come from their typical-only views.
+Not run in full, or resting on estimates:
+
+- The DRC deck of the sign-off command checks a drawn sample of the die's windows in each run, 61 of 304 in the clean run of 6f9ae50. Earlier draws on an earlier layout (seeds 2 and 3) passed too and may overlap, so part of the die has never been checked by the deck.
+- The SRAMs' timing and power come from their typical-only views. Their SS and FF hold is not characterized, and the 20 ps margin at their inputs is our estimate.
+- The sign-off command reports one hold slack for all endpoints, so the SRAM input and register margins are the ECO stage's figures on the flow's extraction, which read the overall worst 0.4 ps above sign-off's.
+- Test capture (`test_mode` high, `scan_en` low) has no constraints of its own and has not been timed. Only the functional and scan shift modes are signed off.
+- The kit's SRAMs have no layout, so their cells in the GDS are empty, and the PLL keep-out is in the LEF abstract and the DEF but draws nothing in the GDS.
 
 This is a flat block, so flat timing across a hierarchy does not apply.
 
@@ -51,9 +60,9 @@ The tools the project needs are the sign-off command `signoff` (the project's si
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the function sign-off (lock, design, bench, mutants, coverage), the flow through placement, equivalence of the placed netlist with the RTL, the scan shift simulation, the early sign-off on the placed DEF, the floorplan check, the four-state reset check, and the failure demonstrations of our own checks |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make gds` | the flow, one stage each, each leaving a database and a DEF under `build/lenana_txf/` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow, one stage each, each leaving a database and a DEF under `build/lenana_txf/`; `make eco` repairs the routed block on its extracted parasitics and fails if a hold margin, a limit or a router marker is left |
 | `make equiv`, `make scan-sim`, `make xcheck`, `make xcheck-netlist`, `make vt-mix`, `make lane-window`, `make clock-report`, `make check-floorplan` | our own checks of the targets that the sign-off command does not measure |
-| `make test-check-floorplan`, `make test-xcheck`, `make test-vt-mix`, `make test-scan-sim`, `make test-clock-report` | each of our own checks run on a bad input, on which it must fail: a floorplan that breaks each target, RTL whose write response has no reset, a layout with 40% SLVT, a netlist whose scan chain is cut at one flop, and the placed block before its clock tree; the lane window report failed on the first routed block (`runs/routed_block_first.rst`) |
+| `make test-check-floorplan`, `make test-xcheck`, `make test-vt-mix`, `make test-scan-sim`, `make test-clock-report`, `make test-scan-chains`, `make test-lef-readback`, `make test-handoff-sdc`, `make test-eco` | each of our own checks run on a bad input, on which it must fail: a floorplan that breaks each target, RTL whose write response has no reset, a layout with 40% SLVT, a netlist whose scan chain is cut at one flop, the placed block before its clock tree, a chain list with two flops swapped, an abstract without the keep-out, a hand-off SDC with one budget changed, and the ECO stage with a repair that does nothing; the lane window report failed on the first routed block (`runs/routed_block_first.rst`) |
 | `make handoff` | the hand-off views in `build/lenana_txf/handoff/`: GDS, the LEF abstract with the PLL keep-out and its read-back, Liberty, SPEF and plain SDC of both modes at SS and FF (each SDC timed against the working constraints), the final netlist with its traced scan chains, and the lane window report |
 | `make picture`, `make picture-layout` | the layout pictures in `runs/`, routed and without wires |
 | `make signoff` | every stage from a clean checkout to the GDS, then the whole sign-off run and our own checks |
