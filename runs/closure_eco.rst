@@ -19,7 +19,7 @@ The deciding run
    PASS  goals        3 of 3 items passed
    PASS  record       16 of 16 items passed
 
-The goals check read ``die_area_um2/min: 28231 (at least 28230)`` and ``die_area_um2/max: 28231 (at most 28232)``. The record check compared the figures with those of the ae11062 run and found each within its 2% band (hold moved by 8.0 ps of the 17.8 ps allowed).
+The goals check read ``die_area_um2/min: 28231 (at least 28230)`` and ``die_area_um2/max: 28231 (at most 28232)``. The record check compared the figures with those of the ae11062 run and found each within its 2% band (hold moved by 8.0 ps of the 17.8 ps allowed). A ``--record`` run of the whole sign-off on the same layout then renewed ``runs/signoff.csv`` (SIGNOFF PASS, 28 checks, the record check writing instead of comparing), so later runs compare with this layout's figures.
 
 The ECO stage of that build::
 

@@ -1,0 +1,89 @@
+Release 1.0
+===========
+
+Release 1.0 is commit e4b7cfb, tagged ``v1.0``. It holds the frozen RTL of commit db08d61 on the frozen outline, the post-route ECO stage and the two clock buffers a lane of the closure run, the hand-off views of ``make handoff`` and the integration notes. The commits after it change no design, constraint, flow or script file: they add this record, the lane window report below and the README's release statement, and correct two sentences of the integration notes (the picture's run and the DRC draws).
+
+The release run
+---------------
+
+In a fresh clone of commit e4b7cfb, with ``build/`` linked to an empty folder, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt every stage from synthesis to the GDS, ran the whole sign-off at the release bars and our own checks, and passed in 42 minutes. ``make handoff`` followed in the same clone.
+
+::
+
+   SIGNOFF PASS lenana_txf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: bench_lane_words_per_kcycle=1000 synth_cells=35460 die_area_um2=28231 core_area_um2=26789
+   cell_area_um2=6601.5 wire_length_um=4.184e+05 power_mw=110.06 period_ns=0.8889
+   setup_slack_ns=0.10109 hold_slack_ns=0.017319 timed_endpoints=37736 exceptions=12
+   PASS  goals        3 of 3 items passed
+   PASS  record       16 of 16 items passed
+   signoff passed
+
+The final DEF is byte for byte the one of the closure run of commit 6f9ae50 (sha256 ba0e17a5...), and every figure of the sign-off run and of our own checks equals that run's, so the README's targets table, which names that run, holds for the release. The record check compared the figures with ``runs/signoff.csv``, renewed from that layout by a ``--record`` run.
+
+The hand-off
+------------
+
+``make handoff`` in the same clone wrote every view into ``build/lenana_txf/handoff/`` in 24 minutes, and each check passed::
+
+   lane window: PASS
+   handoff: PLL keep-out 125.190 140.940 150.228 187.920 added to the abstract on M1 to M6, M8 and M9 left open but for the supply pins
+   lef readback: PASS, 1196 signal pins
+   handoff sdc lenana_txf.func.SS.sdc at SS: PASS      (and func FF, shift SS, shift FF)
+   scan chains: PASS, 8488 flops in 16 chains of 530 to 531
+
+The views are the GDS, the LEF abstract and its read-back, the Liberty models at SS and FF, the final netlist with its scan chains, the SPEF at SS and FF, the plain SDC of each mode and corner with its comparison against the working constraints (all 40 figures equal to 0.0 ps), the scan chain description and the per-lane window report. The report is committed as ``runs/lane_window_release.rpt``, as ``make lane-window`` wrote it. Within the same target, ``make test-handoff-sdc`` ran the comparison on an SDC whose FEC input budget is 100 ps off and failed as it must (``fec setup 155.521 82.312 -73.209 FAIL``; the case was cut from an earlier layout, hence not exactly 100 ps).
+
+
+Compared with the README
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - README (clean run, 6f9ae50)
+     - Release run, e4b7cfb
+   * - Setup slack, func, SS
+     - +101.1 ps
+     - +101.1 ps
+   * - Hold slack, worst, FF
+     - +17.3 ps
+     - +17.3 ps
+   * - Hold at SRAM inputs and at registers, FF (ECO stage)
+     - +22.4 / +17.7 ps
+     - +22.4 / +17.7 ps
+   * - Worst clock pin at TT (``make clock-report``)
+     - 48.0 ps
+     - 48.0 ps
+   * - Narrowest lane window, SS / FF
+     - 402.4 / 415.8 ps
+     - 402.4 / 415.8 ps
+   * - Skew within a lane and across lanes, SS
+     - 16.6 / 18.5 ps
+     - 16.6 / 18.5 ps
+   * - ``core_clk`` latest insertion and skew at the registers, SS
+     - 308.3 / 42.5 ps
+     - 308.3 / 42.5 ps
+   * - Static drop, VDD / VSS
+     - 1.57 / 1.38%
+     - 1.57 / 1.38%
+   * - Power at TT, workload
+     - 110.1 mW
+     - 110.1 mW
+   * - Outline
+     - 28,231 um²
+     - 28,231 um²
+   * - Scan shift, final netlist
+     - 1,032 bits, 0 wrong
+     - 1,032 bits, 0 wrong
+
+DRC draws
+---------
+
+The sign-off DRC deck runs on a drawn sample of 61 of the die's 304 windows in each run. On the same layout (the final DEF of the release run), ``signoff run signoff/lenana_txf.toml --only drc --seed N``, each with its own out folder, passed for seeds 2, 3, 4 and 5 with 0 judged markers. The draws overlap. Placing each window by the centre of its contents, we count about 156 distinct windows over the release run's draw and these four, so about half of the die has been through the deck and the rest has not. This count is our own estimate, not a figure of the sign-off command.
+
+
+Open and not signed off
+-----------------------
+
+Nothing that the sign-off command judges is open. One item stays on ``signoff/pending``, with the bars met: the control mutant that lets the table engine drop its busy flag early survives, because no port shows it. What rests on estimates or was not run is listed in the README: the SRAMs' typical-only views and the 20 ps hold margin derived from them, the DRC deck's drawn windows, test capture, which is neither constrained nor timed, and the empty SRAM cells of the GDS.
