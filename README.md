@@ -33,7 +33,7 @@ Figures come from the run named in the last column, by commit. "Clean run, 6f9ae
 | Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 19 of 20 in control; one control survivor | sign-off, clean run, 6f9ae50 |
 | Placed cells | 48,000 planned | 44,691 besides taps, fill and decaps (35,460 at synthesis) | `make vt-mix`, clean run, 6f9ae50 |
 
-**Release 1.0 is commit e4b7cfb (tag `v1.0`).** `make signoff SIGNOFF_FLAGS=--release` and `make handoff` from a clean checkout of that commit passed: **SIGNOFF PASS**, 29 checks, on a layout identical to the one the table below was taken from, with every figure equal ([the release record](runs/release_1_0.rst)). The hand-off views, their checks and the per-lane window report ([as generated](runs/lane_window_release.rpt)) came from the same checkout.
+**Release 1.0 is commit e4b7cfb (tag `v1.0`).** `make signoff SIGNOFF_FLAGS=--release` and `make handoff` from a clean checkout of that commit passed: **SIGNOFF PASS**, 29 checks, on a layout identical to the one the table above was taken from, with every figure equal ([the release record](runs/release_1_0.rst)). The hand-off views, their checks and the per-lane window report ([as generated](runs/lane_window_release.rpt)) came from the same checkout.
 
 The whole sign-off run from a clean checkout of commit 6f9ae50 at the release bars (`make signoff SIGNOFF_FLAGS=--release`) ended in **SIGNOFF PASS**: 29 checks passed, both modes, SS, TT and FF, the outline goal and the recorded figures among them, and five do not apply to this block (see [the run's record](runs/closure_eco.rst)). Our own checks of the targets passed on the same build. One item stays on `signoff/pending`: a control mutant that no port shows survives the bench. Earlier runs are listed in [the run table](runs/runs.rst).
 
