@@ -247,4 +247,4 @@ The ``core_clk`` tree uses M5 and above with a non-default rule and strong buffe
 Test
 ----
 
-Every functional flip-flop becomes a scan flop in 16 chains, stitched by placement and balanced within 5%. Chains are stitched by placement, so the configuration domain's 143 flops fall into three chains near the AXI slave, where each forms one segment behind a lockup latch (``DLLx1``). In shift both domains are clocked from ``core_clk``, the configuration side through the test clock mux. Clock gates are ICGs whose test enable is ``scan_en``. The scan shift simulation, the four-state reset simulation and the lane window and skew report are our own scripts, because the sign-off command does not measure them.
+Every functional flip-flop becomes a scan flop in 16 chains, stitched by placement and balanced within 5%. Chains are stitched by placement, so the configuration domain's 143 flops fall into three chains near the AXI slave, where each forms one segment behind a lockup latch (``DLLx1``). In shift both domains are clocked from ``core_clk``, the configuration side through the test clock mux. Clock gates are ICGs whose test enable is ``scan_en``. Capture (``test_mode`` high, ``scan_en`` low) runs on the shift clock and budgets. The scan shift simulation, the four-state reset simulation, the capture mode's timing and the lane window and skew report are our own scripts, because the sign-off command does not measure them.

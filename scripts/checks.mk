@@ -60,3 +60,18 @@ test-vt-mix:
 	grep -q '^FAIL slvt: 40.0%' $(CHECKS_DIR)/vt_mix_bad.log
 
 .PHONY: xcheck xcheck-netlist test-xcheck vt-mix test-vt-mix
+
+# test capture mode timing
+# The sign-off command times the functional and shift modes only.
+capture-timing: $(FINAL_DEF)
+	$(OPENROAD) -no_init -no_splash -exit scripts/capture_timing.tcl
+
+# The report must fail on the placed block, which has no clock tree yet.
+test-capture-timing: $(PLACE_DEF)
+	mkdir -p $(CHECKS_DIR)
+	! CAPTURE_DEF=$(CURDIR)/$(PLACE_DEF) CAPTURE_SPEF=placement $(OPENROAD) -no_init -no_splash -exit \
+		scripts/capture_timing.tcl > $(CHECKS_DIR)/capture_timing_bad.log 2>&1
+	cat $(CHECKS_DIR)/capture_timing_bad.log
+	grep -q '^capture FF hold: .*: FAIL$$' $(CHECKS_DIR)/capture_timing_bad.log
+
+.PHONY: capture-timing test-capture-timing
