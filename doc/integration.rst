@@ -424,7 +424,7 @@ The table comes from the chain description that ``make handoff`` traced in the f
      - 531, with a lockup latch
      - inverted
 
-The block has 8,488 scan flops in all. The chain description in the hand-off (``lenana_txf.scan_chains.txt``) lists them. Only the shift mode has constraints. Capture, with ``test_mode`` high and ``scan_en`` low, has none of its own and was not timed.
+The block has 8,488 scan flops in all. The chain description in the hand-off (``lenana_txf.scan_chains.txt``) lists them. Capture, with ``test_mode`` high and ``scan_en`` low, runs on the shift clock and budgets, and its constraints are the shift mode's with ``scan_en`` low. The sign-off command judges only the functional and shift modes, so capture is timed by our own report (``make capture-timing``). On the layout of the clean run, commit 6f9ae50, it met setup by 832.0 ps (SS) and hold by 18.2 ps (FF), with the flow's extraction.
 
 Power
 -----
@@ -609,10 +609,10 @@ The SRAMs have typical Liberty only. Their delays carry a 10% derate each way at
 
 The kit has no layout for its SRAMs, so the four SRAM masters are empty cells in the block's GDS. The merge of the clean run, commit 6f9ae50, reported "202 cells from the kit, 4 left empty". The keep-out is not drawn in the GDS either, and it appears only in the LEF abstract.
 
-The sign-off DRC deck checks a sample of the die's windows that it draws in each run, 61 of the 304 in the clean run, commit 6f9ae50. Four further draws on the same layout (seeds 2 to 5) passed too. The draws overlap, and by our own count from the windows' contents they cover about 156 of the 304 windows, so about half of the die has not been through the deck (run record "Release 1.0"). ASAP7 has no antenna rules, so no antenna check was run.
+The sign-off DRC deck checks a sample of the die's windows that it draws in each run, 61 of the 304 in the clean run, commit 6f9ae50. Four further draws on the same layout (seeds 2 to 5) passed too. The draws overlap, and by our own count from the windows' contents they cover about 156 of the 304 windows, so about half of the die has not been through the deck (run record "First release run"). ASAP7 has no antenna rules, so no antenna check was run.
 
 The drop is static, at the average power of the workload run. Peak current and current density were not judged.
 
 The kit has one set of extraction rules for the slow and the fast corner, so the wire parasitics are the same at SS and FF and only the cells differ.
 
-Scan capture, with ``test_mode`` high and ``scan_en`` low, is neither constrained nor timed, and no hand-off view covers it.
+Scan capture, with ``test_mode`` high and ``scan_en`` low, is timed by our own report and not by the sign-off command, and no hand-off view covers it.

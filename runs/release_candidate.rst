@@ -1,10 +1,10 @@
-Release 1.0
-===========
+First release run
+=================
 
-Release 1.0 is commit e4b7cfb, tagged ``v1.0``. It holds the frozen RTL of commit db08d61 on the frozen outline, the post-route ECO stage and the two clock buffers a lane of the closure run, the hand-off views of ``make handoff`` and the integration notes. The commits after it change no design, constraint, flow or script file: they add this record, the lane window report below and the README's release statement, and correct two sentences of the integration notes (the picture's run and the DRC draws).
+Commit e4b7cfb was the first candidate for release 1.0. It holds the frozen RTL of commit db08d61 on the frozen outline, the post-route ECO stage and the two clock buffers a lane of the closure run, the hand-off views of ``make handoff`` and the integration notes. The run below passed. The test capture mode's timing report was added after it, so release 1.0 was cut at a later commit and run again (run record "Release 1.0").
 
-The release run
----------------
+The run
+-------
 
 In a fresh clone of commit e4b7cfb, with ``build/`` linked to an empty folder, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt every stage from synthesis to the GDS, ran the whole sign-off at the release bars and our own checks, and passed in 42 minutes. ``make handoff`` followed in the same clone.
 
@@ -18,7 +18,7 @@ In a fresh clone of commit e4b7cfb, with ``build/`` linked to an empty folder, `
    PASS  record       16 of 16 items passed
    signoff passed
 
-The final DEF is byte for byte the one of the closure run of commit 6f9ae50 (sha256 ba0e17a5...), and every figure of the sign-off run and of our own checks equals that run's, so the README's targets table, which names that run, holds for the release. The record check compared the figures with ``runs/signoff.csv``, renewed from that layout by a ``--record`` run.
+The final DEF is byte for byte the one of the closure run of commit 6f9ae50 (sha256 ba0e17a5...), and every figure of the sign-off run and of our own checks equals that run's, so the README's targets table, which names that run, holds for this one too. The record check compared the figures with ``runs/signoff.csv``, renewed from that layout by a ``--record`` run.
 
 The hand-off
 ------------
@@ -31,7 +31,7 @@ The hand-off
    handoff sdc lenana_txf.func.SS.sdc at SS: PASS      (and func FF, shift SS, shift FF)
    scan chains: PASS, 8488 flops in 16 chains of 530 to 531
 
-The views are the GDS, the LEF abstract and its read-back, the Liberty models at SS and FF, the final netlist with its scan chains, the SPEF at SS and FF, the plain SDC of each mode and corner with its comparison against the working constraints (all 40 figures equal to 0.0 ps), the scan chain description and the per-lane window report. The report is committed as ``runs/lane_window_release.rpt``, as ``make lane-window`` wrote it. Within the same target, ``make test-handoff-sdc`` ran the comparison on an SDC whose FEC input budget is 100 ps off and failed as it must (``fec setup 155.521 82.312 -73.209 FAIL``; the case was cut from an earlier layout, hence not exactly 100 ps).
+The views are the GDS, the LEF abstract and its read-back, the Liberty models at SS and FF, the final netlist with its scan chains, the SPEF at SS and FF, the plain SDC of each mode and corner with its comparison against the working constraints (all 40 figures equal to 0.0 ps), the scan chain description and the per-lane window report. Within the same target, ``make test-handoff-sdc`` ran the comparison on an SDC whose FEC input budget is 100 ps off and failed as it must (``fec setup 155.521 82.312 -73.209 FAIL``; the case was cut from an earlier layout, hence not exactly 100 ps).
 
 
 Compared with the README
@@ -42,7 +42,7 @@ Compared with the README
 
    * - Figure
      - README (clean run, 6f9ae50)
-     - Release run, e4b7cfb
+     - First release run, e4b7cfb
    * - Setup slack, func, SS
      - +101.1 ps
      - +101.1 ps
@@ -80,10 +80,10 @@ Compared with the README
 DRC draws
 ---------
 
-The sign-off DRC deck runs on a drawn sample of 61 of the die's 304 windows in each run. On the same layout (the final DEF of the release run), ``signoff run signoff/lenana_txf.toml --only drc --seed N``, each with its own out folder, passed for seeds 2, 3, 4 and 5 with 0 judged markers. The draws overlap. Placing each window by the centre of its contents, we count about 156 distinct windows over the release run's draw and these four, so about half of the die has been through the deck and the rest has not. This count is our own estimate, not a figure of the sign-off command.
+The sign-off DRC deck runs on a drawn sample of 61 of the die's 304 windows in each run. On the same layout (the final DEF of this run), ``signoff run signoff/lenana_txf.toml --only drc --seed N``, each with its own out folder, passed for seeds 2, 3, 4 and 5 with 0 judged markers. The draws overlap. Placing each window by the centre of its contents, we count about 156 distinct windows over this run's draw and these four, so about half of the die has been through the deck and the rest has not. This count is our own estimate, not a figure of the sign-off command.
 
 
-Open and not signed off
------------------------
+Open at this run
+----------------
 
-Nothing that the sign-off command judges is open. One item stays on ``signoff/pending``, with the bars met: the control mutant that lets the table engine drop its busy flag early survives, because no port shows it. What rests on estimates or was not run is listed in the README: the SRAMs' typical-only views and the 20 ps hold margin derived from them, the DRC deck's drawn windows, test capture, which is neither constrained nor timed, and the empty SRAM cells of the GDS.
+Nothing that the sign-off command judges was open. One item stays on ``signoff/pending``, with the bars met: the control mutant that lets the table engine drop its busy flag early survives, because no port shows it. What rests on estimates or was not run is listed in the README: the SRAMs' typical-only views and the 20 ps hold margin derived from them, the DRC deck's drawn windows, test capture, which is neither constrained nor timed, and the empty SRAM cells of the GDS.

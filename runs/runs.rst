@@ -102,7 +102,7 @@ Slacks are in the functional mode. Setup is at SS, and hold at SS before the clo
      - 0
      - 0
      - 12,780
-   * - `Release 1.0 <release_1_0.rst>`_, commit e4b7cfb (tag v1.0)
+   * - `First release run <release_candidate.rst>`_, commit e4b7cfb
      - ECO stage, final views, GDS, hand-off views, SIGNOFF PASS at the release bars
      - +92.7
      - 0

@@ -17,6 +17,7 @@ Figures come from the run named in the last column, by commit. "Clean run, 6f9ae
 | Hold margin at the registers | 15 ps at SS and FF, extracted | +17.7 ps (FF), +43.3 ps (SS) | ECO stage, clean run, 6f9ae50 |
 | Hold margin at the SRAM inputs | 20 ps at SS and FF, extracted | +22.4 ps (FF), +108.5 ps (SS) | ECO stage, clean run, 6f9ae50 |
 | Clock transition at the clock pins | 60 ps at TT, kept under 54 ps | 48.0 ps (SRAM clock pin), 37.0 ps at the registers | `make clock-report`; sign-off, clean run, 6f9ae50 |
+| Test capture mode | setup and hold at SS, TT and FF, shift clock | setup slack +832.0 ps (SS), hold slack +18.2 ps (FF) | `make capture-timing` on the layout of the clean run, 6f9ae50 |
 | Throughput | one 128-slot word per cycle | 1000 lane words per 1000 cycles | bench run `workload`, clean run, 6f9ae50 |
 | Lane window at the pins | valid 280 ps before and after the lane clock, SS and FF | narrowest 402.4 ps (SS), 415.8 ps (FF) | `make lane-window`, clean run, 6f9ae50 |
 | Skew within a lane | 50 ps, SS and FF | 16.6 ps (SS), 14.7 ps (FF) | `make lane-window`, clean run, 6f9ae50 |
@@ -33,24 +34,24 @@ Figures come from the run named in the last column, by commit. "Clean run, 6f9ae
 | Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 19 of 20 in control; one control survivor | sign-off, clean run, 6f9ae50 |
 | Placed cells | 48,000 planned | 44,691 besides taps, fill and decaps (35,460 at synthesis) | `make vt-mix`, clean run, 6f9ae50 |
 
-**Release 1.0 is commit e4b7cfb (tag `v1.0`).** `make signoff SIGNOFF_FLAGS=--release` and `make handoff` from a clean checkout of that commit passed: **SIGNOFF PASS**, 29 checks, on a layout identical to the one the table above was taken from, with every figure equal ([the release record](runs/release_1_0.rst)). The hand-off views, their checks and the per-lane window report ([as generated](runs/lane_window_release.rpt)) came from the same checkout.
-
 The whole sign-off run from a clean checkout of commit 6f9ae50 at the release bars (`make signoff SIGNOFF_FLAGS=--release`) ended in **SIGNOFF PASS**: 29 checks passed, both modes, SS, TT and FF, the outline goal and the recorded figures among them, and five do not apply to this block (see [the run's record](runs/closure_eco.rst)). Our own checks of the targets passed on the same build. One item stays on `signoff/pending`: a control mutant that no port shows survives the bench. Earlier runs are listed in [the run table](runs/runs.rst).
+
+A first release run, of commit e4b7cfb, passed the same way on the same layout, with `make handoff` from the same checkout ([its record](runs/release_candidate.rst)).
 
 ## What is closed and what is open
 
 The RTL was frozen at commit db08d61, with the crossbar window set to 19, the value nearest the planned cell count; the count stays under the plan, as `runs/synthesis_size.rst` explains, and the design was neither padded nor cut. The outline was then fixed from that netlist at 150.228 by 187.920 um, and the locked limits hold it as a goal. Later RTL changes need a reason from a report, a review or a failing test.
 
-Closed: every sign-off check that applies, in both modes at SS, TT and FF, at the release bars, on the layout rebuilt from a clean checkout, the outline goal and the recorded figures among them; the post-route ECO stage, which leaves 15 ps of hold at every register and 20 ps at every SRAM input at SS and FF on the extracted layout, as the specification derives (Budgets, hold margins); every clock transition at least a tenth under its limit; the lane window, skew and clock targets; the Vt mix; the floorplan targets; the scan shift simulation through all 16 chains of the final netlist; the four-state reset check on the RTL and on the final netlist; the hand-off views of `make handoff`, each with its own check, and the [integration notes](doc/integration.rst).
+Closed: every sign-off check that applies, in both modes at SS, TT and FF, at the release bars, on the layout rebuilt from a clean checkout, the outline goal and the recorded figures among them; the post-route ECO stage, which leaves 15 ps of hold at every register and 20 ps at every SRAM input at SS and FF on the extracted layout, as the specification derives (Budgets, hold margins); every clock transition at least a tenth under its limit; the lane window, skew and clock targets; the Vt mix; the floorplan targets; the scan shift simulation through all 16 chains of the final netlist; the four-state reset check on the RTL and on the final netlist; setup and hold of the test capture mode at SS, TT and FF; the hand-off views of `make handoff`, each with its own check, and the [integration notes](doc/integration.rst).
 
 Open, on `signoff/pending`: one control mutant survives the bench. It lets the table engine drop its busy flag as it returns to idle, before the configuration domain drops its request; no port shows this, since the AXI slave serves one transaction at a time, and the bench may not look inside the design. The bars are met.
 
 Not run in full, or resting on estimates:
 
-- The DRC deck of the sign-off command checks a drawn sample of the die's windows in each run, 61 of 304 in the clean run of 6f9ae50. Four more draws on the same layout (seeds 2 to 5) passed too. They overlap, and by our own count cover about 156 of the 304 windows, so about half of the die has never been checked by the deck ([the release record](runs/release_1_0.rst)).
+- The DRC deck of the sign-off command checks a drawn sample of the die's windows in each run, 61 of 304 in the clean run of 6f9ae50. Four more draws on the same layout (seeds 2 to 5) passed too. They overlap, and by our own count cover about 156 of the 304 windows, so about half of the die has never been checked by the deck ([the record of the first release run](runs/release_candidate.rst)).
 - The SRAMs' timing and power come from their typical-only views. Their SS and FF hold is not characterized, and the 20 ps margin at their inputs is our estimate.
 - The sign-off command reports one hold slack for all endpoints, so the SRAM input and register margins are the ECO stage's figures on the flow's extraction, which read the overall worst 0.4 ps above sign-off's.
-- Test capture (`test_mode` high, `scan_en` low) has no constraints of its own and has not been timed. Only the functional and scan shift modes are signed off.
+- Test capture (`test_mode` high, `scan_en` low) is timed by our own report (`make capture-timing`, on the shift constraints with `scan_en` low), not by the sign-off command, which signs off the functional and scan shift modes only.
 - The kit's SRAMs have no layout, so their cells in the GDS are empty, and the PLL keep-out is in the LEF abstract and the DEF but draws nothing in the GDS.
 
 This is a flat block, so flat timing across a hierarchy does not apply.
@@ -63,8 +64,8 @@ The tools the project needs are the sign-off command `signoff` (the project's si
 |---|---|
 | `make ci` | the test command: the function sign-off (lock, design, bench, mutants, coverage), the flow through placement, equivalence of the placed netlist with the RTL, the scan shift simulation, the early sign-off on the placed DEF, the floorplan check, the four-state reset check, and the failure demonstrations of our own checks |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow, one stage each, each leaving a database and a DEF under `build/lenana_txf/`; `make eco` repairs the routed block on its extracted parasitics and fails if a hold margin, a limit or a router marker is left |
-| `make equiv`, `make scan-sim`, `make xcheck`, `make xcheck-netlist`, `make vt-mix`, `make lane-window`, `make clock-report`, `make check-floorplan` | our own checks of the targets that the sign-off command does not measure |
-| `make test-check-floorplan`, `make test-xcheck`, `make test-vt-mix`, `make test-scan-sim`, `make test-clock-report`, `make test-scan-chains`, `make test-lef-readback`, `make test-handoff-sdc`, `make test-eco` | each of our own checks run on a bad input, on which it must fail: a floorplan that breaks each target, RTL whose write response has no reset, a layout with 40% SLVT, a netlist whose scan chain is cut at one flop, the placed block before its clock tree, a chain list with two flops swapped, an abstract without the keep-out, a hand-off SDC with one budget changed, and the ECO stage with a repair that does nothing; the lane window report failed on the first routed block (`runs/routed_block_first.rst`) |
+| `make equiv`, `make scan-sim`, `make xcheck`, `make xcheck-netlist`, `make vt-mix`, `make lane-window`, `make clock-report`, `make capture-timing`, `make check-floorplan` | our own checks of the targets that the sign-off command does not measure |
+| `make test-check-floorplan`, `make test-xcheck`, `make test-vt-mix`, `make test-scan-sim`, `make test-clock-report`, `make test-scan-chains`, `make test-lef-readback`, `make test-handoff-sdc`, `make test-eco`, `make test-capture-timing` | each of our own checks run on a bad input, on which it must fail: a floorplan that breaks each target, RTL whose write response has no reset, a layout with 40% SLVT, a netlist whose scan chain is cut at one flop, the placed block before its clock tree (clock report and capture timing), a chain list with two flops swapped, an abstract without the keep-out, a hand-off SDC with one budget changed, and the ECO stage with a repair that does nothing; the lane window report failed on the first routed block (`runs/routed_block_first.rst`) |
 | `make handoff` | the hand-off views in `build/lenana_txf/handoff/`: GDS, the LEF abstract with the PLL keep-out and its read-back, Liberty, SPEF and plain SDC of both modes at SS and FF (each SDC timed against the working constraints), the final netlist with its traced scan chains, and the lane window report |
 | `make picture`, `make picture-layout` | the layout pictures in `runs/`, routed and without wires |
 | `make signoff` | every stage from a clean checkout to the GDS, then the whole sign-off run and our own checks |
