@@ -609,7 +609,7 @@ The SRAMs have typical Liberty only. Their delays carry a 10% derate each way at
 
 The kit has no layout for its SRAMs, so the four SRAM masters are empty cells in the block's GDS. The merge of the clean run, commit 6f9ae50, reported "202 cells from the kit, 4 left empty". The keep-out is not drawn in the GDS either, and it appears only in the LEF abstract.
 
-The sign-off DRC deck checks a sample of the die's windows that it draws in each run, 61 of the 304 in the clean run, commit 6f9ae50. Four further draws on the same layout (seeds 2 to 5) passed too. The draws overlap, and by our own count from the windows' contents they cover about 156 of the 304 windows, so about half of the die has not been through the deck (run record "First release run"). ASAP7 has no antenna rules, so no antenna check was run.
+The sign-off DRC deck checks a sample of the die's windows that it draws in each run, 61 of the 304 in the clean run, commit 6f9ae50. Eight further draws on the same layout (seeds 2 to 9) passed too. The draws overlap, and by our own count from the windows' contents the nine cover 189 of the 304 windows, so about 115 windows, over a third of the die, have not been through the deck (run record "Release 1.0"). ASAP7 has no antenna rules, so no antenna check was run.
 
 The drop is static, at the average power of the workload run. Peak current and current density were not judged.
 

@@ -110,3 +110,11 @@ Slacks are in the functional mode. Setup is at SS, and hold at SS before the clo
      - 0
      - 0
      - 12,780
+   * - `Release 1.0 <release_1_0.rst>`_, commit 3c677fb (tag v1.0)
+     - ECO stage, final views, GDS, hand-off views, SIGNOFF PASS at the release bars
+     - +92.7
+     - 0
+     - +17.7
+     - 0
+     - 0
+     - 12,780

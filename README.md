@@ -17,7 +17,7 @@ Figures come from the run named in the last column, by commit. "Clean run, 6f9ae
 | Hold margin at the registers | 15 ps at SS and FF, extracted | +17.7 ps (FF), +43.3 ps (SS) | ECO stage, clean run, 6f9ae50 |
 | Hold margin at the SRAM inputs | 20 ps at SS and FF, extracted | +22.4 ps (FF), +108.5 ps (SS) | ECO stage, clean run, 6f9ae50 |
 | Clock transition at the clock pins | 60 ps at TT, kept under 54 ps | 48.0 ps (SRAM clock pin), 37.0 ps at the registers | `make clock-report`; sign-off, clean run, 6f9ae50 |
-| Test capture mode | setup and hold at SS, TT and FF, shift clock | setup slack +832.0 ps (SS), hold slack +18.2 ps (FF) | `make capture-timing` on the layout of the clean run, 6f9ae50 |
+| Test capture mode | setup and hold at SS, TT and FF, shift clock | setup slack +832.0 ps (SS), hold slack +18.2 ps (FF) | `make capture-timing`, release run, 3c677fb |
 | Throughput | one 128-slot word per cycle | 1000 lane words per 1000 cycles | bench run `workload`, clean run, 6f9ae50 |
 | Lane window at the pins | valid 280 ps before and after the lane clock, SS and FF | narrowest 402.4 ps (SS), 415.8 ps (FF) | `make lane-window`, clean run, 6f9ae50 |
 | Skew within a lane | 50 ps, SS and FF | 16.6 ps (SS), 14.7 ps (FF) | `make lane-window`, clean run, 6f9ae50 |
@@ -34,6 +34,8 @@ Figures come from the run named in the last column, by commit. "Clean run, 6f9ae
 | Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 19 of 20 in control; one control survivor | sign-off, clean run, 6f9ae50 |
 | Placed cells | 48,000 planned | 44,691 besides taps, fill and decaps (35,460 at synthesis) | `make vt-mix`, clean run, 6f9ae50 |
 
+**Release 1.0 is commit 3c677fb (tag `v1.0`).** `make signoff SIGNOFF_FLAGS=--release` and then `make handoff` from a clean checkout of that commit passed: **SIGNOFF PASS**, 29 checks, our own checks and the hand-off views with their checks, on a layout identical to the one the table above was taken from and with every figure equal ([the release record](runs/release_1_0.rst), and the per-lane window report [as generated](runs/lane_window_release.rpt)). The commits after it add only run records, this statement and the DRC draw count of the integration notes.
+
 The whole sign-off run from a clean checkout of commit 6f9ae50 at the release bars (`make signoff SIGNOFF_FLAGS=--release`) ended in **SIGNOFF PASS**: 29 checks passed, both modes, SS, TT and FF, the outline goal and the recorded figures among them, and five do not apply to this block (see [the run's record](runs/closure_eco.rst)). Our own checks of the targets passed on the same build. One item stays on `signoff/pending`: a control mutant that no port shows survives the bench. Earlier runs are listed in [the run table](runs/runs.rst).
 
 A first release run, of commit e4b7cfb, passed the same way on the same layout, with `make handoff` from the same checkout ([its record](runs/release_candidate.rst)).
@@ -48,7 +50,7 @@ Open, on `signoff/pending`: one control mutant survives the bench. It lets the t
 
 Not run in full, or resting on estimates:
 
-- The DRC deck of the sign-off command checks a drawn sample of the die's windows in each run, 61 of 304 in the clean run of 6f9ae50. Four more draws on the same layout (seeds 2 to 5) passed too. They overlap, and by our own count cover about 156 of the 304 windows, so about half of the die has never been checked by the deck ([the record of the first release run](runs/release_candidate.rst)).
+- The DRC deck of the sign-off command checks a drawn sample of the die's windows in each run, 61 of 304. Eight more draws on the release layout (seeds 2 to 9) passed too. They overlap, and by our own count the nine draws cover 189 of the 304 windows, so about 115 windows, over a third of the die, have never been checked by the deck ([the release record](runs/release_1_0.rst)).
 - The SRAMs' timing and power come from their typical-only views. Their SS and FF hold is not characterized, and the 20 ps margin at their inputs is our estimate.
 - The sign-off command reports one hold slack for all endpoints, so the SRAM input and register margins are the ECO stage's figures on the flow's extraction, which read the overall worst 0.4 ps above sign-off's.
 - Test capture (`test_mode` high, `scan_en` low) is timed by our own report (`make capture-timing`, on the shift constraints with `scan_en` low), not by the sign-off command, which signs off the functional and scan shift modes only.
