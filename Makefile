@@ -1,8 +1,27 @@
 # Lenana-TXF build, from RTL to the placed block
 
 DESIGN := lenana_txf
-BUILD := build/$(DESIGN)
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+# speed grades
+# One RTL, outline and flow give two grades of the block, each with its own level name, sign-off
+# configuration, design description and build folder. The core_clk period is the constraints' one
+# parameter, exported to every session.
+GRADE ?= 1g125
+ifeq ($(GRADE),1g125)
+LEVEL := lenana_txf
+CORE_PERIOD_PS := 888.9
+DESIGN_JSON := design.json
+else ifeq ($(GRADE),1g25)
+LEVEL := lenana_txf_1g25
+CORE_PERIOD_PS := 800
+DESIGN_JSON := design_1g25.json
+else
+$(error GRADE is 1g125 (1.125 GHz, release 1.0) or 1g25 (1.25 GHz), not $(GRADE))
+endif
+BUILD := build/$(LEVEL)
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+BUILD_DIR := $(CURDIR)/$(BUILD)
+export CORE_PERIOD_PS LEVEL BUILD_DIR
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -23,10 +42,9 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 
-# RTL, as design.json lists it
+# RTL, as the design description lists it
 # The macro models under rtl/models are for simulation only. The macros stay
 # black boxes from their Liberty.
-DESIGN_JSON ?= design.json
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/models/")))' $(DESIGN_JSON) 2>/dev/null)
 
 .PHONY: all synth floorplan place equiv scan-sim test-scan-sim ci ci-function ci-early FORCE
@@ -46,7 +64,7 @@ SYNTH_SDC := constraints/func.sdc
 
 $(SYNTH_DIR)/inputs.sha: FORCE
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL" >&2; exit 1; }
-	@$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(TOOL_VERSIONS) $(SYNTH_LIBERTY))
+	@$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(TOOL_VERSIONS) $(SYNTH_LIBERTY) $(CORE_PERIOD_PS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	rm -rf $@ $(SYNTH_DIR)/stages
@@ -152,7 +170,7 @@ lane-window: $(FINAL_DEF)
 # chains and the lane window report, each with its check.
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_VIEWS := func.SS func.FF shift.SS shift.FF
-HANDOFF_SDC := $(patsubst %,$(HANDOFF_DIR)/$(DESIGN).%.sdc,$(HANDOFF_VIEWS))
+HANDOFF_SDC := $(patsubst %,$(HANDOFF_DIR)/$(LEVEL).%.sdc,$(HANDOFF_VIEWS))
 empty :=
 space := $(empty) $(empty)
 # The hand-off SDC is checked with the sign-off installation off the path.
@@ -162,13 +180,13 @@ PLAIN_PATH := $(subst $(space),:,$(filter-out /opt/signoff%,$(subst :, ,$(PATH))
 $(HANDOFF_WORK)/sdc.sha: $(FINAL_DEF) FORCE
 	@$(call stamp,$(FINAL_DEF) $(FINAL_DIR)/$(DESIGN).SS.spef $(FINAL_DIR)/$(DESIGN).FF.spef constraints/func.sdc \
 		constraints/shift.sdc scripts/handoff_sdc.tcl scripts/timing_views.tcl,$(shell git rev-parse HEAD) \
-		$(shell git status --porcelain | sha256sum))
+		$(shell git status --porcelain | sha256sum) $(CORE_PERIOD_PS))
 
 # One session for each mode and corner, which also records the working constraints' slacks.
-$(HANDOFF_DIR)/$(DESIGN).%.sdc: $(HANDOFF_WORK)/sdc.sha
+$(HANDOFF_DIR)/$(LEVEL).%.sdc: $(HANDOFF_WORK)/sdc.sha
 	mkdir -p $(HANDOFF_DIR)
 	HANDOFF_MODE=$(word 1,$(subst ., ,$*)) HANDOFF_CORNER=$(word 2,$(subst ., ,$*)) HANDOFF_SDC=$(CURDIR)/$@ \
-		HANDOFF_FIGURES=$(CURDIR)/$(HANDOFF_WORK)/$(DESIGN).$*.working.txt \
+		HANDOFF_FIGURES=$(CURDIR)/$(HANDOFF_WORK)/$(LEVEL).$*.working.txt \
 		$(OPENROAD) -no_init -no_splash -exit scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$*.sdc.log 2>&1 \
 		|| { rm -f $@; tail -n 20 $(HANDOFF_WORK)/$*.sdc.log; exit 1; }
 	grep '^handoff sdc' $(HANDOFF_WORK)/$*.sdc.log
@@ -180,7 +198,7 @@ sdc_check = PATH=$(PLAIN_PATH) CHECK_SDC=$(CURDIR)/$(1) CHECK_CORNER=$(2) CHECK_
 handoff-sdc: $(HANDOFF_SDC)
 	@failed=; \
 	for view in $(HANDOFF_VIEWS); do \
-		$(call sdc_check,$(HANDOFF_DIR)/$(DESIGN).$$view.sdc,$${view#*.},$(HANDOFF_WORK)/$(DESIGN).$$view.working.txt,$(HANDOFF_WORK)/$$view.check.rpt) \
+		$(call sdc_check,$(HANDOFF_DIR)/$(LEVEL).$$view.sdc,$${view#*.},$(HANDOFF_WORK)/$(LEVEL).$$view.working.txt,$(HANDOFF_WORK)/$$view.check.rpt) \
 			|| failed="$$failed $$view"; \
 		grep -E '^handoff sdc' $(HANDOFF_WORK)/$$view.check.rpt.log || tail -n 5 $(HANDOFF_WORK)/$$view.check.rpt.log; \
 	done; \
@@ -192,8 +210,8 @@ handoff-sdc: $(HANDOFF_SDC)
 # The check must fail on a copy of the func SS hand-off SDC whose FEC input budget is 100 ps longer.
 HANDOFF_SDC_BAD := tests/cases/handoff_sdc_bad/$(DESIGN).func.SS.sdc
 
-test-handoff-sdc: $(HANDOFF_DIR)/$(DESIGN).func.SS.sdc
-	! $(call sdc_check,$(HANDOFF_SDC_BAD),SS,$(HANDOFF_WORK)/$(DESIGN).func.SS.working.txt,$(HANDOFF_WORK)/bad.check.rpt)
+test-handoff-sdc: $(HANDOFF_DIR)/$(LEVEL).func.SS.sdc
+	! $(call sdc_check,$(HANDOFF_SDC_BAD),SS,$(HANDOFF_WORK)/$(LEVEL).func.SS.working.txt,$(HANDOFF_WORK)/bad.check.rpt)
 	cat $(HANDOFF_WORK)/bad.check.rpt
 	grep -q '^fec .*FAIL$$' $(HANDOFF_WORK)/bad.check.rpt
 	grep -q 'at SS: FAIL$$' $(HANDOFF_WORK)/bad.check.rpt
@@ -202,7 +220,7 @@ test-handoff-sdc: $(HANDOFF_DIR)/$(DESIGN).func.SS.sdc
 scan-chains: $(FINAL_DEF)
 	mkdir -p $(HANDOFF_DIR)
 	python3 scripts/scan_chains.py --chains $(SCAN_CHAINS) --netlist $(FINAL_DIR)/$(DESIGN).v --sdc constraints/shift.sdc \
-		--out $(HANDOFF_DIR)/$(DESIGN).scan_chains.txt
+		--out $(HANDOFF_DIR)/$(LEVEL).scan_chains.txt
 
 # The description must fail on the placed netlist with one chain cut, and on a chain list with two flops swapped.
 SCAN_CHAINS_BAD := $(SCAN_DIR)/chains_bad
@@ -224,7 +242,7 @@ handoff-lef: $(FINAL_DEF)
 	mkdir -p $(HANDOFF_DIR)
 	HANDOFF_VIEW=lef $(call layout_run,flow/handoff.tcl,$(HANDOFF_WORK)/lef.log)
 	grep '^handoff:' $(HANDOFF_WORK)/lef.log
-	python3 scripts/lef_readback.py --lef $(HANDOFF_DIR)/$(DESIGN).lef --def $(FINAL_DEF) --out $(HANDOFF_DIR)/lef_readback.rpt
+	python3 scripts/lef_readback.py --lef $(HANDOFF_DIR)/$(LEVEL).lef --def $(FINAL_DEF) --out $(HANDOFF_DIR)/lef_readback.rpt
 
 # The read-back must fail on an abstract without the keep-out. It reads the placed DEF, which has the
 # final block's pins and keep-out.
@@ -245,8 +263,9 @@ handoff: $(FINAL_GDS)
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	cp $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).SS.spef $(FINAL_DIR)/$(DESIGN).FF.spef $(HANDOFF_DIR)/ \
-		|| failed="$$failed copy"; \
+	for view in gds v SS.spef FF.spef; do \
+		cp $(FINAL_DIR)/$(DESIGN).$$view $(HANDOFF_DIR)/$(LEVEL).$$view || failed="$$failed copy"; \
+	done; \
 	ls -l $(HANDOFF_DIR); \
 	test -z "$$failed" || { echo "handoff failed:$$failed"; exit 1; }
 
@@ -260,16 +279,16 @@ handoff-liberty: $(FINAL_DEF)
 
 # picture of the routed block for the README and run records
 picture: $(FINAL_DEF)
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(CURDIR)/runs/lenana_txf_route.png \
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(CURDIR)/runs/$(LEVEL)_route.png \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl > $(BUILD)/picture.log 2>&1
-	test -s runs/lenana_txf_route.png
+	test -s runs/$(LEVEL)_route.png
 
 # placement picture for the top of the README: macros, cells, keep-out and pins, no wires
 picture-layout: $(FINAL_DEF)
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(CURDIR)/runs/lenana_txf_layout.png PICTURE_VIEW=layout \
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(CURDIR)/runs/$(LEVEL)_layout.png PICTURE_VIEW=layout \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl > $(BUILD)/picture_layout.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/picture_layout.log; exit 1; }
-	test -s runs/lenana_txf_layout.png
+	test -s runs/$(LEVEL)_layout.png
 
 # whole sign-off
 # Every stage to the GDS, the sign-off command on the final views, then our

@@ -1,10 +1,18 @@
 # Lenana-TXF functional mode, in ps and fF
 
+# speed grade
+# The core_clk period in ps is the grade's one parameter: 888.9 for 1.125 GHz, 800 for 1.25 GHz. The sign-off
+# configuration sets CORE_PERIOD_PS for each mode, and the make files export it to every other session.
+if {![info exists ::env(CORE_PERIOD_PS)] || ![string is double -strict $::env(CORE_PERIOD_PS)]} {
+    error "CORE_PERIOD_PS names no core_clk period"
+}
+set core_period $::env(CORE_PERIOD_PS)
+
 # clocks
-create_clock -name core_clk -period 888.9 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 # cfg_clk is divided from the same PLL and rises on every other core_clk edge, so paths between the two clocks
 # are timed as they stand, with no groups or false paths.
-create_clock -name cfg_clk -period 1777.8 [get_ports cfg_clk]
+create_clock -name cfg_clk -period [expr {2 * $core_period}] [get_ports cfg_clk]
 
 # forwarded lane clocks
 # Each lane clock is core_clk through one inverter in its launch strip. The clock is defined on the pin so that
@@ -77,13 +85,15 @@ set_output_delay {*}$cfg_outside -min 0 $axi_outputs
 
 # lanes
 # The receiver samples lane i on the rising edge of lane_fclk<i>. That clock is core_clk inverted, so it rises
-# half a period (444.45 ps) after the core_clk edge that launches the word. The timer pairs the launch with this
-# edge for setup and with the rising edge one period earlier (-444.45 ps) for hold, which are the receiver's
-# own edges, so no multicycle is needed. The delays count from the lane clock at its pin, with no reference pin.
+# half a period (444.45 ps at 1.125 GHz) after the core_clk edge that launches the word. The timer pairs the
+# launch with this edge for setup and with the rising edge one period earlier for hold, which are the
+# receiver's own edges, so no multicycle is needed. The delays count from the lane clock at its pin, with no
+# reference pin.
 #   -max 280   the new word is valid 280 ps before the lane clock rises
 #   -min -280  the old word stays valid until 280 ps after the previous rising edge
 # Counting each from the core_clk edge that starts it, a bit may reach its pin up to 444.45 - 280 - 25 =
-# 139.45 ps after the lane clock reaches its own pin, or up to 444.45 - 280 - 8 = 156.45 ps before.
+# 139.45 ps after the lane clock reaches its own pin, or up to 444.45 - 280 - 8 = 156.45 ps before. At
+# 1.25 GHz these are 95 and 112 ps.
 # Before the tree is built the lane clocks are ideal at their pins and leave out their inverter's delay, so the
 # setup side reads pessimistic by that delay until then.
 foreach lane {0 1 2 3} {
@@ -101,11 +111,11 @@ foreach lane {0 1 2 3} {
 # resets
 # core_rst_n is asynchronous and goes only into the first stage of its synchronizer. The wire is bounded to one
 # core_clk period, so a reset is sampled at the first or second edge after it reaches the pin.
-set_max_delay -ignore_clock_latency 888.9 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 # The synchronizer takes core_rst_n at any time, so there is no hold check on it.
 set_false_path -hold -from [get_ports core_rst_n]
 # cfg_rst_n is asynchronous and goes only into the first stage of its synchronizer, bounded to one cfg_clk period.
-set_max_delay -ignore_clock_latency 1777.8 -from [get_ports cfg_rst_n]
+set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_ports cfg_rst_n]
 # The synchronizer takes cfg_rst_n at any time, so there is no hold check on it.
 set_false_path -hold -from [get_ports cfg_rst_n]
 

@@ -86,12 +86,16 @@ set_output_delay {*}$core_outside -min 0 $lane_outputs
 
 # resets
 # core_rst_n is asynchronous and goes only into the first stage of its synchronizer. It keeps the functional
-# bound of one core_clk period (888.9 ps), because the wire is the same in both modes.
-set_max_delay -ignore_clock_latency 888.9 -from [get_ports core_rst_n]
+# bound of one functional core_clk period (CORE_PERIOD_PS, the grade's), because the wire is the same in both
+# modes.
+if {![info exists ::env(CORE_PERIOD_PS)] || ![string is double -strict $::env(CORE_PERIOD_PS)]} {
+    error "CORE_PERIOD_PS names no core_clk period"
+}
+set_max_delay -ignore_clock_latency $::env(CORE_PERIOD_PS) -from [get_ports core_rst_n]
 # The synchronizer takes core_rst_n at any time, so there is no hold check on it.
 set_false_path -hold -from [get_ports core_rst_n]
 # cfg_rst_n is asynchronous and goes only into the first stage of its synchronizer. It keeps the functional
-# bound of one cfg_clk period (1777.8 ps).
-set_max_delay -ignore_clock_latency 1777.8 -from [get_ports cfg_rst_n]
+# bound of one functional cfg_clk period, twice the core_clk period.
+set_max_delay -ignore_clock_latency [expr {2 * $::env(CORE_PERIOD_PS)}] -from [get_ports cfg_rst_n]
 # The synchronizer takes cfg_rst_n at any time, so there is no hold check on it.
 set_false_path -hold -from [get_ports cfg_rst_n]

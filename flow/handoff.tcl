@@ -5,11 +5,16 @@ set_thread_count $thread_count
 set stage_dir [file join $results_dir handoff]
 file mkdir $stage_dir
 set view $::env(HANDOFF_VIEW)
+# Views are named after the grade's level, and hold the block under its own name.
+set level $design
+if {[info exists ::env(LEVEL)]} {
+  set level $::env(LEVEL)
+}
 
 # abstract
 if {$view eq "lef"} {
   read_db [file join $results_dir final $design.odb]
-  set lef_file [file join $stage_dir $design.lef]
+  set lef_file [file join $stage_dir $level.lef]
   write_abstract_lef -bloat_occupied_layers $lef_file
 
   # PLL keep-out
@@ -78,4 +83,4 @@ close $sdc_in
 close $sdc_out
 read_sdc [file join $work_dir func_without_drivers.sdc]
 read_spef -corner $corner [file join $results_dir final $design.$corner.spef]
-write_timing_model -corner $corner -library_name ${design}_$corner [file join $stage_dir ${design}_$corner.lib]
+write_timing_model -corner $corner -library_name ${level}_$corner [file join $stage_dir ${level}_$corner.lib]

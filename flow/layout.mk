@@ -10,7 +10,7 @@ layout_run = $(LAYOUT_ENV) $(PNR) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1;
 # floorplan
 $(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
 	@$(call stamp,$(SYNTH_NETLIST) $(SYNTH_SDC) flow/settings.tcl flow/floorplan.tcl flow/macros.tcl \
-		flow/pins.tcl flow/scan_swap.tcl tools/tools.mk,$(TOOL_VERSIONS))
+		flow/pins.tcl flow/scan_swap.tcl tools/tools.mk,$(TOOL_VERSIONS) $(CORE_PERIOD_PS))
 
 $(FLOORPLAN_DEF): $(BUILD)/floorplan/inputs.sha
 	rm -f $@
@@ -19,7 +19,7 @@ $(FLOORPLAN_DEF): $(BUILD)/floorplan/inputs.sha
 
 # power grid
 $(BUILD)/pdn/inputs.sha: $(FLOORPLAN_DEF) FORCE
-	@$(call stamp,$(FLOORPLAN_DEF) flow/settings.tcl flow/pdn.tcl tools/tools.mk,$(TOOL_VERSIONS))
+	@$(call stamp,$(FLOORPLAN_DEF) flow/settings.tcl flow/pdn.tcl tools/tools.mk,$(TOOL_VERSIONS) $(CORE_PERIOD_PS))
 
 $(PDN_DEF): $(BUILD)/pdn/inputs.sha
 	rm -f $@
@@ -28,7 +28,7 @@ $(PDN_DEF): $(BUILD)/pdn/inputs.sha
 # placement
 $(BUILD)/place/inputs.sha: $(PDN_DEF) FORCE
 	@$(call stamp,$(PDN_DEF) $(SYNTH_SDC) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl \
-		tools/tools.mk,$(TOOL_VERSIONS))
+		tools/tools.mk,$(TOOL_VERSIONS) $(CORE_PERIOD_PS))
 
 $(PLACE_DEF): $(BUILD)/place/inputs.sha
 	rm -f $@ $(PLACE_NETLIST)
@@ -64,7 +64,7 @@ test-check-floorplan:
 CTS_DEF := $(BUILD)/cts/$(DESIGN).def
 
 $(BUILD)/cts/inputs.sha: $(PLACE_DEF) FORCE
-	@$(call stamp,$(PLACE_DEF) $(SYNTH_SDC) flow/settings.tcl flow/cts.tcl tools/tools.mk,$(TOOL_VERSIONS))
+	@$(call stamp,$(PLACE_DEF) $(SYNTH_SDC) flow/settings.tcl flow/cts.tcl tools/tools.mk,$(TOOL_VERSIONS) $(CORE_PERIOD_PS))
 
 $(CTS_DEF): $(BUILD)/cts/inputs.sha
 	rm -f $@
@@ -79,7 +79,7 @@ cts: $(CTS_DEF)
 ROUTE_DEF := $(BUILD)/route/$(DESIGN).def
 
 $(BUILD)/route/inputs.sha: $(CTS_DEF) FORCE
-	@$(call stamp,$(CTS_DEF) $(SYNTH_SDC) flow/settings.tcl flow/route.tcl tools/tools.mk,$(TOOL_VERSIONS))
+	@$(call stamp,$(CTS_DEF) $(SYNTH_SDC) flow/settings.tcl flow/route.tcl tools/tools.mk,$(TOOL_VERSIONS) $(CORE_PERIOD_PS))
 
 $(ROUTE_DEF): $(BUILD)/route/inputs.sha
 	rm -f $@
@@ -93,7 +93,7 @@ route: $(ROUTE_DEF)
 ECO_DEF := $(BUILD)/eco/$(DESIGN).def
 
 $(BUILD)/eco/inputs.sha: $(ROUTE_DEF) FORCE
-	@$(call stamp,$(ROUTE_DEF) $(SYNTH_SDC) flow/settings.tcl flow/eco.tcl $(ECO_REPAIR_HOOK) tools/tools.mk,$(TOOL_VERSIONS))
+	@$(call stamp,$(ROUTE_DEF) $(SYNTH_SDC) flow/settings.tcl flow/eco.tcl $(ECO_REPAIR_HOOK) tools/tools.mk,$(TOOL_VERSIONS) $(CORE_PERIOD_PS))
 
 $(ECO_DEF): $(BUILD)/eco/inputs.sha
 	rm -f $@
@@ -107,7 +107,7 @@ FINAL_DIR := $(BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
 
 $(FINAL_DIR)/inputs.sha: $(ECO_DEF) FORCE
-	@$(call stamp,$(ECO_DEF) $(SYNTH_SDC) flow/settings.tcl flow/final.tcl tools/tools.mk,$(TOOL_VERSIONS))
+	@$(call stamp,$(ECO_DEF) $(SYNTH_SDC) flow/settings.tcl flow/final.tcl tools/tools.mk,$(TOOL_VERSIONS) $(CORE_PERIOD_PS))
 
 $(FINAL_DEF): $(FINAL_DIR)/inputs.sha
 	rm -f $@ $(FINAL_DIR)/$(DESIGN).*.spef $(FINAL_DIR)/$(DESIGN).v

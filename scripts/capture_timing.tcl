@@ -2,6 +2,11 @@
 
 set script [file normalize [info script]]
 set project [file dirname [file dirname $script]]
+# The grade's build folder, exported by make
+set build_dir $project/build/lenana_txf
+if {[info exists ::env(BUILD_DIR)]} {
+    set build_dir [file normalize $::env(BUILD_DIR)]
+}
 set corners {SS TT FF}
 
 # one session a corner
@@ -23,11 +28,11 @@ set corner $::env(CAPTURE_CORNER)
 # inputs
 # CAPTURE_DEF and CAPTURE_SPEF (with %s for the corner) point elsewhere. CAPTURE_SPEF = placement
 # takes the wires from placement estimates, for the failure test on the placed block.
-set def $project/build/lenana_txf/final/lenana_txf.def
+set def $build_dir/final/lenana_txf.def
 if {[info exists ::env(CAPTURE_DEF)]} {
     set def $::env(CAPTURE_DEF)
 }
-set spef_pattern $project/build/lenana_txf/final/lenana_txf.%s.spef
+set spef_pattern $build_dir/final/lenana_txf.%s.spef
 if {[info exists ::env(CAPTURE_SPEF)]} {
     set spef_pattern $::env(CAPTURE_SPEF)
 }

@@ -3,6 +3,11 @@
 
 set script [file normalize [info script]]
 set project [file dirname [file dirname $script]]
+# The grade's build folder, exported by make
+set build_dir $project/build/lenana_txf
+if {[info exists ::env(BUILD_DIR)]} {
+    set build_dir [file normalize $::env(BUILD_DIR)]
+}
 set corners {SS FF TT}
 
 # one session a corner
@@ -34,11 +39,11 @@ set slew_share 0.9
 # CLOCK_DEF, CLOCK_SPEF (with %s for the corner) and CLOCK_SDC point elsewhere.
 # CLOCK_SPEF = placement takes the wires from placement estimates, for a layout
 # that is not routed yet, such as the placed block that the failure test reads.
-set def $project/build/lenana_txf/final/lenana_txf.def
+set def $build_dir/final/lenana_txf.def
 if {[info exists ::env(CLOCK_DEF)]} {
     set def $::env(CLOCK_DEF)
 }
-set spef_pattern $project/build/lenana_txf/final/lenana_txf.%s.spef
+set spef_pattern $build_dir/final/lenana_txf.%s.spef
 if {[info exists ::env(CLOCK_SPEF)]} {
     set spef_pattern $::env(CLOCK_SPEF)
 }

@@ -2,6 +2,11 @@
 
 set script [file normalize [info script]]
 set project [file dirname [file dirname $script]]
+# The grade's build folder, exported by make
+set build_dir $project/build/lenana_txf
+if {[info exists ::env(BUILD_DIR)]} {
+    set build_dir [file normalize $::env(BUILD_DIR)]
+}
 source [file join [file dirname $script] timing_views.tcl]
 
 # inputs
@@ -11,8 +16,8 @@ set corner $::env(CHECK_CORNER)
 set figures $::env(CHECK_FIGURES)
 set report $::env(CHECK_REPORT)
 set tolerance 0.5
-set def $project/build/lenana_txf/final/lenana_txf.def
-set spef $project/build/lenana_txf/final/lenana_txf.$corner.spef
+set def $build_dir/final/lenana_txf.def
+set spef $build_dir/final/lenana_txf.$corner.spef
 set label "handoff sdc [file tail $sdc]"
 foreach path [list $sdc $figures $def $spef] {
     if {![file exists $path]} {

@@ -2,6 +2,11 @@
 
 set script [file normalize [info script]]
 set project [file dirname [file dirname $script]]
+# The grade's build folder, exported by make
+set build_dir $project/build/lenana_txf
+if {[info exists ::env(BUILD_DIR)]} {
+    set build_dir [file normalize $::env(BUILD_DIR)]
+}
 set corners {SS FF}
 
 # limits, in ps
@@ -11,11 +16,11 @@ set bus_skew_limit 200.0
 
 # inputs
 # LANE_DEF, LANE_SPEF (with %s for the corner), LANE_SDC and LANE_REPORT point elsewhere.
-set def $project/build/lenana_txf/final/lenana_txf.def
+set def $build_dir/final/lenana_txf.def
 if {[info exists ::env(LANE_DEF)]} {
     set def $::env(LANE_DEF)
 }
-set spef_pattern $project/build/lenana_txf/final/lenana_txf.%s.spef
+set spef_pattern $build_dir/final/lenana_txf.%s.spef
 if {[info exists ::env(LANE_SPEF)]} {
     set spef_pattern $::env(LANE_SPEF)
 }
@@ -23,7 +28,7 @@ set sdc $project/constraints/func.sdc
 if {[info exists ::env(LANE_SDC)]} {
     set sdc $::env(LANE_SDC)
 }
-set report $project/build/lenana_txf/handoff/lane_window.rpt
+set report $build_dir/handoff/lane_window.rpt
 if {[info exists ::env(LANE_REPORT)]} {
     set report $::env(LANE_REPORT)
 }
@@ -79,6 +84,7 @@ if {![info exists ::env(LANE_CORNER)]} {
     lappend lines "# layout  $def"
     lappend lines "# sha256  $def_sha"
     lappend lines "# commit  $commit"
+    lappend lines "# grade   core_clk period $::env(CORE_PERIOD_PS) ps"
     lappend lines "# constraints  $sdc, lane outputs set to zero outside delay and no uncertainty"
     lappend lines "# Each corner is timed in a session of its own, on its own SPEF ([format $spef_pattern *])."
     lappend lines ""
