@@ -71,20 +71,32 @@ proc worst_slack {pins corner min_max} {
 proc worst_setup {corner} {
   set worst Inf
   foreach end [find_timing_paths -path_delay max -corner $corner -group_path_count 1 -sort_by_slack] {
-    set worst [expr {min($worst, [get_property $end slack])}]
+    set slack [get_property $end slack]
+    if {![string is double -strict $slack]} {
+      error "eco: no setup slack on a path to [get_full_name [get_property $end endpoint]]"
+    }
+    set worst [expr {min($worst, $slack)}]
+  }
+  if {$worst == Inf} {
+    error "eco: no setup path timed at $corner"
   }
   return $worst
 }
 
-# Slew, capacitance and fanout are checked with scan_en free, so that its buffer tree
-# is seen too.
+# Slew, capacitance and fanout violations as the timer counts them, over both corners.
+# They are counted with scan_en free, so that its buffer tree is seen too.
 proc limit_violations {} {
   unset_case_analysis [get_ports scan_en]
-  with_output_to_variable text {
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set counts {}
+  foreach limit {slew capacitance fanout} {
+    set count [sta::max_${limit}_violation_count]
+    if {![string is integer -strict $count] || $count < 0} {
+      error "eco: no $limit violation count from the timer"
+    }
+    dict set counts $limit $count
   }
   set_case_analysis 0 [get_ports scan_en]
-  return [regexp -all -line {\(VIOLATED\)} $text]
+  return $counts
 }
 
 # Setup, hold by endpoint group and limit violations of the extracted block.
@@ -100,8 +112,9 @@ proc report_figures {label} {
       $label $corner [dict get $figures $corner setup] [dict get $figures $corner sram] \
       [dict get $figures $corner register] [dict get $figures $corner ports]]
   }
-  dict set figures limits [limit_violations]
-  puts "eco $label: [dict get $figures limits] slew, capacitance and fanout violations"
+  set counts [limit_violations]
+  dict set figures limits [tcl::mathop::+ {*}[dict values $counts]]
+  puts [format "eco %s: %d slew, %d capacitance and %d fanout violations" $label {*}[dict values $counts]]
   return $figures
 }
 

@@ -156,7 +156,8 @@ test-clock-report: $(PLACE_DEF)
 .PHONY: clock-report test-clock-report
 
 # The ECO stage must fail on the routed block when its repair does nothing, since
-# extraction reads SRAM input and register hold there below the margins.
+# extraction reads SRAM input and register hold there below the margins, and when
+# no setup path is left timed after the repair.
 ECO_BAD_DIR := $(BUILD)/tests/eco_bad
 
 test-eco: $(ROUTE_DEF)
@@ -167,5 +168,9 @@ test-eco: $(ROUTE_DEF)
 		> $(ECO_BAD_DIR)/eco.log 2>&1
 	grep -E '^eco|short of' $(ECO_BAD_DIR)/eco.log
 	grep -q 'eco: short of .*SRAM input hold at FF' $(ECO_BAD_DIR)/eco.log
+	! RESULTS_DIR=$(ECO_BAD_DIR) ECO_REPAIR_HOOK=tests/cases/eco_bad/untimed.tcl $(PNR) flow/eco.tcl \
+		> $(ECO_BAD_DIR)/untimed.log 2>&1
+	grep -E '^eco|no setup path' $(ECO_BAD_DIR)/untimed.log
+	grep -q 'eco: no setup path timed at SS' $(ECO_BAD_DIR)/untimed.log
 
 .PHONY: test-eco
