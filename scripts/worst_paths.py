@@ -239,7 +239,10 @@ def main():
 
     lines.append("")
     lines += [f"FAIL {failure}" for failure in failures]
-    lines.append(f"worst paths: {'FAIL, ' + str(len(failures)) + ' problems' if failures else 'PASS'}")
+    if failures:
+        lines.append(f"worst paths: FAIL, {len(failures)} problem{'s' if len(failures) > 1 else ''}")
+    else:
+        lines.append("worst paths: PASS")
     text = "\n".join(lines) + "\n"
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text(text)
