@@ -75,3 +75,32 @@ test-capture-timing: $(PLACE_DEF)
 	grep -q '^capture FF hold: .*: FAIL$$' $(CHECKS_DIR)/capture_timing_bad.log
 
 .PHONY: capture-timing test-capture-timing
+
+# worst setup and hold paths of each mode, read from a finished sign-off run
+# Nothing is built first. The sign-off output must already be there.
+WORST_PATHS_LEVEL ?= $(or $(LEVEL),$(DESIGN))
+WORST_PATHS_RPT ?= $(BUILD)/signoff/worst_paths.rpt
+
+worst-paths:
+	@test -f $(SIGNOFF_OUT)/report.json || { echo "FAIL worst-paths: no sign-off output in $(SIGNOFF_OUT)"; exit 1; }
+	python3 scripts/worst_paths.py --signoff $(SIGNOFF_OUT) --level $(WORST_PATHS_LEVEL) --config $(SIGNOFF_CONFIG) \
+		--out $(WORST_PATHS_RPT)
+
+# The report must fail on a hand-made run with a path that has no slack line, a hold figure 3.2 ps off the
+# report, a corner without its setup report, a hold report with no path and a configured mode never timed.
+WORST_PATHS_BAD := tests/cases/worst_paths_bad
+
+test-worst-paths:
+	mkdir -p $(CHECKS_DIR)
+	! python3 scripts/worst_paths.py --signoff $(WORST_PATHS_BAD) --level worst_paths_bad \
+		--config $(WORST_PATHS_BAD)/signoff.toml --out $(CHECKS_DIR)/worst_paths_bad.rpt > /dev/null
+	grep '^FAIL' $(CHECKS_DIR)/worst_paths_bad.rpt
+	grep -q '^FAIL func SS setup: setup.rpt path 2 .*: no slack line$$' $(CHECKS_DIR)/worst_paths_bad.rpt
+	grep -q '^FAIL func FF hold: worst slack 9.3 ps in hold.rpt and 12.5 ps in report.json differ by 3.2 ps$$' \
+		$(CHECKS_DIR)/worst_paths_bad.rpt
+	grep -q '^FAIL shift SS setup: no report ' $(CHECKS_DIR)/worst_paths_bad.rpt
+	grep -q '^FAIL shift SS hold: hold.rpt: no parsable path$$' $(CHECKS_DIR)/worst_paths_bad.rpt
+	grep -q '^FAIL capture: mode missing' $(CHECKS_DIR)/worst_paths_bad.rpt
+	grep -q '^worst paths: FAIL' $(CHECKS_DIR)/worst_paths_bad.rpt
+
+.PHONY: worst-paths test-worst-paths
