@@ -131,7 +131,8 @@ ci-early: $(PLACE_DEF)
 ci:
 	@failed=; \
 	for step in ci-function place equiv scan-sim test-scan-sim ci-early check-floorplan test-check-floorplan \
-		xcheck test-xcheck test-vt-mix test-clock-report test-capture-timing test-scan-chains test-lef-readback; do \
+		xcheck test-xcheck test-vt-mix test-clock-report test-capture-timing test-scan-chains test-lef-readback \
+		test-worst-paths; do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -284,7 +285,8 @@ signoff-run: $(FINAL_GDS) $(SYNTH_NETLIST)
 
 signoff:
 	@failed=; \
-	for step in gds signoff-run scan-sim xcheck xcheck-netlist vt-mix lane-window clock-report capture-timing check-floorplan test-eco; do \
+	for step in gds signoff-run worst-paths scan-sim xcheck xcheck-netlist vt-mix lane-window clock-report capture-timing \
+		check-floorplan test-eco; do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v || failed="$$failed $$step"; \
 	done; \
