@@ -67,10 +67,11 @@ The tools the project needs are the sign-off command `signoff` (the project's si
 | `make ci` | the test command: the function sign-off (lock, design, bench, mutants, coverage), the flow through placement, equivalence of the placed netlist with the RTL, the scan shift simulation, the early sign-off on the placed DEF, the floorplan check, the four-state reset check, and the failure demonstrations of our own checks |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow, one stage each, each leaving a database and a DEF under `build/lenana_txf/`; `make eco` repairs the routed block on its extracted parasitics and fails if a hold margin, a limit or a router marker is left |
 | `make equiv`, `make scan-sim`, `make xcheck`, `make xcheck-netlist`, `make vt-mix`, `make lane-window`, `make clock-report`, `make capture-timing`, `make check-floorplan` | our own checks of the targets that the sign-off command does not measure |
-| `make test-check-floorplan`, `make test-xcheck`, `make test-vt-mix`, `make test-scan-sim`, `make test-clock-report`, `make test-scan-chains`, `make test-lef-readback`, `make test-handoff-sdc`, `make test-eco`, `make test-capture-timing` | each of our own checks run on a bad input, on which it must fail: a floorplan that breaks each target, RTL whose write response has no reset, a layout with 40% SLVT, a netlist whose scan chain is cut at one flop, the placed block before its clock tree (clock report and capture timing), a chain list with two flops swapped, an abstract without the keep-out, a hand-off SDC with one budget changed, and the ECO stage with a repair that does nothing; the lane window report failed on the first routed block (`runs/routed_block_first.rst`) |
+| `make test-check-floorplan`, `make test-xcheck`, `make test-vt-mix`, `make test-scan-sim`, `make test-clock-report`, `make test-scan-chains`, `make test-lef-readback`, `make test-handoff-sdc`, `make test-eco`, `make test-capture-timing`, `make test-worst-paths` | each of our own checks run on a bad input, on which it must fail: a floorplan that breaks each target, RTL whose write response has no reset, a layout with 40% SLVT, a netlist whose scan chain is cut at one flop, the placed block before its clock tree (clock report and capture timing), a chain list with two flops swapped, an abstract without the keep-out, a hand-off SDC with one budget changed, the ECO stage with a repair that does nothing, and a small hand-written sign-off output whose timing reports are broken or disagree with its figures; the lane window report failed on the first routed block (`runs/routed_block_first.rst`) |
 | `make handoff` | the hand-off views in `build/lenana_txf/handoff/`: GDS, the LEF abstract with the PLL keep-out and its read-back, Liberty, SPEF and plain SDC of both modes at SS and FF (each SDC timed against the working constraints), the final netlist with its traced scan chains, and the lane window report |
 | `make picture`, `make picture-layout` | the layout pictures in `runs/`, routed and without wires |
 | `make signoff` | every stage from a clean checkout to the GDS, then the whole sign-off run and our own checks |
+| `make worst-paths` | the five worst setup and hold paths of each mode at its worst corner, read from the whole sign-off run's own timing reports into `build/lenana_txf/signoff/worst_paths.rpt`, with every corner's worst slack compared to the run's figures. It builds nothing and fails when there is no run. |
 
 Each stage reruns only when the content of its inputs changes. `build/` may be a link to a cache folder.
 
