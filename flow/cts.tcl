@@ -104,6 +104,27 @@ foreach lane {0 1 2 3} {
   for {set bit [expr {4 * $lane}]} {$bit < 4 * $lane + 4} {incr bit} {
     lappend names "lane_ctl\[$bit\]"
   }
+  # Timing-driven placement can buffer a pin behind its inverter. That buffer is taken
+  # out, so that every bit leaves its launch register through one inverter.
+  foreach name $names {
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+      set driver [$iterm getInst]
+      if {![$iterm isOutputSignal] || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+      }
+      set buffer [$driver getName]
+      set count [llength [$block getInsts]]
+      if {[llength [get_cells $buffer]] != 1} {
+        error "cts: no single cell $buffer"
+      }
+      remove_buffers [get_cells $buffer]
+      if {[llength [$block getInsts]] != $count - 1} {
+        error "cts: removing $buffer took [expr {$count - [llength [$block getInsts]]}] cells"
+      }
+      puts "cts: placement buffer $buffer taken off $name"
+      break
+    }
+  }
   set insts [lsort -unique [lmap name $names {launch_register $name}]]
   set inverter [$block findInst "u_lanes.g_lane\\\[$lane\\\].u_clock.u_inv"]
   if {$inverter eq "NULL"} {
