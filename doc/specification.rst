@@ -1,7 +1,7 @@
 Lenana-TXF specification
 ========================
 
-Lenana-TXF is the transmit framer of one polarization in an 800G-class coherent DSP. It sits between the FEC encoder and the symbol mapper, cuts the 512-bit codeword stream into 128-slot symbol words at a format chosen word by word from a rate schedule, inserts pilots, framing and training words, and sends each word on four source-synchronous lanes. It is one flat ASAP7 block, ``lenana_txf``, clocked at 1.125 GHz (888.9 ps), and issues one word per cycle, which is 144 GBd against the 130 GBd needed at 16QAM.
+Lenana-TXF is the transmit framer of one polarization in an 800G-class coherent DSP. It sits between the FEC encoder and the symbol mapper, cuts the 512-bit codeword stream into 128-slot symbol words at a format chosen word by word from a rate schedule, inserts pilots, framing and training words, and sends each word on four source-synchronous lanes. It is one flat ASAP7 block, ``lenana_txf``, clocked at 1.125 GHz (888.9 ps), and issues one word per cycle, which is 144 GBd against the 130 GBd needed at 16QAM. A faster grade of the same block runs at 1.25 GHz (800 ps), as described under Speed grades. Figures on this page are for the 1.125 GHz grade unless stated.
 
 The behaviour at the ports and registers is given in the Lenana-TXF interface document. This page covers how the block is built, its clocks, floorplan and budgets.
 
@@ -243,6 +243,41 @@ Data flows west to east, and bits and slots run south to north on every stage. T
 Signals use M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, and M7, M8 and M9 straps, with M8 and M9 as the block's supply pins. Static drop must stay within 2% per rail at the statement of work's macro powers.
 
 The ``core_clk`` tree uses M5 and above with a non-default rule and strong buffers, within 350 ps of insertion delay and 80 ps of skew. The ``cfg_clk`` tree ends within about 30 ps of it. Each lane's launch registers and its clock inverter hang from one branch, which ends in two buffers of the same size. SRAM clock pins join the register tree after it is built, up to 50 ps early, so that the macro inputs need few hold buffers. Synthesis maps to LVT, with SLVT only where a path needs it, and the layout's repair moves cells that have slack to RVT, which has far less leakage. SLVT must stay at or below 35% of cells. The routed block at commit 2d60f35 was 93.3% RVT, 5.7% LVT and 1.0% SLVT.
+
+Speed grades
+------------
+
+The block is built in two speed grades from the same RTL, outline, pins, PLL keep-out, macro placement and power grid, so that either drops into the same chip floorplan. The core_clk period is the only parameter of the constraints (``CORE_PERIOD_PS``), and ``cfg_clk`` and the lane clocks follow from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Level
+     - ``core_clk`` and lane clocks
+     - ``cfg_clk``
+     - Lane clock after its data
+   * - 1.125 GHz
+     - ``lenana_txf``
+     - 888.9 ps
+     - 1777.8 ps
+     - 444.4 ps
+   * - 1.25 GHz
+     - ``lenana_txf_1g25``
+     - 800 ps
+     - 1600 ps
+     - 400 ps
+
+Everything that the chip or the receiver sees in absolute time stays the same in both grades: the uncertainty of 25 ps for setup and 8 ps for hold, the 20 ps offset between ``cfg_clk`` and ``core_clk`` at our pins, 5% on-chip variation and 10% on the SRAMs' own delays, the FEC budgets of 400 ps and the AXI4-Lite budgets of 890 ps each way, the lane window of 280 ps each side of the lane clock, the pin skew limits, the clock tree's insertion and skew limits, the hold margins, the clock transition margins, the SLVT share, the drop limit and the latency of 10 cycles. Scan shift stays at 200 MHz, and capture runs on the shift clock as before.
+
+At 800 ps the internal paths lose 88.9 ps and the lane outputs 44.45 ps, since only half the period lies between a lane's data and its clock. The budgets above become:
+
+* FEC inputs and ``fec_ready``: 800 − 400 − 25 = 375 ps.
+* AXI4-Lite: 1600 − 890 − 25 = 685 ps each way.
+* Lane window: d must stay within ±120 ps, and within ±95 ps once the setup uncertainty is taken off.
+* Read-offset loop: about 505 ps against 800 − 25 = 775 ps.
+
+The SRAMs' power for the drop analysis scales with the clock. Their figures at 1.125 GHz (1.5 mW for a gearbox regfile, 3.0 mW for each training SRAM, 1.8 mW for the pilot SRAM and 1.2 mW for the schedule SRAM) stand for the energy of their accesses, and the block makes the same accesses per cycle in both grades, so at 1.25 GHz the figures are 1.25 / 1.125 times as high: 1.667, 3.333, 2.0 and 1.333 mW. Whatever leakage they include does not grow with the clock, so the scaled figures err high rather than low. The cells' own power is computed by the sign-off command from the grade's own activity and clock.
 
 Test
 ----
