@@ -47,7 +47,7 @@ include tools/tools.mk
 # black boxes from their Liberty.
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/models/")))' $(DESIGN_JSON) 2>/dev/null)
 
-.PHONY: all synth floorplan place equiv scan-sim test-scan-sim ci ci-function ci-early FORCE
+.PHONY: all synth floorplan place equiv scan-sim test-scan-sim ci ci-function ci-grade ci-early FORCE
 all: place
 
 # content stamps
@@ -143,12 +143,16 @@ CI_SIGNOFF_ONLY := lock,design,bench,mutants,coverage
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY) --out $(BUILD)/signoff/function
 
+# The other grade shares the RTL, so CI runs its lock, design description and bench at its own period.
+ci-grade:
+	signoff run signoff/lenana_txf_1g25.toml --only lock,design,bench --out build/lenana_txf_1g25/signoff/function
+
 ci-early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
 
 ci:
 	@failed=; \
-	for step in ci-function place equiv scan-sim test-scan-sim ci-early check-floorplan test-check-floorplan \
+	for step in ci-function ci-grade place equiv scan-sim test-scan-sim ci-early check-floorplan test-check-floorplan \
 		xcheck test-xcheck test-vt-mix test-clock-report test-capture-timing test-scan-chains test-lef-readback \
 		test-worst-paths; do \
 		echo "== $$step"; \
