@@ -10,7 +10,26 @@ foreach corner $corners {
     read_liberty -corner $corner $lib
   }
 }
-read_db [file join $results_dir route $design.odb]
+# pass
+# The stage repairs the functional mode on the routed block, then scan shift on the result, where
+# core_clk clocks the configuration domain through the test clock mux and its inputs meet hold
+# on other clock paths, and then judges the functional mode once more without a repair. ECO_MODE
+# names the pass's mode (its constraints come in SDC_FILE), ECO_INPUT the database it starts from,
+# and ECO_JUDGE_ONLY=1 leaves the repair out.
+set mode func
+if {[info exists ::env(ECO_MODE)]} {
+  set mode $::env(ECO_MODE)
+}
+set input [file join $results_dir route $design.odb]
+if {[info exists ::env(ECO_INPUT)]} {
+  set input $::env(ECO_INPUT)
+}
+set judge_only [expr {[info exists ::env(ECO_JUDGE_ONLY)] && $::env(ECO_JUDGE_ONLY)}]
+set label [expr {$mode eq "func" ? "" : "$mode "}]
+if {$mode ne "func"} {
+  set sdc_file [file join [file dirname $sdc_file] $mode.sdc]
+}
+read_db $input
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $rc_script
@@ -21,7 +40,10 @@ set block [ord::get_db_block]
 
 # Extracts the routed block and reads the result back for each corner, as sign-off does.
 proc extract {name} {
-  global rcx_rules corners stage_dir design
+  global rcx_rules corners stage_dir design mode
+  if {$mode ne "func"} {
+    set name $mode.$name
+  }
   extract_parasitics -ext_model_file $rcx_rules
   foreach corner $corners {
     write_spef [file join $stage_dir $design.$name.$corner.spef]
@@ -86,6 +108,7 @@ proc worst_setup {corner} {
 # Slew, capacitance and fanout violations as the timer counts them, over both corners.
 # They are counted with scan_en free, so that its buffer tree is seen too.
 proc limit_violations {} {
+  global mode
   unset_case_analysis [get_ports scan_en]
   set counts {}
   foreach limit {slew capacitance fanout} {
@@ -95,7 +118,7 @@ proc limit_violations {} {
     }
     dict set counts $limit $count
   }
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
   return $counts
 }
 
@@ -141,9 +164,21 @@ proc misses {figures} {
   return $found
 }
 
-# the routed block as it stands
+# the block as it stands
 extract before
-set before [report_figures before]
+set before [report_figures ${label}before]
+if {$judge_only} {
+  set failed [misses $before]
+  if {[llength $failed]} {
+    error "eco: ${label}short of [join $failed {, }]"
+  }
+  puts "eco ${label}judged: every margin met"
+  exit
+}
+if {$mode ne "func" && ![llength [misses $before]]} {
+  puts "eco ${label}pass: every margin met, nothing repaired"
+  exit
+}
 
 # cells kept as they are
 # The clock tree, the lane launch registers and the lane pin drivers stay, so the
@@ -195,20 +230,21 @@ set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $sram_hold_margin -
 # changes, extracts again and keeps a round only if it gains.
 set hold_aim [expr {$hold_margin + $eco_hold_extra}]
 set cells_before [llength [$block getInsts]]
-set drc_report [file join $stage_dir route_drc.rpt]
+set prefix [expr {$mode eq "func" ? "" : "${mode}_"}]
+set drc_report [file join $stage_dir ${prefix}route_drc.rpt]
 file delete $drc_report
 if {![info exists ::env(ECO_REPAIR_HOOK)]} {
   error "eco: ECO_REPAIR_HOOK names no repair script"
 }
 source $::env(ECO_REPAIR_HOOK)
-puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+puts "[string trim "eco $label"]: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 
 # checks
 # The SRAM clock pins go back to the clock's uncertainty, so the margins are judged
 # against the constraints as sign-off reads them.
 unset_clock_uncertainty -hold $sram_clock_pins
 extract after
-set after [report_figures after]
+set after [report_figures ${label}after]
 set failed [misses $after]
 detailed_route -check_only -output_drc $drc_report
 if {![file exists $drc_report]} {
@@ -218,9 +254,9 @@ if {[file size $drc_report] > 0} {
   lappend failed "router markers in $drc_report"
 }
 if {[llength $failed]} {
-  error "eco: short of [join $failed {, }]"
+  error "eco: ${label}short of [join $failed {, }]"
 }
-check_antennas -report_file [file join $stage_dir antenna.rpt]
+check_antennas -report_file [file join $stage_dir ${prefix}antenna.rpt]
 
 # results
 write_db [file join $stage_dir $design.odb]

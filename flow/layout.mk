@@ -93,12 +93,20 @@ route: $(ROUTE_DEF)
 ECO_DEF := $(BUILD)/eco/$(DESIGN).def
 
 $(BUILD)/eco/inputs.sha: $(ROUTE_DEF) FORCE
-	@$(call stamp,$(ROUTE_DEF) $(SYNTH_SDC) flow/settings.tcl flow/eco.tcl $(ECO_REPAIR_HOOK) tools/tools.mk,$(TOOL_VERSIONS) $(CORE_PERIOD_PS))
+	@$(call stamp,$(ROUTE_DEF) $(SYNTH_SDC) constraints/shift.sdc flow/settings.tcl flow/eco.tcl $(ECO_REPAIR_HOOK) \
+		tools/tools.mk,$(TOOL_VERSIONS) $(CORE_PERIOD_PS))
 
+# Three passes: the functional mode's repair, scan shift's on its result, and the functional
+# mode judged again.
 $(ECO_DEF): $(BUILD)/eco/inputs.sha
 	rm -f $@
 	ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) $(call layout_run,flow/eco.tcl,$(@D)/eco.log)
 	grep -E '^eco' $(@D)/eco.log
+	ECO_MODE=shift ECO_INPUT=$(@D)/$(DESIGN).odb ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) \
+		$(call layout_run,flow/eco.tcl,$(@D)/eco_shift.log)
+	grep -E '^eco' $(@D)/eco_shift.log
+	ECO_JUDGE_ONLY=1 ECO_INPUT=$(@D)/$(DESIGN).odb $(call layout_run,flow/eco.tcl,$(@D)/eco_judge.log)
+	grep -E '^eco' $(@D)/eco_judge.log
 
 eco: $(ECO_DEF)
 
@@ -156,8 +164,9 @@ test-clock-report: $(PLACE_DEF)
 .PHONY: clock-report test-clock-report
 
 # The ECO stage must fail on the routed block when its repair does nothing, since
-# extraction reads SRAM input and register hold there below the margins, and when
-# no setup path is left timed after the repair.
+# extraction reads SRAM input and register hold there below the margins, in the
+# functional mode and in scan shift, and when no setup path is left timed after the
+# repair.
 ECO_BAD_DIR := $(BUILD)/tests/eco_bad
 
 test-eco: $(ROUTE_DEF)
@@ -172,5 +181,9 @@ test-eco: $(ROUTE_DEF)
 		> $(ECO_BAD_DIR)/untimed.log 2>&1
 	grep -E '^eco|no setup path' $(ECO_BAD_DIR)/untimed.log
 	grep -q 'eco: no setup path timed at SS' $(ECO_BAD_DIR)/untimed.log
+	! ECO_MODE=shift RESULTS_DIR=$(ECO_BAD_DIR) ECO_REPAIR_HOOK=tests/cases/eco_bad/no_repair.tcl $(PNR) flow/eco.tcl \
+		> $(ECO_BAD_DIR)/shift.log 2>&1
+	grep -E '^eco|short of' $(ECO_BAD_DIR)/shift.log
+	grep -q 'eco: shift short of .*register hold at FF' $(ECO_BAD_DIR)/shift.log
 
 .PHONY: test-eco
