@@ -47,7 +47,7 @@ include tools/tools.mk
 # black boxes from their Liberty.
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/models/")))' $(DESIGN_JSON) 2>/dev/null)
 
-.PHONY: all synth floorplan place equiv scan-sim test-scan-sim ci ci-function ci-grade ci-early FORCE
+.PHONY: all synth floorplan south-pins place equiv scan-sim test-scan-sim ci ci-function ci-grade ci-early FORCE
 all: place
 
 # content stamps
@@ -84,6 +84,12 @@ PLACE_NETLIST := $(BUILD)/place/$(DESIGN).v
 -include flow/layout.mk
 
 floorplan: $(FLOORPLAN_DEF)
+
+# The south-edge pins of every grade stand as in release 1.0. The table was made once from that
+# release's final DEF, and remaking it from another layout moves them.
+SOUTH_PINS_DEF ?= $(FINAL_DEF)
+south-pins:
+	python3 scripts/south_pins.py --def $(SOUTH_PINS_DEF) --out flow/south_pins.txt
 place: $(PLACE_DEF)
 
 # equivalence of the placed, scan-stitched netlist with the RTL

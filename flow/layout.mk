@@ -10,7 +10,7 @@ layout_run = $(LAYOUT_ENV) $(PNR) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1;
 # floorplan
 $(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
 	@$(call stamp,$(SYNTH_NETLIST) $(SYNTH_SDC) flow/settings.tcl flow/floorplan.tcl flow/macros.tcl \
-		flow/pins.tcl flow/scan_swap.tcl tools/tools.mk,$(TOOL_VERSIONS) $(CORE_PERIOD_PS))
+		flow/pins.tcl flow/south_pins.txt flow/scan_swap.tcl tools/tools.mk,$(TOOL_VERSIONS) $(CORE_PERIOD_PS))
 
 $(FLOORPLAN_DEF): $(BUILD)/floorplan/inputs.sha
 	rm -f $@

@@ -5,16 +5,6 @@ set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 set keepout_bottom [expr {double([[[lindex [$block getBlockages] 0] getBBox] yMin]) / $dbu}]
 
-proc ports_like {pattern} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[regexp $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
-    }
-  }
-  return $names
-}
-
 # Places the pins in list order from bottom to top, evenly over the span, each on the
 # nearest track of the layer.
 proc place_column {names layer_name x bottom top} {
@@ -65,19 +55,31 @@ for {set lane 0} {$lane < 4} {incr lane} {
   place_column $lane_pins $pin_edge_layer $die_width $bottom [expr {$bottom + $lane_span}]
 }
 
-# south edge, clear of the macros there
-set south_left $die_width
-set south_right 0.0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == [[$block getCoreArea] yMin]} {
-    set south_left [expr {min($south_left, double([[$inst getBBox] xMin]) / $dbu)}]
-    set south_right [expr {max($south_right, double([[$inst getBBox] xMax]) / $dbu)}]
+# south edge
+# The test, configuration, clock and reset pins stand where the pin placer put them in
+# release 1.0 (test pins west of the south macros, the rest east of them), read from a table
+# made from that layout, so that every speed grade fits one chip floorplan.
+set table [open [file join $flow_dir south_pins.txt]]
+set placed 0
+foreach line [split [read $table] \n] {
+  if {[string match #* $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lassign $line name layer x y width height
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "pins: $name of the south pin table is not a port"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+  incr placed
+}
+close $table
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && ![llength [$bterm getBPins]]} {
+    lappend unplaced [$bterm getName]
   }
 }
-set test_ports [ports_like {^(scan_|test_mode)}]
-set config_ports [ports_like {^(axi_|core_clk|cfg_clk|core_rst_n|cfg_rst_n)}]
-set_io_pin_constraint -pin_names $test_ports \
-  -region [format "bottom:%.3f-%.3f" $pin_corner_margin [expr {$south_left - $pin_corner_margin}]]
-set_io_pin_constraint -pin_names $config_ports \
-  -region [format "bottom:%.3f-%.3f" [expr {$south_right + $pin_corner_margin}] [expr {$die_width - $pin_corner_margin}]]
-place_pins -hor_layers $pin_edge_layer -ver_layers $pin_south_layer
+if {[llength $unplaced]} {
+  error "pins: [llength $unplaced] ports without a place, such as [lindex $unplaced 0]"
+}
+puts "pins: $placed south pins from the table"

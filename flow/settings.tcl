@@ -70,7 +70,6 @@ set table_gap 1.08
 
 # pins
 set pin_edge_layer M4
-set pin_south_layer M5
 set pin_corner_margin 3.0
 
 # power grid
