@@ -3,22 +3,18 @@ set_thread_count $thread_count
 set stage_dir [file join $results_dir eco]
 file mkdir $stage_dir
 
-# read design at both corners
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib [dict get $corner_lib_files $corner] {
-    read_liberty -corner $corner $lib
-  }
-}
 # pass
 # The stage repairs the functional mode on the routed block, then scan shift on the result, where
 # core_clk clocks the configuration domain through the test clock mux and its inputs meet hold
-# on other clock paths, and then judges the functional mode once more without a repair. ECO_MODE
-# names the pass's mode (its constraints come in SDC_FILE), ECO_INPUT the database it starts from,
-# and ECO_JUDGE_ONLY=1 leaves the repair out.
+# on other clock paths. Each mode then gets a pass at FF alone, and the functional mode is judged
+# once more at both corners without a repair. ECO_MODE names the pass's mode, ECO_CORNERS its
+# corners, ECO_INPUT the database it starts from, and ECO_JUDGE_ONLY=1 leaves the repair out.
 set mode func
 if {[info exists ::env(ECO_MODE)]} {
   set mode $::env(ECO_MODE)
+}
+if {[info exists ::env(ECO_CORNERS)]} {
+  set corners $::env(ECO_CORNERS)
 }
 set input [file join $results_dir route $design.odb]
 if {[info exists ::env(ECO_INPUT)]} {
@@ -26,12 +22,33 @@ if {[info exists ::env(ECO_INPUT)]} {
 }
 set judge_only [expr {[info exists ::env(ECO_JUDGE_ONLY)] && $::env(ECO_JUDGE_ONLY)}]
 set label [expr {$mode eq "func" ? "" : "$mode "}]
+if {[llength $corners] == 1} {
+  append label "$corners alone "
+}
+# file names of the pass: none for the first, else its mode and lone corner
+set tag [join [lmap word [list $mode {*}[expr {[llength $corners] == 1 ? $corners : {}}]] {string tolower $word}] _]
+set tag [expr {$tag eq "func" ? "" : "${tag}_"}]
 if {$mode ne "func"} {
   set sdc_file [file join [file dirname $sdc_file] $mode.sdc]
 }
+
+# read design
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [dict get $corner_lib_files $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
 read_db $input
 set ::clock_tree_built 1
-read_sdc $sdc_file
+# Port budgets count from the register nearest the mean clock arrival. With both corners loaded
+# that register is chosen for the two together and before extraction, and sign-off, which loads
+# one corner a session after its parasitics, took one that read the FEC input hold 5 ps lower
+# at 800 ps. A pass with one corner therefore reads the constraints after extraction, as sign-off does.
+set constraints_late [expr {[llength $corners] == 1}]
+if {!$constraints_late} {
+  read_sdc $sdc_file
+}
 source $rc_script
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
@@ -40,10 +57,8 @@ set block [ord::get_db_block]
 
 # Extracts the routed block and reads the result back for each corner, as sign-off does.
 proc extract {name} {
-  global rcx_rules corners stage_dir design mode
-  if {$mode ne "func"} {
-    set name $mode.$name
-  }
+  global rcx_rules corners stage_dir design tag
+  set name [string map {_ .} $tag]$name
   extract_parasitics -ext_model_file $rcx_rules
   foreach corner $corners {
     write_spef [file join $stage_dir $design.$name.$corner.spef]
@@ -166,6 +181,9 @@ proc misses {figures} {
 
 # the block as it stands
 extract before
+if {$constraints_late} {
+  read_sdc $sdc_file
+}
 set before [report_figures ${label}before]
 if {$judge_only} {
   set failed [misses $before]
@@ -230,8 +248,7 @@ set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $sram_hold_margin -
 # changes, extracts again and keeps a round only if it gains.
 set hold_aim [expr {$hold_margin + $eco_hold_extra}]
 set cells_before [llength [$block getInsts]]
-set prefix [expr {$mode eq "func" ? "" : "${mode}_"}]
-set drc_report [file join $stage_dir ${prefix}route_drc.rpt]
+set drc_report [file join $stage_dir ${tag}route_drc.rpt]
 file delete $drc_report
 if {![info exists ::env(ECO_REPAIR_HOOK)]} {
   error "eco: ECO_REPAIR_HOOK names no repair script"
@@ -256,7 +273,7 @@ if {[file size $drc_report] > 0} {
 if {[llength $failed]} {
   error "eco: ${label}short of [join $failed {, }]"
 }
-check_antennas -report_file [file join $stage_dir ${prefix}antenna.rpt]
+check_antennas -report_file [file join $stage_dir ${tag}antenna.rpt]
 
 # results
 write_db [file join $stage_dir $design.odb]

@@ -96,8 +96,9 @@ $(BUILD)/eco/inputs.sha: $(ROUTE_DEF) FORCE
 	@$(call stamp,$(ROUTE_DEF) $(SYNTH_SDC) constraints/shift.sdc flow/settings.tcl flow/eco.tcl $(ECO_REPAIR_HOOK) \
 		tools/tools.mk,$(TOOL_VERSIONS) $(CORE_PERIOD_PS))
 
-# Three passes: the functional mode's repair, scan shift's on its result, and the functional
-# mode judged again.
+# Passes: the functional mode's repair, scan shift's on its result, each mode at FF alone with
+# its constraints read as sign-off reads them, and the functional mode judged again. A pass that
+# finds every margin met writes nothing.
 $(ECO_DEF): $(BUILD)/eco/inputs.sha
 	rm -f $@
 	ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) $(call layout_run,flow/eco.tcl,$(@D)/eco.log)
@@ -105,6 +106,11 @@ $(ECO_DEF): $(BUILD)/eco/inputs.sha
 	ECO_MODE=shift ECO_INPUT=$(@D)/$(DESIGN).odb ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) \
 		$(call layout_run,flow/eco.tcl,$(@D)/eco_shift.log)
 	grep -E '^eco' $(@D)/eco_shift.log
+	for mode in func shift; do \
+		ECO_MODE=$$mode ECO_CORNERS=FF ECO_INPUT=$(@D)/$(DESIGN).odb ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) \
+			$(call layout_run,flow/eco.tcl,$(@D)/eco_$${mode}_ff.log); \
+		grep -E '^eco' $(@D)/eco_$${mode}_ff.log; \
+	done
 	ECO_JUDGE_ONLY=1 ECO_INPUT=$(@D)/$(DESIGN).odb $(call layout_run,flow/eco.tcl,$(@D)/eco_judge.log)
 	grep -E '^eco' $(@D)/eco_judge.log
 
@@ -165,8 +171,8 @@ test-clock-report: $(PLACE_DEF)
 
 # The ECO stage must fail on the routed block when its repair does nothing, since
 # extraction reads SRAM input and register hold there below the margins, in the
-# functional mode and in scan shift, and when no setup path is left timed after the
-# repair.
+# functional mode, in scan shift and at FF alone, and when no setup path is left timed
+# after the repair.
 ECO_BAD_DIR := $(BUILD)/tests/eco_bad
 
 test-eco: $(ROUTE_DEF)
@@ -185,5 +191,9 @@ test-eco: $(ROUTE_DEF)
 		> $(ECO_BAD_DIR)/shift.log 2>&1
 	grep -E '^eco|short of' $(ECO_BAD_DIR)/shift.log
 	grep -q 'eco: shift short of .*register hold at FF' $(ECO_BAD_DIR)/shift.log
+	! ECO_CORNERS=FF RESULTS_DIR=$(ECO_BAD_DIR) ECO_REPAIR_HOOK=tests/cases/eco_bad/no_repair.tcl $(PNR) flow/eco.tcl \
+		> $(ECO_BAD_DIR)/ff.log 2>&1
+	grep -E '^eco|short of' $(ECO_BAD_DIR)/ff.log
+	grep -q 'eco: FF alone short of .*register hold at FF' $(ECO_BAD_DIR)/ff.log
 
 .PHONY: test-eco
