@@ -193,7 +193,7 @@ if {$judge_only} {
   puts "eco ${label}judged: every margin met"
   exit
 }
-if {$mode ne "func" && ![llength [misses $before]]} {
+if {$tag ne "" && ![llength [misses $before]]} {
   puts "eco ${label}pass: every margin met, nothing repaired"
   exit
 }

@@ -97,8 +97,8 @@ $(BUILD)/eco/inputs.sha: $(ROUTE_DEF) FORCE
 		tools/tools.mk,$(TOOL_VERSIONS) $(CORE_PERIOD_PS))
 
 # Passes: the functional mode's repair, scan shift's on its result, each mode at FF alone with
-# its constraints read as sign-off reads them, and the functional mode judged again. A pass that
-# finds every margin met writes nothing.
+# its constraints read as sign-off reads them, and the functional mode judged again. A pass after
+# the first that finds every margin met writes nothing.
 $(ECO_DEF): $(BUILD)/eco/inputs.sha
 	rm -f $@
 	ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) $(call layout_run,flow/eco.tcl,$(@D)/eco.log)
