@@ -14,16 +14,16 @@ lenana_txf,synth_cells,35460
 lenana_txf,timed_endpoints,37736
 lenana_txf,wire_length_um,418400
 lenana_txf_1g25,bench_lane_words_per_kcycle,1000
-lenana_txf_1g25,cell_area_um2,6643.19
+lenana_txf_1g25,cell_area_um2,6638.51
 lenana_txf_1g25,core_area_um2,26788.7
 lenana_txf_1g25,die_area_um2,28230.8
 lenana_txf_1g25,excepted_endpoints,8
 lenana_txf_1g25,exceptions,12
-lenana_txf_1g25,hold_slack_ns,0.018392
+lenana_txf_1g25,hold_slack_ns,0.016817
 lenana_txf_1g25,max_delays_ns,2.4
 lenana_txf_1g25,period_ns,0.8
-lenana_txf_1g25,power_mw,122.438
-lenana_txf_1g25,setup_slack_ns,0.067936
+lenana_txf_1g25,power_mw,122.685
+lenana_txf_1g25,setup_slack_ns,0.034703
 lenana_txf_1g25,synth_cells,35539
-lenana_txf_1g25,timed_endpoints,37734
-lenana_txf_1g25,wire_length_um,415935
+lenana_txf_1g25,timed_endpoints,37736
+lenana_txf_1g25,wire_length_um,416780
