@@ -118,3 +118,19 @@ Slacks are in the functional mode. Setup is at SS, and hold at SS before the clo
      - 0
      - 0
      - 12,780
+   * - `Speed grade 1.25 GHz <grade_1g25.rst>`_, first whole run, commit 54d2cf0, pin placer's south pins
+     - ECO stage (functional), final views, GDS, sign-off 28 checks passed, the record check with nothing to compare
+     - +58.5
+     - 0
+     - +17.9
+     - 0
+     - 0
+     - 12,747
+   * - `Speed grade 1.25 GHz <grade_1g25.rst>`_, commit 2ec74c7, release 1.0's pins, ECO passes for scan shift and at FF alone
+     - ECO stage, final views, GDS, SIGNOFF PASS (28 checks, recording)
+     - +31.1
+     - 0
+     - +18.5
+     - 0
+     - 0
+     - 12,817
