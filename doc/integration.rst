@@ -1,7 +1,7 @@
 Lenana-TXF integration notes
 ============================
 
-Lenana-TXF is the transmit framer of one polarization. It takes 512-bit FEC codeword rows on its west edge and sends one 128-slot symbol word every 888.9 ps on four source-synchronous lanes with forwarded clocks on its east edge, and software configures it over AXI4-Lite. It is one flat ASAP7 hard block, ``lenana_txf``, with twelve SRAM macros inside, and the chip places two instances of it, one for each polarization.
+Lenana-TXF is the transmit framer of one polarization. It takes 512-bit FEC codeword rows on its west edge and sends one 128-slot symbol word every 888.9 ps on four source-synchronous lanes with forwarded clocks on its east edge, and software configures it over AXI4-Lite. It is one flat ASAP7 hard block, ``lenana_txf``, with twelve SRAM macros inside, and the chip places two instances of it, one for each polarization. The block comes in two speed grades, 1.125 GHz and 1.25 GHz, on the same outline and pins. This page describes the 1.125 GHz grade, and Speed grades gives what differs at 1.25 GHz.
 
 The behaviour at the ports is given in the interface, and the reasons behind the numbers in the specification. Unless a figure says otherwise, it comes from the clean run, commit 6f9ae50, which is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit, recorded in the run record "Closure: post-route repair and clock transition margins". That run rebuilt the block from synthesis to GDS and passed sign-off (29 checks) and our own checks. Every figure names its run, so it can be found and refreshed after a new run.
 
@@ -45,7 +45,7 @@ Supply pins
 Signal pins
 ~~~~~~~~~~~
 
-The counts below are taken from the final DEF of the clean run, commit 6f9ae50. No pin moved from the layout of commit ae11062. The north edge has no pins.
+The counts below are taken from the final DEF of the clean run, commit 6f9ae50. No pin moved from the layout of commit ae11062, and the 1.25 GHz grade has every pin in the same place. The north edge has no pins.
 
 .. list-table::
    :header-rows: 1
@@ -151,6 +151,94 @@ Both instances are the same block, so the floorplan sets them apart by orientati
 In every orientation the keep-out stays at the lane edge, at the lane 3 end, next to the edge that had no pins. So once the orientation is chosen for the FEC and lane edges, the keep-out corner is fixed, and the PLL site must lie under it. For example, with the FEC on the west and the I/O on the east, one instance goes in R0 and the other in MX. Stacked with the MX instance above, their keep-outs meet at the east end of the shared edge. Stacked the other way, they sit at the top and bottom corners of the pair. Which one fits depends on where the PLL sites are. Note that a mirror also reverses the bit order along an edge, so in MX ``fec_data[0]`` and lane 0 are at the north end.
 
 The rotations by 90 degrees (R90, R270 and the mirrored MXR90 and MYR90) turn the M4 pin edges, the M5 pins and the M8 and M9 straps across their layers' preferred directions. The chip router would then reach every pin against its preferred direction, and the chip's M8 and M9 straps could not continue the block's. We expect only R0, MX, MY and R180 to be used.
+
+Speed grades
+------------
+
+The block comes in two speed grades, built from the same RTL with the same outline, pins, keep-out, macro placement and power grid, so either one drops into the same place in the chip floorplan. The south-edge pins of both grades stand where the pin placer put them in release 1.0, from a table in the flow. The grades differ in their clocks and in everything that follows from the faster clock. Budgets that the chip or the receiver sees in absolute time are the same in both: the port budgets, the uncertainty and the 20 ps ``cfg_clk`` offset, the lane window and skew limits, the clock tree limits, the hold margins and the drop limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - 1.125 GHz
+     - 1.25 GHz
+   * - Level and sign-off configuration
+     - ``lenana_txf``
+     - ``lenana_txf_1g25``
+   * - Build
+     - ``make ...``, ``build/lenana_txf/``
+     - ``make ... GRADE=1g25``, ``build/lenana_txf_1g25/``
+   * - ``core_clk`` and ``lane_fclk[3:0]``
+     - 888.9 ps
+     - 800 ps
+   * - ``cfg_clk``
+     - 1777.8 ps
+     - 1600 ps
+   * - Lane clock after its lane's data
+     - 444.4 ps
+     - 400 ps
+   * - Reset bounds from the pin (``core_rst_n``, ``cfg_rst_n``)
+     - 888.9 and 1777.8 ps
+     - 800 and 1600 ps
+   * - Time left inside the block for FEC inputs and ``fec_ready``
+     - 463.9 ps
+     - 375 ps
+   * - Time left inside the block for AXI4-Lite
+     - 862.8 ps
+     - 685 ps
+   * - SRAM power assumed for drop analysis (regfile, training, pilot, schedule)
+     - 1.5, 3.0, 1.8 and 1.2 mW
+     - 1.667, 3.333, 2.0 and 1.333 mW
+   * - Hand-off views
+     - ``lenana_txf.*``, ``lenana_txf_SS.lib``, ``lenana_txf_FF.lib``
+     - ``lenana_txf_1g25.*``, ``lenana_txf_1g25_SS.lib``, ``lenana_txf_1g25_FF.lib``
+
+Both abstracts and both Liberty models describe the cell ``lenana_txf``, so the chip picks a grade by the files it reads. Scan shift runs at 200 MHz in both grades, and the scan chains have the same ports and lengths, though the flops in each chain follow the grade's own placement.
+
+The figures of the 1.25 GHz grade below come from the whole sign-off run of commit 2ec74c7 and our own checks on the same build, recorded in the run record "Speed grade 1.25 GHz: build and closure". Those of the 1.125 GHz grade are the ones given elsewhere on this page, except the ECO stage's hold at FF alone (+18.2 ps at the registers), which comes from the same layout rebuilt in a clean checkout of commit 7c8e09e.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.125 GHz
+     - 1.25 GHz
+   * - Sign-off setup slack, func, SS
+     - +101.1 ps
+     - +34.7 ps, in the slot selector
+   * - Sign-off hold slack, both modes, FF
+     - +17.3 ps
+     - +16.8 ps, at the FEC inputs
+   * - Hold at registers and SRAM inputs, FF, extracted
+     - +18.2 / +22.4 ps
+     - +17.1 / +25.5 ps
+   * - Narrowest lane window, SS / FF
+     - 402.4 / 415.8 ps
+     - 359.4 / 374.1 ps
+   * - Skew within a lane and across lanes, SS
+     - 16.6 / 18.5 ps
+     - 16.9 / 18.8 ps
+   * - ``core_clk`` latest insertion and skew, SS
+     - 308.3 / 42.5 ps
+     - 305.7 / 36.3 ps
+   * - Worst clock pin transition at TT
+     - 48.0 ps
+     - 47.1 ps
+   * - Power at TT on the workload
+     - 110.1 mW, 83.3 mW in the SRAMs
+     - 122.7 mW, 92.4 mW in the SRAMs
+   * - Static drop, VDD / VSS
+     - 1.57 / 1.38%
+     - 1.74 / 1.53%
+   * - Placed cells, SLVT share
+     - 44,691, 0.7%
+     - 45,149, 1.4%
+   * - Test capture setup (SS) and hold (FF)
+     - +832.0 / +18.2 ps
+     - +745.8 / +17.6 ps
+
+At 800 ps the lane clock rises 400 ps after its lane's data, so at our pins the 1.25 GHz grade leaves the chip's wiring 79.4 ps of difference between a lane's data and its clock (359.4 − 280), against 122.4 ps at 1.125 GHz. The port budgets count from the mean register clock arrival of the grade's own tree, so the plain hand-off SDC of each grade holds its own numbers and must not be mixed with the other's.
 
 Clocks
 ------
@@ -478,7 +566,7 @@ The gearbox banks draw the most, and the worst drop sits over them. The run reco
 Hand-off views
 --------------
 
-``make handoff`` writes the views to ``build/lenana_txf/handoff/``. The abstract, the plain SDC, the scan chain description and the lane window report each have a check, and the target fails if any step fails. The figures in this section come from ``make handoff`` on the final layout of the clean run, commit 6f9ae50. Its DEF has the SHA-256 hash ba0e17a5…, which the headers of the plain SDC and the lane window report give.
+``make handoff`` writes the views to ``build/lenana_txf/handoff/``, and ``make handoff GRADE=1g25`` those of the 1.25 GHz grade to ``build/lenana_txf_1g25/handoff/``, with ``lenana_txf_1g25`` in place of ``lenana_txf`` in each file name. The abstract, the plain SDC, the scan chain description and the lane window report each have a check, and the target fails if any step fails. The figures in this section come from ``make handoff`` on the final layout of the clean run, commit 6f9ae50. Its DEF has the SHA-256 hash ba0e17a5…, which the headers of the plain SDC and the lane window report give.
 
 .. list-table::
    :header-rows: 1
@@ -609,7 +697,7 @@ The SRAMs have typical Liberty only. Their delays carry a 10% derate each way at
 
 The kit has no layout for its SRAMs, so the four SRAM masters are empty cells in the block's GDS. The merge of the clean run, commit 6f9ae50, reported "202 cells from the kit, 4 left empty". The keep-out is not drawn in the GDS either, and it appears only in the LEF abstract.
 
-The sign-off DRC deck checks a sample of the die's windows that it draws in each run, 61 of the 304 in the clean run, commit 6f9ae50. Eight further draws on the same layout (seeds 2 to 9) passed too. The draws overlap, and by our own count from the windows' contents the nine cover 189 of the 304 windows, so about 115 windows, over a third of the die, have not been through the deck (run record "Release 1.0"). ASAP7 has no antenna rules, so no antenna check was run.
+The sign-off DRC deck checks a sample of the die's windows that it draws in each run, 61 of the 304, with a preference for windows with many cells. On the layout of the clean run, commit 6f9ae50, the default draw and further draws with seeds 2 to 13 passed, and by our own count from the windows' contents they cover 204 of the 304 windows. The 100 windows never drawn hold 3.1% of the logic cells, and 70 of them lie mostly inside SRAMs or in the keep-out. On the 1.25 GHz layout the default draw of its sign-off run passed. ASAP7 has no antenna rules, so no antenna check was run.
 
 The drop is static, at the average power of the workload run. Peak current and current density were not judged.
 

@@ -247,7 +247,7 @@ The ``core_clk`` tree uses M5 and above with a non-default rule and strong buffe
 Speed grades
 ------------
 
-The block is built in two speed grades from the same RTL, outline, pins, PLL keep-out, macro placement and power grid, so that either drops into the same chip floorplan. The core_clk period is the only parameter of the constraints (``CORE_PERIOD_PS``), and ``cfg_clk`` and the lane clocks follow from it.
+The block is built in two speed grades from the same RTL, outline, pins, PLL keep-out, macro placement and power grid, so that either drops into the same chip floorplan. The core_clk period is the only parameter of the constraints (``CORE_PERIOD_PS``), and ``cfg_clk`` and the lane clocks follow from it. The pin placer puts the south-edge pins by connectivity, which differs between the grades' netlists, so the flow places them from a table made from release 1.0's layout.
 
 .. list-table::
    :header-rows: 1

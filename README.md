@@ -1,12 +1,19 @@
 # Lenana-TXF
 
-Lenana-TXF is the transmit framer of one polarization in an 800G-class coherent DSP. It takes the 512-bit FEC codeword stream, cuts it into 128-slot symbol words at a format chosen word by word from a rate schedule (QPSK, 8QAM or 16QAM), inserts pilots, framing and training words, and sends one word per 888.9 ps cycle on four source-synchronous lanes with forwarded clocks. It is one flat ASAP7 block, `lenana_txf`, at 1.125 GHz, with twelve SRAM macros (eight gearbox banks, the schedule, the pilot sequence and two training memories), configured over AXI4-Lite.
+Lenana-TXF is the transmit framer of one polarization in an 800G-class coherent DSP. It takes the 512-bit FEC codeword stream, cuts it into 128-slot symbol words at a format chosen word by word from a rate schedule (QPSK, 8QAM or 16QAM), inserts pilots, framing and training words, and sends one word per cycle on four source-synchronous lanes with forwarded clocks. It is one flat ASAP7 block, `lenana_txf`, with twelve SRAM macros (eight gearbox banks, the schedule, the pilot sequence and two training memories), configured over AXI4-Lite. It is built in two speed grades from the same RTL, outline, pins, keep-out, macro placement and power grid, so either grade drops into the same chip floorplan.
+
+| Grade | Level | `core_clk` | Build | State |
+|---|---|---|---|---|
+| 1.125 GHz | `lenana_txf` | 888.9 ps | `make ...` (the default, `GRADE=1g125`), `build/lenana_txf/` | signed off, release 1.0 |
+| 1.25 GHz | `lenana_txf_1g25` | 800 ps | `make ... GRADE=1g25`, `build/lenana_txf_1g25/` | signed off by the whole run of 2ec74c7 |
 
 <img src="runs/lenana_txf_layout.png" width="360" alt="final layout without wires: macros, cells, PLL keep-out and pins">
 
-The final layout of the clean run of 6f9ae50 without its wires (`make picture-layout`). It shows the gearbox banks on the west side, the training SRAMs on the south and north edges, the schedule and pilot SRAMs on the south edge east of centre, the PLL keep-out in the northeast corner, and the pins: FEC on the west edge, lanes on the east edge, and AXI, clocks, resets and test on the south edge. The routed block is in `runs/lenana_txf_route.png` (`make picture`).
+The 1.125 GHz grade's final layout of the clean run of 6f9ae50 without its wires (`make picture-layout`). It shows the gearbox banks on the west side, the training SRAMs on the south and north edges, the schedule and pilot SRAMs on the south edge east of centre, the PLL keep-out in the northeast corner, and the pins: FEC on the west edge, lanes on the east edge, and AXI, clocks, resets and test on the south edge. The routed block is in `runs/lenana_txf_route.png` (`make picture`), and the 1.25 GHz grade's layout in `runs/lenana_txf_1g25_layout.png` and `runs/lenana_txf_1g25_route.png` (`make picture-layout GRADE=1g25`, `make picture GRADE=1g25`).
 
 ## Targets and results
+
+### 1.125 GHz grade
 
 Figures come from the run named in the last column, by commit. "Clean run, 6f9ae50" is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit: every stage from synthesis to the GDS, the whole sign-off run at the release bars, and our own checks on the layout it rebuilt ([its record](runs/closure_eco.rst)). Slacks that touch an SRAM rest on the macros' typical-only Liberty and are estimates.
 
@@ -34,7 +41,38 @@ Figures come from the run named in the last column, by commit. "Clean run, 6f9ae
 | Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 19 of 20 in control; one control survivor | sign-off, clean run, 6f9ae50 |
 | Placed cells | 48,000 planned | 44,691 besides taps, fill and decaps (35,460 at synthesis) | `make vt-mix`, clean run, 6f9ae50 |
 
-**Release 1.0 is commit 3c677fb (tag `v1.0`).** `make signoff SIGNOFF_FLAGS=--release` and then `make handoff` from a clean checkout of that commit passed: **SIGNOFF PASS**, 29 checks, our own checks and the hand-off views with their checks, on a layout identical to the one the table above was taken from and with every figure equal ([the release record](runs/release_1_0.rst), and the per-lane window report [as generated](runs/lane_window_release.rpt)). The commits after it add only run records, this statement and the DRC draw count of the integration notes.
+### 1.25 GHz grade
+
+Figures come from the whole sign-off run of commit 2ec74c7 (`make signoff GRADE=1g25 SIGNOFF_FLAGS=--record` in the working checkout) and our own checks on the same build ([its record](runs/grade_1g25.rst)), by the same methods as above. Budgets that the chip and the receiver see in absolute time are the same as in the 1.125 GHz grade. The specification (Speed grades) gives what changes with the period.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Clock, functional mode | 800 ps at SS (0.63 V, 100 C) with 5% OCV, hold at SS, TT and FF | setup slack +34.7 ps (SS), hold slack +16.8 ps (FF) | sign-off, run of 2ec74c7 |
+| Scan shift mode | shift clock at SS, TT and FF | setup slack +746.6 ps, hold slack +16.8 ps | sign-off, run of 2ec74c7 |
+| Hold margin at the registers | 15 ps at SS and FF, extracted | +17.1 ps (FF, read as sign-off reads the budgets), +41.5 ps (SS) | ECO stage, run of 2ec74c7 |
+| Hold margin at the SRAM inputs | 20 ps at SS and FF, extracted | +25.5 ps (FF), +107.0 ps (SS) | ECO stage, run of 2ec74c7 |
+| Clock transition at the clock pins | 60 ps at TT, kept under 54 ps | 47.1 ps (SRAM clock pin), 31.2 ps at the registers | `make clock-report`; sign-off, run of 2ec74c7 |
+| Test capture mode | setup and hold at SS, TT and FF, shift clock | setup slack +745.8 ps (SS), hold slack +17.6 ps (FF) | `make capture-timing`, run of 2ec74c7 |
+| Throughput | one 128-slot word per cycle | 1000 lane words per 1000 cycles at 0.8 ns | bench run `workload`, run of 2ec74c7 |
+| Lane window at the pins | valid 280 ps before and after the lane clock, SS and FF | narrowest 359.4 ps (SS), 374.1 ps (FF) | `make lane-window`, run of 2ec74c7 |
+| Skew within a lane | 50 ps, SS and FF | 16.9 ps (SS), 13.4 ps (FF) | `make lane-window`, run of 2ec74c7 |
+| Skew across lanes | 200 ps, SS and FF | 18.8 ps (SS), 18.0 ps (FF) | `make lane-window`, run of 2ec74c7 |
+| `core_clk` insertion delay at the registers | 350 ps | 305.7 ps (SS), 192.2 ps (FF), latest register | `make clock-report`, run of 2ec74c7 |
+| `core_clk` skew at the registers | 80 ps | 36.3 ps (SS), 26.2 ps (FF) | `make clock-report`, run of 2ec74c7 |
+| SLVT share | at most 35% of cells | 1.4% of 45,149; leakage 1.565 mW at TT against 1.560 mW at 1.125 GHz | `make vt-mix`; sign-off power, run of 2ec74c7 |
+| Outline, pins, keep-out, macros, grid | those of release 1.0 | the same; die 28,231 um², starting utilization 46.02% | sign-off goal, `make check-floorplan`, run of 2ec74c7 |
+| Static IR drop | 2% per rail, SRAM power scaled by 1.25 / 1.125 | 1.74% VDD, 1.53% VSS | sign-off, run of 2ec74c7 |
+| Power | recorded | 122.7 mW at TT on the workload run, 92.4 mW of it in the SRAMs | sign-off, run of 2ec74c7 |
+| Latency, gearbox read to lane pins | at most 10 cycles | 7 cycles, fixed | `latency` assertion in every bench run |
+| Coverage | 90% of lines and branches | 100% of both, with four written exclusions | sign-off, run of 2ec74c7 |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 19 of 20 in control; the same control survivor | sign-off, run of 2ec74c7 |
+| Placed cells | 48,000 planned | 45,149 besides taps, fill and decaps (35,539 at synthesis) | `make vt-mix`, run of 2ec74c7 |
+
+The worst setup path runs in the slot selector (`u_slot_select.r1_first[0]` to `r2_placed[13]`) and the worst hold path from `fec_data[168]` into its input register. The run record [Speed grade 1.25 GHz](runs/grade_1g25.rst) lists the five worst of each, how the grade was closed and what failed on the way.
+
+### Releases
+
+**Release 1.0 is commit 3c677fb (tag `v1.0`), the 1.125 GHz grade alone.** `make signoff SIGNOFF_FLAGS=--release` and then `make handoff` from a clean checkout of that commit passed: **SIGNOFF PASS**, 29 checks, our own checks and the hand-off views with their checks, on a layout identical to the one the 1.125 GHz table was taken from and with every figure equal ([the release record](runs/release_1_0.rst), and the per-lane window report [as generated](runs/lane_window_release.rpt)). Every later commit rebuilds that grade to the same final DEF (sha256 ba0e17a5...).
 
 The whole sign-off run from a clean checkout of commit 6f9ae50 at the release bars (`make signoff SIGNOFF_FLAGS=--release`) ended in **SIGNOFF PASS**: 29 checks passed, both modes, SS, TT and FF, the outline goal and the recorded figures among them, and five do not apply to this block (see [the run's record](runs/closure_eco.rst)). Our own checks of the targets passed on the same build. One item stays on `signoff/pending`: a control mutant that no port shows survives the bench. Earlier runs are listed in [the run table](runs/runs.rst).
 
@@ -44,15 +82,17 @@ A first release run, of commit e4b7cfb, passed the same way on the same layout, 
 
 The RTL was frozen at commit db08d61, with the crossbar window set to 19, the value nearest the planned cell count; the count stays under the plan, as `runs/synthesis_size.rst` explains, and the design was neither padded nor cut. The outline was then fixed from that netlist at 150.228 by 187.920 um, and the locked limits hold it as a goal. Later RTL changes need a reason from a report, a review or a failing test.
 
-Closed: every sign-off check that applies, in both modes at SS, TT and FF, at the release bars, on the layout rebuilt from a clean checkout, the outline goal and the recorded figures among them; the post-route ECO stage, which leaves 15 ps of hold at every register and 20 ps at every SRAM input at SS and FF on the extracted layout, as the specification derives (Budgets, hold margins); every clock transition at least a tenth under its limit; the lane window, skew and clock targets; the Vt mix; the floorplan targets; the scan shift simulation through all 16 chains of the final netlist; the four-state reset check on the RTL and on the final netlist; setup and hold of the test capture mode at SS, TT and FF; the hand-off views of `make handoff`, each with its own check, and the [integration notes](doc/integration.rst).
+Closed, in each grade: every sign-off check that applies, in both modes at SS, TT and FF, at the release bars, on the layout rebuilt from a clean checkout, the outline goal and the recorded figures among them; the post-route ECO stage, which leaves 15 ps of hold at every register and 20 ps at every SRAM input at SS and FF on the extracted layout in both modes, as the specification derives (Budgets, hold margins), and reads the port budgets at FF as sign-off does; every clock transition at least a tenth under its limit; the lane window, skew and clock targets; the Vt mix; the floorplan targets; the scan shift simulation through all 16 chains of the final netlist; the four-state reset check on the RTL and on the final netlist; setup and hold of the test capture mode at SS, TT and FF; the hand-off views of `make handoff`, each with its own check, and the [integration notes](doc/integration.rst).
 
-Open, on `signoff/pending`: one control mutant survives the bench. It lets the table engine drop its busy flag as it returns to idle, before the configuration domain drops its request; no port shows this, since the AXI slave serves one transaction at a time, and the bench may not look inside the design. The bars are met.
+The 1.25 GHz grade met its period with the flow's own repair, 1.4% SLVT and no RTL change, so nothing of the grade is open.
+
+Open, on `signoff/pending`, in both grades: one control mutant survives the bench. It lets the table engine drop its busy flag as it returns to idle, before the configuration domain drops its request; no port shows this, since the AXI slave serves one transaction at a time, and the bench may not look inside the design. The bars are met.
 
 Not run in full, or resting on estimates:
 
-- The DRC deck of the sign-off command checks a drawn sample of the die's windows in each run, 61 of 304. Eight more draws on the release layout (seeds 2 to 9) passed too. They overlap, and by our own count the nine draws cover 189 of the 304 windows, so about 115 windows, over a third of the die, have never been checked by the deck ([the release record](runs/release_1_0.rst)).
+- The DRC deck of the sign-off command checks a drawn sample of 61 of the die's 304 windows in each run, and draws others with `--seed`. The draws favour windows with many cells. On release 1.0's layout, the default draw and seeds 2 to 13 passed and, by our own count from the windows' contents, cover 204 of the 304 windows. The 100 windows never drawn hold 3.1% of the logic cells: 57 lie mostly inside SRAMs, 13 in the keep-out, and 30 are edge windows with few cells. On the 1.25 GHz layout the deck's default draw passed ([the grade's record](runs/grade_1g25.rst)).
 - The SRAMs' timing and power come from their typical-only views. Their SS and FF hold is not characterized, and the 20 ps margin at their inputs is our estimate.
-- The sign-off command reports one hold slack for all endpoints, so the SRAM input and register margins are the ECO stage's figures on the flow's extraction, which read the overall worst 0.4 ps above sign-off's.
+- The sign-off command reports one hold slack for all endpoints, so the SRAM input and register margins are the ECO stage's figures on the flow's extraction. Its pass at FF alone read the worst register 0.9 ps above sign-off's overall worst at 1.125 GHz (+18.2 against +17.3 ps) and 0.3 ps above it at 1.25 GHz (+17.1 against +16.8 ps).
 - Test capture (`test_mode` high, `scan_en` low) is timed by our own report (`make capture-timing`, on the shift constraints with `scan_en` low), not by the sign-off command, which signs off the functional and scan shift modes only.
 - The kit's SRAMs have no layout, so their cells in the GDS are empty, and the PLL keep-out is in the LEF abstract and the DEF but draws nothing in the GDS.
 
@@ -60,18 +100,21 @@ This is a flat block, so flat timing across a hierarchy does not apply.
 
 ## Building
 
+Every target takes `GRADE=1g125` (the default, 1.125 GHz, level `lenana_txf`) or `GRADE=1g25` (1.25 GHz, level `lenana_txf_1g25`), which sets the design description (`design.json`, `design_1g25.json`), the constraints' core_clk period (`CORE_PERIOD_PS`), the sign-off configuration (`signoff/LEVEL.toml`) and the build folder (`build/LEVEL/`). For example, `make signoff GRADE=1g25 SIGNOFF_FLAGS=--release` rebuilds and signs off the 1.25 GHz grade, and `make handoff GRADE=1g25` writes its views.
+
 The tools the project needs are the sign-off command `signoff` (the project's sign-off: only SIGNOFF PASS is signed off), the synthesis, place-and-route, simulation and equivalence tools named in [tools/](tools/README.rst), OpenROAD and KLayout for pictures and the GDS merge, Verilator, and Python 3. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the function sign-off (lock, design, bench, mutants, coverage), the flow through placement, equivalence of the placed netlist with the RTL, the scan shift simulation, the early sign-off on the placed DEF, the floorplan check, the four-state reset check, and the failure demonstrations of our own checks |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow, one stage each, each leaving a database and a DEF under `build/lenana_txf/`; `make eco` repairs the routed block on its extracted parasitics and fails if a hold margin, a limit or a router marker is left |
+| `make ci` | the test command: the function sign-off (lock, design, bench, mutants, coverage), the 1.25 GHz grade's lock, design description and bench at its period (`make ci-grade`), the flow through placement, equivalence of the placed netlist with the RTL, the scan shift simulation, the early sign-off on the placed DEF, the floorplan check, the four-state reset check, and the failure demonstrations of our own checks |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow, one stage each, each leaving a database and a DEF under `build/LEVEL/`; `make eco` repairs the routed block on its extracted parasitics, in the functional mode, in scan shift and at FF alone with the budgets read as sign-off reads them, and fails if a hold margin, a limit or a router marker is left |
+| `make south-pins` | remakes the table of south-edge pins (`flow/south_pins.txt`) from a final DEF; the committed table was made from release 1.0's |
 | `make equiv`, `make scan-sim`, `make xcheck`, `make xcheck-netlist`, `make vt-mix`, `make lane-window`, `make clock-report`, `make capture-timing`, `make check-floorplan` | our own checks of the targets that the sign-off command does not measure |
-| `make test-check-floorplan`, `make test-xcheck`, `make test-vt-mix`, `make test-scan-sim`, `make test-clock-report`, `make test-scan-chains`, `make test-lef-readback`, `make test-handoff-sdc`, `make test-eco`, `make test-capture-timing`, `make test-worst-paths` | each of our own checks run on a bad input, on which it must fail: a floorplan that breaks each target, RTL whose write response has no reset, a layout with 40% SLVT, a netlist whose scan chain is cut at one flop, the placed block before its clock tree (clock report and capture timing), a chain list with two flops swapped, an abstract without the keep-out, a hand-off SDC with one budget changed, the ECO stage with a repair that does nothing, and a small hand-written sign-off output whose timing reports are broken or disagree with its figures; the lane window report failed on the first routed block (`runs/routed_block_first.rst`) |
-| `make handoff` | the hand-off views in `build/lenana_txf/handoff/`: GDS, the LEF abstract with the PLL keep-out and its read-back, Liberty, SPEF and plain SDC of both modes at SS and FF (each SDC timed against the working constraints), the final netlist with its traced scan chains, and the lane window report |
+| `make test-check-floorplan`, `make test-xcheck`, `make test-vt-mix`, `make test-scan-sim`, `make test-clock-report`, `make test-scan-chains`, `make test-lef-readback`, `make test-handoff-sdc`, `make test-eco`, `make test-capture-timing`, `make test-worst-paths` | each of our own checks run on a bad input, on which it must fail: a floorplan that breaks each target, RTL whose write response has no reset, a layout with 40% SLVT, a netlist whose scan chain is cut at one flop, the placed block before its clock tree (clock report and capture timing), a chain list with two flops swapped, an abstract without the keep-out, a hand-off SDC with one budget changed, the ECO stage with a repair that does nothing (in each of its passes) or that leaves no setup path timed, and a small hand-written sign-off output whose timing reports are broken or disagree with its figures; the lane window report failed on the first routed block (`runs/routed_block_first.rst`) |
+| `make handoff` | the hand-off views in `build/LEVEL/handoff/`, named after the level: GDS, the LEF abstract with the PLL keep-out and its read-back, Liberty, SPEF and plain SDC of both modes at SS and FF (each SDC timed against the working constraints), the final netlist with its traced scan chains, and the lane window report |
 | `make picture`, `make picture-layout` | the layout pictures in `runs/`, routed and without wires |
 | `make signoff` | every stage from a clean checkout to the GDS, then the whole sign-off run and our own checks |
-| `make worst-paths` | the five worst setup and hold paths of each mode at its worst corner, read from the whole sign-off run's own timing reports into `build/lenana_txf/signoff/worst_paths.rpt`, with every corner's worst slack compared to the run's figures. It builds nothing and fails when there is no run. |
+| `make worst-paths` | the five worst setup and hold paths of each mode at its worst corner, read from the whole sign-off run's own timing reports into `build/LEVEL/signoff/worst_paths.rpt`, as `make signoff` does after its sign-off run, with every corner's worst slack compared to the run's figures. It builds nothing and fails when there is no run. |
 
 Each stage reruns only when the content of its inputs changes. `build/` may be a link to a cache folder.
 
@@ -82,9 +125,9 @@ Each stage reruns only when the content of its inputs changes. `build/` may be a
 | `doc/` | the specification, the interface (ports, registers, tables, rules), the design review, and the [integration notes](doc/integration.rst) for the chip team that places two instances |
 | `rtl/` | the SystemVerilog RTL, one module per file, and `rtl/models/` with our own SRAM models |
 | `tb/`, `model/`, `tests/` | the top-level testbench, the Python reference model and the test inputs |
-| `constraints/` | the SDC of the functional and scan shift modes |
+| `constraints/` | the SDC of the functional, scan shift and capture modes, with the core_clk period as their one parameter |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing and final stages |
 | `scripts/` | our own checks |
 | `tools/` | everything that names the four build tools |
-| `signoff/` | the sign-off configuration, the specification's locked limits and the pending list |
+| `signoff/` | the sign-off configuration of each grade over a shared part, the specification's locked limits of each grade and the pending list |
 | `runs/` | the run table, run records and layout pictures |
