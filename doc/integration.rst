@@ -160,7 +160,7 @@ The block comes in two speed grades, built from the same RTL with the same outli
 .. list-table::
    :header-rows: 1
 
-   * - 
+   * - Grade
      - 1.125 GHz
      - 1.25 GHz
    * - Level and sign-off configuration
@@ -196,7 +196,7 @@ The block comes in two speed grades, built from the same RTL with the same outli
 
 Both abstracts and both Liberty models describe the cell ``lenana_txf``, so the chip picks a grade by the files it reads. Scan shift runs at 200 MHz in both grades, and the scan chains have the same ports and lengths, though the flops in each chain follow the grade's own placement.
 
-The figures of the 1.25 GHz grade below come from the whole sign-off run of commit 2ec74c7 and our own checks on the same build, recorded in the run record "Speed grade 1.25 GHz: build and closure". Those of the 1.125 GHz grade are the ones given elsewhere on this page, except the ECO stage's hold at FF alone (+18.2 ps at the registers), which comes from the same layout rebuilt in a clean checkout of commit 7c8e09e.
+The figures of the 1.25 GHz grade below come from the whole sign-off run of commit 2ec74c7 and our own checks on the same build, recorded in the run record "Speed grade 1.25 GHz: build and closure". The release 1.1 run from a clean checkout of commit dedba6b rebuilt the same layout and gave the same figures (run record "Release 1.1"). Those of the 1.125 GHz grade are the ones given elsewhere on this page, except the ECO stage's hold at FF alone (+18.2 ps at the registers), which comes from the same layout rebuilt in a clean checkout of commit 7c8e09e.
 
 .. list-table::
    :header-rows: 1
@@ -697,7 +697,7 @@ The SRAMs have typical Liberty only. Their delays carry a 10% derate each way at
 
 The kit has no layout for its SRAMs, so the four SRAM masters are empty cells in the block's GDS. The merge of the clean run, commit 6f9ae50, reported "202 cells from the kit, 4 left empty". The keep-out is not drawn in the GDS either, and it appears only in the LEF abstract.
 
-The sign-off DRC deck checks a sample of the die's windows that it draws in each run, 61 of the 304, with a preference for windows with many cells. On the layout of the clean run, commit 6f9ae50, the default draw and further draws with seeds 2 to 13 passed, and by our own count from the windows' contents they cover 204 of the 304 windows. The 100 windows never drawn hold 3.1% of the logic cells, and 70 of them lie mostly inside SRAMs or in the keep-out. On the 1.25 GHz layout the default draw of its sign-off run passed. ASAP7 has no antenna rules, so no antenna check was run.
+The sign-off DRC deck checks a sample of the die's windows that it draws in each run, 61 of the 304, with a preference for windows with many cells. Further draws with ``--seed`` passed too. By our own count from the windows' contents, the default draw and seeds 2 to 15 cover 209 of the 304 windows on the 1.125 GHz layout, and the default draw and seeds 2 to 14 cover 212 on the 1.25 GHz layout. The windows never drawn hold 2.0% and 2.5% of the logic cells and lie mostly inside SRAMs or in the keep-out (run record "Release 1.1"). ASAP7 has no antenna rules, so no antenna check was run.
 
 The drop is static, at the average power of the workload run. Peak current and current density were not judged.
 

@@ -134,3 +134,19 @@ Slacks are in the functional mode. Setup is at SS, and hold at SS before the clo
      - 0
      - 0
      - 12,817
+   * - `Release 1.1 <release_1_1.rst>`_, commit dedba6b (tag v1.1), 1.25 GHz grade
+     - ECO stage, final views, GDS, hand-off views, SIGNOFF PASS at the release bars
+     - +31.1
+     - 0
+     - +18.5
+     - 0
+     - 0
+     - 12,817
+   * - `Release 1.1 <release_1_1.rst>`_, commit dedba6b (tag v1.1), 1.125 GHz grade
+     - ECO stage, final views, GDS, hand-off views, SIGNOFF PASS at the release bars
+     - +92.7
+     - 0
+     - +17.7
+     - 0
+     - 0
+     - 12,780

@@ -4,8 +4,8 @@ Lenana-TXF is the transmit framer of one polarization in an 800G-class coherent 
 
 | Grade | Level | `core_clk` | Build | State |
 |---|---|---|---|---|
-| 1.125 GHz | `lenana_txf` | 888.9 ps | `make ...` (the default, `GRADE=1g125`), `build/lenana_txf/` | signed off, release 1.0 |
-| 1.25 GHz | `lenana_txf_1g25` | 800 ps | `make ... GRADE=1g25`, `build/lenana_txf_1g25/` | signed off by the whole run of 2ec74c7 |
+| 1.125 GHz | `lenana_txf` | 888.9 ps | `make ...` (the default, `GRADE=1g125`), `build/lenana_txf/` | signed off, releases 1.0 and 1.1 |
+| 1.25 GHz | `lenana_txf_1g25` | 800 ps | `make ... GRADE=1g25`, `build/lenana_txf_1g25/` | signed off, release 1.1 |
 
 <img src="runs/lenana_txf_layout.png" width="360" alt="final layout without wires: macros, cells, PLL keep-out and pins">
 
@@ -43,7 +43,7 @@ Figures come from the run named in the last column, by commit. "Clean run, 6f9ae
 
 ### 1.25 GHz grade
 
-Figures come from the whole sign-off run of commit 2ec74c7 (`make signoff GRADE=1g25 SIGNOFF_FLAGS=--record` in the working checkout) and our own checks on the same build ([its record](runs/grade_1g25.rst)), by the same methods as above. Budgets that the chip and the receiver see in absolute time are the same as in the 1.125 GHz grade. The specification (Speed grades) gives what changes with the period.
+Figures come from the whole sign-off run of commit 2ec74c7 (`make signoff GRADE=1g25 SIGNOFF_FLAGS=--record` in the working checkout) and our own checks on the same build ([its record](runs/grade_1g25.rst)), by the same methods as above. The release 1.1 run from a clean checkout of commit dedba6b rebuilt the same layout (final DEF sha256 0b345585...) and gave every figure again. Budgets that the chip and the receiver see in absolute time are the same as in the 1.125 GHz grade. The specification (Speed grades) gives what changes with the period.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -72,6 +72,8 @@ The worst setup path runs in the slot selector (`u_slot_select.r1_first[0]` to `
 
 ### Releases
 
+**Release 1.1 is commit dedba6b (tag `v1.1`), both grades.** From a clean checkout of that commit, `make signoff GRADE=1g25 SIGNOFF_FLAGS=--release` passed with **SIGNOFF PASS lenana_txf_1g25**, 29 checks, and our own checks, on the layout from which the 1.25 GHz table was taken; `make signoff SIGNOFF_FLAGS=--release` passed with **SIGNOFF PASS lenana_txf**, 29 checks, on release 1.0's layout (final DEF sha256 ba0e17a5...) with every figure equal to release 1.0's; `make handoff GRADE=1g25` and `make handoff` gave each grade's views with every check passing; and CI passed on the same commit ([the release record](runs/release_1_1.rst), with the five worst setup and hold paths of each mode of both grades, and the 1.25 GHz per-lane window report [as generated](runs/lane_window_1g25_release.rpt)). The commits after it add only run records, the DRC draws and this statement.
+
 **Release 1.0 is commit 3c677fb (tag `v1.0`), the 1.125 GHz grade alone.** `make signoff SIGNOFF_FLAGS=--release` and then `make handoff` from a clean checkout of that commit passed: **SIGNOFF PASS**, 29 checks, our own checks and the hand-off views with their checks, on a layout identical to the one the 1.125 GHz table was taken from and with every figure equal ([the release record](runs/release_1_0.rst), and the per-lane window report [as generated](runs/lane_window_release.rpt)). Every later commit rebuilds that grade to the same final DEF (sha256 ba0e17a5...).
 
 The whole sign-off run from a clean checkout of commit 6f9ae50 at the release bars (`make signoff SIGNOFF_FLAGS=--release`) ended in **SIGNOFF PASS**: 29 checks passed, both modes, SS, TT and FF, the outline goal and the recorded figures among them, and five do not apply to this block (see [the run's record](runs/closure_eco.rst)). Our own checks of the targets passed on the same build. One item stays on `signoff/pending`: a control mutant that no port shows survives the bench. Earlier runs are listed in [the run table](runs/runs.rst).
@@ -90,7 +92,7 @@ Open, on `signoff/pending`, in both grades: one control mutant survives the benc
 
 Not run in full, or resting on estimates:
 
-- The DRC deck of the sign-off command checks a drawn sample of 61 of the die's 304 windows in each run, and draws others with `--seed`. The draws favour windows with many cells. On release 1.0's layout, the default draw and seeds 2 to 13 passed and, by our own count from the windows' contents, cover 204 of the 304 windows. The 100 windows never drawn hold 3.1% of the logic cells: 57 lie mostly inside SRAMs, 13 in the keep-out, and 30 are edge windows with few cells. On the 1.25 GHz layout the deck's default draw passed ([the grade's record](runs/grade_1g25.rst)).
+- The DRC deck of the sign-off command checks a drawn sample of 61 of the die's 304 windows in each run, and draws others with `--seed`. The draws favour windows with many cells. Every draw passed. By our own count from the windows' contents, the default draw and seeds 2 to 15 cover 209 of the 304 windows on release 1.0's layout, and the default draw and seeds 2 to 14 cover 212 on the 1.25 GHz layout. The count was still growing by a few windows a draw when we stopped. The windows never drawn hold 2.0% and 2.5% of the logic cells, and most lie inside SRAMs or the keep-out ([the release 1.1 record](runs/release_1_1.rst) lists them).
 - The SRAMs' timing and power come from their typical-only views. Their SS and FF hold is not characterized, and the 20 ps margin at their inputs is our estimate.
 - The sign-off command reports one hold slack for all endpoints, so the SRAM input and register margins are the ECO stage's figures on the flow's extraction. Its pass at FF alone read the worst register 0.9 ps above sign-off's overall worst at 1.125 GHz (+18.2 against +17.3 ps) and 0.3 ps above it at 1.25 GHz (+17.1 against +16.8 ps).
 - Test capture (`test_mode` high, `scan_en` low) is timed by our own report (`make capture-timing`, on the shift constraints with `scan_en` low), not by the sign-off command, which signs off the functional and scan shift modes only.
