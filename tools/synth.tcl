@@ -36,11 +36,12 @@ set_keep_hierarchy -all -across
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
-# instantiated clock cells
+# instantiated kit cells
 # Clock gates, the test clock mux and the lane clock inverters stay as
-# written, an always-enabled gate too.
+# written, an always-enabled gate too. So do the revision field's tie cells,
+# one a bit, whose nets a metal-only change moves.
 set_dont_touch [get_cells -hierarchical -filter \
-  {ref_name == txf_clock_gate || ref_name == txf_clock_mux || ref_name == txf_lane_clock}]
+  {ref_name == txf_clock_gate || ref_name == txf_clock_mux || ref_name == txf_lane_clock || ref_name == txf_tie}]
 
 synthesize -stages $out/stages
 
