@@ -4,6 +4,7 @@
     "rtl/txf_reset_sync.sv",
     "rtl/txf_clock_mux.sv",
     "rtl/txf_clock_gate.sv",
+    "rtl/txf_tie.sv",
     "rtl/txf_axi.sv",
     "rtl/txf_table_engine.sv",
     "rtl/txf_csr.sv",

@@ -279,6 +279,20 @@ At 800 ps the internal paths lose 88.9 ps and the lane outputs 44.45 ps, since o
 
 The SRAMs' power for the drop analysis scales with the clock. Their figures at 1.125 GHz (1.5 mW for a gearbox regfile, 3.0 mW for each training SRAM, 1.8 mW for the pilot SRAM and 1.2 mW for the schedule SRAM) stand for the energy of their accesses, and the block makes the same accesses per cycle in both grades, so at 1.25 GHz the figures are 1.25 / 1.125 times as high: 1.667, 3.333, 2.0 and 1.333 mW. Whatever leakage they include does not grow with the clock, so the scaled figures err high rather than low. The cells' own power is computed by the sign-off command from the grade's own activity and clock.
 
+Revision field
+--------------
+
+``INFO`` bits 31:24 hold ``REVISION``, which tells software the layout it runs on:
+
+* bits 7:4 (``INFO`` bits 31:28), the base-layer set: the layers up to the cells' contacts, which fix every transistor, tie cell and spare cell. This base is set 1. Releases 1.0 and 1.1, which had no such field, read 0 there.
+* bits 3:0 (``INFO`` bits 27:24), the metal revision on that base, in Gray code: metal revision m reads m XOR (m >> 1). This base reads metal revision 0.
+
+So this base reads ``REVISION`` = 0x10 and ``INFO`` = 0x1007_0813, in both speed grades.
+
+Each of the eight bits comes from its own tie cell (``txf_tie``, a ``TIEHIx1`` for a 1 and a ``TIELOx1`` for a 0, instance ``u_csr.g_revision[i].u_bit``), kept as a cell of its own by synthesis and by every layout stage. The layout places the opposite tie cell (``revision_alt_<i>``) beside each, near the register read logic, with its output unconnected. A metal-only change moves the metal revision one step: since one step of a Gray code changes exactly one bit, it moves one net, that of the bit that changes, from its tie cell to the opposite one beside it, in metal and vias only. Sixteen metal revisions fit on one base; after the sixteenth, or with any change to the base layers, the base-layer set goes up by one and the metal revision starts again at 0.
+
+The RTL states the value in one place, the ``REVISION`` parameter of ``txf_csr``. A metal change sets it to the new value in the same change, so that the RTL, the bench and the equivalence proofs agree with the moved net. Both speed grades are built from one RTL and read the same value on the same base. A metal change that only one grade takes gives that grade the next metal revision; a metal revision number is used by one grade only, and the release record says which, so that a value never stands for two layouts.
+
 Test
 ----
 

@@ -67,7 +67,21 @@ module txf_csr #(
   localparam logic [2:0] PILOT_LAST_ROW = 3'd3;
   localparam logic [2:0] INFO = 3'd4;
 
-  localparam logic [31:0] INFO_VALUE = {8'd0, 8'(LATENCY), 8'(PITCH_FLOOR), 8'(XBAR_WINDOW)};
+  // REVISION, INFO bits 31:24: the base-layer set in bits 7:4 and the metal revision, in Gray
+  // code, in bits 3:0 (specification, Revision field). This is the only place that states it.
+  // Each bit comes from its own tie cell, so a metal-only change moves a bit by moving that
+  // cell's net to the opposite tie cell placed beside it.
+  localparam logic [7:0] REVISION = 8'h10;
+
+  localparam logic [23:0] INFO_PARAMETERS = {8'(LATENCY), 8'(PITCH_FLOOR), 8'(XBAR_WINDOW)};
+
+  logic [7:0] revision;
+
+  for (genvar i = 0; i < 8; i++) begin : g_revision
+    txf_tie #(.VALUE(REVISION[i])) u_bit (
+      .y (revision[i])
+    );
+  end
 
   logic         req_valid;
   logic         req_write;
@@ -159,7 +173,7 @@ module txf_csr #(
         STATUS: register_rdata = {29'd0, ~core_rst_sync_n, draining, running};
         PILOT_PITCH: register_rdata = {24'd0, pitch};
         PILOT_LAST_ROW: register_rdata = {24'd0, last_row};
-        default: register_rdata = INFO_VALUE;
+        default: register_rdata = {revision, INFO_PARAMETERS};
       endcase
     end
   end
