@@ -16,7 +16,7 @@ module lenana_txf_tb;
   localparam logic [12:0] PILOT_BASE = 13'h0800;
   localparam logic [12:0] TRAINING_BASE = 13'h1000;
 
-  localparam logic [31:0] INFO_VALUE = 32'h0007_0813;
+  localparam logic [31:0] INFO_VALUE = 32'h1007_0813;
   localparam int DENSEST_PITCH = 8;
   localparam int GEARBOX_ROWS = 64;
   localparam int MAX_ROWS = 16384;
