@@ -104,3 +104,33 @@ test-worst-paths:
 	grep -q '^worst paths: FAIL' $(CHECKS_DIR)/worst_paths_bad.rpt
 
 .PHONY: worst-paths test-worst-paths
+
+# revision field after a metal-only change
+# Each run moves the nets of some REVISION bits to their opposite tie cells and
+# reads INFO over AXI: the netlist as it is, the bit of the next metal revision
+# and all eight bits. Point REVISION_NETLIST at the synthesized netlist with
+# REVISION_FLAGS=--add-opposite, because only the layout places revision_alt_<i>.
+REVISION_NETLIST ?= $(FINAL_NETLIST)
+REVISION_FLAGS ?=
+REVISION_DIR := $(CHECKS_DIR)/revision
+
+# $(call revision_run,netlist,bits moved,work folder)
+# The run passes only with a zero exit and a summary line ending in PASS.
+revision_run = rm -rf $(3) && mkdir -p $(3) && \
+	python3 scripts/revision_sim.py $(1) --move $(2) $(REVISION_FLAGS) --netlist-out $(3)/netlist.v \
+		--testbench-out $(3)/revision_tb.sv && \
+	{ $(call sim_run,revision_tb,$(3)/sim.log,$(SCAN_DIR)/cells.v rtl/models/*.sv $(3)/netlist.v $(3)/revision_tb.sv,$(SIM_NO_ASSERTIONS)); \
+		status=$$?; \
+		grep -E '^revision(_tb)?: ' $(3)/sim.log || { echo "FAIL revision: no summary line in $(3)/sim.log"; tail -n 20 $(3)/sim.log; }; \
+		test $$status -eq 0 && grep -qE '^revision: INFO 0x[0-9a-f]{4}_[0-9a-f]{4} expected 0x[0-9a-f]{4}_[0-9a-f]{4} PASS$$' $(3)/sim.log; }
+
+revision-sim: $(SCAN_DIR)/cells.v
+	@test -f $(REVISION_NETLIST) || { echo "FAIL revision: no netlist at $(REVISION_NETLIST)"; exit 1; }
+	@failed=; \
+	for move in none next all; do \
+		echo "== revision, bits moved: $$move"; \
+		$(call revision_run,$(REVISION_NETLIST),$$move,$(REVISION_DIR)/$$move) || failed="$$failed $$move"; \
+	done; \
+	test -z "$$failed" || { echo "FAIL revision:$$failed"; exit 1; }
+
+.PHONY: revision-sim
