@@ -133,4 +133,25 @@ revision-sim: $(SCAN_DIR)/cells.v
 	done; \
 	test -z "$$failed" || { echo "FAIL revision:$$failed"; exit 1; }
 
-.PHONY: revision-sim
+# The check must fail on copies of the netlist with one fault each, and on a netlist that does not exist.
+REVISION_BAD_DIR := $(REVISION_DIR)/bad
+
+# $(call revision_bad,case,fault,bits moved,line expected in the output)
+revision_bad = echo "== revision, bad case $(1)"; \
+	python3 tests/cases/revision_bad/break_revision.py $(REVISION_NETLIST) $(REVISION_BAD_DIR)/$(1).v $(2) && \
+	{ ! { $(call revision_run,$(REVISION_BAD_DIR)/$(1).v,$(3),$(REVISION_BAD_DIR)/$(1)); } > $(REVISION_BAD_DIR)/$(1).log 2>&1; } && \
+	cat $(REVISION_BAD_DIR)/$(1).log && grep -qE '$(4)' $(REVISION_BAD_DIR)/$(1).log
+
+test-revision-sim: $(SCAN_DIR)/cells.v
+	@test -f $(REVISION_NETLIST) || { echo "FAIL revision: no netlist at $(REVISION_NETLIST)"; exit 1; }
+	rm -rf $(REVISION_BAD_DIR)
+	mkdir -p $(REVISION_BAD_DIR)
+	! $(MAKE) --no-print-directory revision-sim REVISION_NETLIST=$(REVISION_BAD_DIR)/missing.v > $(REVISION_BAD_DIR)/missing.log 2>&1
+	grep '^FAIL revision: no netlist at ' $(REVISION_BAD_DIR)/missing.log
+	$(call revision_bad,cut,cut 4,none,^revision: INFO 0x[^ ]*[xXzZ][^ ]* expected 0x[0-9a-f_]+ FAIL$$)
+	$(call revision_bad,swap,swap 0 1,0,^revision: INFO 0x[0-9a-f_]+ expected 0x[0-9a-f_]+ FAIL$$)
+	$(call revision_bad,fold,fold 0,0,^FAIL revision: bit 0: 0 of its two tie cells drive a net that is read$$)
+	$(call revision_bad,no-ready,no-ready,none,^revision: INFO not read expected 0x[0-9a-f_]+ FAIL$$)
+	$(call revision_bad,truncate,truncate,none,^FAIL revision: no summary line in )
+
+.PHONY: revision-sim test-revision-sim
