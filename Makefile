@@ -47,7 +47,7 @@ include tools/tools.mk
 # black boxes from their Liberty.
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/models/")))' $(DESIGN_JSON) 2>/dev/null)
 
-.PHONY: all synth floorplan south-pins place equiv scan-sim test-scan-sim ci ci-function ci-grade ci-early FORCE
+.PHONY: all synth floorplan south-pins place equiv scan-sim test-scan-sim ci ci-function ci-grade ci-early ci-revision FORCE
 all: place
 
 # content stamps
@@ -153,6 +153,10 @@ ci-function:
 ci-grade:
 	signoff run signoff/lenana_txf_1g25.toml --only lock,design,bench --out build/lenana_txf_1g25/signoff/function
 
+# The placed netlist already holds the revision field's opposite tie cells.
+ci-revision: $(PLACE_NETLIST)
+	$(MAKE) --no-print-directory revision-sim test-revision-sim REVISION_NETLIST=$(PLACE_NETLIST)
+
 ci-early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
 
@@ -160,7 +164,7 @@ ci:
 	@failed=; \
 	for step in ci-function ci-grade place equiv scan-sim test-scan-sim ci-early check-floorplan test-check-floorplan \
 		xcheck test-xcheck test-vt-mix test-clock-report test-capture-timing test-scan-chains test-lef-readback \
-		test-worst-paths; do \
+		test-worst-paths test-spare-report ci-revision; do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -270,13 +274,14 @@ test-lef-readback: $(PLACE_DEF)
 handoff: $(FINAL_GDS)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@failed=; \
-	for step in lane-window handoff-lef handoff-liberty handoff-sdc test-handoff-sdc scan-chains; do \
+	for step in lane-window handoff-lef handoff-liberty handoff-sdc test-handoff-sdc scan-chains spare-report; do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	for view in gds v SS.spef FF.spef; do \
 		cp $(FINAL_DIR)/$(DESIGN).$$view $(HANDOFF_DIR)/$(LEVEL).$$view || failed="$$failed copy"; \
 	done; \
+	cp $(SPARE_REPORT) $(HANDOFF_DIR)/$(LEVEL)_spares.rpt || failed="$$failed copy"; \
 	ls -l $(HANDOFF_DIR); \
 	test -z "$$failed" || { echo "handoff failed:$$failed"; exit 1; }
 
@@ -315,7 +320,7 @@ signoff-run: $(FINAL_GDS) $(SYNTH_NETLIST)
 signoff:
 	@failed=; \
 	for step in gds signoff-run worst-paths scan-sim xcheck xcheck-netlist vt-mix lane-window clock-report capture-timing \
-		check-floorplan test-eco; do \
+		check-floorplan test-eco revision-sim spare-report; do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v || failed="$$failed $$step"; \
 	done; \

@@ -27,13 +27,13 @@ $(PDN_DEF): $(BUILD)/pdn/inputs.sha
 
 # placement
 $(BUILD)/place/inputs.sha: $(PDN_DEF) FORCE
-	@$(call stamp,$(PDN_DEF) $(SYNTH_SDC) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl \
+	@$(call stamp,$(PDN_DEF) $(SYNTH_SDC) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_zones.tcl \
 		tools/tools.mk,$(TOOL_VERSIONS) $(CORE_PERIOD_PS))
 
 $(PLACE_DEF): $(BUILD)/place/inputs.sha
 	rm -f $@ $(PLACE_NETLIST)
 	$(call layout_run,flow/place.tcl,$(@D)/place.log)
-	grep -E '^(scan_stitch|worst slack|tns|Design area)' $(@D)/place.log
+	grep -E '^(scan_stitch|spares|worst slack|tns|Design area)' $(@D)/place.log
 
 $(PLACE_NETLIST): $(PLACE_DEF)
 	test -f $@
@@ -168,6 +168,33 @@ test-clock-report: $(PLACE_DEF)
 	grep -q '^clock transition at TT: .* at the clock pins .*: FAIL$$' $(BUILD)/checks/clock_report_bad.log
 
 .PHONY: clock-report test-clock-report
+
+# spare cells
+# Every spare and tie cell with its place and group, and the revision field's tie cells, from the
+# final layout, with checks of their ties, open outputs, kept areas, reach and size.
+SPARE_REPORT := $(FINAL_DIR)/spares.rpt
+
+spare-report: $(FINAL_DEF)
+	SPARE_REPORT=$(SPARE_REPORT) LEVEL=$(LEVEL) $(call layout_run,scripts/spare_report.tcl,$(FINAL_DIR)/spare_report.log)
+	tail -n 1 $(FINAL_DIR)/spare_report.log
+
+# The report must fail on the placed block once a hook has untied an input, used an output, moved a
+# spare into the PLL keep-out, freed one for repair and removed a revision bit's opposite cell.
+SPARE_BAD_HOOK := tests/cases/spares_bad/break.tcl
+
+test-spare-report: $(PLACE_DEF)
+	mkdir -p $(BUILD)/checks
+	! SPARE_DATABASE=$(BUILD)/place/$(DESIGN).odb SPARE_HOOK=$(SPARE_BAD_HOOK) SPARE_REPORT=$(BUILD)/checks/spares_bad.rpt \
+		LEVEL=$(LEVEL) $(LAYOUT_ENV) $(PNR) scripts/spare_report.tcl > $(BUILD)/checks/spares_bad.log 2>&1
+	grep '^FAIL' $(BUILD)/checks/spares_bad.rpt
+	grep -q '^FAIL spare_g000_nand2_1/A is not on spare_g000_tie$$' $(BUILD)/checks/spares_bad.rpt
+	grep -q '^FAIL spare_g000_nand2_1 is not kept from repair$$' $(BUILD)/checks/spares_bad.rpt
+	grep -q '^FAIL spare_g001_nor2_3/Y drives spares_bad_used$$' $(BUILD)/checks/spares_bad.rpt
+	grep -q '^FAIL spare_g002_xor2_12 lies in keep-out$$' $(BUILD)/checks/spares_bad.rpt
+	grep -q '^FAIL revision bit 3 lacks its tie cell or its opposite cell$$' $(BUILD)/checks/spares_bad.rpt
+	grep -q '^spare report: FAIL$$' $(BUILD)/checks/spares_bad.rpt
+
+.PHONY: spare-report test-spare-report
 
 # The ECO stage must fail on the routed block when its repair does nothing, since
 # extraction reads SRAM input and register hold there below the margins, in the

@@ -19,6 +19,9 @@ global_placement -timing_driven -density $place_density
 # scan chains
 source [file join $flow_dir scan_stitch.tcl]
 
+# spare cells
+source [file join $flow_dir spares.tcl]
+
 # electrical repair
 estimate_parasitics -placement
 repair_design
@@ -27,6 +30,9 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+foreach name $spare_fixed_cells {
+  [$block findInst $name] setPlacementStatus FIRM
+}
 
 # supplies of the cells added since the power grid
 global_connect

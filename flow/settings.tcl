@@ -93,6 +93,27 @@ set signal_layers M2-M7
 set clock_layers M5-M7
 set place_density 0.45
 
+# spare cells
+# A group holds what a metal fix in the control logic most often needs: gates for a changed
+# term (NAND2, NOR2, AOI21, OAI21), a mux (AO22 with an INV on the select), an inversion, a
+# parity or compare bit (XOR2), a buffer that can also add hold delay (BUFx2) and a register
+# bit. RVT, the flavour of most of the logic, keeps their leakage low.
+set spare_group_cells {NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1 INVx2 BUFx2 AOI21x1 OAI21x1 AO22x1 XOR2x1 DFFHQNx1}
+set spare_flavor _ASAP7_75t_R
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_pitch 18.0
+set spare_control_units {u_csr u_sequencer u_slot_select}
+set spare_control_density 200
+set spare_macro_halo 4.0
+set spare_macro_side_halo 1.0
+set spare_strip_margin 1.0
+set spare_group_clearance 1.0
+set spare_area_share {0.01 0.02}
+set revision_tie_low TIELOx1_ASAP7_75t_L
+set revision_tie_high TIEHIx1_ASAP7_75t_L
+# An opposite tie cell must stand within this reach of its bit's tie cell (um).
+set revision_alt_reach 2.0
+
 # scan
 set scan_chain_list [file join $results_dir place scan_chains.txt]
 set scan_chain_count 16
