@@ -306,6 +306,11 @@ picture-layout: $(FINAL_DEF)
 		|| { tail -n 20 $(BUILD)/picture_layout.log; exit 1; }
 	test -s runs/$(LEVEL)_layout.png
 
+# spare groups over the logic, macros and keep-out
+picture-spares: $(FINAL_DEF)
+	python3 scripts/spare_map.py --def $(FINAL_DEF) $(addprefix --lef ,$(patsubst %,$(LEF_DIR)/%.lef,$(MACROS))) \
+		--output runs/$(LEVEL)_spares.png
+
 # whole sign-off
 # Every stage to the GDS, the sign-off command on the final views, then our
 # own checks of the targets that it does not measure. Each step runs even
@@ -327,6 +332,6 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff passed"
 
-.PHONY: lane-window handoff picture picture-layout signoff-run signoff
+.PHONY: lane-window handoff picture picture-layout picture-spares signoff-run signoff
 
 FORCE:

@@ -293,6 +293,35 @@ Each of the eight bits comes from its own tie cell (``txf_tie``, a ``TIEHIx1`` f
 
 The RTL states the value in one place, the ``REVISION`` parameter of ``txf_csr``. A metal change sets it to the new value in the same change, so that the RTL, the bench and the equivalence proofs agree with the moved net. Both speed grades are built from one RTL and read the same value on the same base. A metal change that only one grade takes gives that grade the next metal revision; a metal revision number is used by one grade only, and the release record says which, so that a value never stands for two layouts.
 
+Spare cells
+-----------
+
+Spare cells let a later fix change the logic in metal and vias alone. The layout places them in groups, each of one tie cell and 13 spares, all RVT like most of the logic, so that they add little leakage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells in a group
+     - For
+   * - two ``NAND2x1``, two ``NOR2x1``, ``AOI21x1``, ``OAI21x1``
+     - a changed term in the control logic of the AXI slave, the registers, the sequencer or the slot selector
+   * - ``AO22x1``
+     - a two-input mux, with one of the inverters on its select
+   * - two ``INVx1``, one ``INVx2``
+     - an inversion, or a stronger one for a longer net
+   * - ``XOR2x1``
+     - a parity, compare or toggle bit
+   * - ``BUFx2``
+     - a buffer, or delay for a hold fix
+   * - ``DFFHQNx1``
+     - a register bit, such as a missed pipeline stage or a sticky flag
+
+Every input of a group is tied to its ``TIELOx1`` and every output is left open. A fix disconnects the inputs it needs from the tie net and connects them to its logic. The spare flops' clock pins are tied off like their data pins, so they load no clock net and the tree is built as if they were not there. A fix that uses one moves its clock pin onto the nearest leaf net of ``core_clk`` (one more pin on that leaf, 0.47 fF at TT) and its timing is judged on the changed layout then. Spare flops are plain flops without scan, outside the 16 chains.
+
+Groups sit on an 18 um grid over the core, with a second grid offset by half a pitch wherever the control units hold 200 cells or more in an 18 um square, and one group beside the west edge of each lane strip. A group stays 1 um clear of the PLL keep-out, of each lane strip (the launch registers and pin drivers of a lane with their clock buffers, whose paths must stay alike) and of each macro's halo, which is 4 um on its pin side for the SRAM inputs' hold buffers and 1 um on the other sides. A grid point that falls on such an area moves to the nearest free point within a third of the pitch, so that the channels between macros also get groups.
+
+The spares go in after the first global placement and the scan stitch, before the electrical repair and the clock tree. They are kept from every repair, the clock tree and the ECO passes (``dont_touch``), and fixed once legalized. Their area is 1% to 2% of the logic's cell area, which leaves the 46% starting utilization of the frozen outline unchanged. ``make spare-report`` lists each spare with its master, place and group for the next metal fix, and checks the rules above on the final layout.
+
 Test
 ----
 
