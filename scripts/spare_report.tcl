@@ -147,6 +147,20 @@ if {[dict size $groups] == 0} {
   problem "no spare groups in the layout"
 }
 
+# scan chains
+# Spare flops stay out of the chains, which were stitched before the spares went in.
+if {![file exists $scan_chain_list]} {
+  problem "no scan chain list at $scan_chain_list"
+} else {
+  set chain_file [open $scan_chain_list]
+  set chain_text [read $chain_file]
+  close $chain_file
+  set chained [regexp -all -inline {spare_g[0-9]+_\S+} $chain_text]
+  if {[llength $chained]} {
+    problem "[llength $chained] spares are in scan chains, such as [lindex $chained 0]"
+  }
+}
+
 # kept areas
 # The PLL keep-out, each macro with its halo, and each lane's launch registers and pin
 # drivers with their clock buffers.
@@ -253,11 +267,15 @@ for {set bit 0} {$bit < 8} {incr bit} {
     }
   }
   set loads {}
+  set load_reach 0.0
+  lassign [center [inst_box $tie]] tie_x tie_y
   foreach iterm [$tie getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       foreach load [[$iterm getNet] getITerms] {
         if {[$load getInst] ne $tie} {
           lappend loads [[$load getInst] getName]
+          lassign [center [inst_box [$load getInst]]] load_x load_y
+          set load_reach [expr {max($load_reach, hypot($load_x - $tie_x, $load_y - $tie_y))}]
         }
       }
     }
@@ -281,7 +299,8 @@ for {set bit 0} {$bit < 8} {incr bit} {
   if {$distance > $revision_alt_reach} {
     problem [format "revision_alt_%d stands %.2f um from its tie cell, over %.2f" $bit $distance $revision_alt_reach]
   }
-  lappend revision_rows [list $bit $value [$tie getName] revision_alt_$bit [[$alternate getMaster] getName] $distance [join $loads ,]]
+  lappend revision_rows [list $bit $value [$tie getName] revision_alt_$bit [[$alternate getMaster] getName] $distance \
+    [join $loads ,] $load_reach]
 }
 
 # leakage and power of the spares and their ties, at TT with the block's activity defaults
@@ -359,9 +378,9 @@ foreach master [lsort [dict keys $by_master]] {
   puts $out [format "  %-22s %4d" $master [dict get $by_master $master]]
 }
 puts $out ""
-puts $out "revision field (bit, value, tie cell, opposite cell, its master, distance um, read logic):"
+puts $out "revision field (bit, value, tie cell, opposite cell, its master, distance um, read logic, distance um):"
 foreach row $revision_rows {
-  puts $out [format "  %d %d %s %s %s %.2f %s" {*}$row]
+  puts $out [format "  %d %d %s %s %s %.2f %s %.2f" {*}$row]
 }
 puts $out ""
 puts $out [format "%-10s %9s %9s %s" group x_um y_um cells]
