@@ -168,7 +168,8 @@ class TieCell:
         self.indent = indent
         self.cell = cell
         self.name = name
-        self.pins = [(pin, net.strip()) for pin, net in CONNECTION.findall(ports)]
+        # The layout writes an instance on one line, with no space before its first pin.
+        self.pins = [(pin, net.strip()) for pin, net in CONNECTION.findall(" " + ports)]
 
     def net(self):
         nets = [net for pin, net in self.pins if pin == output_pin(self.cell) and net]
