@@ -316,11 +316,11 @@ Spare cells let a later fix change the logic in metal and vias alone. The layout
    * - ``DFFHQNx1``
      - a register bit, such as a missed pipeline stage or a sticky flag
 
-Every input of a group is tied to its ``TIELOx1`` and every output is left open. A fix disconnects the inputs it needs from the tie net and connects them to its logic. The spare flops' clock pins are tied off like their data pins, so they load no clock net and the tree is built as if they were not there. A fix that uses one moves its clock pin onto the nearest leaf net of ``core_clk`` (one more pin on that leaf, 0.47 fF at TT) and its timing is judged on the changed layout then. Spare flops are plain flops without scan, outside the 16 chains.
+Every data input of a group is tied to its ``TIELOx1`` and every output is left open. A fix disconnects the inputs it needs from the tie net and connects them to its logic. The spare flops' clock pins are on ``core_clk``, so the tree builder hangs them on its leaves like any register and a fix that uses one finds its clock already balanced. A flop with its clock tied off would load no clock net, but it would be a register without a clock in every mode, and a fix would have to route a clock to it and judge the leaf it joins again. The cost is 74 clock pins (0.47 fF each at TT) and their clock power, which the run records give. ASAP7 flops have no reset pin, and every functional register here has a synchronous reset, so a spare flop that needs one takes the synchronized reset through a spare gate on its data input. Spare flops are plain flops without scan, outside the 16 chains.
 
 Groups sit on an 18 um grid over the core, with a second grid offset by half a pitch wherever the control units hold 200 cells or more in an 18 um square, and one group beside the west edge of each lane strip. A group stays 1 um clear of the PLL keep-out, of each lane strip (the launch registers and pin drivers of a lane with their clock buffers, whose paths must stay alike) and of each macro's halo, which is 4 um on its pin side for the SRAM inputs' hold buffers and 1 um on the other sides. A grid point that falls on such an area moves to the nearest free point within a third of the pitch, so that the channels between macros also get groups.
 
-The spares go in after the first global placement and the scan stitch, before the electrical repair and the clock tree. They are kept from every repair, the clock tree and the ECO passes (``dont_touch``), and fixed once legalized. Their area is 1% to 2% of the logic's cell area, which leaves the 46% starting utilization of the frozen outline unchanged. ``make spare-report`` lists each spare with its master, place and group for the next metal fix, and checks the rules above on the final layout.
+The spares go in after the first global placement and the scan stitch, before the electrical repair and the clock tree. They are kept from every repair, the clock tree and the ECO passes (``dont_touch``), and fixed once legalized. The flops are kept from the moment the tree is built, because the tree builder must first move their clock pins onto its leaves. Their area is 1% to 2% of the logic's cell area, which leaves the 46% starting utilization of the frozen outline unchanged. ``make spare-report`` lists each spare with its master, place and group for the next metal fix, and checks the rules above on the final layout.
 
 Test
 ----

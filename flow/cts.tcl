@@ -189,6 +189,16 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
   -distance_between_buffers $clock_buffer_distance \
   -apply_ndr none
 
+# spare flops, on their leaves now, kept from repair like the other spares
+set spare_flop_count 0
+foreach inst [$block getInsts] {
+  if {[string match spare_g* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+    incr spare_flop_count
+  }
+}
+puts "cts: $spare_flop_count spare flops kept"
+
 # double width and spacing on the clock layers
 create_ndr -name clock_double -width [list $clock_ndr_layers *2] -spacing [list $clock_ndr_layers *2]
 assign_ndr -ndr clock_double -all_clocks

@@ -187,7 +187,7 @@ test-spare-report: $(PLACE_DEF)
 	! SPARE_DATABASE=$(BUILD)/place/$(DESIGN).odb SPARE_HOOK=$(SPARE_BAD_HOOK) SPARE_REPORT=$(BUILD)/checks/spares_bad.rpt \
 		LEVEL=$(LEVEL) $(LAYOUT_ENV) $(PNR) scripts/spare_report.tcl > $(BUILD)/checks/spares_bad.log 2>&1
 	grep '^FAIL' $(BUILD)/checks/spares_bad.rpt
-	grep -q '^FAIL spare_g000_nand2_1/A is not on spare_g000_tie$$' $(BUILD)/checks/spares_bad.rpt
+	grep -q '^FAIL spare_g000_nand2_1/A is not on spare_g000_low$$' $(BUILD)/checks/spares_bad.rpt
 	grep -q '^FAIL spare_g000_nand2_1 is not kept from repair$$' $(BUILD)/checks/spares_bad.rpt
 	grep -q '^FAIL spare_g001_nor2_3/Y drives spares_bad_used$$' $(BUILD)/checks/spares_bad.rpt
 	grep -q '^FAIL spare_g002_xor2_12 lies in keep-out$$' $(BUILD)/checks/spares_bad.rpt

@@ -101,6 +101,7 @@ set place_density 0.45
 set spare_group_cells {NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1 INVx2 BUFx2 AOI21x1 OAI21x1 AO22x1 XOR2x1 DFFHQNx1}
 set spare_flavor _ASAP7_75t_R
 set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_clock_net core_clk
 set spare_pitch 18.0
 set spare_control_units {u_csr u_sequencer u_slot_select}
 set spare_control_density 200

@@ -219,8 +219,14 @@ foreach strip $lane_strips {
 
 # spare groups
 # Every input of a group hangs on one tie cell and every output is left open. The flops'
-# clocks are tied off too, so they load no clock net until a metal fix moves one onto a
-# leaf of the tree.
+# clock pins join core_clk, so that the tree builder gives them a leaf and a fix that
+# uses one finds its clock already balanced. A register without a clock would also be
+# an unclocked endpoint in every mode.
+set spare_clock [$block findNet $spare_clock_net]
+if {$spare_clock eq "NULL"} {
+  error "spares: no net $spare_clock_net"
+}
+set spare_flops {}
 set spare_area 0.0
 set spare_count 0
 set spare_names {}
@@ -228,7 +234,7 @@ set group 0
 foreach site [lsort -real -index 1 [lsort -real -index 0 $sites]] {
   lassign $site x y kind
   set prefix [format "spare_g%03d" $group]
-  set net [odb::dbNet_create $block ${prefix}_tie]
+  set net [odb::dbNet_create $block ${prefix}_low]
   set cells [concat [list $spare_tie_cell] [lmap cell $spare_group_cells {string cat $cell $spare_flavor}]]
   set row_x [list [expr {$x - $group_length / 2.0}] [expr {$x - $group_length / 2.0}]]
   set index 0
@@ -247,10 +253,13 @@ foreach site [lsort -real -index 1 [lsort -real -index 0 $sites]] {
     $inst setPlacementStatus PLACED
     lset row_x $row [expr {$cell_x + double([$master getWidth]) / $dbu}]
     foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ne "SIGNAL"} {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
         continue
       }
-      if {$index == 0 || [$mterm getIoType] eq "INPUT"} {
+      if {[$mterm getSigType] eq "CLOCK"} {
+        [$inst findITerm [$mterm getName]] connect $spare_clock
+        lappend spare_flops $name
+      } elseif {$index == 0 || [$mterm getIoType] eq "INPUT"} {
         [$inst findITerm [$mterm getName]] connect $net
       }
     }
@@ -307,11 +316,15 @@ puts "spares: 8 revision tie cells with their opposite cells"
 
 # kept from repair
 # Repair, the tree and the ECO passes neither resize, buffer, reuse nor remove these, and
-# the placement stage fixes them once they are legalized.
+# the placement stage fixes them once they are legalized. The tree builder must move the
+# flops' clock pins onto its leaves, which a kept cell refuses (ODB-0370), so the flops
+# are kept from the tree stage on, once the tree is built.
 set spare_fixed_cells [concat $spare_names $revision_cells]
 foreach name $spare_fixed_cells {
-  [$block findInst $name] setDoNotTouch 1
+  if {$name ni $spare_flops} {
+    [$block findInst $name] setDoNotTouch 1
+  }
 }
-foreach name [concat [lmap group $spare_groups {string cat [lindex $group 0] _tie}] [lsort -unique $revision_nets]] {
+foreach name [concat [lmap group $spare_groups {string cat [lindex $group 0] _low}] [lsort -unique $revision_nets]] {
   [$block findNet $name] setDoNotTouch 1
 }

@@ -85,6 +85,7 @@ foreach inst [$block getInsts] {
 # A group is its tie cell and the spares on the tie's net. Every spare input hangs on that net,
 # every output is open, and every cell is kept from repair and fixed in place.
 set expected_cells [llength $spare_group_cells]
+set clocked_flops 0
 set group_rows {}
 set cell_rows {}
 foreach group [lsort [dict keys $groups]] {
@@ -94,9 +95,9 @@ foreach group [lsort [dict keys $groups]] {
     problem "$group has no tie cell"
     continue
   }
-  set tie_net [$block findNet ${group}_tie]
+  set tie_net [$block findNet ${group}_low]
   if {$tie_net eq "NULL"} {
-    problem "$group has no tie net"
+    problem "$group has no tie net ${group}_low"
     continue
   }
   if {[llength $members] != $expected_cells + 1} {
@@ -112,12 +113,19 @@ foreach group [lsort [dict keys $groups]] {
       problem "$name is [$inst getPlacementStatus], not fixed"
     }
     foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ne "SIGNAL"} {
+      if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
         continue
       }
       set net [$iterm getNet]
-      if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne "${group}_tie")} {
-        problem "$name/[[$iterm getMTerm] getName] is not on ${group}_tie"
+      set pin_name [[$iterm getMTerm] getName]
+      if {[$iterm getSigType] eq "CLOCK"} {
+        set clocks [get_property [get_pins $name/$pin_name] clocks]
+        if {[lsearch -exact [lmap clock $clocks {get_name $clock}] $spare_clock_net] < 0} {
+          problem "$name/$pin_name is not clocked by $spare_clock_net"
+        }
+        incr clocked_flops
+      } elseif {[$iterm getIoType] eq "INPUT" && ($net eq "NULL" || [$net getName] ne "${group}_low")} {
+        problem "$name/$pin_name is not on ${group}_low"
       }
       if {[$iterm isOutputSignal] && $inst ne $tie && $net ne "NULL"} {
         problem "$name/[[$iterm getMTerm] getName] drives [$net getName]"
@@ -127,7 +135,7 @@ foreach group [lsort [dict keys $groups]] {
   }
   foreach iterm [$tie_net getITerms] {
     if {[lsearch -exact $members [$iterm getInst]] < 0} {
-      problem "${group}_tie reaches [[$iterm getInst] getName], outside the group"
+      problem "${group}_low reaches [[$iterm getInst] getName], outside the group"
     }
   }
   set x 0.0
@@ -366,6 +374,7 @@ puts $out [format "placed utilization (cells and macros over the core less the k
   [expr {100.0 * ($logic_area + $spare_area + $tie_area + $macro_area) / $free_area}] \
   [expr {100.0 * ($logic_area + $macro_area) / $free_area}]]
 puts $out [format "worst distance from a logic cell to its nearest group: %.1f um (%s)" $worst_reach $worst_cell]
+puts $out "spare flops on $spare_clock_net: $clocked_flops"
 foreach lane [lsort [dict keys $lane_reach]] {
   puts $out [format "lane %s clock buffers to their nearest group: %.1f um" $lane [dict get $lane_reach $lane]]
 }

@@ -12,7 +12,7 @@ if {$spare eq "NULL" || $other eq "NULL" || $moved eq "NULL"} {
 
 # A kept cell's pins cannot be changed, so each is freed first and the others kept again.
 $spare setDoNotTouch 0
-set tie_net [$block findNet spare_g000_tie]
+set tie_net [$block findNet spare_g000_low]
 $tie_net setDoNotTouch 0
 [$spare findITerm A] disconnect
 $tie_net setDoNotTouch 1
