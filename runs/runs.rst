@@ -150,3 +150,19 @@ Slacks are in the functional mode. Setup is at SS, and hold at SS before the clo
      - 0
      - 0
      - 12,780
+   * - `Release 1.2 <release_1_2.rst>`_, commit 9775cc9, 1.125 GHz grade with spare cells and the revision field
+     - ECO stage, final views, GDS, SIGNOFF PASS (28 checks, recording)
+     - +83.4
+     - 0
+     - +18.2
+     - 1
+     - 0
+     - 12,929
+   * - `Release 1.2 <release_1_2.rst>`_, commit 9775cc9, 1.25 GHz grade with spare cells and the revision field
+     - ECO stage, final views, GDS, SIGNOFF PASS (28 checks, recording)
+     - +22.9
+     - 0
+     - +17.6
+     - 1
+     - 0
+     - 12,862
