@@ -1,7 +1,7 @@
 Lenana-TXF design review
 ========================
 
-The plan was reviewed against the statement of work before design work began, by reading it through concrete cases: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading added the cases from row 12 on. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Every bench run named here passes on the RTL.
+The plan was reviewed against the statement of work before design work began, by reading it through concrete cases: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading added the cases from row 12 on, and a reading of release 1.1 added rows 16 and 17. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Every bench run named here passes on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,13 @@ The plan was reviewed against the statement of work before design work began, by
      - minor
      - A table write runs in the core domain from a complete copy of the request, so either reset leaves the row wholly old or wholly new. A core reset during the access answers SLVERR.
      - bench run ``collide`` (table writes cut off by each reset, row read back)
+   * - 16
+     - The functional mode's hold list names scan-in paths, such as ``u_lanes.lane_data[161]`` into ``u_lanes.lane_data[160]/SI``, although ``scan_en`` is held at 0 there, so a reader may take a path that cannot upset the design for the block's worst.
+     - minor
+     - None in the design or constraints. The scan flop's Liberty has one hold and one setup check on ``SI`` with no condition on ``SE``, which case analysis cannot disable, so the functional mode times these paths pessimistically. They are timed for real in scan shift.
+     - release 1.2 record (Scan-in paths in the functional mode), with the timer's arcs on one such pin
+   * - 17
+     - The DRC deck of each sign-off run checks a drawn sample of 61 of the 304 windows, and the draws of release 1.1 had not stopped adding windows when they ended.
+     - minor
+     - On each new layout, further draws run until three in a row add no window or 20 have run, and the windows never drawn are listed with the logic they hold.
+     - release 1.2 record (DRC draws)

@@ -3,7 +3,7 @@ Lenana-TXF integration notes
 
 Lenana-TXF is the transmit framer of one polarization. It takes 512-bit FEC codeword rows on its west edge and sends one 128-slot symbol word every 888.9 ps on four source-synchronous lanes with forwarded clocks on its east edge, and software configures it over AXI4-Lite. It is one flat ASAP7 hard block, ``lenana_txf``, with twelve SRAM macros inside, and the chip places two instances of it, one for each polarization. The block comes in two speed grades, 1.125 GHz and 1.25 GHz, on the same outline and pins. This page describes the 1.125 GHz grade, and Speed grades gives what differs at 1.25 GHz.
 
-The behaviour at the ports is given in the interface, and the reasons behind the numbers in the specification. Unless a figure says otherwise, it comes from the clean run, commit 6f9ae50, which is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit, recorded in the run record "Closure: post-route repair and clock transition margins". That run rebuilt the block from synthesis to GDS and passed sign-off (29 checks) and our own checks. Every figure names its run, so it can be found and refreshed after a new run.
+The behaviour at the ports is given in the interface, and the reasons behind the numbers in the specification. Unless a figure says otherwise, it comes from the release 1.2 run, commit 3bf88de, which is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit, recorded in the run record "Release 1.2". That run rebuilt the block from synthesis to GDS and passed sign-off and our own checks. Every figure names its run, so it can be found and refreshed after a new run.
 
 The block
 ---------
@@ -12,7 +12,7 @@ The block
    :width: 360
    :alt: placed block with macros, PLL keep-out and pins
 
-The picture is drawn by ``make picture-layout`` from the final layout of the clean run, commit 6f9ae50, without wires. The eight gearbox banks stand in four back-to-back pairs on the west side, the two training SRAMs sit at the centre of the south and north edges, and the schedule and pilot SRAMs stand together on the south edge, east of centre. The dark box in the northeast corner is the PLL keep-out.
+The picture is drawn by ``make picture-layout`` from the final layout of the release 1.2 run, commit 3bf88de, without wires. The eight gearbox banks stand in four back-to-back pairs on the west side, the two training SRAMs sit at the centre of the south and north edges, and the schedule and pilot SRAMs stand together on the south edge, east of centre. The dark box in the northeast corner is the PLL keep-out.
 
 Outline and keep-out
 ~~~~~~~~~~~~~~~~~~~~
@@ -33,7 +33,7 @@ Outline and keep-out
    * - Supply layers at the pins
      - M8 and M9
 
-The keep-out has no rows, cells or taps, and no metal of the block on M1 to M6, the power grid included. The layout's routing blockage there covers M1 to M6 only, so the block's router may use M7 over the keep-out in a later run. In the clean run, commit 6f9ae50, no signal wire of the block enters it on any layer. The block's M8 and M9 supply straps do cross the keep-out. If the PLL needs M7 to M9 clear as well, the block must change.
+The keep-out has no rows, cells or taps, and no metal of the block on M1 to M6, the power grid included. The layout's routing blockage there covers M1 to M6 only, so the block's router may use M7 over the keep-out in a later run. In the release 1.2 run, commit 3bf88de, no signal wire of the block enters it on any layer, in either grade. The block's M8 and M9 supply straps do cross the keep-out. If the PLL needs M7 to M9 clear as well, the block must change.
 
 Note that the LEF abstract does not show the keep-out as free. It obstructs the whole outline on M1 to M7, the keep-out included, and the keep-out once more on M1 to M6 (see Hand-off views).
 
@@ -45,7 +45,7 @@ Supply pins
 Signal pins
 ~~~~~~~~~~~
 
-The counts below are taken from the final DEF of the clean run, commit 6f9ae50. No pin moved from the layout of commit ae11062, and the 1.25 GHz grade has every pin in the same place. The north edge has no pins.
+The counts below are taken from the final DEF of the clean run, commit 6f9ae50. No pin moved from the layout of commit ae11062, and the 1.25 GHz grade and both grades of release 1.2 have every pin in the same place (their PINS sections equal release 1.1's). The north edge has no pins.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +196,7 @@ The block comes in two speed grades, built from the same RTL with the same outli
 
 Both abstracts and both Liberty models describe the cell ``lenana_txf``, so the chip picks a grade by the files it reads. Scan shift runs at 200 MHz in both grades, and the scan chains have the same ports and lengths, though the flops in each chain follow the grade's own placement.
 
-The figures of the 1.25 GHz grade below come from the whole sign-off run of commit 2ec74c7 and our own checks on the same build, recorded in the run record "Speed grade 1.25 GHz: build and closure". The release 1.1 run from a clean checkout of commit dedba6b rebuilt the same layout and gave the same figures (run record "Release 1.1"). Those of the 1.125 GHz grade are the ones given elsewhere on this page, except the ECO stage's hold at FF alone (+18.2 ps at the registers), which comes from the same layout rebuilt in a clean checkout of commit 7c8e09e.
+The figures of both grades below come from the release 1.2 runs, ``make signoff SIGNOFF_FLAGS=--release`` for each grade from a clean checkout of commit 3bf88de, and our own checks on the same builds (run record "Release 1.2"). Both grades carry the spare cells and the revision field of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -205,40 +205,40 @@ The figures of the 1.25 GHz grade below come from the whole sign-off run of comm
      - 1.125 GHz
      - 1.25 GHz
    * - Sign-off setup slack, func, SS
-     - +101.1 ps
-     - +34.7 ps, in the slot selector
+     - +98.9 ps, in the sequencer
+     - +28.6 ps, in the slot selector
    * - Sign-off hold slack, both modes, FF
-     - +17.3 ps
-     - +16.8 ps, at the FEC inputs
+     - +17.8 ps, at a lane register's scan input
+     - +15.9 ps, from ``scan_in[5]``
    * - Hold at registers and SRAM inputs, FF, extracted
      - +18.2 / +22.4 ps
-     - +17.1 / +25.5 ps
+     - +15.4 / +22.1 ps
    * - Narrowest lane window, SS / FF
-     - 402.4 / 415.8 ps
-     - 359.4 / 374.1 ps
+     - 384.5 / 406.7 ps
+     - 362.4 / 374.5 ps
    * - Skew within a lane and across lanes, SS
-     - 16.6 / 18.5 ps
-     - 16.9 / 18.8 ps
+     - 19.9 / 19.9 ps
+     - 13.4 / 18.5 ps
    * - ``core_clk`` latest insertion and skew, SS
-     - 308.3 / 42.5 ps
-     - 305.7 / 36.3 ps
+     - 304.9 / 34.3 ps
+     - 295.4 / 27.4 ps
    * - Worst clock pin transition at TT
-     - 48.0 ps
-     - 47.1 ps
+     - 46.3 ps
+     - 45.7 ps
    * - Power at TT on the workload
-     - 110.1 mW, 83.3 mW in the SRAMs
+     - 110.3 mW, 83.3 mW in the SRAMs
      - 122.7 mW, 92.4 mW in the SRAMs
    * - Static drop, VDD / VSS
      - 1.57 / 1.38%
      - 1.74 / 1.53%
-   * - Placed cells, SLVT share
-     - 44,691, 0.7%
-     - 45,149, 1.4%
+   * - Placed cells (spares and their ties included), SLVT share
+     - 46,160, 0.9%
+     - 45,371, 1.4%
    * - Test capture setup (SS) and hold (FF)
-     - +832.0 / +18.2 ps
-     - +745.8 / +17.6 ps
+     - +832.9 / +18.2 ps
+     - +707.9 / +15.5 ps
 
-At 800 ps the lane clock rises 400 ps after its lane's data, so at our pins the 1.25 GHz grade leaves the chip's wiring 79.4 ps of difference between a lane's data and its clock (359.4 − 280), against 122.4 ps at 1.125 GHz. The port budgets count from the mean register clock arrival of the grade's own tree, so the plain hand-off SDC of each grade holds its own numbers and must not be mixed with the other's.
+At 800 ps the lane clock rises 400 ps after its lane's data, so at our pins the 1.25 GHz grade leaves the chip's wiring 82.4 ps of difference between a lane's data and its clock (362.4 − 280), against 104.5 ps at 1.125 GHz. The port budgets count from the mean register clock arrival of the grade's own tree, so the plain hand-off SDC of each grade holds its own numbers and must not be mixed with the other's.
 
 Clocks
 ------
@@ -269,7 +269,7 @@ Clocks
 
 Paths between ``core_clk`` and ``cfg_clk`` are timed as synchronous paths, with no synchronizer, because both clocks come from one PLL. The chip must therefore deliver every rising edge of ``cfg_clk`` within 20 ps of the matching ``core_clk`` edge at our pins. The constraints add these 20 ps to the uncertainty between the two clocks in both directions, which gives 45 ps for setup and 28 ps for hold on the crossing paths (25 ps and 8 ps everywhere else). A larger offset is not covered by the sign-off. The design review (row 13) shows how a 40 ps offset breaks a hold-repaired crossing path by 32 ps while block sign-off stays clean.
 
-Inside the block the two trees end close together. The figures below come from ``make clock-report`` on the layout of the clean run, commit 6f9ae50, and count from the clock pins. They are late arrivals with the constraints' derates, so the insertion reads at its longest. The port budgets count from a register near the constraints' own mean, which reads lower (267.7 ps for ``core_clk`` at SS, see Port budgets and Hand-off views).
+Inside the block the two trees end close together. The figures below come from ``make clock-report`` on the layout of the release 1.2 run, commit 3bf88de, and count from the clock pins. They are late arrivals with the constraints' derates, so the insertion reads at its longest. The port budgets count from a register near the constraints' own mean, which reads lower (264.1 ps for ``core_clk`` at SS, see Port budgets and Hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -278,20 +278,20 @@ Inside the block the two trees end close together. The figures below come from `
      - SS
      - FF
    * - ``core_clk``, mean
-     - 289.4 ps
-     - 181.7 ps
+     - 285.2 ps
+     - 176.5 ps
    * - ``core_clk``, latest (limit 350 ps)
-     - 308.3 ps
-     - 197.0 ps
+     - 304.9 ps
+     - 191.0 ps
    * - ``core_clk``, skew (limit 80 ps)
-     - 42.5 ps
-     - 30.6 ps
+     - 34.3 ps
+     - 24.8 ps
    * - ``cfg_clk``, mean
-     - 278.9 ps
-     - 162.9 ps
+     - 277.8 ps
+     - 164.5 ps
    * - SRAM clock pins, mean against the ``core_clk`` registers
-     - −22.8 ps
-     - −14.1 ps
+     - −19.2 ps
+     - −12.3 ps
 
 Every clock transition keeps a tenth of its limit in hand, as the specification derives under Budgets. Each lane strip has two clock buffers, one for its south half and one for its north half, because a single buffer for all 134 clock pins of a strip gave 58.7 ps at TT. The first two rows come from the same clock report.
 
@@ -303,26 +303,26 @@ Every clock transition keeps a tenth of its limit in hand, as the specification 
      - Kept below
      - Limit
    * - Clock pins at TT (rclk of gearbox bank 7)
-     - 48.0 ps
+     - 46.3 ps
      - 54 ps
      - 60 ps
    * - Any pin of a tree, at SS, the worst corner
-     - 77.8 ps
+     - 67.9 ps
      - 288 ps
      - 320 ps
    * - Register clock pins at TT, sign-off's clock slew check
-     - 37.0 ps
+     - 34.7 ps
      -
      - 60 ps
 
-Sign-off's check covers the 8,491 register clock pins only. The clock report covers the SRAM clock pins as well, and its worst pin is one of them.
+Sign-off's check covers the 8,565 register clock pins only, the 74 spare flops among them. The clock report covers the SRAM clock pins as well, and its worst pin is one of them. The spare flops are leaves of the ``core_clk`` tree like any register, and one of them (``spare_g070_dffhqn_13``, at a grid point far from other registers) is the latest register at every corner. With them the clock network draws 5.15 mW at TT on the workload, against 5.08 mW in release 1.1, and the skew at the registers is 34.3 ps at SS against 42.5 ps; the layouts differ elsewhere too, so that change is not the spares' alone.
 
 Forwarded lane clocks
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each ``lane_fclk[i]`` is ``core_clk`` through one inverter in lane i's launch strip, followed by delay buffers up to the pin. The inverter hangs on one of the strip's two clock buffers, which also clock the lane's launch registers and are both fed from the same leaf of the tree. The delay buffers (three in every lane in the clean run, commit 6f9ae50) were added until the clock's rising edge, less half a period, met the lane's mean data arrival at SS. So at the pins the clock rises half a period (444.4 ps) after the lane's data changes, in the middle of the data eye. The receiver samples lane i on the rising edge of ``lane_fclk[i]``. At our pins, ``lane_data``, ``lane_ctl`` and ``lane_valid`` of lane i must be valid 280 ps before that edge and stay valid 280 ps after it. The skew between the pins of one lane must stay within 50 ps (with the clock edge shifted by half a period), and the skew across lanes within 200 ps.
+Each ``lane_fclk[i]`` is ``core_clk`` through one inverter in lane i's launch strip, followed by delay buffers up to the pin. The inverter hangs on one of the strip's two clock buffers, which also clock the lane's launch registers and are both fed from the same leaf of the tree. The delay buffers (three in every lane in the release 1.2 run, commit 3bf88de) were added until the clock's rising edge, less half a period, met the lane's mean data arrival at SS. So at the pins the clock rises half a period (444.4 ps) after the lane's data changes, in the middle of the data eye. The receiver samples lane i on the rising edge of ``lane_fclk[i]``. At our pins, ``lane_data``, ``lane_ctl`` and ``lane_valid`` of lane i must be valid 280 ps before that edge and stay valid 280 ps after it. The skew between the pins of one lane must stay within 50 ps (with the clock edge shifted by half a period), and the skew across lanes within 200 ps.
 
-The figures below come from ``make lane-window`` on the layout of the clean run, commit 6f9ae50. The window is the narrowest valid time before and after the rising edge of the lane's clock at the pins.
+The figures below come from ``make lane-window`` on the layout of the release 1.2 run, commit 3bf88de. The window is the narrowest valid time before and after the rising edge of the lane's clock at the pins.
 
 .. list-table::
    :header-rows: 1
@@ -335,42 +335,42 @@ The figures below come from ``make lane-window`` on the layout of the clean run,
      - After, FF
      - Skew, FF
    * - 0
-     - 423.2 ps
-     - 404.2 ps
-     - 14.3 ps
-     - 435.1 ps
-     - 417.7 ps
-     - 12.5 ps
+     - 423.5 ps
+     - 409.6 ps
+     - 11.1 ps
+     - 437.2 ps
+     - 420.2 ps
+     - 12.0 ps
    * - 1
-     - 420.7 ps
-     - 402.4 ps
-     - 16.6 ps
-     - 435.6 ps
-     - 415.8 ps
-     - 14.7 ps
-   * - 2
-     - 424.4 ps
-     - 405.0 ps
-     - 13.6 ps
-     - 436.0 ps
-     - 418.3 ps
-     - 11.7 ps
-   * - 3
-     - 422.3 ps
-     - 405.1 ps
+     - 417.3 ps
+     - 400.8 ps
      - 13.5 ps
-     - 434.6 ps
-     - 418.2 ps
-     - 11.8 ps
+     - 434.4 ps
+     - 414.9 ps
+     - 12.8 ps
+   * - 2
+     - 415.1 ps
+     - 384.5 ps
+     - 19.9 ps
+     - 430.9 ps
+     - 406.7 ps
+     - 15.4 ps
+   * - 3
+     - 430.3 ps
+     - 401.1 ps
+     - 18.5 ps
+     - 439.0 ps
+     - 417.7 ps
+     - 13.6 ps
    * - across lanes
      -
      -
-     - 18.5 ps
+     - 19.9 ps
      -
      -
-     - 17.2 ps
+     - 15.6 ps
 
-The narrowest side at our pins is 402.4 ps at SS (after the edge, lane 1), so the chip's wiring from our pins to the receiver may take up to 122.4 ps of difference between a lane's data and its clock before the 280 ps are lost, if the receiver needs them at its own pins.
+The narrowest side at our pins is 384.5 ps at SS (after the edge, lane 2), so the chip's wiring from our pins to the receiver may take up to 104.5 ps of difference between a lane's data and its clock before the 280 ps are lost, if the receiver needs them at its own pins.
 
 Scan shift
 ~~~~~~~~~~
@@ -464,9 +464,9 @@ These are the budgets that sign-off checked, from the constraints of the functio
 
 In scan shift every port sits on ``core_clk``, and the functional ports keep their functional budgets so that the paths behind them stay timed. The lane outputs take the FEC budget there, because their window is only checked in the functional mode.
 
-At these budgets the clean run, commit 6f9ae50, signed off with a setup slack of +101.1 ps at SS (register to register in the slot selector) and a hold slack of +17.3 ps at FF (from ``fec_data[164]``) in the functional mode, and +832.9 ps setup and +17.8 ps hold in scan shift. The worst setup slack at an output is +117.6 ps at SS, on ``lane_data[171]``.
+At these budgets the release 1.2 run, commit 3bf88de, signed off with a setup slack of +98.9 ps at SS (register to register in the sequencer) and a hold slack of +17.8 ps at FF (into the scan input of a lane register, see below) in the functional mode, and +833.8 ps setup and +17.8 ps hold in scan shift. The worst setup slack at an output is +111.0 ps at SS, on ``lane_data[327]``. The functional mode times the scan inputs (``SI``) although ``scan_en`` is 0 there, because the scan flop's Liberty has one setup and one hold check on ``SI`` with no condition on ``SE``. That is pessimistic, and the same paths are timed for real in scan shift.
 
-Hold is closed by a repair on the extracted parasitics of the routed block. It works to 15 ps of hold slack at every register and 20 ps at every SRAM input, at SS and FF, and the flow stops if either is left short. The specification derives both margins under Budgets. The repair of the clean run, commit 6f9ae50, added 1,670 cells and left the figures below. Sign-off reads the worst register hold at FF 0.4 ps lower, at +17.3 ps from ``fec_data[164]``.
+Hold is closed by a repair on the extracted parasitics of the routed block. It works to 15 ps of hold slack at every register and 20 ps at every SRAM input, at SS and FF, and the flow stops if either is left short. The specification derives both margins under Budgets. The repair of the release 1.2 run, commit 3bf88de, added 1,230 cells in its functional pass and 916 in its scan shift pass, and left the figures below. Sign-off reads the worst register hold at FF 0.4 ps lower, at +17.8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -476,12 +476,12 @@ Hold is closed by a repair on the extracted parasitics of the routed block. It w
      - FF
      - Margin
    * - SRAM inputs
-     - 108.5 ps
+     - 106.0 ps
      - 22.4 ps
      - 20 ps
    * - Registers
-     - 43.3 ps
-     - 17.7 ps
+     - 42.0 ps
+     - 18.2 ps
      - 15 ps
 
 The SRAM figures rest on their typical timing views (see Estimates and gaps).
@@ -491,7 +491,7 @@ Scan
 
 Every functional flip-flop is a scan flop in one of 16 chains, from ``scan_in[c]`` to ``scan_out[c]``, balanced within 5%. The chains shift on ``core_clk`` in the scan shift mode described under Clocks. ASAP7 scan flops (``SDFHx1`` to ``SDFHx4``) have only an inverted output, so each flop stores the complement of its scan input, and a chain with an odd number of flops returns its input inverted. The flops of the configuration domain are in chains 6, 7 and 8, each with one lockup latch where the chain passes between the configuration and core clock branches. A lockup latch adds neither a cycle nor an inversion.
 
-The table comes from the chain description that ``make handoff`` traced in the final netlist of the clean run, commit 6f9ae50. The scan shift simulation of that netlist passed with 1,032 bits over the 16 chains and none wrong.
+The table comes from the chain description that ``make handoff`` traced in the final netlist of the release 1.2 run, commit 3bf88de. The scan shift simulation of that netlist passed with 1,032 bits over the 16 chains and none wrong. The 74 spare flops are plain flops outside the chains (see Spare cells and the revision field).
 
 .. list-table::
    :header-rows: 1
@@ -512,7 +512,47 @@ The table comes from the chain description that ``make handoff`` traced in the f
      - 531, with a lockup latch
      - inverted
 
-The block has 8,488 scan flops in all. The chain description in the hand-off (``lenana_txf.scan_chains.txt``) lists them. Capture, with ``test_mode`` high and ``scan_en`` low, runs on the shift clock and budgets, and its constraints are the shift mode's with ``scan_en`` low. The sign-off command judges only the functional and shift modes, so capture is timed by our own report (``make capture-timing``). On the layout of the clean run, commit 6f9ae50, it met setup by 832.0 ps (SS) and hold by 18.2 ps (FF), with the flow's extraction.
+The block has 8,488 scan flops in all. The chain description in the hand-off (``lenana_txf.scan_chains.txt``) lists them. Capture, with ``test_mode`` high and ``scan_en`` low, runs on the shift clock and budgets, and its constraints are the shift mode's with ``scan_en`` low. The sign-off command judges only the functional and shift modes, so capture is timed by our own report (``make capture-timing``). On the layout of the release 1.2 run, commit 3bf88de, it met setup by 832.9 ps (SS) and hold by 18.2 ps (FF), with the flow's extraction.
+
+Spare cells and the revision field
+----------------------------------
+
+Both grades carry spare cells for a later metal-only fix, and ``INFO`` bits 31:24 (``REVISION``) tell software which base-layer set and metal revision it runs on. The specification (Spare cells, Revision field) describes both. This base reads ``REVISION`` = 0x10 (base-layer set 1, metal revision 0) in both grades. A metal revision moves one tie net per step, from a bit's tie cell to the opposite tie cell beside it (``revision_alt_<i>``), and ``make revision-sim`` reads ``INFO`` in a simulation of the final netlist with those nets moved.
+
+``make handoff`` puts the spare-cell report (``<level>_spares.rpt``) with the views. It lists every spare and tie cell with its master, place and group, the revision tie cells with their opposite cells, and the figures below. A fix frees the spares it needs from ``dont_touch``, takes their inputs off the group's tie net and wires them in metal. The spare flops already hang on leaves of the ``core_clk`` tree, so only their data inputs move. They have no reset pin, so a flop that needs one takes the synchronized reset through a spare gate on its data input. Spare flops have no scan and stay outside the 16 chains, so a register added from them is not scanned, and the chain description stays valid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.125 GHz
+     - 1.25 GHz
+   * - Groups, spares and tie cells
+     - 74 groups, 962 spares, 74 tie cells
+     - 74 groups, 962 spares, 74 tie cells
+   * - Area, share of the logic's cell area
+     - 106.8 um², 1.61% of 6,643.7 um²
+     - 106.8 um², 1.62% of 6,576.1 um²
+   * - Power of the spares at TT (leakage, in all)
+     - 0.10 uW, 102.2 uW
+     - 0.10 uW, 113.3 uW
+   * - Clock network at TT on the workload, release 1.1 in brackets
+     - 5.15 mW (5.08 mW)
+     - 6.12 mW (5.93 mW)
+   * - Worst distance from a logic cell to its nearest group
+     - 16.8 um
+     - 15.8 um
+   * - Lane clock buffers to their nearest group
+     - 10.4 to 11.1 um
+     - 10.4 to 11.1 um
+   * - Placed utilization, with and without the spares
+     - 49.7%, 49.3%
+     - 49.4%, 49.0%
+   * - Placed cells: logic, spares and their ties, taps, fill, decaps
+     - 45,124, 1,036, 4,471, 27,993, 51,128
+     - 44,335, 1,036, 4,471, 28,137, 51,454
+
+The figures come from ``make spare-report`` and the sign-off power check on the layouts of the release 1.2 runs, commit 3bf88de. Almost all of the spares' power is the flops' clock pins, since every other spare input is tied. The clock network's figure holds the 74 spare flops' clock pins and whatever the tree added for them, but the layouts of the two releases differ elsewhere too, so the difference is not the spares' alone. Starting utilization is unchanged at 46% of the frozen outline, since the spares come in after the floorplan.
 
 Power
 -----
@@ -527,13 +567,13 @@ The block's static drop is its own, from its M8 and M9 pins inward, at the workl
      - Run
    * - Static drop, VDD
      - 1.57% (11 mV), worst at gearbox bank 5, limit 2%
-     - clean run, commit 6f9ae50
+     - release 1.2 run, commit 3bf88de
    * - Static drop, VSS
      - 1.38% (9.7 mV), limit 2%
-     - clean run, commit 6f9ae50
+     - release 1.2 run, commit 3bf88de
    * - Power at TT on the workload
-     - 110.1 mW, 83.3 mW of it in the SRAMs
-     - clean run, commit 6f9ae50
+     - 110.3 mW, 83.3 mW of it in the SRAMs
+     - release 1.2 run, commit 3bf88de
 
 Against the block's 2% limit, 0.43% is left on VDD and 0.62% on VSS. The SRAM power is only what their views state. The sign-off power check adds the per-macro powers below, from the specification's locked limits, to each macro's Liberty internal power, and the drop analysis uses the sum.
 
@@ -566,7 +606,7 @@ The gearbox banks draw the most, and the worst drop sits over them. The run reco
 Hand-off views
 --------------
 
-``make handoff`` writes the views to ``build/lenana_txf/handoff/``, and ``make handoff GRADE=1g25`` those of the 1.25 GHz grade to ``build/lenana_txf_1g25/handoff/``, with ``lenana_txf_1g25`` in place of ``lenana_txf`` in each file name. The abstract, the plain SDC, the scan chain description and the lane window report each have a check, and the target fails if any step fails. The figures in this section come from ``make handoff`` on the final layout of the clean run, commit 6f9ae50. Its DEF has the SHA-256 hash ba0e17a5…, which the headers of the plain SDC and the lane window report give.
+``make handoff`` writes the views to ``build/lenana_txf/handoff/``, and ``make handoff GRADE=1g25`` those of the 1.25 GHz grade to ``build/lenana_txf_1g25/handoff/``, with ``lenana_txf_1g25`` in place of ``lenana_txf`` in each file name. The abstract, the plain SDC, the scan chain description and the lane window report each have a check, and the target fails if any step fails. The figures in this section come from ``make handoff`` on the final layout of the release 1.2 run, commit 3bf88de. Its DEF has the SHA-256 hash 6ae0692e…, which the headers of the plain SDC and the lane window report give. ``make handoff GRADE=1g25`` in the same checkout gave the 1.25 GHz grade's views, from a DEF with the hash 95384cd0….
 
 .. list-table::
    :header-rows: 1
@@ -589,6 +629,8 @@ Hand-off views
      - the scan chain description, traced in the final netlist
    * - ``lane_window.rpt``
      - window and skew of each lane at SS and FF, from ``make lane-window``, with a verdict for every figure. Its figures are those under Forwarded lane clocks
+   * - ``lenana_txf_spares.rpt``
+     - every spare and tie cell with its master, place and group, and the revision field's tie cells with their opposite cells, from ``make spare-report``, with its checks. Its figures are those under Spare cells and the revision field
 
 Plain SDC
 ~~~~~~~~~
@@ -608,42 +650,42 @@ The working constraints count each port budget from a reference register (see Po
      - Late
    * - ``func.SS``
      - ``core_clk``
-     - 267.674 ps
-     - ``u_mapper.x1_symbols[290]$_DFF_P_/CLK``
-     - 245.171 ps
-     - 290.183 ps
+     - 264.132 ps
+     - ``u_csr.u_table.row_write[423]$_DFFE_PP_/CLK``
+     - 243.095 ps
+     - 285.166 ps
    * - ``func.SS``
      - ``cfg_clk``
-     - 260.495 ps
-     - ``u_csr.u_axi.axi_rdata[31]$_DFFE_PP_/CLK``
-     - 241.441 ps
-     - 279.616 ps
+     - 260.267 ps
+     - ``u_csr.rsp_rdata[8]$_DFFE_PP_/CLK``
+     - 241.614 ps
+     - 278.913 ps
    * - ``func.FF``
      - ``core_clk``
-     - 168.639 ps
-     - ``u_crossbar.l_slots[424]$_DFF_P_/CLK``
-     - 155.648 ps
-     - 181.630 ps
+     - 164.196 ps
+     - ``u_csr.u_table.row_write[436]$_DFFE_PP_/CLK``
+     - 151.940 ps
+     - 176.452 ps
    * - ``func.FF``
      - ``cfg_clk``
-     - 152.698 ps
-     - ``u_csr.rsp_rdata[1]$_DFFE_PP_/CLK``
-     - 142.365 ps
-     - 163.016 ps
+     - 154.343 ps
+     - ``u_csr.u_axi.req_write$_DFFE_PP_/CLK``
+     - 143.841 ps
+     - 164.813 ps
    * - ``shift.SS``
      - ``core_clk``
-     - 267.703 ps
-     - ``u_rotator.r2_coarse[387]$_DFF_P_/CLK``
-     - 245.754 ps
-     - 289.652 ps
+     - 264.218 ps
+     - ``spare_g001_dffhqn_13/CLK``
+     - 243.437 ps
+     - 284.999 ps
    * - ``shift.FF``
      - ``core_clk``
-     - 168.699 ps
-     - ``u_crossbar.l_slots[469]$_DFF_P_/CLK``
-     - 155.703 ps
-     - 181.693 ps
+     - 164.043 ps
+     - ``u_gearbox.r1_window_high[223]$_DFF_P_/CLK``
+     - 151.915 ps
+     - 176.173 ps
 
-For example, ``lenana_txf.func.SS.sdc`` sets the FEC inputs to ``-max 690.1834`` (400 + 290.183) and ``-min 245.1714`` (0 + 245.171), and ``fec_ready`` to ``-max 109.8166`` (400 − 290.183) and ``-min -245.1714``. The lane outputs take no arrival, because their budgets count from ``lane_fclk[i]`` at its own pin. The resets keep their functional bounds from the pin in both modes (888.9 ps and 1777.8 ps, with ``-ignore_clock_latency``), and no hold check. Because the arrivals belong to this layout, a file is valid only on this layout and with its own corner's SPEF, and it must be made again after any change to the block.
+For example, ``lenana_txf.func.SS.sdc`` sets the FEC inputs to ``-max 685.166`` (400 + 285.166) and ``-min 243.0948`` (0 + 243.095), and ``fec_ready`` to ``-max 114.834`` (400 − 285.166) and ``-min -243.0948``. A reference pin can be a spare flop's, as in ``shift.SS``, since the spare flops are registers on the tree like any other. The lane outputs take no arrival, because their budgets count from ``lane_fclk[i]`` at its own pin. The resets keep their functional bounds from the pin in both modes (888.9 ps and 1777.8 ps, with ``-ignore_clock_latency``), and no hold check. Because the arrivals belong to this layout, a file is valid only on this layout and with its own corner's SPEF, and it must be made again after any change to the block.
 
 Each file was then timed on its own, in a session without the sign-off installation on its path, and its worst setup and hold slack for each port group (FEC, AXI, lanes, scan) and from register to register was held against the working constraints' on the same layout. All 40 figures agreed to 0.0 ps, within the check's tolerance of 0.5 ps (``sdc_check.rpt``).
 
@@ -683,7 +725,7 @@ For routing over the block, the chip router will put no wire over it on M1 to M7
 Liberty models
 ~~~~~~~~~~~~~~
 
-Each model is written from the final layout and the SPEF of its corner, in a session with only that corner loaded, because with both corners loaded the fast model took the slow corner's clock-to-output. Both models cover the functional mode only, with the functional constraints read without their driving cells, because the model would otherwise count our assumed input driver into every arc. ``test_mode``, ``scan_en``, ``axi_araddr[1:0]``, ``axi_awaddr[1:0]``, ``axi_bresp[0]`` and ``axi_rresp[0]`` have no arcs. Every other FEC, AXI and scan input has setup and hold arcs to its clock, every other output a clock-to-output arc, each ``lane_fclk[i]`` a combinational arc from ``core_clk``, and each reset a setup arc only. ``core_clk`` and ``cfg_clk`` carry their insertion delay, minimum period and minimum pulse width. The models' area attribute (12,502.9 um²) is not the outline's area, so the chip floorplan must take the block's size from the LEF.
+Each model is written from the final layout and the SPEF of its corner, in a session with only that corner loaded, because with both corners loaded the fast model took the slow corner's clock-to-output. Both models cover the functional mode only, with the functional constraints read without their driving cells, because the model would otherwise count our assumed input driver into every arc. ``test_mode``, ``scan_en``, ``axi_araddr[1:0]``, ``axi_awaddr[1:0]``, ``axi_bresp[0]`` and ``axi_rresp[0]`` have no arcs. Every other FEC, AXI and scan input has setup and hold arcs to its clock, every other output a clock-to-output arc, each ``lane_fclk[i]`` a combinational arc from ``core_clk``, and each reset a setup arc only. ``core_clk`` and ``cfg_clk`` carry their insertion delay, minimum period and minimum pulse width. The models' area attribute (12,651.9 um² at 1.125 GHz) is not the outline's area, so the chip floorplan must take the block's size from the LEF.
 
 Scan chain description
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -695,9 +737,9 @@ Estimates and gaps
 
 The SRAMs have typical Liberty only. Their delays carry a 10% derate each way at SS and FF alike, so every slack through an SRAM is an estimate, and so is their share of the power.
 
-The kit has no layout for its SRAMs, so the four SRAM masters are empty cells in the block's GDS. The merge of the clean run, commit 6f9ae50, reported "202 cells from the kit, 4 left empty". The keep-out is not drawn in the GDS either, and it appears only in the LEF abstract.
+The kit has no layout for its SRAMs, so the four SRAM masters are empty cells in the block's GDS. The merge of the release 1.2 run, commit 3bf88de, reported "212 cells from the kit, 4 left empty" at 1.125 GHz. The keep-out is not drawn in the GDS either, and it appears only in the LEF abstract.
 
-The sign-off DRC deck checks a sample of the die's windows that it draws in each run, 61 of the 304, with a preference for windows with many cells. Further draws with ``--seed`` passed too. By our own count from the windows' contents, the default draw and seeds 2 to 15 cover 209 of the 304 windows on the 1.125 GHz layout, and the default draw and seeds 2 to 14 cover 212 on the 1.25 GHz layout. The windows never drawn hold 2.0% and 2.5% of the logic cells and lie mostly inside SRAMs or in the keep-out (run record "Release 1.1"). ASAP7 has no antenna rules, so no antenna check was run.
+The sign-off DRC deck checks a sample of the die's windows that it draws in each run, 61 of the 304, with a preference for windows with many cells. Further draws with ``--seed`` passed too. The run record "Release 1.2" gives how many windows the draws on each grade's layout covered and what the windows never drawn hold. ASAP7 has no antenna rules, so no antenna check was run.
 
 The drop is static, at the average power of the workload run. Peak current and current density were not judged.
 

@@ -4,77 +4,85 @@ Lenana-TXF is the transmit framer of one polarization in an 800G-class coherent 
 
 | Grade | Level | `core_clk` | Build | State |
 |---|---|---|---|---|
-| 1.125 GHz | `lenana_txf` | 888.9 ps | `make ...` (the default, `GRADE=1g125`), `build/lenana_txf/` | signed off, releases 1.0 and 1.1 |
-| 1.25 GHz | `lenana_txf_1g25` | 800 ps | `make ... GRADE=1g25`, `build/lenana_txf_1g25/` | signed off, release 1.1 |
+| 1.125 GHz | `lenana_txf` | 888.9 ps | `make ...` (the default, `GRADE=1g125`), `build/lenana_txf/` | signed off, releases 1.0, 1.1 and 1.2 |
+| 1.25 GHz | `lenana_txf_1g25` | 800 ps | `make ... GRADE=1g25`, `build/lenana_txf_1g25/` | signed off, releases 1.1 and 1.2 |
 
-<img src="runs/lenana_txf_layout.png" width="360" alt="final layout without wires: macros, cells, PLL keep-out and pins">
+Since release 1.2 both grades carry spare cells for metal-only fixes, and `INFO` bits 31:24 (`REVISION`) tell software the base-layer set and metal revision. This base reads 0x10 (specification, Revision field and Spare cells).
 
-The 1.125 GHz grade's final layout of the clean run of 6f9ae50 without its wires (`make picture-layout`). It shows the gearbox banks on the west side, the training SRAMs on the south and north edges, the schedule and pilot SRAMs on the south edge east of centre, the PLL keep-out in the northeast corner, and the pins: FEC on the west edge, lanes on the east edge, and AXI, clocks, resets and test on the south edge. The routed block is in `runs/lenana_txf_route.png` (`make picture`), and the 1.25 GHz grade's layout in `runs/lenana_txf_1g25_layout.png` and `runs/lenana_txf_1g25_route.png` (`make picture-layout GRADE=1g25`, `make picture GRADE=1g25`).
+<img src="runs/lenana_txf_layout.png" width="360" alt="final layout without wires: macros, cells, PLL keep-out and pins"> <img src="runs/lenana_txf_spares.png" width="360" alt="spare groups (red) over the logic (grey), the control units (blue), the macros and the PLL keep-out">
+
+The 1.125 GHz grade's final layout of release 1.2 without its wires (`make picture-layout`), and its 74 spare groups in red over the logic, with the control units in blue and the revision field's tie cells in green (`make picture-spares`). The layout shows the gearbox banks on the west side, the training SRAMs on the south and north edges, the schedule and pilot SRAMs on the south edge east of centre, the PLL keep-out in the northeast corner, and the pins: FEC on the west edge, lanes on the east edge, and AXI, clocks, resets and test on the south edge. The routed block is in `runs/lenana_txf_route.png` (`make picture`), and the 1.25 GHz grade's pictures in `runs/lenana_txf_1g25_layout.png`, `runs/lenana_txf_1g25_route.png` and `runs/lenana_txf_1g25_spares.png` (the same targets with `GRADE=1g25`).
 
 ## Targets and results
 
 ### 1.125 GHz grade
 
-Figures come from the run named in the last column, by commit. "Clean run, 6f9ae50" is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit: every stage from synthesis to the GDS, the whole sign-off run at the release bars, and our own checks on the layout it rebuilt ([its record](runs/closure_eco.rst)). Slacks that touch an SRAM rest on the macros' typical-only Liberty and are estimates.
+Figures come from the release 1.2 run: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 3bf88de, which rebuilds every stage from synthesis to the GDS, runs the whole sign-off at the release bars and our own checks on the layout it rebuilt ([its record](runs/release_1_2.rst)). Its final DEF, the base of later metal-only changes, has the sha256 hash 6ae0692ea382a63f144532a0c67fb937fa868478010fa89f8729fb9091b04142. Slacks that touch an SRAM rest on the macros' typical-only Liberty and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, functional mode | 888.9 ps at SS (0.63 V, 100 C) with 5% OCV, hold at SS, TT and FF | setup slack +101.1 ps (SS), hold slack +17.3 ps (FF) | sign-off, clean run, 6f9ae50 |
-| Scan shift mode | shift clock at SS, TT and FF | setup slack +832.9 ps, hold slack +17.8 ps | sign-off, clean run, 6f9ae50 |
-| Hold margin at the registers | 15 ps at SS and FF, extracted | +17.7 ps (FF), +43.3 ps (SS) | ECO stage, clean run, 6f9ae50 |
-| Hold margin at the SRAM inputs | 20 ps at SS and FF, extracted | +22.4 ps (FF), +108.5 ps (SS) | ECO stage, clean run, 6f9ae50 |
-| Clock transition at the clock pins | 60 ps at TT, kept under 54 ps | 48.0 ps (SRAM clock pin), 37.0 ps at the registers | `make clock-report`; sign-off, clean run, 6f9ae50 |
-| Test capture mode | setup and hold at SS, TT and FF, shift clock | setup slack +832.0 ps (SS), hold slack +18.2 ps (FF) | `make capture-timing`, release run, 3c677fb |
-| Throughput | one 128-slot word per cycle | 1000 lane words per 1000 cycles | bench run `workload`, clean run, 6f9ae50 |
-| Lane window at the pins | valid 280 ps before and after the lane clock, SS and FF | narrowest 402.4 ps (SS), 415.8 ps (FF) | `make lane-window`, clean run, 6f9ae50 |
-| Skew within a lane | 50 ps, SS and FF | 16.6 ps (SS), 14.7 ps (FF) | `make lane-window`, clean run, 6f9ae50 |
-| Skew across lanes | 200 ps, SS and FF | 18.5 ps (SS), 17.2 ps (FF) | `make lane-window`, clean run, 6f9ae50 |
-| `core_clk` insertion delay at the registers | 350 ps | 308.3 ps (SS), 197.0 ps (FF), latest register | `make clock-report`, clean run, 6f9ae50 |
-| `core_clk` skew at the registers | 80 ps | 42.5 ps (SS), 30.6 ps (FF) | `make clock-report`, clean run, 6f9ae50 |
-| SLVT share | at most 35% of cells | 0.7% of 44,691 | `make vt-mix`, clean run, 6f9ae50 |
-| Starting utilization | 46% | 46.00% | `make check-floorplan`, clean run, 6f9ae50 |
-| Outline | 150.228 by 187.920 um, 28,230 to 28,232 um² | 28,231 um² (ratio 1.2509) | sign-off goal, clean run, 6f9ae50 |
-| Static IR drop | 2% per rail | 1.57% VDD, 1.38% VSS | sign-off, clean run, 6f9ae50 |
-| Power | recorded | 110.1 mW at TT on the workload run, 83.3 mW of it in the SRAMs (their views' figures) | sign-off, clean run, 6f9ae50 |
+| Clock, functional mode | 888.9 ps at SS (0.63 V, 100 C) with 5% OCV, hold at SS, TT and FF | setup slack +98.9 ps (SS), hold slack +17.8 ps (FF) | sign-off, release 1.2 run, 3bf88de |
+| Scan shift mode | shift clock at SS, TT and FF | setup slack +833.8 ps, hold slack +17.8 ps | sign-off, release 1.2 run, 3bf88de |
+| Hold margin at the registers | 15 ps at SS and FF, extracted | +18.2 ps (FF, also read as sign-off reads the budgets), +42.0 ps (SS) | ECO stage, release 1.2 run, 3bf88de |
+| Hold margin at the SRAM inputs | 20 ps at SS and FF, extracted | +22.4 ps (FF), +106.0 ps (SS) | ECO stage, release 1.2 run, 3bf88de |
+| Clock transition at the clock pins | 60 ps at TT, kept under 54 ps | 46.3 ps (SRAM clock pin), 34.7 ps at the registers | `make clock-report`; sign-off, release 1.2 run, 3bf88de |
+| Test capture mode | setup and hold at SS, TT and FF, shift clock | setup slack +832.9 ps (SS), hold slack +18.2 ps (FF) | `make capture-timing`, release 1.2 run, 3bf88de |
+| Throughput | one 128-slot word per cycle | 1000 lane words per 1000 cycles | bench run `workload`, release 1.2 run, 3bf88de |
+| Lane window at the pins | valid 280 ps before and after the lane clock, SS and FF | narrowest 384.5 ps (SS), 406.7 ps (FF) | `make lane-window`, release 1.2 run, 3bf88de |
+| Skew within a lane | 50 ps, SS and FF | 19.9 ps (SS), 15.4 ps (FF) | `make lane-window`, release 1.2 run, 3bf88de |
+| Skew across lanes | 200 ps, SS and FF | 19.9 ps (SS), 15.6 ps (FF) | `make lane-window`, release 1.2 run, 3bf88de |
+| `core_clk` insertion delay at the registers | 350 ps | 304.9 ps (SS), 191.0 ps (FF), latest register | `make clock-report`, release 1.2 run, 3bf88de |
+| `core_clk` skew at the registers | 80 ps | 34.3 ps (SS), 24.8 ps (FF) | `make clock-report`, release 1.2 run, 3bf88de |
+| SLVT share | at most 35% of cells | 0.9% of 46,160 | `make vt-mix`, release 1.2 run, 3bf88de |
+| Starting utilization | 46% | 46.02% | `make check-floorplan`, release 1.2 run, 3bf88de |
+| Outline | 150.228 by 187.920 um, 28,230 to 28,232 um² | 28,231 um² (ratio 1.2509) | sign-off goal, release 1.2 run, 3bf88de |
+| Static IR drop | 2% per rail | 1.57% VDD, 1.38% VSS | sign-off, release 1.2 run, 3bf88de |
+| Power | recorded | 110.3 mW at TT on the workload run, 83.3 mW of it in the SRAMs (their views' figures); clock network 5.15 mW | sign-off, release 1.2 run, 3bf88de |
 | Latency, gearbox read to lane pins | at most 10 cycles | 7 cycles, fixed | `latency` assertion in every bench run |
-| Coverage | 90% of lines and branches | 100% of both, with four written exclusions | sign-off, clean run, 6f9ae50 |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 19 of 20 in control; one control survivor | sign-off, clean run, 6f9ae50 |
-| Placed cells | 48,000 planned | 44,691 besides taps, fill and decaps (35,460 at synthesis) | `make vt-mix`, clean run, 6f9ae50 |
+| Coverage | 90% of lines and branches | 100% of both, with four written exclusions | sign-off, release 1.2 run, 3bf88de |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 19 of 20 in control; one control survivor | sign-off, release 1.2 run, 3bf88de |
+| Spare cells | about 1% to 2% of the logic's cell area, clear of the keep-out, macro halos and lane strips | 74 groups, 962 spares and 74 tie cells, 106.8 um² (1.61%); every logic cell within 16.8 um of a group; 0.10 uW of leakage and 102 uW in all at TT | `make spare-report`, release 1.2 run, 3bf88de |
+| Revision field | `INFO` = 0x1007_0813, each bit movable on metal | read as 0x1007_0813, and as 0x1107_0813 and 0xef07_0813 with one and all eight nets moved | bench; `make revision-sim`, release 1.2 run, 3bf88de |
+| Placed cells | 48,000 planned | 46,160: 45,124 logic, 962 spares and 74 tie cells, besides taps, fill and decaps (35,534 at synthesis) | `make vt-mix`, `make spare-report`, release 1.2 run, 3bf88de |
 
 ### 1.25 GHz grade
 
-Figures come from the whole sign-off run of commit 2ec74c7 (`make signoff GRADE=1g25 SIGNOFF_FLAGS=--record` in the working checkout) and our own checks on the same build ([its record](runs/grade_1g25.rst)), by the same methods as above. The release 1.1 run from a clean checkout of commit dedba6b rebuilt the same layout (final DEF sha256 0b345585...) and gave every figure again. Budgets that the chip and the receiver see in absolute time are the same as in the 1.125 GHz grade. The specification (Speed grades) gives what changes with the period.
+Figures come from the release 1.2 run of this grade, `make signoff GRADE=1g25 SIGNOFF_FLAGS=--release` in the same clean checkout of commit 3bf88de ([its record](runs/release_1_2.rst)), by the same methods as above. Its final DEF has the sha256 hash 95384cd049ac58a8700d08f61933e5e194327538b84f5547288da287a68d3a2f. Budgets that the chip and the receiver see in absolute time are the same as in the 1.125 GHz grade. The specification (Speed grades) gives what changes with the period.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, functional mode | 800 ps at SS (0.63 V, 100 C) with 5% OCV, hold at SS, TT and FF | setup slack +34.7 ps (SS), hold slack +16.8 ps (FF) | sign-off, run of 2ec74c7 |
-| Scan shift mode | shift clock at SS, TT and FF | setup slack +746.6 ps, hold slack +16.8 ps | sign-off, run of 2ec74c7 |
-| Hold margin at the registers | 15 ps at SS and FF, extracted | +17.1 ps (FF, read as sign-off reads the budgets), +41.5 ps (SS) | ECO stage, run of 2ec74c7 |
-| Hold margin at the SRAM inputs | 20 ps at SS and FF, extracted | +25.5 ps (FF), +107.0 ps (SS) | ECO stage, run of 2ec74c7 |
-| Clock transition at the clock pins | 60 ps at TT, kept under 54 ps | 47.1 ps (SRAM clock pin), 31.2 ps at the registers | `make clock-report`; sign-off, run of 2ec74c7 |
-| Test capture mode | setup and hold at SS, TT and FF, shift clock | setup slack +745.8 ps (SS), hold slack +17.6 ps (FF) | `make capture-timing`, run of 2ec74c7 |
-| Throughput | one 128-slot word per cycle | 1000 lane words per 1000 cycles at 0.8 ns | bench run `workload`, run of 2ec74c7 |
-| Lane window at the pins | valid 280 ps before and after the lane clock, SS and FF | narrowest 359.4 ps (SS), 374.1 ps (FF) | `make lane-window`, run of 2ec74c7 |
-| Skew within a lane | 50 ps, SS and FF | 16.9 ps (SS), 13.4 ps (FF) | `make lane-window`, run of 2ec74c7 |
-| Skew across lanes | 200 ps, SS and FF | 18.8 ps (SS), 18.0 ps (FF) | `make lane-window`, run of 2ec74c7 |
-| `core_clk` insertion delay at the registers | 350 ps | 305.7 ps (SS), 192.2 ps (FF), latest register | `make clock-report`, run of 2ec74c7 |
-| `core_clk` skew at the registers | 80 ps | 36.3 ps (SS), 26.2 ps (FF) | `make clock-report`, run of 2ec74c7 |
-| SLVT share | at most 35% of cells | 1.4% of 45,149; leakage 1.565 mW at TT against 1.560 mW at 1.125 GHz | `make vt-mix`; sign-off power, run of 2ec74c7 |
-| Outline, pins, keep-out, macros, grid | those of release 1.0 | the same; die 28,231 um², starting utilization 46.02% | sign-off goal, `make check-floorplan`, run of 2ec74c7 |
-| Static IR drop | 2% per rail, SRAM power scaled by 1.25 / 1.125 | 1.74% VDD, 1.53% VSS | sign-off, run of 2ec74c7 |
-| Power | recorded | 122.7 mW at TT on the workload run, 92.4 mW of it in the SRAMs | sign-off, run of 2ec74c7 |
+| Clock, functional mode | 800 ps at SS (0.63 V, 100 C) with 5% OCV, hold at SS, TT and FF | setup slack +28.6 ps (SS), hold slack +15.9 ps (FF) | sign-off, release 1.2 run, 3bf88de |
+| Scan shift mode | shift clock at SS, TT and FF | setup slack +710.3 ps, hold slack +15.9 ps | sign-off, release 1.2 run, 3bf88de |
+| Hold margin at the registers | 15 ps at SS and FF, extracted | +15.4 ps (FF, read as sign-off reads the budgets), +42.7 ps (SS) | ECO stage, release 1.2 run, 3bf88de |
+| Hold margin at the SRAM inputs | 20 ps at SS and FF, extracted | +22.1 ps (FF), +106.1 ps (SS) | ECO stage, release 1.2 run, 3bf88de |
+| Clock transition at the clock pins | 60 ps at TT, kept under 54 ps | 45.7 ps (SRAM clock pin), 30.9 ps at the registers | `make clock-report`; sign-off, release 1.2 run, 3bf88de |
+| Test capture mode | setup and hold at SS, TT and FF, shift clock | setup slack +707.9 ps (SS), hold slack +15.5 ps (FF) | `make capture-timing`, release 1.2 run, 3bf88de |
+| Throughput | one 128-slot word per cycle | 1000 lane words per 1000 cycles at 0.8 ns | bench run `workload`, release 1.2 run, 3bf88de |
+| Lane window at the pins | valid 280 ps before and after the lane clock, SS and FF | narrowest 362.4 ps (SS), 374.5 ps (FF) | `make lane-window`, release 1.2 run, 3bf88de |
+| Skew within a lane | 50 ps, SS and FF | 13.4 ps (SS), 13.3 ps (FF) | `make lane-window`, release 1.2 run, 3bf88de |
+| Skew across lanes | 200 ps, SS and FF | 18.5 ps (SS), 17.0 ps (FF) | `make lane-window`, release 1.2 run, 3bf88de |
+| `core_clk` insertion delay at the registers | 350 ps | 295.4 ps (SS), 183.8 ps (FF), latest register | `make clock-report`, release 1.2 run, 3bf88de |
+| `core_clk` skew at the registers | 80 ps | 27.4 ps (SS), 17.2 ps (FF) | `make clock-report`, release 1.2 run, 3bf88de |
+| SLVT share | at most 35% of cells | 1.4% of 45,371; leakage 1.564 mW at TT against 1.561 mW at 1.125 GHz | `make vt-mix`; sign-off power, release 1.2 run, 3bf88de |
+| Outline, pins, keep-out, macros, grid | those of release 1.0 | the same; die 28,231 um², starting utilization 46.03% | sign-off goal, `make check-floorplan`, release 1.2 run, 3bf88de |
+| Static IR drop | 2% per rail, SRAM power scaled by 1.25 / 1.125 | 1.74% VDD, 1.53% VSS | sign-off, release 1.2 run, 3bf88de |
+| Power | recorded | 122.7 mW at TT on the workload run, 92.4 mW of it in the SRAMs; clock network 6.12 mW | sign-off, release 1.2 run, 3bf88de |
 | Latency, gearbox read to lane pins | at most 10 cycles | 7 cycles, fixed | `latency` assertion in every bench run |
-| Coverage | 90% of lines and branches | 100% of both, with four written exclusions | sign-off, run of 2ec74c7 |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 19 of 20 in control; the same control survivor | sign-off, run of 2ec74c7 |
-| Placed cells | 48,000 planned | 45,149 besides taps, fill and decaps (35,539 at synthesis) | `make vt-mix`, run of 2ec74c7 |
+| Coverage | 90% of lines and branches | 100% of both, with four written exclusions | sign-off, release 1.2 run, 3bf88de |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 19 of 20 in control; the same control survivor | sign-off, release 1.2 run, 3bf88de |
+| Spare cells | about 1% to 2% of the logic's cell area, clear of the keep-out, macro halos and lane strips | 74 groups, 962 spares and 74 tie cells, 106.8 um² (1.62%); every logic cell within 15.8 um of a group; 0.10 uW of leakage and 113 uW in all at TT | `make spare-report`, release 1.2 run, 3bf88de |
+| Revision field | `INFO` = 0x1007_0813, each bit movable on metal | read as 0x1007_0813, and as 0x1107_0813 and 0xef07_0813 with one and all eight nets moved | bench at 0.8 ns; `make revision-sim`, release 1.2 run, 3bf88de |
+| Placed cells | 48,000 planned | 45,371: 44,335 logic, 962 spares and 74 tie cells, besides taps, fill and decaps (35,622 at synthesis) | `make vt-mix`, `make spare-report`, release 1.2 run, 3bf88de |
 
-The worst setup path runs in the slot selector (`u_slot_select.r1_first[0]` to `r2_placed[13]`) and the worst hold path from `fec_data[168]` into its input register. The run record [Speed grade 1.25 GHz](runs/grade_1g25.rst) lists the five worst of each, how the grade was closed and what failed on the way.
+The worst setup path at SS runs in the sequencer at 1.125 GHz (`u_sequencer.repeat_count[5]` to `phase[7]`) and in the slot selector at 1.25 GHz (`u_slot_select.r1_first[2]` to `r2_placed[14]`). The worst hold paths at FF of both grades end on scan inputs (`SI`), from the lane registers or from `scan_in[5]`, which the functional mode times although `scan_en` is 0 there ([the release record](runs/release_1_2.rst) says why, and lists the five worst paths of each mode of both grades).
 
 ### Releases
 
+**Release 1.2 is the commit tagged `v1.2`, both grades, with spare cells and the revision field.** In a clean checkout of commit 3bf88de, whose design, constraints, flow and scripts the tagged commit keeps unchanged (the commits between them change only documents and run records), `make signoff GRADE=1g25 SIGNOFF_FLAGS=--release` passed with **SIGNOFF PASS lenana_txf_1g25**, 29 checks, and `make signoff SIGNOFF_FLAGS=--release` with **SIGNOFF PASS lenana_txf**, 29 checks, each with our own checks; `make handoff GRADE=1g25` and `make handoff` then gave each grade's views with every check passing, the spare-cell reports among them ([the release record](runs/release_1_2.rst), with the five worst setup and hold paths of each mode of both grades, and, as generated, the lane window reports ([1.125 GHz](runs/lane_window_1_2.rpt), [1.25 GHz](runs/lane_window_1g25_1_2.rpt)) and the spare-cell reports ([1.125 GHz](runs/spares_lenana_txf.rpt), [1.25 GHz](runs/spares_lenana_txf_1g25.rpt))). Each grade's final DEF there was byte for byte the one of its deciding run, and is the base for later metal-only changes: 1.125 GHz 6ae0692e..., 1.25 GHz 95384cd0... (full hashes above).
+
 **Release 1.1 is commit dedba6b (tag `v1.1`), both grades.** From a clean checkout of that commit, `make signoff GRADE=1g25 SIGNOFF_FLAGS=--release` passed with **SIGNOFF PASS lenana_txf_1g25**, 29 checks, and our own checks, on the layout from which the 1.25 GHz table was taken; `make signoff SIGNOFF_FLAGS=--release` passed with **SIGNOFF PASS lenana_txf**, 29 checks, on release 1.0's layout (final DEF sha256 ba0e17a5...) with every figure equal to release 1.0's; `make handoff GRADE=1g25` and `make handoff` gave each grade's views with every check passing; and CI passed on the same commit ([the release record](runs/release_1_1.rst), with the five worst setup and hold paths of each mode of both grades, and the 1.25 GHz per-lane window report [as generated](runs/lane_window_1g25_release.rpt)). The commits after it add only run records, the DRC draws and this statement.
 
-**Release 1.0 is commit 3c677fb (tag `v1.0`), the 1.125 GHz grade alone.** `make signoff SIGNOFF_FLAGS=--release` and then `make handoff` from a clean checkout of that commit passed: **SIGNOFF PASS**, 29 checks, our own checks and the hand-off views with their checks, on a layout identical to the one the 1.125 GHz table was taken from and with every figure equal ([the release record](runs/release_1_0.rst), and the per-lane window report [as generated](runs/lane_window_release.rpt)). Every later commit rebuilds that grade to the same final DEF (sha256 ba0e17a5...).
+**Release 1.0 is commit 3c677fb (tag `v1.0`), the 1.125 GHz grade alone.** `make signoff SIGNOFF_FLAGS=--release` and then `make handoff` from a clean checkout of that commit passed: **SIGNOFF PASS**, 29 checks, our own checks and the hand-off views with their checks, on a layout identical to the one the 1.125 GHz table was taken from and with every figure equal ([the release record](runs/release_1_0.rst), and the per-lane window report [as generated](runs/lane_window_release.rpt)). Every commit up to release 1.1 rebuilds that grade to the same final DEF (sha256 ba0e17a5...). Release 1.2 adds spare cells and the revision field, so its layouts are new.
 
 The whole sign-off run from a clean checkout of commit 6f9ae50 at the release bars (`make signoff SIGNOFF_FLAGS=--release`) ended in **SIGNOFF PASS**: 29 checks passed, both modes, SS, TT and FF, the outline goal and the recorded figures among them, and five do not apply to this block (see [the run's record](runs/closure_eco.rst)). Our own checks of the targets passed on the same build. One item stays on `signoff/pending`: a control mutant that no port shows survives the bench. Earlier runs are listed in [the run table](runs/runs.rst).
 
@@ -84,18 +92,19 @@ A first release run, of commit e4b7cfb, passed the same way on the same layout, 
 
 The RTL was frozen at commit db08d61, with the crossbar window set to 19, the value nearest the planned cell count; the count stays under the plan, as `runs/synthesis_size.rst` explains, and the design was neither padded nor cut. The outline was then fixed from that netlist at 150.228 by 187.920 um, and the locked limits hold it as a goal. Later RTL changes need a reason from a report, a review or a failing test.
 
-Closed, in each grade: every sign-off check that applies, in both modes at SS, TT and FF, at the release bars, on the layout rebuilt from a clean checkout, the outline goal and the recorded figures among them; the post-route ECO stage, which leaves 15 ps of hold at every register and 20 ps at every SRAM input at SS and FF on the extracted layout in both modes, as the specification derives (Budgets, hold margins), and reads the port budgets at FF as sign-off does; every clock transition at least a tenth under its limit; the lane window, skew and clock targets; the Vt mix; the floorplan targets; the scan shift simulation through all 16 chains of the final netlist; the four-state reset check on the RTL and on the final netlist; setup and hold of the test capture mode at SS, TT and FF; the hand-off views of `make handoff`, each with its own check, and the [integration notes](doc/integration.rst).
+Closed, in each grade: every sign-off check that applies, in both modes at SS, TT and FF, at the release bars, on the layout rebuilt from a clean checkout, the outline goal and the recorded figures among them; the post-route ECO stage, which leaves 15 ps of hold at every register and 20 ps at every SRAM input at SS and FF on the extracted layout in both modes, as the specification derives (Budgets, hold margins), and reads the port budgets at FF as sign-off does; every clock transition at least a tenth under its limit; the lane window, skew and clock targets; the Vt mix; the floorplan targets; the scan shift simulation through all 16 chains of the final netlist; the four-state reset check on the RTL and on the final netlist; setup and hold of the test capture mode at SS, TT and FF; the hand-off views of `make handoff`, each with its own check, and the [integration notes](doc/integration.rst); the spare cells, with their report and its checks, and the revision field, read in a simulation of the final netlist as it is and with its nets moved as a metal change would move them.
 
-The 1.25 GHz grade met its period with the flow's own repair, 1.4% SLVT and no RTL change, so nothing of the grade is open.
+The 1.25 GHz grade met its period with the flow's own repair, 1.4% SLVT and no RTL change, so nothing of the grade is open. Release 1.2's spare cells and revision field left every target of both grades met, so no item was added to `signoff/pending`.
 
 Open, on `signoff/pending`, in both grades: one control mutant survives the bench. It lets the table engine drop its busy flag as it returns to idle, before the configuration domain drops its request; no port shows this, since the AXI slave serves one transaction at a time, and the bench may not look inside the design. The bars are met.
 
 Not run in full, or resting on estimates:
 
-- The DRC deck of the sign-off command checks a drawn sample of 61 of the die's 304 windows in each run, and draws others with `--seed`. The draws favour windows with many cells. Every draw passed. By our own count from the windows' contents, the default draw and seeds 2 to 15 cover 209 of the 304 windows on release 1.0's layout, and the default draw and seeds 2 to 14 cover 212 on the 1.25 GHz layout. The count was still growing by a few windows a draw when we stopped. The windows never drawn hold 2.0% and 2.5% of the logic cells, and most lie inside SRAMs or the keep-out ([the release 1.1 record](runs/release_1_1.rst) lists them).
+- The DRC deck of the sign-off command checks a drawn sample of 61 of the die's 304 windows in each run, and draws others with `--seed`. The draws favour windows with many cells. Every draw passed. On release 1.2's layouts the default draw and further seeds run until three draws in a row add no window or 20 have run, and [the release 1.2 record](runs/release_1_2.rst) gives the count reached, the windows never drawn and the logic they hold.
 - The SRAMs' timing and power come from their typical-only views. Their SS and FF hold is not characterized, and the 20 ps margin at their inputs is our estimate.
-- The sign-off command reports one hold slack for all endpoints, so the SRAM input and register margins are the ECO stage's figures on the flow's extraction. Its pass at FF alone read the worst register 0.9 ps above sign-off's overall worst at 1.125 GHz (+18.2 against +17.3 ps) and 0.3 ps above it at 1.25 GHz (+17.1 against +16.8 ps).
+- The sign-off command reports one hold slack for all endpoints, so the SRAM input and register margins are the ECO stage's figures on the flow's extraction. In release 1.2 its pass at FF alone read the worst register 0.4 ps above sign-off's overall worst at 1.125 GHz (+18.2 against +17.8 ps) and 0.5 ps below it at 1.25 GHz (+15.4 against +15.9 ps).
 - Test capture (`test_mode` high, `scan_en` low) is timed by our own report (`make capture-timing`, on the shift constraints with `scan_en` low), not by the sign-off command, which signs off the functional and scan shift modes only.
+- No metal-only change has been routed on a release 1.2 layout. The revision read moves tie nets in a copy of the final netlist and simulates it, so it shows the logic of a metal revision but not its routing, and no spare cell has yet been wired into a fix.
 - The kit's SRAMs have no layout, so their cells in the GDS are empty, and the PLL keep-out is in the LEF abstract and the DEF but draws nothing in the GDS.
 
 This is a flat block, so flat timing across a hierarchy does not apply.
@@ -108,15 +117,15 @@ The tools the project needs are the sign-off command `signoff` (the project's si
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the function sign-off (lock, design, bench, mutants, coverage), the 1.25 GHz grade's lock, design description and bench at its period (`make ci-grade`), the flow through placement, equivalence of the placed netlist with the RTL, the scan shift simulation, the early sign-off on the placed DEF, the floorplan check, the four-state reset check, and the failure demonstrations of our own checks |
+| `make ci` | the test command: the function sign-off (lock, design, bench, mutants, coverage), the 1.25 GHz grade's lock, design description and bench at its period (`make ci-grade`), the flow through placement, equivalence of the placed netlist with the RTL, the scan shift simulation, the early sign-off on the placed DEF, the floorplan check, the four-state reset check, the revision read on the placed netlist (`make ci-revision`), and the failure demonstrations of our own checks |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow, one stage each, each leaving a database and a DEF under `build/LEVEL/`; `make eco` repairs the routed block on its extracted parasitics, in the functional mode, in scan shift and at FF alone with the budgets read as sign-off reads them, and fails if a hold margin, a limit or a router marker is left |
 | `make south-pins` | remakes the table of south-edge pins (`flow/south_pins.txt`) from a final DEF; the committed table was made from release 1.0's |
 | `make equiv`, `make scan-sim`, `make xcheck`, `make xcheck-netlist`, `make vt-mix`, `make lane-window`, `make clock-report`, `make capture-timing`, `make check-floorplan` | our own checks of the targets that the sign-off command does not measure |
 | `make test-check-floorplan`, `make test-xcheck`, `make test-vt-mix`, `make test-scan-sim`, `make test-clock-report`, `make test-scan-chains`, `make test-lef-readback`, `make test-handoff-sdc`, `make test-eco`, `make test-capture-timing`, `make test-worst-paths` | each of our own checks run on a bad input, on which it must fail: a floorplan that breaks each target, RTL whose write response has no reset, a layout with 40% SLVT, a netlist whose scan chain is cut at one flop, the placed block before its clock tree (clock report and capture timing), a chain list with two flops swapped, an abstract without the keep-out, a hand-off SDC with one budget changed, the ECO stage with a repair that does nothing (in each of its passes) or that leaves no setup path timed, and a small hand-written sign-off output whose timing reports are broken or disagree with its figures; the lane window report failed on the first routed block (`runs/routed_block_first.rst`) |
 | `make revision-sim`, `make test-revision-sim` | the revision field after a metal-only change, on the final netlist: `INFO` read over AXI with the netlist as it is, with the net of the next metal revision's bit moved to its opposite tie cell (`revision_alt_<i>`), and with all eight bits moved, each of which must read as the Lenana-TXF specification (Revision field) predicts. `REVISION_NETLIST` picks another netlist, and `REVISION_FLAGS=--add-opposite` adds the opposite cells to the synthesized netlist, which has none. The test target must see the check fail on a tie cell cut off its net, two tie nets swapped, a tie net folded into a constant, a read that is never accepted, a netlist that does not build and one that does not exist. `make signoff` runs the check on the final netlist, and `make ci` runs both targets on the placed netlist (`make ci-revision`), which already holds the opposite cells. |
-| `make spare-report`, `make test-spare-report` | the spare-cell report of the final layout (`build/<level>/final/spares.rpt`, also in `make handoff` as `<level>_spares.rpt`): every spare and tie cell with its master, place and group, the revision field's tie cells with their opposite cells, the spares' count, area, share of the logic area, power and reach, with checks that every spare input is on its group's tie cell, every output is open, every spare is kept from repair and fixed, none lies in the PLL keep-out, a macro's halo or a lane strip, and the share stays within 1% to 2%. `make signoff` runs it. The test target must see it fail on the placed block after a hook (tests/cases/spares_bad) has broken each of these. |
-| `make handoff` | the hand-off views in `build/LEVEL/handoff/`, named after the level: GDS, the LEF abstract with the PLL keep-out and its read-back, Liberty, SPEF and plain SDC of both modes at SS and FF (each SDC timed against the working constraints), the final netlist with its traced scan chains, and the lane window report |
-| `make picture`, `make picture-layout` | the layout pictures in `runs/`, routed and without wires |
+| `make spare-report`, `make test-spare-report` | the spare-cell report of the final layout (`build/<level>/final/spares.rpt`, also in `make handoff` as `<level>_spares.rpt`): every spare and tie cell with its master, place and group, the revision field's tie cells with their opposite cells, the spares' count, area, share of the logic area, power and reach, with checks that every spare data input is on its group's tie cell and every spare flop is clocked by `core_clk`, no spare is in a scan chain, every output is open, every spare is kept from repair and fixed, none lies in the PLL keep-out, a macro's halo or a lane strip, and the share stays within 1% to 2%. `make signoff` runs it. The test target must see it fail on the placed block after a hook (tests/cases/spares_bad) has broken each of these. |
+| `make handoff` | the hand-off views in `build/LEVEL/handoff/`, named after the level: GDS, the LEF abstract with the PLL keep-out and its read-back, Liberty, SPEF and plain SDC of both modes at SS and FF (each SDC timed against the working constraints), the final netlist with its traced scan chains, the lane window report and the spare-cell report |
+| `make picture`, `make picture-layout`, `make picture-spares` | the layout pictures in `runs/`, routed, without wires, and the spare groups over the logic |
 | `make signoff` | every stage from a clean checkout to the GDS, then the whole sign-off run and our own checks |
 | `make worst-paths` | the five worst setup and hold paths of each mode at its worst corner, read from the whole sign-off run's own timing reports into `build/LEVEL/signoff/worst_paths.rpt`, as `make signoff` does after its sign-off run, with every corner's worst slack compared to the run's figures. It builds nothing and fails when there is no run. |
 
