@@ -1,7 +1,7 @@
 Release 1.2: spare cells and a metal-programmable revision
 ===========================================================
 
-Release 1.2 is the commit tagged ``v1.2``. It gives both grades spare cells and a revision field that a metal-only change can move, so that its base layers can serve later fixes in metal alone. It adds no other function and moves no budget or target. Releases 1.0 and 1.1 stay as released at their tags, with their records.
+Release 1.2 is commit 20db2f1, tagged ``v1.2``. It gives both grades spare cells and a revision field that a metal-only change can move, so that its base layers can serve later fixes in metal alone. It adds no other function and moves no budget or target. Releases 1.0 and 1.1 stay as released at their tags, with their records.
 
 What changed
 ------------
@@ -198,6 +198,11 @@ Hand-off
 --------
 
 ``make handoff`` and ``make handoff GRADE=1g25`` in the same checkout wrote each grade's GDS, LEF abstract and its read-back, Liberty at SS and FF, SPEF, plain SDC of both modes at SS and FF with their check against the working constraints, the final netlist, the traced scan chains, the lane window report and the spare-cell report, and every check passed. The lane window reports are committed as generated (``runs/lane_window_1_2.rpt``, ``runs/lane_window_1g25_1_2.rpt``), and so are the spare-cell reports (``runs/spares_lenana_txf.rpt``, ``runs/spares_lenana_txf_1g25.rpt``), from which a metal-only change picks its cells. The plain SDC of the shift mode at SS takes its ``core_clk`` reference from a spare flop (``spare_g001_dffhqn_13``), the register nearest the mean clock arrival, which is as valid as any other register's.
+
+CI
+--
+
+``.ci/run`` in a clean clone of the tagged commit 20db2f1, with an empty HOME and ``env -i``, ended in ``ci passed`` after 29 minutes: the function sign-off (lock, design, bench, mutants, coverage), the 1.25 GHz grade's lock, design description and bench, the flow through placement, the equivalence of the placed netlist with the RTL, the scan shift simulation, the early sign-off, the floorplan check, the four-state reset check, the revision read on the placed netlist with its failure test, and the failure tests of our other checks, the spare report's among them.
 
 Scan-in paths in the functional mode
 ------------------------------------
