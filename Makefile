@@ -164,7 +164,7 @@ ci:
 	@failed=; \
 	for step in ci-function ci-grade place equiv scan-sim test-scan-sim ci-early check-floorplan test-check-floorplan \
 		xcheck test-xcheck test-vt-mix test-clock-report test-capture-timing test-scan-chains test-lef-readback \
-		test-worst-paths test-spare-report ci-revision; do \
+		test-worst-paths test-spare-report test-drc-windows ci-revision; do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -333,5 +333,33 @@ signoff:
 	echo "signoff passed"
 
 .PHONY: lane-window handoff picture picture-layout picture-spares signoff-run signoff
+
+# DRC draws
+# The sign-off DRC deck checks a sample of the die's windows in each run; --seed draws
+# another. Each draw is a run of its own with its own out folder. drc-windows tallies
+# which windows the whole run's draw and the seeds' draws covered (our own count).
+DRC_SEED ?= 2
+DRC_SEEDS ?= 2
+DRC_DRAWS_DIR := $(BUILD)/signoff/drc_draws
+DRC_WINDOWS_REPORT := $(BUILD)/drc_windows.rpt
+
+drc-draw: $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) --only drc --seed $(DRC_SEED) --out $(DRC_DRAWS_DIR)/seed$(DRC_SEED)
+
+drc-windows: $(FINAL_DEF)
+	python3 scripts/drc_windows.py --def $(FINAL_DEF) --draw default=$(SIGNOFF_OUT) \
+		$(foreach seed,$(DRC_SEEDS),--draw seed$(seed)=$(DRC_DRAWS_DIR)/seed$(seed)) \
+		--source "make drc-windows (scripts/drc_windows.py)" --output $(DRC_WINDOWS_REPORT)
+
+# the tally refuses a draw whose drc check did not pass and a draw without window clips
+test-drc-windows: $(PLACE_DEF)
+	! python3 scripts/drc_windows.py --def $(PLACE_DEF) --draw failed=tests/cases/drc_draw_failed \
+		--output $(BUILD)/drc_windows_failed.rpt > $(BUILD)/drc_windows_failed.log
+	grep -q '^FAIL drc windows: .*drc is FAIL$$' $(BUILD)/drc_windows_failed.log
+	! python3 scripts/drc_windows.py --def $(PLACE_DEF) --draw empty=tests/cases/drc_draw_empty \
+		--output $(BUILD)/drc_windows_empty.rpt > $(BUILD)/drc_windows_empty.log
+	grep -q '^FAIL drc windows: .*holds no window clips$$' $(BUILD)/drc_windows_empty.log
+
+.PHONY: drc-draw drc-windows test-drc-windows
 
 FORCE:
