@@ -4,15 +4,16 @@
 Each draw is the out folder of one sign-off run whose drc check passed (the whole
 run's folder, or one of `--only drc --seed N`). Its drc folder holds the window clips
 that the deck ran on (windowN.gds). Each clip is placed on the die's grid of windows
-(ceil(width / 10 um) by ceil(height / 10 um), each window a grid pitch wide) by the
-centre of the largest clipped layer, that is, the largest layer extent that is no
-more than one and a half pitches on each side (straps and the die boundary run
-across the whole die and are left out). A clip with no such layer fails the tally.
+(ceil(width / 10 um) by ceil(height / 10 um), each window a grid pitch wide): a clip
+reaches about 0.6 um past its window, and it goes to the window whose clip box holds
+whole the most of its via layers' extents (more vias decide a tie). Wires and cells
+are left out, since a clip keeps them whole where they cross its edge. A clip with no
+via layer inside any window's box, or that fits two windows alike, fails the tally.
 
 The report gives, for each draw in the order given, the windows it drew, how many
 were new and the union so far; then the map of windows never drawn and the logic
 cells they hold, counted from the final DEF by each cell's origin (taps, fill,
-decaps, spare and revision cells and macros are not logic).
+decaps, the spare cells with their tie cells, and macros are not logic).
 
 This is our own count of the draws' coverage, not a figure of the sign-off command.
 """
@@ -25,8 +26,14 @@ import sys
 from pathlib import Path
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-NOT_LOGIC = re.compile(r"^(spare_g|revision_alt_)")
+NOT_LOGIC = re.compile(r"^spare_g")
 WINDOW = 10.0
+# A clip reaches about 0.6 um past its window; a layer is held whole within 0.15 um more.
+MARGIN = 0.75
+# ASAP7 via layers V1 to V8, as the platform's KLayout technology maps them (21/0 to 85/0).
+# A clip keeps the vias that meet its window, which stay inside its box, while wires and
+# cells may reach far past it.
+VIA_LAYERS = {21, 25, 35, 45, 55, 65, 75, 85}
 
 
 def fail(text):
@@ -76,28 +83,41 @@ def verdict_passed(folder):
         fail(f"{report}: drc is {status or 'without a status'}")
 
 
-def window_of(path, die, pitch, layout_module):
+def window_of(path, die, pitch, grid, layout_module):
+    """The grid window whose clip box holds the most via layers of the clip whole."""
     layout = layout_module.Layout()
     layout.read(str(path))
     tops = layout.top_cells()
     if len(tops) != 1:
         fail(f"{path} has {len(tops)} top cells")
     top = tops[0]
-    best = None
+    boxes = []
     for index in layout.layer_indexes():
+        if layout.get_info(index).layer not in VIA_LAYERS:
+            continue
         region = layout_module.Region(top.begin_shapes_rec(index))
         if region.is_empty():
             continue
         box = region.bbox().to_dtype(layout.dbu)
-        if box.width() > 1.5 * pitch[0] or box.height() > 1.5 * pitch[1]:
+        if box.width() > 2 * pitch[0] or box.height() > 2 * pitch[1]:
             continue
-        if best is None or box.area() > best.area():
-            best = box
-    if best is None:
-        fail(f"{path} has no clipped layer")
-    cx, cy = best.center().x - die[0], best.center().y - die[1]
-    col, row = int(cx // pitch[0]), int(cy // pitch[1])
-    return col, row
+        boxes.append((box.left - die[0], box.bottom - die[1], box.right - die[0], box.top - die[1], region.count()))
+    if not boxes:
+        fail(f"{path} has no via layer")
+    scores = []
+    for col in range(grid[0]):
+        for row in range(grid[1]):
+            x1, y1 = col * pitch[0] - MARGIN, row * pitch[1] - MARGIN
+            x2, y2 = (col + 1) * pitch[0] + MARGIN, (row + 1) * pitch[1] + MARGIN
+            inside = [b for b in boxes if b[0] >= x1 and b[1] >= y1 and b[2] <= x2 and b[3] <= y2]
+            if inside:
+                scores.append((len(inside), sum(b[4] for b in inside), (col, row)))
+    if not scores:
+        fail(f"{path}: no window's clip box holds a layer of the clip")
+    scores.sort(reverse=True)
+    if len(scores) > 1 and scores[0][:2] == scores[1][:2]:
+        fail(f"{path} fits windows {scores[0][2]} and {scores[1][2]} alike")
+    return scores[0][2]
 
 
 def main():
@@ -136,7 +156,7 @@ def main():
         clips = sorted((folder / "drc").glob("window*.gds"), key=lambda p: int(re.sub(r"\D", "", p.stem) or -1))
         if not clips:
             fail(f"{folder}/drc holds no window clips")
-        drawn = {window_of(clip, die, pitch, layout_module) for clip in clips}
+        drawn = {window_of(clip, die, pitch, (cols, rows), layout_module) for clip in clips}
         if len(drawn) != len(clips):
             fail(f"{folder}: {len(clips)} clips fall on {len(drawn)} windows")
         new = drawn - union
