@@ -24,6 +24,8 @@ BUILD_DIR := $(CURDIR)/$(BUILD)
 export CORE_PERIOD_PS LEVEL BUILD_DIR
 
 FLOW_HOME ?= /opt/orfs/flow
+# The report scripts find the platform through the environment, which CI may have cleared.
+export FLOW_HOME
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
