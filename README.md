@@ -124,6 +124,7 @@ The tools the project needs are the sign-off command `signoff` (the project's si
 | `make test-check-floorplan`, `make test-xcheck`, `make test-vt-mix`, `make test-scan-sim`, `make test-clock-report`, `make test-scan-chains`, `make test-lef-readback`, `make test-handoff-sdc`, `make test-eco`, `make test-capture-timing`, `make test-worst-paths` | each of our own checks run on a bad input, on which it must fail: a floorplan that breaks each target, RTL whose write response has no reset, a layout with 40% SLVT, a netlist whose scan chain is cut at one flop, the placed block before its clock tree (clock report and capture timing), a chain list with two flops swapped, an abstract without the keep-out, a hand-off SDC with one budget changed, the ECO stage with a repair that does nothing (in each of its passes) or that leaves no setup path timed, and a small hand-written sign-off output whose timing reports are broken or disagree with its figures; the lane window report failed on the first routed block (`runs/routed_block_first.rst`) |
 | `make revision-sim`, `make test-revision-sim` | the revision field after a metal-only change, on the final netlist: `INFO` read over AXI with the netlist as it is, with the net of the next metal revision's bit moved to its opposite tie cell (`revision_alt_<i>`), and with all eight bits moved, each of which must read as the Lenana-TXF specification (Revision field) predicts. `REVISION_NETLIST` picks another netlist, and `REVISION_FLAGS=--add-opposite` adds the opposite cells to the synthesized netlist, which has none. The test target must see the check fail on a tie cell cut off its net, two tie nets swapped, a tie net folded into a constant, a read that is never accepted, a netlist that does not build and one that does not exist. `make signoff` runs the check on the final netlist, and `make ci` runs both targets on the placed netlist (`make ci-revision`), which already holds the opposite cells. |
 | `make spare-report`, `make test-spare-report` | the spare-cell report of the final layout (`build/<level>/final/spares.rpt`, also in `make handoff` as `<level>_spares.rpt`): every spare and tie cell with its master, place and group, the revision field's tie cells with their opposite cells, the spares' count, area, share of the logic area, power and reach, with checks that every spare data input is on its group's tie cell and every spare flop is clocked by `core_clk`, no spare is in a scan chain, every output is open, every spare is kept from repair and fixed, none lies in the PLL keep-out, a macro's halo or a lane strip, and the share stays within 1% to 2%. `make signoff` runs it. The test target must see it fail on the placed block after a hook (tests/cases/spares_bad) has broken each of these. |
+| `make drc-draw DRC_SEED=N`, `make drc-windows DRC_SEEDS="2 3 ..."`, `make test-drc-windows` | one more draw of the sign-off command's DRC deck (`signoff run signoff/LEVEL.toml --only drc --seed N`, out folder `build/LEVEL/signoff/drc_draws/seedN/`), and our own tally of the windows that the whole sign-off run's draw and the seeds' draws covered, per draw and in all, with the map of windows never drawn and the logic cells they hold (`build/LEVEL/drc_windows.rpt`); the test shows the tally refusing a draw whose drc check did not pass and one without window clips |
 | `make handoff` | the hand-off views in `build/LEVEL/handoff/`, named after the level: GDS, the LEF abstract with the PLL keep-out and its read-back, Liberty, SPEF and plain SDC of both modes at SS and FF (each SDC timed against the working constraints), the final netlist with its traced scan chains, the lane window report and the spare-cell report |
 | `make picture`, `make picture-layout`, `make picture-spares` | the layout pictures in `runs/`, routed, without wires, and the spare groups over the logic |
 | `make signoff` | every stage from a clean checkout to the GDS, then the whole sign-off run and our own checks |
