@@ -96,4 +96,4 @@ The plan was reviewed against the statement of work before design work began, by
      - The DRC deck of each sign-off run checks a drawn sample of 61 of the 304 windows, and the draws of release 1.1 had not stopped adding windows when they ended.
      - minor
      - On each new layout, further draws run until three in a row add no window or 20 have run, and the windows never drawn are listed with the logic they hold.
-     - release 1.2 record (DRC draws)
+     - release 1.2 record (DRC draws): default and seeds 2 to 20 on each grade's layout, all passed, 229 and 230 of 304 windows drawn, the limit of 20 reached while still adding windows; ``make drc-draw``, ``make drc-windows`` and the reports they wrote

@@ -739,7 +739,7 @@ The SRAMs have typical Liberty only. Their delays carry a 10% derate each way at
 
 The kit has no layout for its SRAMs, so the four SRAM masters are empty cells in the block's GDS. The merge of the release 1.2 run, commit 3bf88de, reported "212 cells from the kit, 4 left empty" at 1.125 GHz. The keep-out is not drawn in the GDS either, and it appears only in the LEF abstract.
 
-The sign-off DRC deck checks a sample of the die's windows that it draws in each run, 61 of the 304, with a preference for windows with many cells. Further draws with ``--seed`` passed too. The run record "Release 1.2" gives how many windows the draws on each grade's layout covered and what the windows never drawn hold. ASAP7 has no antenna rules, so no antenna check was run.
+The sign-off DRC deck checks a sample of the die's windows that it draws in each run, 61 of the 304, with a preference for windows with many cells. On each grade's release 1.2 layout the default draw and 19 further draws with ``--seed`` (seeds 2 to 20) passed, and by our own count covered 229 (1.125 GHz) and 230 (1.25 GHz) of the 304 windows. The draws stopped at the limit of 20 while still adding windows, so 75 and 74 windows, holding 1.4% and 1.0% of the logic cells and lying mostly over the SRAMs or in the PLL keep-out, have never been through the deck (run record "Release 1.2", DRC draws). ASAP7 has no antenna rules, so no antenna check was run.
 
 The drop is static, at the average power of the workload run. Peak current and current density were not judged.
 

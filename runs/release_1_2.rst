@@ -204,6 +204,44 @@ CI
 
 ``.ci/run`` in a clean clone of the tagged commit 20db2f1, with an empty HOME and ``env -i``, ended in ``ci passed`` after 29 minutes: the function sign-off (lock, design, bench, mutants, coverage), the 1.25 GHz grade's lock, design description and bench, the flow through placement, the equivalence of the placed netlist with the RTL, the scan shift simulation, the early sign-off, the floorplan check, the four-state reset check, the revision read on the placed netlist with its failure test, and the failure tests of our other checks, the spare report's among them.
 
+That CI run had FLOW_HOME set in its environment. A later CI run, on commit 5cfa335 with FLOW_HOME cleared as well, failed two failure tests, those of the clock report and the capture timing, and only because their scripts read the platform's place from FLOW_HOME (``can't read "::env(FLOW_HOME)"``), not on their bad inputs. Since commit 9438b02 the Makefile exports its default, and ``.ci/run`` in a clean clone of that commit, with ``env -i``, an empty HOME and no FLOW_HOME, passed in 29 minutes (``ci passed``).
+
+Release runs repeated on another machine
+----------------------------------------
+
+After the machine was replaced, both release runs were repeated from an empty build folder in a checkout of commit 9438b02, whose design, constraints, flow and scripts are those of 3bf88de (the commits between add the DRC draw targets, the FLOW_HOME export and records): ``make signoff SIGNOFF_FLAGS=--release`` and ``make signoff GRADE=1g25 SIGNOFF_FLAGS=--release``, side by side at four threads each, 33 minutes each::
+
+    SIGNOFF PASS lenana_txf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lenana_txf_1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Our own checks passed on both (``signoff passed``), and each final DEF has the sha256 given above, so the rebuild is bit for bit the release. The DRC draws below ran on these two builds.
+
+DRC draws
+---------
+
+The sign-off DRC deck runs on a drawn sample of 61 of the die's 304 windows in each run, and ``--seed N`` draws another sample. The draws favour windows with many cells. On each grade's release 1.2 layout the whole sign-off run gave the default draw, and ``make drc-draw DRC_SEED=N`` (``signoff run signoff/LEVEL.toml --only drc --seed N``, each in its own out folder) ran seeds 2 to 20, two draws side by side, about 7 minutes each. Every draw passed with 0 judged markers. ``make drc-windows DRC_SEEDS="2 3 ... 20"`` then placed each window clip on the 16 by 19 grid by its via layers, which a clip keeps inside its box, and counted the windows drawn and the logic cells of those never drawn, from the final DEF (all cells but taps, fill, decaps, spares with their tie cells, and macros). This count is our own, not a figure of the sign-off command. The reports are committed as generated: ``runs/drc_windows_lenana_txf.rpt`` and ``runs/drc_windows_lenana_txf_1g25.rpt``, with each draw's new windows, the map and the list of windows never drawn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Draws
+     - Windows drawn at least once
+     - New windows in the last three draws
+     - Never drawn
+   * - 1.125 GHz (sha256 6ae0692e...)
+     - default and seeds 2 to 20
+     - 229 of 304
+     - 3, 1, 3
+     - 75 windows holding 621 of the 45,124 logic cells (1.4%); 54 of them hold no logic cell, and none holds more than 68
+   * - 1.25 GHz (sha256 95384cd0...)
+     - default and seeds 2 to 20
+     - 230 of 304
+     - 3, 1, 3
+     - 74 windows holding 452 of the 44,335 logic cells (1.0%); 53 of them hold no logic cell, and none holds more than 53
+
+The draws stopped at the limit of 20, not because three draws in a row added no window: seed 17 added none in both grades, and seeds 18 to 20 added 3, 1 and 3. So not every window has been through the deck, and the count had not settled. Placed against the macros' places in the final DEF and their sizes in the kit's LEF, the windows never drawn are at 1.125 GHz (at 1.25 GHz): 42 (41) at least half over an SRAM, 11 (10) at least half in the PLL keep-out, 12 (11) in the die's edge rows and columns, 2 (3) partly over an SRAM or the keep-out, and 8 (9) elsewhere, which hold 68 (35) logic cells. Windows over an SRAM or the keep-out hold few shapes, which is why the draws pass them by. The maps are in the reports.
+
 Scan-in paths in the functional mode
 ------------------------------------
 
