@@ -204,7 +204,7 @@ CI
 
 ``.ci/run`` in a clean clone of the tagged commit 20db2f1, with an empty HOME and ``env -i``, ended in ``ci passed`` after 29 minutes: the function sign-off (lock, design, bench, mutants, coverage), the 1.25 GHz grade's lock, design description and bench, the flow through placement, the equivalence of the placed netlist with the RTL, the scan shift simulation, the early sign-off, the floorplan check, the four-state reset check, the revision read on the placed netlist with its failure test, and the failure tests of our other checks, the spare report's among them.
 
-That CI run had FLOW_HOME set in its environment. A later CI run, on commit 5cfa335 with FLOW_HOME cleared as well, failed two failure tests, those of the clock report and the capture timing, and only because their scripts read the platform's place from FLOW_HOME (``can't read "::env(FLOW_HOME)"``), not on their bad inputs. Since commit 9438b02 the Makefile exports its default, and ``.ci/run`` in a clean clone of that commit, with ``env -i``, an empty HOME and no FLOW_HOME, passed in 29 minutes (``ci passed``).
+That CI run had FLOW_HOME set in its environment. A later CI run, on commit 5cfa335 with FLOW_HOME cleared as well, failed two failure tests, those of the clock report and the capture timing, and only because their scripts read the platform's place from FLOW_HOME (``can't read "::env(FLOW_HOME)"``), not on their bad inputs. Since commit 9438b02 the Makefile exports its default, and ``.ci/run`` in a clean clone of that commit, with ``env -i``, an empty HOME and no FLOW_HOME, passed in 29 minutes (``ci passed``). On the replaced machine, the same passed on commit 64399d5, which adds the DRC draws' records, in 10 minutes, the lock check among its steps.
 
 Release runs repeated on another machine
 ----------------------------------------

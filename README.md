@@ -78,7 +78,7 @@ The worst setup path at SS runs in the sequencer at 1.125 GHz (`u_sequencer.repe
 
 ### Releases
 
-**Release 1.2 is commit 20db2f1 (tag `v1.2`), both grades, with spare cells and the revision field.** In a clean checkout of commit 3bf88de, whose design, constraints, flow and scripts the tagged commit keeps unchanged (the commits between them change only documents and run records), `make signoff GRADE=1g25 SIGNOFF_FLAGS=--release` passed with **SIGNOFF PASS lenana_txf_1g25**, 29 checks, and `make signoff SIGNOFF_FLAGS=--release` with **SIGNOFF PASS lenana_txf**, 29 checks, each with our own checks; `make handoff GRADE=1g25` and `make handoff` then gave each grade's views with every check passing, the spare-cell reports among them ([the release record](runs/release_1_2.rst), with the five worst setup and hold paths of each mode of both grades, and, as generated, the lane window reports ([1.125 GHz](runs/lane_window_1_2.rpt), [1.25 GHz](runs/lane_window_1g25_1_2.rpt)) and the spare-cell reports ([1.125 GHz](runs/spares_lenana_txf.rpt), [1.25 GHz](runs/spares_lenana_txf_1g25.rpt))). Each grade's final DEF there was byte for byte the one of its deciding run, and is the base for later metal-only changes: 1.125 GHz 6ae0692e..., 1.25 GHz 95384cd0... (full hashes above). CI (`.ci/run` in a clean clone with an empty HOME) passed on the tagged commit, 20db2f1, in 29 minutes. A later CI run with FLOW_HOME cleared from the environment failed the clock report's and the capture timing's failure tests for that reason alone; since commit 9438b02 the Makefile exports its default, and CI passed so. Both release runs, repeated from an empty build on a replaced machine, passed again with the same final DEFs.
+**Release 1.2 is commit 20db2f1 (tag `v1.2`), both grades, with spare cells and the revision field.** In a clean checkout of commit 3bf88de, whose design, constraints, flow and scripts the tagged commit keeps unchanged (the commits between them change only documents and run records), `make signoff GRADE=1g25 SIGNOFF_FLAGS=--release` passed with **SIGNOFF PASS lenana_txf_1g25**, 29 checks, and `make signoff SIGNOFF_FLAGS=--release` with **SIGNOFF PASS lenana_txf**, 29 checks, each with our own checks; `make handoff GRADE=1g25` and `make handoff` then gave each grade's views with every check passing, the spare-cell reports among them ([the release record](runs/release_1_2.rst), with the five worst setup and hold paths of each mode of both grades, and, as generated, the lane window reports ([1.125 GHz](runs/lane_window_1_2.rpt), [1.25 GHz](runs/lane_window_1g25_1_2.rpt)) and the spare-cell reports ([1.125 GHz](runs/spares_lenana_txf.rpt), [1.25 GHz](runs/spares_lenana_txf_1g25.rpt))). Each grade's final DEF there was byte for byte the one of its deciding run, and is the base for later metal-only changes: 1.125 GHz 6ae0692e..., 1.25 GHz 95384cd0... (full hashes above). CI (`.ci/run` in a clean clone with an empty HOME) passed on the tagged commit, 20db2f1, in 29 minutes. A later CI run with FLOW_HOME cleared from the environment failed the clock report's and the capture timing's failure tests for that reason alone; since commit 9438b02 the Makefile exports its default, and CI passed so, last on commit 64399d5. Both release runs, repeated from an empty build on a replaced machine, passed again with the same final DEFs.
 
 **Release 1.1 is commit dedba6b (tag `v1.1`), both grades.** From a clean checkout of that commit, `make signoff GRADE=1g25 SIGNOFF_FLAGS=--release` passed with **SIGNOFF PASS lenana_txf_1g25**, 29 checks, and our own checks, on the layout from which the 1.25 GHz table was taken; `make signoff SIGNOFF_FLAGS=--release` passed with **SIGNOFF PASS lenana_txf**, 29 checks, on release 1.0's layout (final DEF sha256 ba0e17a5...) with every figure equal to release 1.0's; `make handoff GRADE=1g25` and `make handoff` gave each grade's views with every check passing; and CI passed on the same commit ([the release record](runs/release_1_1.rst), with the five worst setup and hold paths of each mode of both grades, and the 1.25 GHz per-lane window report [as generated](runs/lane_window_1g25_release.rpt)). The commits after it add only run records, the DRC draws and this statement.
 
