@@ -208,6 +208,15 @@ The framer is idle after reset. It leaves idle when ``ENABLE`` is 1, no table ac
 
 Latency is fixed: a word leaves on the lane pins exactly seven ``core_clk`` cycles after it is issued. ``STATUS.RUNNING`` is 1 from leaving idle until the last issued word has left.
 
+Underrun flag
+-------------
+
+``STATUS.UNDERRUN`` tells software that the FEC encoder fell behind. It is set at the end of every ``core_clk`` cycle in which the framer is running and not draining, its next word is a data word, and the gearbox does not yet hold that word's rows, so the word is held and ``lane_valid`` is low (see Rate schedule). Idle, draining, the start-up computation before the first word and framing or training words never set it. Once set, it stays 1 until software clears it or the core domain is reset.
+
+A write to ``CTRL`` with ``WSTRB[0]`` set and ``WDATA[1]`` = 1 (``CLEAR_UNDERRUN``) clears the flag. The write changes ``ENABLE`` as usual, and a write that leaves byte 0 out of ``WSTRB`` clears nothing. The clear takes effect at the ``cfg_clk`` edge at which ``ENABLE`` takes its new value. An underrun in the ``core_clk`` cycle that ends at that edge wins over the clear, so the flag reads 1 afterwards and no underrun after the clear is lost. Underruns in earlier cycles, the ``core_clk`` cycle just before included, are cleared.
+
+A ``STATUS`` read samples the flag at the ``cfg_clk`` edge after its read address handshake, the edge before ``RVALID`` rises. It shows every underrun whose cycle ended at an earlier ``core_clk`` edge, so an underrun shows in a read that samples one or two ``core_clk`` cycles after the underrun cycle ends, whichever ``cfg_clk`` edge comes first. A core reset clears the flag, from the edge at which the core domain's logic is reset (see Resets). A configuration reset leaves it as it is, like the gearbox's rows.
+
 Registers
 ---------
 
@@ -241,12 +250,12 @@ Configuration registers:
      - ``CTRL``
      - RW
      - 0x0000_0000
-     - bit 0 ``ENABLE``; other bits read 0
+     - bit 0 ``ENABLE``, bit 1 ``CLEAR_UNDERRUN`` (write 1 to clear ``STATUS.UNDERRUN``, reads 0); other bits read 0
    * - 0x004
      - ``STATUS``
      - RO
      - 0x0000_0000
-     - bit 0 ``RUNNING``, bit 1 ``DRAINING`` (``ENABLE`` is 0 and words are still in flight), bit 2 ``CORE_RESET`` (core domain in reset)
+     - bit 0 ``RUNNING``, bit 1 ``DRAINING`` (``ENABLE`` is 0 and words are still in flight), bit 2 ``CORE_RESET`` (core domain in reset), bit 3 ``UNDERRUN`` (sticky, see Underrun flag)
    * - 0x008
      - ``PILOT_PITCH``
      - RW
@@ -261,9 +270,9 @@ Configuration registers:
      - ``INFO``
      - RO
      - see fields
-     - bits 7:0 ``XBAR_WINDOW`` (19), bits 15:8 densest pitch (8), bits 23:16 latency in cycles (7), bits 31:24 ``REVISION``: bits 31:28 base-layer set (1), bits 27:24 metal revision in Gray code (0); this base reads 0x1007_0813
+     - bits 7:0 ``XBAR_WINDOW`` (19), bits 15:8 densest pitch (8), bits 23:16 latency in cycles (7), bits 31:24 ``REVISION``: bits 31:28 base-layer set (1), bits 27:24 metal revision in Gray code (1); release 1.3 reads 0x1107_0813
 
-Register writes take only the byte lanes that ``WSTRB`` selects, and bits outside the fields are ignored and read 0. A write to ``STATUS`` or ``INFO`` ends with SLVERR and no effect. ``REVISION`` names the layout, not the behaviour: releases 1.0 and 1.1 read 0 there, and the Lenana-TXF specification (Revision field) says how a metal-only change moves it. A write to ``PILOT_PITCH`` or ``PILOT_LAST_ROW`` while ``ENABLE`` is 1 or ``STATUS.RUNNING`` is 1 ends with SLVERR and no effect. The pitch check applies to the value after the byte lanes are merged. ``CTRL`` can be written at any time.
+Register writes take only the byte lanes that ``WSTRB`` selects, and bits outside the fields are ignored and read 0. A write to ``STATUS`` or ``INFO`` ends with SLVERR and no effect. ``REVISION`` names the layout, not the behaviour: releases 1.0 and 1.1 read 0 there, release 1.2 reads 0x10 and release 1.3 reads 0x11, and the Lenana-TXF specification (Revision field) says how a metal-only change moves it. A write to ``PILOT_PITCH`` or ``PILOT_LAST_ROW`` while ``ENABLE`` is 1 or ``STATUS.RUNNING`` is 1 ends with SLVERR and no effect. The pitch check applies to the value after the byte lanes are merged. ``CTRL`` can be written at any time.
 
 Table accesses
 --------------

@@ -143,7 +143,7 @@ The sequencer registers ``cfg_enable`` in the core domain first, so offers stop 
 
 The gearbox counts the rows it holds (``gbx_rows_held``), and ``txf_fec_in`` raises ``fec_ready`` for the next cycle while the held rows plus the row in the input register are at most 62. After reset the row pointer stands on a notional row 63, and the first read of row 0 steps past it without a word, which loads row 0 into A through the normal path. Low slots can have fewer pilots below them than W − 1 at the densest legal pitch, so each slot's window in the crossbar is sized by ceil(s / floor pitch), which keeps the crossbar near 12,000 cells.
 
-Configuration, between ``txf_csr`` and ``txf_sequencer``: ``cfg_enable``, ``cfg_pitch[7:0]`` and ``cfg_last_row[7:0]`` are ``cfg_clk`` registers read in the core domain; ``tbl_busy`` is a core register that is high while a table access is in progress; ``running`` and ``draining`` are core registers read by the configuration domain.
+Configuration, between ``txf_csr`` and ``txf_sequencer``: ``cfg_enable``, ``cfg_pitch[7:0]`` and ``cfg_last_row[7:0]`` are ``cfg_clk`` registers read in the core domain; ``tbl_busy`` is a core register that is high while a table access is in progress; ``running`` and ``draining`` are core registers read by the configuration domain. ``txf_csr`` also reads the sequencer's ``tok_valid`` and ``tok_insert`` and the gearbox's ``gbx_ready`` for the underrun flag, all core registers.
 
 Table ports, from the table engine in ``txf_csr`` (core domain) to the unit that owns each SRAM. Each is a 1RW port with read data on the cycle after ``ce``, used only while the framer is idle:
 
@@ -287,11 +287,48 @@ Revision field
 * bits 7:4 (``INFO`` bits 31:28), the base-layer set: the layers up to the cells' contacts, which fix every transistor, tie cell and spare cell. This base is set 1. Releases 1.0 and 1.1, which had no such field, read 0 there.
 * bits 3:0 (``INFO`` bits 27:24), the metal revision on that base, in Gray code: metal revision m reads m XOR (m >> 1). This base reads metal revision 0.
 
-So this base reads ``REVISION`` = 0x10 and ``INFO`` = 0x1007_0813, in both speed grades.
+So this base read ``REVISION`` = 0x10 and ``INFO`` = 0x1007_0813 in release 1.2, in both speed grades. Release 1.3 is metal revision 1 on the same base (see Underrun flag), so it reads ``REVISION`` = 0x11 and ``INFO`` = 0x1107_0813 in both grades. Its change moved the net of bit 0 to ``revision_alt_0``.
 
 Each of the eight bits comes from its own tie cell (``txf_tie``, a ``TIEHIx1`` for a 1 and a ``TIELOx1`` for a 0, instance ``u_csr.g_revision[i].u_bit``), kept as a cell of its own by synthesis and by every layout stage. The layout places the opposite tie cell (``revision_alt_<i>``) beside each, near the register read logic, with its output unconnected. A metal-only change moves the metal revision one step: since one step of a Gray code changes exactly one bit, it moves one net, that of the bit that changes, from its tie cell to the opposite one beside it, in metal and vias only. Sixteen metal revisions fit on one base; after the sixteenth, or with any change to the base layers, the base-layer set goes up by one and the metal revision starts again at 0.
 
 The RTL states the value in one place, the ``REVISION`` parameter of ``txf_csr``. A metal change sets it to the new value in the same change, so that the RTL, the bench and the equivalence proofs agree with the moved net. Both speed grades are built from one RTL and read the same value on the same base. A metal change that only one grade takes gives that grade the next metal revision; a metal revision number is used by one grade only, and the release record says which, so that a value never stands for two layouts.
+
+Underrun flag
+-------------
+
+Release 1.3 adds ``STATUS.UNDERRUN`` and ``CTRL.CLEAR_UNDERRUN`` as a metal-only change on release 1.2's base layers, in both grades. The interface document gives their behaviour. The RTL was written for the spares: the flag is one register in ``txf_csr``, in the ``core_clk`` domain, whose set and clear are plain terms of signals that already exist.
+
+* Set. ``tok_valid & ~tok_insert & ~gbx_ready``, all three ``core_clk`` registers (``txf_sequencer`` and ``txf_gearbox``), so the set adds no logic depth to a register output. The sequencer clears ``tok_valid`` whenever it is not generating, so a token is only offered while the framer runs and does not drain, and the term needs neither ``running`` nor ``draining``. Before the first token and during the start-up computation ``tok_valid`` is 0.
+* Clear. ``cfg_rst_sync_n`` and the write decode that also loads ``ENABLE``, with ``req_wstrb[0]`` and ``req_wdata[1]``. It is a ``cfg_clk`` level that lasts one ``cfg_clk`` cycle, so two ``core_clk`` edges see it, which does no harm to a clear.
+* Priority and reset. The register takes 0 while ``core_rst_sync_n`` is low, else 1 on a set, else 0 on a clear, else keeps its value. The reset is synchronous, like every functional register's. A configuration reset leaves the flag alone because the flag describes the core domain, like the gearbox's rows.
+* Crossings. Both are synchronous 2:1 paths between clocks from one source and are timed, not synchronized (see Clocks, resets and modes). The clear path runs from ``cfg_clk`` registers through the decode to the flag and gets one ``core_clk`` period. The flag reaches ``rsp_rdata[3]`` through two gates and gets the time to the next ``cfg_clk`` edge, at least one ``core_clk`` period. A set at the edge that ends the underrun cycle shows in a ``STATUS`` read that samples at a later ``cfg_clk`` edge, one or two ``core_clk`` cycles after that edge.
+* Test. The flag is a spare ``DFFHQNx1``, a plain flop outside the 16 scan chains, so scan can neither load it nor read it directly. In capture it loads from scanned registers and its value reaches the scanned ``rsp_rdata[3]`` through the read gates, so its faults need a pattern of two capture cycles. Single-capture patterns leave the stuck-at faults of the eleven gates of its next state and of the flop untested, two on each of their 34 pins. The bench's underrun runs exercise them functionally.
+
+The change maps this logic onto spare cells of three groups, chosen for each grade as the groups nearest the nets each part reads (``flow/metal_patch.py``, ``make metal``). Where a function names an existing net, the plan takes a net of the base with that function, and checks the patched netlist against the resynthesized one before any edit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare cells
+   * - set, inverted: ``~(tok_valid & ~tok_fire)``, where the base's ``tok_fire`` net already holds the insert and gearbox terms
+     - ``NAND2x1``, in the group nearest the token nets, so that their added wire stays short
+   * - set, and flag or set, inverted
+     - ``INVx2``, ``NAND2x1``
+   * - the latter out of core reset, inverted (kept)
+     - ``NAND2x1``
+   * - clear enabled: out of configuration reset and ``req_wdata[1]``, delayed for hold
+     - ``NOR2x1``, ``BUFx2``, two ``INVx1``
+   * - flag and no clear, then out of core reset and set or that, inverted (written)
+     - ``NOR2x1``, ``OAI21x1``
+   * - next state: written when the ``ENABLE`` write decode is 1, else kept
+     - ``AOI21x1``, with the decode on its first input
+   * - the flag
+     - ``DFFHQNx1``, on its ``core_clk`` leaf already
+   * - ``STATUS`` bit 3 into ``rsp_rdata[3]``: the old data, or the flag when the read selects ``STATUS``
+     - two ``NOR2x1``, a ``NAND2x1`` and an ``AO22x1``, in the group beside ``rsp_rdata[3]``
+
+The write decode is the slowest input of the flag, so it enters at the last gate: with the decode at 1 the next state is the written value (set, or the flag when no clear), and with it at 0 the kept value (set or the flag). At 800 ps the decode, which also serves the ``cfg_clk`` register writes, arrives too late for three more gates. The clear enable is delayed by a buffer and two inverters, because the ``cfg_clk`` registers that launch it are clocked about 55 ps ahead of the spare flop's leaf at FF. The ``STATUS`` select takes four existing decode nets, two that are 0 and two that are 1 on a ``STATUS`` read, whose combination is exactly such a read. Synthesis built the decode differently at each period, so the nets differ between the grades. The ECO report of each grade names the cells, their places and the nets. Bit 0 of ``REVISION`` moves to ``revision_alt_0`` in the same change.
 
 Spare cells
 -----------

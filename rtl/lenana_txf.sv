@@ -78,6 +78,9 @@ module lenana_txf #(
   logic         tbl_busy;
   logic         running;
   logic         draining;
+  logic         tok_valid;
+  logic         tok_insert;
+  logic         gbx_ready;
 
   logic         sch_tbl_ce;
   logic         sch_tbl_we;
@@ -125,6 +128,9 @@ module lenana_txf #(
     .tbl_busy        (tbl_busy),
     .running         (running),
     .draining        (draining),
+    .tok_valid       (tok_valid),
+    .tok_insert      (tok_insert),
+    .gbx_ready       (gbx_ready),
     .sch_tbl_ce      (sch_tbl_ce),
     .sch_tbl_we      (sch_tbl_we),
     .sch_tbl_addr    (sch_tbl_addr),
@@ -143,9 +149,7 @@ module lenana_txf #(
   );
 
   // sequencer and pilot reader
-  logic         tok_valid;
   logic         tok_fire;
-  logic         tok_insert;
   logic         tok_framing;
   logic         tok_sf_start;
   logic [1:0]   tok_format;
@@ -154,7 +158,6 @@ module lenana_txf #(
   logic [7:0]   tok_first;
   logic [7:0]   tok_pitch;
   logic [5:0]   tok_row;
-  logic         gbx_ready;
   logic [7:0]   pilot_last_row;
   logic         pilot_ready;
   logic [63:0]  pilot_symbols;

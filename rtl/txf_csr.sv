@@ -36,6 +36,9 @@ module txf_csr #(
   output logic         tbl_busy,
   input  logic         running,
   input  logic         draining,
+  input  logic         tok_valid,
+  input  logic         tok_insert,
+  input  logic         gbx_ready,
 
   output logic         sch_tbl_ce,
   output logic         sch_tbl_we,
@@ -71,7 +74,7 @@ module txf_csr #(
   // code, in bits 3:0 (specification, Revision field). This is the only place that states it.
   // Each bit comes from its own tie cell, so a metal-only change moves a bit by moving that
   // cell's net to the opposite tie cell placed beside it.
-  localparam logic [7:0] REVISION = 8'h10;
+  localparam logic [7:0] REVISION = 8'h11;
 
   localparam logic [23:0] INFO_PARAMETERS = {8'(LATENCY), 8'(PITCH_FLOOR), 8'(XBAR_WINDOW)};
 
@@ -111,6 +114,11 @@ module txf_csr #(
   logic         pitch_legal;
   logic         register_error;
   logic [31:0]  register_rdata;
+
+  logic         ctrl_write;
+  logic         underrun_set;
+  logic         underrun_clear;
+  logic         underrun;
 
   // AXI slave
   txf_axi u_axi (
@@ -170,7 +178,7 @@ module txf_csr #(
     if (register_mapped) begin
       case (register_index)
         CTRL: register_rdata = {31'd0, enable};
-        STATUS: register_rdata = {29'd0, ~core_rst_sync_n, draining, running};
+        STATUS: register_rdata = {28'd0, underrun, ~core_rst_sync_n, draining, running};
         PILOT_PITCH: register_rdata = {24'd0, pitch};
         PILOT_LAST_ROW: register_rdata = {24'd0, last_row};
         default: register_rdata = {revision, INFO_PARAMETERS};
@@ -179,6 +187,8 @@ module txf_csr #(
   end
 
   // Registers and responses
+  assign ctrl_write = req_valid & register_region & req_write & ~register_error & (register_index == CTRL);
+
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_sync_n) begin
       enable <= 1'b0;
@@ -237,6 +247,23 @@ module txf_csr #(
     end else if (table_request && table_done) begin
       rsp_error <= table_error;
       rsp_rdata <= table_error ? 32'd0 : table_rdata;
+    end
+  end
+
+  // Underrun flag, core domain
+  // A data word that the gearbox cannot yet serve is held, which only this flag reports. The
+  // terms are all registers, and a set in the cycle of a clear wins, so no underrun is lost.
+  // The clear is a cfg_clk level and is seen by two core_clk edges, which is harmless here.
+  assign underrun_set = tok_valid & ~tok_insert & ~gbx_ready;
+  assign underrun_clear = cfg_rst_sync_n & ctrl_write & req_wstrb[0] & req_wdata[1];
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      underrun <= 1'b0;
+    end else if (underrun_set) begin
+      underrun <= 1'b1;
+    end else if (underrun_clear) begin
+      underrun <= 1'b0;
     end
   end
 
