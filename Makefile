@@ -20,7 +20,8 @@ $(error GRADE is 1g125 (1.125 GHz, release 1.0) or 1g25 (1.25 GHz), not $(GRADE)
 endif
 BUILD := build/$(LEVEL)
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
-BUILD_DIR := $(CURDIR)/$(BUILD)
+# The report scripts read the views of the metal change (flow/metal.mk).
+BUILD_DIR := $(CURDIR)/$(BUILD)/metal
 export CORE_PERIOD_PS LEVEL BUILD_DIR
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -49,6 +50,12 @@ include tools/tools.mk
 # black boxes from their Liberty.
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/models/")))' $(DESIGN_JSON) 2>/dev/null)
 
+# The base layers are release 1.2's and are built from its RTL. base/rtl holds, as that release
+# froze them, the files that a later metal change edited, and the rest comes from rtl/.
+BASE_RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(wildcard base/$(file)),base/$(file),$(file)))
+# INFO of the base layers, which the placed netlist in CI reads
+BASE_INFO := 0x10070813
+
 .PHONY: all synth floorplan south-pins place equiv scan-sim test-scan-sim ci ci-function ci-grade ci-early ci-revision FORCE
 all: place
 
@@ -66,11 +73,11 @@ SYNTH_SDC := constraints/func.sdc
 
 $(SYNTH_DIR)/inputs.sha: FORCE
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL" >&2; exit 1; }
-	@$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(TOOL_VERSIONS) $(SYNTH_LIBERTY) $(CORE_PERIOD_PS))
+	@$(call stamp,$(DESIGN_JSON) $(BASE_RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(TOOL_VERSIONS) $(SYNTH_LIBERTY) $(CORE_PERIOD_PS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	rm -rf $@ $(SYNTH_DIR)/stages
-	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/rtl.f
+	printf '%s\n' $(BASE_RTL_FILES) > $(SYNTH_DIR)/rtl.f
 	$(call synth_run,$(SYNTH_DIR),$(SYNTH_DIR)/rtl.f,$(SYNTH_SDC))
 	cat $(SYNTH_DIR)/cells_by_unit.txt
 
@@ -84,12 +91,13 @@ PLACE_DEF := $(BUILD)/place/$(DESIGN).def
 PLACE_NETLIST := $(BUILD)/place/$(DESIGN).v
 
 -include flow/layout.mk
+-include flow/metal.mk
 
 floorplan: $(FLOORPLAN_DEF)
 
 # The south-edge pins of every grade stand as in release 1.0. The table was made once from that
 # release's final DEF, and remaking it from another layout moves them.
-SOUTH_PINS_DEF ?= $(FINAL_DEF)
+SOUTH_PINS_DEF ?= $(BASE_FINAL_DEF)
 south-pins:
 	python3 scripts/south_pins.py --def $(SOUTH_PINS_DEF) --out flow/south_pins.txt
 place: $(PLACE_DEF)
@@ -155,9 +163,12 @@ ci-function:
 ci-grade:
 	signoff run signoff/lenana_txf_1g25.toml --only lock,design,bench --out build/lenana_txf_1g25/signoff/function
 
-# The placed netlist already holds the revision field's opposite tie cells.
+# The placed netlist already holds the revision field's opposite tie cells. It is the base's, so it
+# reads the base's INFO.
 ci-revision: $(PLACE_NETLIST)
-	$(MAKE) --no-print-directory revision-sim test-revision-sim REVISION_NETLIST=$(PLACE_NETLIST)
+	$(MAKE) --no-print-directory revision-sim test-revision-sim REVISION_NETLIST=$(PLACE_NETLIST) \
+		REVISION_FLAGS="--base $(BASE_INFO)"
+
 
 ci-early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
@@ -175,17 +186,19 @@ ci:
 
 # lane pin window and skew at SS and FF
 # The report goes into the hand-off folder as well as to the terminal.
+# OpenROAD runs only the steps that laypnr fails at: the hand-off SDC with its check, and the pictures
+# (Tools, section Steps).
 OPENROAD ?= openroad
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR := $(METAL_DIR)/handoff
 
 lane-window: $(FINAL_DEF)
 	mkdir -p $(HANDOFF_DIR)
-	LANE_REPORT=$(CURDIR)/$(HANDOFF_DIR)/lane_window.rpt $(OPENROAD) -no_init -no_splash -exit scripts/lane_window.tcl
+	LANE_REPORT=$(CURDIR)/$(HANDOFF_DIR)/lane_window.rpt $(PNR) scripts/lane_window.tcl
 
 # hand-off views
 # GDS, LEF abstract, Liberty at SS and FF, netlist and SPEF, plain SDC for each mode and corner, the scan
 # chains and the lane window report, each with its check.
-HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_WORK := $(METAL_DIR)/handoff_work
 HANDOFF_VIEWS := func.SS func.FF shift.SS shift.FF
 HANDOFF_SDC := $(patsubst %,$(HANDOFF_DIR)/$(LEVEL).%.sdc,$(HANDOFF_VIEWS))
 empty :=
@@ -224,14 +237,17 @@ handoff-sdc: $(HANDOFF_SDC)
 	} > $(HANDOFF_DIR)/sdc_check.rpt; \
 	test -z "$$failed" || { echo "handoff sdc failed:$$failed"; exit 1; }
 
-# The check must fail on a copy of the func SS hand-off SDC whose FEC input budget is 100 ps longer.
-HANDOFF_SDC_BAD := tests/cases/handoff_sdc_bad/$(DESIGN).func.SS.sdc
+# The check must fail on a copy of the func SS hand-off SDC whose FEC input budget is 100 ps longer,
+# on the FEC rows alone.
+HANDOFF_SDC_BAD := $(HANDOFF_WORK)/bad.func.SS.sdc
 
 test-handoff-sdc: $(HANDOFF_DIR)/$(LEVEL).func.SS.sdc
+	python3 tests/cases/handoff_sdc_bad/lengthen_fec.py $(HANDOFF_DIR)/$(LEVEL).func.SS.sdc $(HANDOFF_SDC_BAD)
 	! $(call sdc_check,$(HANDOFF_SDC_BAD),SS,$(HANDOFF_WORK)/$(LEVEL).func.SS.working.txt,$(HANDOFF_WORK)/bad.check.rpt)
 	cat $(HANDOFF_WORK)/bad.check.rpt
 	grep -q '^fec .*FAIL$$' $(HANDOFF_WORK)/bad.check.rpt
 	grep -q 'at SS: FAIL$$' $(HANDOFF_WORK)/bad.check.rpt
+	! grep -v '^fec ' $(HANDOFF_WORK)/bad.check.rpt | grep -v 'at SS: FAIL$$' | grep -q 'FAIL$$'
 
 # scan chains, traced in the final netlist
 scan-chains: $(FINAL_DEF)
@@ -257,7 +273,7 @@ test-scan-chains: $(PLACE_NETLIST)
 # LEF abstract, with the PLL keep-out added, and its read-back against the DEF
 handoff-lef: $(FINAL_DEF)
 	mkdir -p $(HANDOFF_DIR)
-	HANDOFF_VIEW=lef $(call layout_run,flow/handoff.tcl,$(HANDOFF_WORK)/lef.log)
+	HANDOFF_VIEW=lef $(call view_run,flow/handoff.tcl,$(HANDOFF_WORK)/lef.log)
 	grep '^handoff:' $(HANDOFF_WORK)/lef.log
 	python3 scripts/lef_readback.py --lef $(HANDOFF_DIR)/$(LEVEL).lef --def $(FINAL_DEF) --out $(HANDOFF_DIR)/lef_readback.rpt
 
@@ -280,6 +296,9 @@ handoff: $(FINAL_GDS)
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	echo "== metal-report"; \
+	$(MAKE) --no-print-directory metal-report METAL_REPORT_SIGNOFF=$(SIGNOFF_OUT)/report.json || failed="$$failed metal-report"; \
+	cp $(METAL_REPORT) $(HANDOFF_DIR)/$(LEVEL)_metal.rpt || failed="$$failed copy"; \
 	for view in gds v SS.spef FF.spef; do \
 		cp $(FINAL_DIR)/$(DESIGN).$$view $(HANDOFF_DIR)/$(LEVEL).$$view || failed="$$failed copy"; \
 	done; \
@@ -290,8 +309,8 @@ handoff: $(FINAL_GDS)
 # Liberty, one session a corner
 handoff-liberty: $(FINAL_DEF)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
-	HANDOFF_VIEW=SS $(call layout_run,flow/handoff.tcl,$(HANDOFF_WORK)/SS.log)
-	HANDOFF_VIEW=FF $(call layout_run,flow/handoff.tcl,$(HANDOFF_WORK)/FF.log)
+	HANDOFF_VIEW=SS $(call view_run,flow/handoff.tcl,$(HANDOFF_WORK)/SS.log)
+	HANDOFF_VIEW=FF $(call view_run,flow/handoff.tcl,$(HANDOFF_WORK)/FF.log)
 
 .PHONY: handoff handoff-sdc handoff-lef handoff-liberty scan-chains test-handoff-sdc test-scan-chains test-lef-readback
 
@@ -321,13 +340,13 @@ SIGNOFF_OUT := $(BUILD)/signoff/whole
 
 SIGNOFF_FLAGS ?=
 
-signoff-run: $(FINAL_GDS) $(SYNTH_NETLIST)
+signoff-run: $(FINAL_GDS) $(METAL_SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 signoff:
 	@failed=; \
-	for step in gds signoff-run worst-paths scan-sim xcheck xcheck-netlist vt-mix lane-window clock-report capture-timing \
-		check-floorplan test-eco revision-sim spare-report; do \
+	for step in base-check test-base-check gds signoff-run worst-paths scan-sim xcheck xcheck-netlist vt-mix lane-window \
+		clock-report capture-timing check-floorplan test-eco revision-sim spare-report metal-report test-metal-report; do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v || failed="$$failed $$step"; \
 	done; \

@@ -1,8 +1,8 @@
 # Checks of our own that the sign-off command does not make, included by the top Makefile
 
 CHECKS_DIR ?= $(BUILD)/checks
-FINAL_DEF ?= $(BUILD)/final/$(DESIGN).def
-FINAL_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+FINAL_DEF ?= $(FINAL_DIR)/$(DESIGN).def
+FINAL_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
 
 # four-state reset check
 XCHECK_TB := scripts/xcheck/xcheck_tb.sv
@@ -64,13 +64,13 @@ test-vt-mix:
 # test capture mode timing
 # The sign-off command times the functional and shift modes only.
 capture-timing: $(FINAL_DEF)
-	$(OPENROAD) -no_init -no_splash -exit scripts/capture_timing.tcl
+	$(PNR) scripts/capture_timing.tcl
 
 # The report must fail on the placed block, which has no clock tree yet.
 test-capture-timing: $(PLACE_DEF)
 	mkdir -p $(CHECKS_DIR)
-	! CAPTURE_DEF=$(CURDIR)/$(PLACE_DEF) CAPTURE_SPEF=placement $(OPENROAD) -no_init -no_splash -exit \
-		scripts/capture_timing.tcl > $(CHECKS_DIR)/capture_timing_bad.log 2>&1
+	! CAPTURE_DEF=$(CURDIR)/$(PLACE_DEF) CAPTURE_SPEF=placement $(PNR) scripts/capture_timing.tcl \
+		> $(CHECKS_DIR)/capture_timing_bad.log 2>&1
 	cat $(CHECKS_DIR)/capture_timing_bad.log
 	grep -q '^capture FF hold: .*: FAIL$$' $(CHECKS_DIR)/capture_timing_bad.log
 

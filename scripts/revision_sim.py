@@ -290,6 +290,8 @@ def main():
                         help="add revision_alt_<i> where the netlist has none, as in a synthesized netlist")
     parser.add_argument("--bench", default=str(Path(__file__).resolve().parents[1] / "tb" / "lenana_txf_tb.sv"),
                         help="testbench whose INFO_VALUE is the value of the netlist as it is")
+    parser.add_argument("--base", type=lambda text: int(text, 16),
+                        help="INFO of the netlist as it is, where it is not the testbench's (a base layer's netlist)")
     parser.add_argument("--top", default="lenana_txf")
     parser.add_argument("--netlist-out", required=True, help="netlist to write, with the bits moved")
     parser.add_argument("--testbench-out", required=True, help="testbench to write")
@@ -299,7 +301,7 @@ def main():
         path = Path(args.netlist)
         if not path.is_file():
             raise NetlistError(f"no netlist at {path}")
-        base = read_base(args.bench)
+        base = read_base(args.bench) if args.base is None else args.base
         bits = parse_bits(args.move, base)
         text = path.read_text()
         patched = move_bits(text, bits, args.add_opposite)

@@ -6,6 +6,10 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
 source [file join $flow_dir spare_zones.tcl]
 set report_path $::env(SPARE_REPORT)
+# The chains are stitched at placement, so a later metal change reads the base's list.
+if {[info exists ::env(SCAN_CHAIN_LIST)]} {
+  set scan_chain_list $::env(SCAN_CHAIN_LIST)
+}
 set level $::env(LEVEL)
 set database [file join $results_dir final $design.odb]
 if {[info exists ::env(SPARE_DATABASE)]} {
@@ -53,6 +57,22 @@ proc area {master} {
   return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
+# spares that a metal change used, from its plan (output, spare, ...)
+set used [dict create]
+if {[info exists ::env(SPARE_USED)]} {
+  set plan [open $::env(SPARE_USED)]
+  foreach line [split [read $plan] \n] {
+    set fields [split $line \t]
+    if {[llength $fields] == 7 && [string index $line 0] ne "#" && [lindex $fields 0] ne "output"} {
+      dict set used [lindex $fields 1] [lindex $fields 0]
+    }
+  }
+  close $plan
+  if {[dict size $used] == 0} {
+    problem "the plan $::env(SPARE_USED) lists no spare"
+  }
+}
+
 # cells by kind
 set fill_masters $fill_cells
 set groups [dict create]
@@ -83,7 +103,8 @@ foreach inst [$block getInsts] {
 
 # groups
 # A group is its tie cell and the spares on the tie's net. Every spare input hangs on that net,
-# every output is open, and every cell is kept from repair and fixed in place.
+# every output is open, and every cell is kept from repair and fixed in place. A spare that a metal
+# change used has every input on a net and its output driving one.
 set expected_cells [llength $spare_group_cells]
 set clocked_flops 0
 set group_rows {}
@@ -124,10 +145,16 @@ foreach group [lsort [dict keys $groups]] {
           problem "$name/$pin_name is not clocked by $spare_clock_net"
         }
         incr clocked_flops
+      } elseif {[dict exists $used $name]} {
+        if {$net eq "NULL"} {
+          problem "$name/$pin_name is open, though the spare is used"
+        } elseif {[$iterm isOutputSignal] && [llength [$net getITerms]] < 2} {
+          problem "$name/$pin_name drives nothing, though the spare is used"
+        }
       } elseif {[$iterm getIoType] eq "INPUT" && ($net eq "NULL" || [$net getName] ne "${group}_low")} {
         problem "$name/$pin_name is not on ${group}_low"
       }
-      if {[$iterm isOutputSignal] && $inst ne $tie && $net ne "NULL"} {
+      if {[$iterm isOutputSignal] && $inst ne $tie && $net ne "NULL" && ![dict exists $used $name]} {
         problem "$name/[[$iterm getMTerm] getName] drives [$net getName]"
       }
     }
@@ -148,7 +175,8 @@ foreach group [lsort [dict keys $groups]] {
   lappend group_rows [list $group $x $y [llength $members]]
   foreach inst $members {
     lassign [$inst getLocation] u v
-    lappend cell_rows [list [$inst getName] [[$inst getMaster] getName] [microns $u] [microns $v] $group]
+    set use [expr {[dict exists $used [$inst getName]] ? "used: [dict get $used [$inst getName]]" : ""}]
+    lappend cell_rows [list [$inst getName] [[$inst getMaster] getName] [microns $u] [microns $v] $group $use]
   }
 }
 if {[dict size $groups] == 0} {
@@ -274,31 +302,37 @@ for {set bit 0} {$bit < 8} {incr bit} {
       problem "[$inst getName] is not kept from repair"
     }
   }
-  set loads {}
-  set load_reach 0.0
-  lassign [center [inst_box $tie]] tie_x tie_y
-  foreach iterm [$tie getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      foreach load [[$iterm getNet] getITerms] {
-        if {[$load getInst] ne $tie} {
-          lappend loads [[$load getInst] getName]
-          lassign [center [inst_box [$load getInst]]] load_x load_y
-          set load_reach [expr {max($load_reach, hypot($load_x - $tie_x, $load_y - $tie_y))}]
-        }
+  # A metal revision moves a bit's net from its tie cell to the opposite cell, so exactly one of
+  # the two drives the read logic, and the bit reads that cell's level.
+  set drivers {}
+  foreach inst [list $tie $alternate] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+        lappend drivers $inst $iterm
       }
     }
   }
-  if {[llength $loads] == 0} {
-    problem "revision bit $bit drives nothing"
+  if {[llength $drivers] != 2} {
+    problem "revision bit $bit is driven by [expr {[llength $drivers] / 2}] of its two tie cells, not one"
+    continue
+  }
+  lassign $drivers driver driver_pin
+  if {$driver eq $alternate} {
+    set value [expr {1 - $value}]
+  }
+  set loads {}
+  set load_reach 0.0
+  lassign [center [inst_box $driver]] tie_x tie_y
+  foreach load [[$driver_pin getNet] getITerms] {
+    if {[$load getInst] ne $driver} {
+      lappend loads [[$load getInst] getName]
+      lassign [center [inst_box [$load getInst]]] load_x load_y
+      set load_reach [expr {max($load_reach, hypot($load_x - $tie_x, $load_y - $tie_y))}]
+    }
   }
   foreach load $loads {
     if {![string match u_csr.* $load]} {
       problem "revision bit $bit reaches $load, outside the register file"
-    }
-  }
-  foreach iterm [$alternate getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      problem "revision_alt_$bit drives [[$iterm getNet] getName]"
     }
   }
   lassign [center [inst_box $tie]] x1 y1
@@ -397,9 +431,9 @@ foreach row $group_rows {
   puts $out [format "%-10s %9.3f %9.3f %d" {*}$row]
 }
 puts $out ""
-puts $out [format "%-26s %-22s %9s %9s %s" name cell x_um y_um group]
+puts $out [format "%-26s %-22s %9s %9s %-10s %s" name cell x_um y_um group use]
 foreach row [lsort -index 0 $cell_rows] {
-  puts $out [format "%-26s %-22s %9.3f %9.3f %s" {*}$row]
+  puts $out [string trimright [format "%-26s %-22s %9.3f %9.3f %-10s %s" {*}$row]]
 }
 foreach text $problems {
   puts $out "FAIL $text"
