@@ -369,7 +369,7 @@ drc-draw: $(FINAL_GDS)
 
 drc-windows: $(FINAL_DEF)
 	python3 scripts/drc_windows.py --def $(FINAL_DEF) --draw default=$(SIGNOFF_OUT) \
-		$(foreach seed,$(DRC_SEEDS),--draw seed$(seed)=$(DRC_DRAWS_DIR)/seed$(seed)) \
+		$(foreach seed,$(DRC_SEEDS),--draw seed$(seed)=$(DRC_DRAWS_DIR)/seed$(seed)) $(if $(DRC_CHANGED),--changed $(DRC_CHANGED)) \
 		--source "make drc-windows (scripts/drc_windows.py)" --output $(DRC_WINDOWS_REPORT)
 
 # the tally refuses a draw whose drc check did not pass and a draw without window clips

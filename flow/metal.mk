@@ -112,13 +112,14 @@ metal: $(FINAL_DEF)
 
 # report of the change
 METAL_REPORT := $(FINAL_DIR)/metal.rpt
+METAL_WIRING := $(FINAL_DIR)/metal_wiring.txt
 # In the hand-off the report must carry the sign-off's frozen figures.
 METAL_REPORT_SIGNOFF ?= $(wildcard $(SIGNOFF_OUT)/report.json)
 
 metal-report: $(FINAL_DEF)
 	python3 scripts/metal_report.py --base $(BASE_FINAL_DEF) --changed $(FINAL_DEF) --plan $(METAL_PLAN) \
 		--config $(SIGNOFF_CONFIG) $(if $(METAL_REPORT_SIGNOFF),--signoff $(dir $(METAL_REPORT_SIGNOFF))) \
-		--level $(LEVEL) --output $(METAL_REPORT)
+		--level $(LEVEL) --output $(METAL_REPORT) --wiring-out $(METAL_WIRING)
 
 # The report must fail on a copy of the final DEF with a filler cell moved and a held net's M5 wire
 # shifted.
@@ -133,3 +134,20 @@ test-metal-report: $(FINAL_DEF)
 		$(METAL_DIR)/tests/metal_bad.rpt
 
 .PHONY: metal-report test-metal-report
+
+# DRC draws over the change: the whole run's draw and seeds from 2 on, until every window that
+# holds changed wiring has been drawn or DRC_MAX_SEED is reached
+DRC_MAX_SEED ?= 30
+
+drc-metal: $(FINAL_GDS)
+	$(MAKE) --no-print-directory metal-report METAL_REPORT_SIGNOFF=
+	@seeds=; \
+	for seed in $$(seq 2 $(DRC_MAX_SEED)); do \
+		seeds="$$seeds $$seed"; \
+		test -f $(DRC_DRAWS_DIR)/seed$$seed/report.json || $(MAKE) --no-print-directory drc-draw DRC_SEED=$$seed || exit 1; \
+		$(MAKE) --no-print-directory drc-windows DRC_SEEDS="$$seeds" DRC_CHANGED=$(METAL_WIRING) || exit 1; \
+		grep -q 'changed windows never drawn: 0$$' $(DRC_WINDOWS_REPORT) && break; \
+	done; \
+	grep 'changed windows' $(DRC_WINDOWS_REPORT)
+
+.PHONY: drc-metal

@@ -127,6 +127,7 @@ def main():
                         help="a sign-off run's out folder, in the order drawn")
     parser.add_argument("--output", required=True)
     parser.add_argument("--source", default="scripts/drc_windows.py")
+    parser.add_argument("--changed", help="points (um) of a metal change's wiring, whose windows are tallied apart")
     args = parser.parse_args()
 
     die, cells = read_def(Path(args.def_path))
@@ -187,8 +188,29 @@ def main():
         lines.append(f"{row:3} " + "".join("#" if (c, row) in union else "." for c in range(cols)))
     lines += ["", "never drawn (column, row): logic cells",
               " ".join(f"({c},{r}):{per_window.get((c, r), 0)}" for c, r in never)]
+    if args.changed:
+        path = Path(args.changed)
+        if not path.is_file():
+            fail(f"no list of changed wiring at {path}")
+        changed = set()
+        for text in path.read_text().splitlines():
+            if text.startswith("#") or not text.strip():
+                continue
+            x, y = (float(value) for value in text.split())
+            changed.add((min(cols - 1, max(0, int((x - die[0]) // pitch[0]))),
+                         min(rows - 1, max(0, int((y - die[1]) // pitch[1])))))
+        if not changed:
+            fail(f"{path} lists no point")
+        missed = sorted(changed - union, key=lambda w: (w[1], w[0]))
+        lines += ["", f"windows holding changed wiring {len(changed)}, drawn {len(changed) - len(missed)}, "
+                  f"changed windows never drawn: {len(missed)}",
+                  "changed windows (column, row): " + " ".join(
+                      f"({c},{r}){'' if (c, r) in union else ' never drawn'}" for c, r in
+                      sorted(changed, key=lambda w: (w[1], w[0])))]
     Path(args.output).write_text("\n".join(lines) + "\n")
     print("\n".join(lines[4:4 + len(increments) + 4]))
+    if args.changed:
+        print("\n".join(lines[-2:]))
 
 
 if __name__ == "__main__":
