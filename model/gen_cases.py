@@ -30,12 +30,21 @@ class Recorder:
         self.rows = []
         self.words = []
 
+    def settle(self):
+        """Collect the words issued so far, so that the bench waits for them before the next access."""
+        if self.model.active:
+            self.expect_words()
+
     def write(self, addr, data, strb=0xF):
+        if addr == m.CTRL:
+            self.settle()
         resp = self.model.axi_write(addr, data, strb)
         self.ops.append((OP_WRITE, resp, strb, addr, data, 0))
         return resp
 
     def read(self, addr):
+        if addr == m.STATUS:
+            self.settle()
         resp, data = self.model.axi_read(addr)
         self.ops.append((OP_READ, resp, 0xF, addr, 0, data))
         return data
@@ -94,7 +103,7 @@ def load_tables(rec, entries, pilot_rows, training_rows):
 
 
 def case_mixed(seed):
-    """Every word kind and format over five enable periods, a core and a configuration reset."""
+    """Every word kind and format over five enable periods, a core and a configuration reset, and UNDERRUN."""
     rec = Recorder(seed)
     for addr in (m.CTRL, m.STATUS, m.PILOT_PITCH, m.PILOT_LAST_ROW, m.INFO):
         rec.read(addr)
@@ -130,6 +139,11 @@ def case_mixed(seed):
     rec.write(m.PILOT_PITCH, 9)
     rec.expect_words()
 
+    # the framer is held, so a clear loses to the set
+    rec.write(m.CTRL, 3)
+    rec.read(m.STATUS)
+    rec.read(m.CTRL)
+
     # period 2: densest pitch, rows after enable
     rec.write(m.CTRL, 0)
     rec.write(m.PILOT_PITCH, m.DENSEST_PITCH)
@@ -160,6 +174,14 @@ def case_mixed(seed):
     rec.expect_words()
     rec.write(m.CTRL, 0)
     rec.read(m.STATUS)
+
+    # UNDERRUN stays set while idle until a CTRL write with byte lane 0 and bit 1
+    rec.write(m.CTRL, 0xFFFF_FFFE, strb=0xE)
+    rec.write(m.CTRL, 0)
+    rec.read(m.STATUS)
+    rec.write(m.CTRL, 0x0000_0002, strb=0x1)
+    rec.read(m.STATUS)
+    rec.read(m.CTRL)
     return rec
 
 

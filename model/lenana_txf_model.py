@@ -17,8 +17,8 @@ SCHEDULE_BASE = 0x0400
 PILOT_BASE = 0x0800
 TRAINING_BASE = 0x1000
 
-# REVISION: base-layer set 1, metal revision 0 (Gray code)
-REVISION = 0x10
+# REVISION: base-layer set 1, metal revision 1 (Gray code)
+REVISION = 0x11
 INFO_VALUE = (REVISION << 24) | (LATENCY << 16) | (DENSEST_PITCH << 8) | XBAR_WINDOW
 
 ROW_BITS = 512
@@ -88,6 +88,12 @@ class LenanaTxf:
     words until a data word finds its rows missing, or until `issue` is told to
     stop after some count. Draining is instant, so the framer is idle again as
     soon as ENABLE falls.
+
+    Time passes only in `issue`. A data word that it finds without its rows
+    holds the framer and sets STATUS.UNDERRUN, and the framer stays held until
+    rows are pushed or it leaves the enable period. Collect the words before a
+    STATUS read or a CTRL write, as the bench does when it replays a case, or
+    the model reads the flag as it was before those words.
     """
 
     def __init__(self):
@@ -95,6 +101,8 @@ class LenanaTxf:
         self.pilot = [None] * 256
         self.training = [None] * 64
         self.core_in_reset = False
+        self.underrun = False
+        self.held = False
         self._reset_registers()
         self._reset_stream()
         self.active = False
@@ -113,10 +121,13 @@ class LenanaTxf:
     def cfg_reset(self):
         self._reset_registers()
         self.active = False
+        self.held = False
 
     def core_reset_assert(self):
         self.core_in_reset = True
         self.active = False
+        self.held = False
+        self.underrun = False
         self._reset_stream()
 
     def core_reset_release(self):
@@ -133,6 +144,7 @@ class LenanaTxf:
         if self.active or not self.enable or self.core_in_reset:
             return
         self.active = True
+        self.held = False
         self.shadow_pitch = self.pitch
         self.shadow_last_row = self.last_row
         self.entry = 0
@@ -151,7 +163,8 @@ class LenanaTxf:
     @property
     def status(self):
         draining = 0
-        return int(self.running) | (draining << 1) | (int(self.core_in_reset) << 2)
+        return (int(self.running) | (draining << 1) | (int(self.core_in_reset) << 2)
+                | (int(self.underrun) << 3))
 
     # AXI4-Lite
 
@@ -183,11 +196,15 @@ class LenanaTxf:
             return OKAY
         if addr == CTRL:
             if strb & 1:
+                # A held framer sets the flag in the cycle of the clear too, and the set wins.
+                if (data >> 1) & 1 and not self.held:
+                    self.underrun = False
                 self.enable = data & 1
                 if self.enable:
                     self._leave_idle()
                 else:
                     self.active = False
+                    self.held = False
             return OKAY
         if addr in (PILOT_PITCH, PILOT_LAST_ROW):
             if self.enable or self.running:
@@ -230,6 +247,7 @@ class LenanaTxf:
         if self.core_in_reset:
             return
         self.rows.extend(rows)
+        self.held = False
 
     def _bits(self, start, count):
         row = start // ROW_BITS
@@ -315,6 +333,8 @@ class LenanaTxf:
         while self.active and (limit is None or len(words) < limit):
             result = self._next_word()
             if result is None:
+                self.held = True
+                self.underrun = True
                 break
             word, bits, pilots = result
             insert = self.schedule[self.entry] & 1

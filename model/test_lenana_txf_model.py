@@ -31,7 +31,7 @@ def random_rows(count, seed=2):
 
 def test_info_and_reset_values():
     model = m.LenanaTxf()
-    assert model.axi_read(m.INFO) == (m.OKAY, 0x10070813)
+    assert model.axi_read(m.INFO) == (m.OKAY, 0x11070813)
     assert model.axi_read(m.CTRL) == (m.OKAY, 0)
     assert model.axi_read(m.STATUS) == (m.OKAY, 0)
     assert model.axi_read(m.PILOT_PITCH) == (m.OKAY, 0x10)
@@ -175,6 +175,86 @@ def test_core_reset_discards_rows():
     assert len(words) == 2
     assert words[0].data == rows[3]
     assert words[0].ctl == 0b0110
+
+
+def test_underrun_set_by_a_held_data_word():
+    model = loaded_model(entries=[m.schedule_entry(fmt=m.FORMAT_16QAM, last=True)])
+    rows = random_rows(6)
+    model.push_rows(rows[:4])
+    model.axi_write(m.CTRL, 1)
+    assert model.axi_read(m.STATUS) == (m.OKAY, 1)
+    assert len(model.issue(limit=2)) == 2
+    assert model.axi_read(m.STATUS) == (m.OKAY, 1)
+    assert len(model.issue()) == 1
+    assert model.axi_read(m.STATUS) == (m.OKAY, 9)
+
+    # sticky while the framer runs again and after it stops
+    model.push_rows(rows[4:])
+    assert len(model.issue()) == 2
+    assert model.axi_read(m.STATUS) == (m.OKAY, 9)
+    model.axi_write(m.CTRL, 0)
+    assert model.axi_read(m.STATUS) == (m.OKAY, 8)
+
+
+def test_underrun_clear():
+    model = loaded_model(entries=[m.schedule_entry(fmt=m.FORMAT_QPSK, last=True)])
+    model.push_rows(random_rows(3))
+    model.axi_write(m.CTRL, 1)
+    model.issue()
+    assert model.held
+
+    # a clear while the framer is held loses to the set, with or without ENABLE
+    assert model.axi_write(m.CTRL, 3) == m.OKAY
+    assert model.axi_read(m.STATUS) == (m.OKAY, 9)
+    assert model.axi_write(m.CTRL, 2) == m.OKAY
+    assert model.axi_read(m.STATUS) == (m.OKAY, 8)
+
+    # no clear without byte lane 0 or without bit 1
+    assert model.axi_write(m.CTRL, 0xFFFF_FFFF, strb=0xE) == m.OKAY
+    assert model.axi_write(m.CTRL, 0) == m.OKAY
+    assert model.axi_read(m.STATUS) == (m.OKAY, 8)
+    assert model.axi_write(m.CTRL, 0x0000_0002, strb=0x1) == m.OKAY
+    assert model.axi_read(m.STATUS) == (m.OKAY, 0)
+    assert model.axi_read(m.CTRL) == (m.OKAY, 0)
+
+    # a clear while words flow, then an enable that comes straight back to a held word
+    model.push_rows(random_rows(4, seed=3))
+    assert model.axi_write(m.CTRL, 3) == m.OKAY
+    assert model.axi_read(m.CTRL) == (m.OKAY, 1)
+    assert len(model.issue(limit=3)) == 3
+    assert model.axi_write(m.CTRL, 3) == m.OKAY
+    assert model.axi_read(m.STATUS) == (m.OKAY, 1)
+    model.issue()
+    assert model.axi_read(m.STATUS) == (m.OKAY, 9)
+
+
+def test_inserted_words_never_set_underrun():
+    model = loaded_model(entries=[m.schedule_entry(insert=True, framing=True, row=1, last=True)])
+    model.axi_write(m.CTRL, 1)
+    words = model.issue(limit=50)
+    assert len(words) == 50
+    assert model.axi_read(m.STATUS) == (m.OKAY, 1)
+
+
+def test_underrun_and_resets():
+    model = loaded_model()
+    model.axi_write(m.CTRL, 1)
+    model.issue()
+    assert model.axi_read(m.STATUS) == (m.OKAY, 9)
+    model.cfg_reset()
+    assert model.axi_read(m.STATUS) == (m.OKAY, 8)
+    model.core_reset_assert()
+    assert model.axi_read(m.STATUS) == (m.OKAY, 4)
+    model.core_reset_release()
+    assert model.axi_read(m.STATUS) == (m.OKAY, 0)
+
+    # a core reset while enabled clears it, and the restarted framer sets it again
+    model.axi_write(m.CTRL, 1)
+    model.issue()
+    model.core_reset()
+    assert model.axi_read(m.STATUS) == (m.OKAY, 1)
+    model.issue()
+    assert model.axi_read(m.STATUS) == (m.OKAY, 9)
 
 
 if __name__ == "__main__":

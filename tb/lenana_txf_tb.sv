@@ -16,7 +16,7 @@ module lenana_txf_tb;
   localparam logic [12:0] PILOT_BASE = 13'h0800;
   localparam logic [12:0] TRAINING_BASE = 13'h1000;
 
-  localparam logic [31:0] INFO_VALUE = 32'h1007_0813;
+  localparam logic [31:0] INFO_VALUE = 32'h1107_0813;
   localparam int DENSEST_PITCH = 8;
   localparam int GEARBOX_ROWS = 64;
   localparam int MAX_ROWS = 16384;
@@ -32,6 +32,11 @@ module lenana_txf_tb;
   // Words issued before ENABLE falls reach the pins within this many core
   // cycles of the write response: two cycles to stop, seven of latency, margin.
   localparam int OLD_WORD_WINDOW = 12;
+
+  // UNDERRUN prediction, kept per core edge. A set or a flag value is 0, 1 or
+  // MAYBE where the ports leave it open.
+  localparam int HISTORY = 65536;
+  localparam int MAYBE = 2;
 
   localparam int FEC_OFF = 0;
   localparam int FEC_ALWAYS = 1;
@@ -527,7 +532,48 @@ module lenana_txf_tb;
   int          mon_cfg_cycle;
   bit          mon_fec_hs;
 
+  // underrun flag
+  byte underrun_set_at [HISTORY];
+  byte underrun_flag_at [HISTORY];
+  bit  clear_at [HISTORY];
+  bit  core_reset_at [HISTORY];
+  int  underrun_flag = 0;
+  int  underrun_stop_edge = 0;
+  int  last_clear_accept = -100;
+  int  cfg_reset_edge = -100;
+  int  cfg_reset_last = -100;
+  int  underrun_known = 0;
+  int  underrun_ones = 0;
+  int  underrun_open = 0;
+
+  typedef struct packed {
+    int sample;
+    int value;
+    int model_value;
+  } underrun_read_t;
+
+  underrun_read_t underrun_reads [$];
+
+  initial begin
+    for (int e = 0; e < HISTORY; e++) begin
+      underrun_set_at[e] = 0;
+      underrun_flag_at[e] = 0;
+      clear_at[e] = 1'b0;
+      core_reset_at[e] = 1'b0;
+    end
+  end
+
   function automatic void cfg_reset_seen();
+    if (cycle - cfg_reset_last > 2)
+      cfg_reset_edge = cycle;
+    cfg_reset_last = cycle;
+
+    // ENABLE falls at e2, and a CTRL write taken at e1 is not carried out
+    if (enable_model)
+      underrun_stop_edge = cycle + 2;
+    if (last_clear_accept + 2 == cycle)
+      clear_at[cycle % HISTORY] = 1'b0;
+
     if (enable_model && !drain_pending) begin
       drain_pending = 1'b1;
       drain_deadline = cycle + OLD_WORD_WINDOW;
@@ -545,6 +591,7 @@ module lenana_txf_tb;
       core_low_start_on_cfg = cfg_clk;
     end
     core_low_last = cycle;
+    core_reset_at[cycle % HISTORY] = 1'b1;
     stream_base = rows_accepted;
     position = 0;
     sb_state = IDLE;
@@ -563,6 +610,80 @@ module lenana_txf_tb;
 
   function automatic bit framer_idle_settled();
     return !enable_model && sb_state == IDLE && !drain_pending && cycle >= settle_cycle;
+  endfunction
+
+  function automatic int or_maybe(input int a, input int b);
+    if (a == 1 || b == 1)
+      return 1;
+    if (a == MAYBE || b == MAYBE)
+      return MAYBE;
+    return 0;
+  endfunction
+
+  // Whether the framer was held on a data word in the cycle that ended at
+  // edge `at`, judged from the lane slot of that cycle, seen seven cycles later.
+  // Between the first word of a period and a disable every empty slot is a held
+  // word. Before the first word only a word without its rows can be held.
+  function automatic int underrun_set_class(input bit word, input int at);
+    if (word || !checks_on || core_reset_at[at % HISTORY])
+      return 0;
+    if (at < core_low_start)
+      return MAYBE;
+    if (sb_state == ACTIVE && enable_model && !drain_pending)
+      return 1;
+    if (sb_state == IDLE && ((!armed && !drain_pending) || next_word_issuable(rows_history[(cycle - 31) % 32])))
+      return 0;
+    if (drain_pending && !enable_model && at > underrun_stop_edge)
+      return 0;
+    return MAYBE;
+  endfunction
+
+  function automatic int last_set_before(input int at);
+    for (int e = at; e > at - 1000 && e >= 0; e--)
+      if (underrun_set_at[e % HISTORY] == 1)
+        return e;
+    return -1;
+  endfunction
+
+  function automatic void underrun_read_check(input underrun_read_t entry);
+    int expected;
+    expected = underrun_flag_at[(entry.sample - 1) % HISTORY];
+    if (expected == MAYBE) begin
+      underrun_open++;
+      return;
+    end
+    underrun_known++;
+    if (expected == 1)
+      underrun_ones++;
+    if (entry.value != expected)
+      fail($sformatf("STATUS.UNDERRUN %0d sampled at cycle %0d, expected %0d (last held cycle %0d, clear taken %0d)",
+                     entry.value, entry.sample, expected, last_set_before(entry.sample - 1), last_clear_accept));
+    if (entry.model_value >= 0 && entry.model_value != expected)
+      fail($sformatf("bench checker and model disagree on UNDERRUN sampled at cycle %0d: bench %0d, model %0d",
+                     entry.sample, expected, entry.model_value));
+  endfunction
+
+  // The flag after edge `at`. A set in the cycle that ends at the edge of a
+  // clear wins over it.
+  function automatic void underrun_edge(input bit word);
+    int at;
+    int set;
+
+    at = cycle - 7;
+    if (at < 0)
+      return;
+    set = underrun_set_class(word, at);
+    underrun_set_at[at % HISTORY] = set;
+    if (core_reset_at[at % HISTORY])
+      underrun_flag = 0;
+    else if (clear_at[at % HISTORY])
+      underrun_flag = set;
+    else
+      underrun_flag = or_maybe(underrun_flag, set);
+    underrun_flag_at[at % HISTORY] = underrun_flag;
+
+    while (underrun_reads.size() > 0 && underrun_reads[0].sample - 1 <= at)
+      underrun_read_check(underrun_reads.pop_front());
   endfunction
 
   function automatic void monitor_cfg_edge();
@@ -672,6 +793,7 @@ module lenana_txf_tb;
         fail("no word in a cycle of steady traffic");
       previous_valid = 1'b0;
     end
+    underrun_edge(checks_on && lane_valid === 4'hF);
 
     // framer must not sit idle while the rows for its next word are in
     if (checks_on && enable_model && core_sync3 && !drain_pending && (sb_state == ACTIVE || armed) &&
@@ -867,6 +989,14 @@ module lenana_txf_tb;
                                          input int at_cycle);
     if ((addr & 13'h1FFC) != CTRL || !strb[0])
       return;
+
+    // the clear takes effect where ENABLE takes its new value, at the end of
+    // the cfg_clk cycle after the handshake
+    if (data[1]) begin
+      clear_at[(at_cycle + 2) % HISTORY] = 1'b1;
+      last_clear_accept = at_cycle;
+    end
+
     if (data[0] && !enable_model) begin
       enable_model = 1'b1;
       armed = 1'b1;
@@ -874,10 +1004,26 @@ module lenana_txf_tb;
       armed_last_row = last_row_model;
       enable_rise_cycle = at_cycle;
     end else if (!data[0] && enable_model) begin
+      // ENABLE falls two edges after the handshake, and a held word may
+      // still set the flag for two more cycles
       enable_model = 1'b0;
+      underrun_stop_edge = at_cycle + 4;
       drain_pending = 1'b1;
       drain_deadline = 32'h7FFF_FFFF;
     end
+  endfunction
+
+  // UNDERRUN is sampled at the cfg_clk edge after the AR handshake, and the
+  // flag of that edge is known seven cycles later
+  function automatic void underrun_read(input axi_result_t result, input int model_value);
+    underrun_read_t entry;
+    entry.sample = result.accept_cycle + 2;
+    entry.value = int'(result.rdata[3]);
+    entry.model_value = model_value;
+    if (entry.sample - 1 <= cycle - 8)
+      underrun_read_check(entry);
+    else
+      underrun_reads.push_back(entry);
   endfunction
 
   function automatic void read_expectation(input logic [12:0] addr, input snapshot_t snap, input int done_cycle,
@@ -911,6 +1057,7 @@ module lenana_txf_tb;
             mask = 32'hFFFF_FFFC;
         end else
           mask = 32'hFFFF_FFF8;
+        mask[3] = 1'b0;
       end
       default: resp_class = SLVERR;
     endcase
@@ -1118,6 +1265,8 @@ module lenana_txf_tb;
       fail($sformatf("read of %h ended with %s and RDATA %h, not 0", addr, resp_name(result.resp), result.rdata));
     if (result.resp == OKAY && ((result.rdata ^ data) & mask) != 0)
       fail($sformatf("read of %h: expected %h (mask %h) got %h", addr, data, mask, result.rdata));
+    if ((addr & 13'h1FFC) == STATUS && result.resp == OKAY)
+      underrun_read(result, (forced >= 0) ? int'(forced_data[3]) : -1);
 
     // CORE_RESET reads 1 from e1 of a core reset and the logic is reset at e2,
     // so CORE_RESET with RUNNING or DRAINING needs a sample taken at e2, on a
@@ -1318,6 +1467,39 @@ module lenana_txf_tb;
     words_per_kcycle = (words_seen - start_words) * 1000 / window;
   endtask
 
+  // stop the source and wait until the framer has sat on a word for a while
+  task automatic starve(input int quiet = 20);
+    int start;
+    source(FEC_OFF);
+    no_bubble = 1'b0;
+    start = cycle;
+    while (cycle - last_word_cycle < quiet) begin
+      core_wait(1);
+      if (cycle - start > 4000) begin
+        fail("the framer kept sending words with the source stopped");
+        return;
+      end
+    end
+  endtask
+
+  // A STATUS read that the run relies on for UNDERRUN: besides the usual
+  // check, the bench's own prediction must be known and equal `expected`.
+  task automatic status_underrun(input int expected);
+    axi_result_t result;
+    int predicted;
+    axi_read_check(STATUS, -1, '0, result);
+    if (result.aborted) begin
+      fail("bench setup: STATUS read for UNDERRUN cut off");
+      return;
+    end
+    while (cycle - 8 < result.accept_cycle + 1)
+      core_wait(1);
+    predicted = underrun_flag_at[(result.accept_cycle + 1) % HISTORY];
+    if (predicted != expected)
+      fail($sformatf("bench setup: UNDERRUN predicted %s at cycle %0d where the run expects %0d",
+                     (predicted == MAYBE) ? "open" : $sformatf("%0d", predicted), result.accept_cycle + 2, expected));
+  endtask
+
   // ---------------------------------------------------------------------------
   // Runs
 
@@ -1425,7 +1607,9 @@ module lenana_txf_tb;
     $display("densest pitch: %0d words per 1000 cycles", rate);
     if (rate != 1000)
       fail($sformatf("%0d words per 1000 cycles at pitch %0d, not 1000", rate, DENSEST_PITCH));
+    status_underrun(0);
     disable_and_wait();
+    status_underrun(0);
 
     // Disabled while starting, straight after the enable and by a
     // configuration reset a few cycles after it. The next enable must still
@@ -1512,6 +1696,7 @@ module lenana_txf_tb;
     int release_cycle;
     int rows_before;
     logic [31:0] value;
+    bit taken_at_e1;
 
     entries = '{schedule_entry(0, 0, QAM16, 0, 9, 0),
                 schedule_entry(0, 0, QAM8, 0, 4, 0),
@@ -1524,10 +1709,16 @@ module lenana_txf_tb;
     source(FEC_ALWAYS);
     wait_words(words_seen + 50);
 
+    // UNDERRUN set by a stall, then cleared by the core reset
+    starve();
+    status_underrun(1);
+    source(FEC_ALWAYS);
+    wait_words(words_seen + 20);
+
     // core reset alone in traffic, with the source valid throughout
     core_rst_n = 1'b0;
     core_wait(6);
-    rd(STATUS);
+    status_underrun(0);
     rd(PILOT_PITCH);
     rd(SCHEDULE_BASE);
     core_wait(4);
@@ -1580,8 +1771,12 @@ module lenana_txf_tb;
     rd(PILOT_BASE);
     fill_gearbox();
 
-    // configuration reset alone, cutting off an accepted write
+    // configuration reset alone, cutting off an accepted write, which leaves
+    // UNDERRUN set
     enable();
+    wait_words(words_seen + 40);
+    starve();
+    source(FEC_ALWAYS);
     wait_words(words_seen + 40);
     axi_b_delay = 50;
     fork
@@ -1602,6 +1797,7 @@ module lenana_txf_tb;
     cfg_rst_n = 1'b1;
     repeat (8) @(posedge cfg_clk);
     #(SKEW);
+    status_underrun(1);
 
     // A request raised just after e0 would be taken at e2 without the
     // gating. The read comes first and the write a cycle later; both wait
@@ -1651,6 +1847,37 @@ module lenana_txf_tb;
     enable();
     wait_words(words_seen + 60);
     disable_and_wait();
+
+    // A clearing CTRL write taken at e1 of a configuration reset is lost with
+    // the reset at e2, while one taken at e0 is carried out. The reset falls
+    // as the write is raised, then one cfg_clk cycle later.
+    status_underrun(1);
+    taken_at_e1 = 1'b0;
+    for (int lead = 0; lead < 2; lead++) begin
+      @(posedge cfg_clk);
+      #(SKEW);
+      fork
+        axi_write_raw(CTRL, 32'h3, 4'hF, write_result, snap);
+        begin
+          if (lead > 0) begin
+            @(posedge cfg_clk);
+            #(SKEW);
+          end
+          cfg_rst_n = 1'b0;
+        end
+      join
+      repeat (3) @(posedge cfg_clk);
+      #(SKEW);
+      cfg_rst_n = 1'b1;
+      repeat (3) @(posedge cfg_clk);
+      #(SKEW);
+      wait_idle();
+      if (lead == 0 && write_result.accept_cycle == cfg_reset_edge - 2)
+        taken_at_e1 = 1'b1;
+      status_underrun((lead == 0) ? 1 : 0);
+    end
+    if (!taken_at_e1)
+      fail("bench setup: the clearing write was not taken at e1 of the configuration reset");
   endtask
 
   task automatic run_tables();
@@ -1842,8 +2069,11 @@ module lenana_txf_tb;
     logic [63:0] entries [$];
     axi_result_t table_result;
     axi_result_t status_result;
+    axi_result_t clear_result;
     snapshot_t snap;
     int stop_cycle;
+    int last_set;
+    int clear_edges [5];
 
     entries = '{schedule_entry(0, 0, QAM16, 0, 5, 0),
                 schedule_entry(1, 1, 0, 0, 0, 10),
@@ -1864,6 +2094,7 @@ module lenana_txf_tb;
     core_wait(200);
     source(FEC_RANDOM, -1, 20);
     wait_words(words_seen + 60);
+    status_underrun(1);
 
     // SLVERR while enabled, with B and R held back
     axi_b_delay = 3;
@@ -1890,11 +2121,16 @@ module lenana_txf_tb;
     axi_b_delay = 0;
     axi_r_delay = 0;
 
-    // steady traffic again
+    // steady traffic again, cleared, and a long run in which UNDERRUN stays 0
     source(FEC_ALWAYS);
     core_wait(200);
     no_bubble = 1'b1;
-    core_wait(20);
+    wr(CTRL, 32'h3);
+    rd(CTRL);
+    for (int i = 0; i < 8; i++) begin
+      core_wait(400);
+      status_underrun(0);
+    end
     no_bubble = 1'b0;
 
     // Each read waits behind the disable, so it is accepted as the words
@@ -1922,15 +2158,82 @@ module lenana_txf_tb;
     wait_idle();
     $display("STATUS %h read %0d cycles before the last word of the drain", status_result.rdata,
              last_word_cycle - status_result.valid_cycle);
-    if (status_result.resp != OKAY || status_result.rdata[31:3] != 0 ||
+    underrun_read(status_result, -1);
+    if (status_result.resp != OKAY || status_result.rdata[31:4] != 0 ||
         (last_word_cycle > status_result.valid_cycle + 1 && status_result.rdata[2:0] != 3'b011))
       fail($sformatf("STATUS %h while words were still in flight", status_result.rdata));
-    rd(STATUS);
+    status_underrun(0);
     rd(SCHEDULE_BASE + 13'd8);
     rd(PILOT_BASE + 13'd4);
     rd(TRAINING_BASE + 13'd60);
     rd(PILOT_PITCH);
     rd(PILOT_LAST_ROW);
+
+    // starved again, and a clear while the framer is held loses to the set
+    enable();
+    wait_words(words_seen + 20);
+    starve();
+    status_underrun(1);
+    wr(CTRL, 32'h3);
+    status_underrun(1);
+    rd(CTRL);
+
+    // disabled while held, after which only byte lane 0 with bit 1 clears
+    wr(CTRL, 32'h0);
+    wait_idle();
+    status_underrun(1);
+    wr(CTRL, 32'hFFFF_FFFE, 4'b1110);
+    status_underrun(1);
+    wr(CTRL, 32'h0, 4'b0001);
+    status_underrun(1);
+    wr(CTRL, 32'h2, 4'b0001);
+    rd(CTRL);
+    core_wait(50);
+    status_underrun(0);
+
+    // inserted words alone, with the gearbox empty, set nothing
+    entries = '{schedule_entry(1, 0, 0, 1, 0, 10)};
+    load_schedule(entries);
+    enable();
+    wait_words(words_seen + 200);
+    status_underrun(0);
+    disable_and_wait();
+    status_underrun(0);
+
+    // The last held cycle of an underrun moved across the clear. The source
+    // restarts 0 to 15 cycles after the clear write is raised, so the rows
+    // come in at both phases of the cfg_clk edge at which the clear acts.
+    entries = '{schedule_entry(0, 0, QPSK, 1, 0, 0)};
+    load_schedule(entries);
+    set_pilots(0, 0);
+    enable();
+    source(FEC_ALWAYS);
+    wait_words(words_seen + 10);
+    for (int i = 0; i < 5; i++)
+      clear_edges[i] = 0;
+    for (int delay = 0; delay < 16; delay++) begin
+      starve();
+      @(posedge cfg_clk);
+      #(SKEW);
+      fork
+        axi_write_check(CTRL, 32'h3, 4'hF, -1, clear_result);
+        begin
+          core_wait(delay);
+          source(FEC_ALWAYS);
+        end
+      join
+      core_wait(20);
+      axi_read_check(STATUS, -1, '0, status_result);
+      core_wait(10);
+      last_set = last_set_before(status_result.accept_cycle + 1) - clear_result.accept_cycle;
+      if (last_set >= 0 && last_set <= 4)
+        clear_edges[last_set]++;
+    end
+    $display("last held cycle at 0 to 4 edges after the clear handshake: %0d %0d %0d %0d %0d", clear_edges[0],
+             clear_edges[1], clear_edges[2], clear_edges[3], clear_edges[4]);
+    if (clear_edges[1] == 0 || clear_edges[2] == 0)
+      fail("bench setup: no underrun ended at the edge of a clear or the edge before");
+    disable_and_wait();
     source(FEC_OFF);
   endtask
 
@@ -2108,8 +2411,12 @@ module lenana_txf_tb;
     endcase
 
     core_wait(40);
+    if (underrun_reads.size() != 0)
+      fail($sformatf("%0d STATUS reads never checked for UNDERRUN", underrun_reads.size()));
     $display("%s: %0d words, %0d rows, %0d superframes, %0d cycles", test_name, words_seen, rows_accepted,
              superframes_seen, cycle);
+    $display("UNDERRUN: %0d STATUS reads checked, %0d of them 1, %0d left open", underrun_known, underrun_ones,
+             underrun_open);
     if (errors == 0)
       $display("BENCH PASS");
     else begin
