@@ -1,7 +1,7 @@
 Lenana-TXF design review
 ========================
 
-The plan was reviewed against the statement of work before design work began, by reading it through concrete cases: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading added the cases from row 12 on, and a reading of release 1.1 added rows 16 and 17. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Every bench run named here passes on the RTL.
+The plan was reviewed against the statement of work before design work began, by reading it through concrete cases: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading added the cases from row 12 on, a reading of release 1.1 added rows 16 and 17, and one of release 1.2 row 18. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Every bench run named here passes on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,8 @@ The plan was reviewed against the statement of work before design work began, by
      - minor
      - On each new layout, further draws run until three in a row add no window or 20 have run, and the windows never drawn are listed with the logic they hold.
      - release 1.2 record (DRC draws): default and seeds 2 to 20 on each grade's layout, all passed, 229 and 230 of 304 windows drawn, the limit of 20 reached while still adding windows; ``make drc-draw``, ``make drc-windows`` and the reports they wrote
+   * - 18
+     - The tools document's table of steps left out the lane window report, the capture timing, the hand-off SDC and its check. These ran in the open timer although the place-and-route tool takes the same commands, and no failure of that tool was recorded to justify it.
+     - minor
+     - Capture timing and the lane window report run in the place-and-route tool. The hand-off SDC and its check stay in the open timer, because the check fails in the place-and-route tool on all four views, which time a port delay given against a reference pin otherwise. The tools document records that failure and lists every step with its tool.
+     - tools document (Steps, Log excerpts); the lane window reports of release 1.3, whose windows read 2.9 to 11.5 ps narrower in the place-and-route tool because it credits less of the common clock path
