@@ -247,7 +247,9 @@ def main():
                 lines.append('')
                 lines.append(f'sign-off frozen check ({args.signoff}): {frozen_check.get("status", "?")}')
                 for key, value in sorted((frozen_check.get('figures') or {}).items()):
-                    lines.append(f'  {key} {value}')
+                    lines.append(f'  {key} {value.get("value") if isinstance(value, dict) else value}')
+                for item in frozen_check.get('items') or []:
+                    lines.append(f'  {item.get("name")}: {item.get("status")}, {item.get("text")}')
                 if str(frozen_check.get('status', '')).lower() != 'pass':
                     problems.append(f'the sign-off frozen check is {frozen_check.get("status")}')
 
