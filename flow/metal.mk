@@ -151,3 +151,16 @@ drc-metal: $(FINAL_GDS)
 	grep 'changed windows' $(DRC_WINDOWS_REPORT)
 
 .PHONY: drc-metal
+
+# picture of the change: its nets, highlighted whole, over the cells of the area its wiring spans
+picture-metal: $(FINAL_DEF)
+	$(MAKE) --no-print-directory metal-report METAL_REPORT_SIGNOFF=
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(CURDIR)/runs/$(LEVEL)_metal.png PICTURE_VIEW=metal \
+		PICTURE_NETS=$(METAL_DIR)/plan/changed.txt \
+		PICTURE_AREA="$$(awk '!/^#/ {if (n++ == 0) {a = c = $$1; b = d = $$2} if ($$1 < a) a = $$1; if ($$1 > c) c = $$1; \
+			if ($$2 < b) b = $$2; if ($$2 > d) d = $$2} END {print a - 2, b - 2, c + 2, d + 2}' $(METAL_WIRING))" \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash -exit scripts/picture.tcl > $(METAL_DIR)/picture.log 2>&1 \
+		|| { tail -n 20 $(METAL_DIR)/picture.log; exit 1; }
+	test -s runs/$(LEVEL)_metal.png
+
+.PHONY: picture-metal
