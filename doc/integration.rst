@@ -3,7 +3,7 @@ Lenana-TXF integration notes
 
 Lenana-TXF is the transmit framer of one polarization. It takes 512-bit FEC codeword rows on its west edge and sends one 128-slot symbol word every 888.9 ps on four source-synchronous lanes with forwarded clocks on its east edge, and software configures it over AXI4-Lite. It is one flat ASAP7 hard block, ``lenana_txf``, with twelve SRAM macros inside, and the chip places two instances of it, one for each polarization. The block comes in two speed grades, 1.125 GHz and 1.25 GHz, on the same outline and pins. This page describes the 1.125 GHz grade, and Speed grades gives what differs at 1.25 GHz.
 
-The behaviour at the ports is given in the interface, and the reasons behind the numbers in the specification. Unless a figure says otherwise, it comes from the release 1.2 run, commit 3bf88de, which is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit, recorded in the run record "Release 1.2". That run rebuilt the block from synthesis to GDS and passed sign-off and our own checks. Every figure names its run, so it can be found and refreshed after a new run.
+The behaviour at the ports is given in the interface, and the reasons behind the numbers in the specification. Release 1.3 changes metal and vias only on release 1.2's layout, and the section Release 1.3 below gives what that changes for the chip. Unless a figure says otherwise, it comes from the release 1.2 run, commit 3bf88de, which is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit, recorded in the run record "Release 1.2". That run rebuilt the block from synthesis to GDS and passed sign-off and our own checks. Every figure names its run, so it can be found and refreshed after a new run.
 
 The block
 ---------
@@ -517,7 +517,7 @@ The block has 8,488 scan flops in all. The chain description in the hand-off (``
 Spare cells and the revision field
 ----------------------------------
 
-Both grades carry spare cells for a later metal-only fix, and ``INFO`` bits 31:24 (``REVISION``) tell software which base-layer set and metal revision it runs on. The specification (Spare cells, Revision field) describes both. This base reads ``REVISION`` = 0x10 (base-layer set 1, metal revision 0) in both grades. A metal revision moves one tie net per step, from a bit's tie cell to the opposite tie cell beside it (``revision_alt_<i>``), and ``make revision-sim`` reads ``INFO`` in a simulation of the final netlist with those nets moved.
+Both grades carry spare cells for a later metal-only fix, and ``INFO`` bits 31:24 (``REVISION``) tell software which base-layer set and metal revision it runs on. The specification (Spare cells, Revision field) describes both. This base read ``REVISION`` = 0x10 (base-layer set 1, metal revision 0) in release 1.2, and release 1.3 reads 0x11 (metal revision 1) in both grades. A metal revision moves one tie net per step, from a bit's tie cell to the opposite tie cell beside it (``revision_alt_<i>``), and ``make revision-sim`` reads ``INFO`` in a simulation of the final netlist with those nets moved.
 
 ``make handoff`` puts the spare-cell report (``<level>_spares.rpt``) with the views. It lists every spare and tie cell with its master, place and group, the revision tie cells with their opposite cells, and the figures below. A fix frees the spares it needs from ``dont_touch``, takes their inputs off the group's tie net and wires them in metal. The spare flops already hang on leaves of the ``core_clk`` tree, so only their data inputs move. They have no reset pin, so a flop that needs one takes the synchronized reset through a spare gate on its data input. Spare flops have no scan and stay outside the 16 chains, so a register added from them is not scanned, and the chain description stays valid.
 
@@ -553,6 +553,31 @@ Both grades carry spare cells for a later metal-only fix, and ``INFO`` bits 31:2
      - 44,335, 1,036, 4,471, 28,137, 51,454
 
 The figures come from ``make spare-report`` and the sign-off power check on the layouts of the release 1.2 runs, commit 3bf88de. Almost all of the spares' power is the flops' clock pins, since every other spare input is tied. The clock network's figure holds the 74 spare flops' clock pins and whatever the tree added for them, but the layouts of the two releases differ elsewhere too, so the difference is not the spares' alone. Starting utilization is unchanged at 46% of the frozen outline, since the spares come in after the floorplan.
+
+Release 1.3
+-----------
+
+Release 1.3 is metal revision 1 on release 1.2's base layers, in both grades. Masks V3 and M4 to M9 with V4 to V8, and every layer below M1, are release 1.2's, and so are every cell, its place, the pins, the outline and the clock tree. The change draws on five masks: M1, V1, M2, V2 and M3. A chip that has taped out release 1.2 takes release 1.3 as a new set of these five masks. The GDS, LEF abstract, Liberty, netlist, SPEF and plain SDC of each grade must still be taken from release 1.3's hand-off, because the netlist and the timing of the register read changed.
+
+Software sees two new bits and a new ``INFO``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Change
+   * - ``STATUS`` bit 3, ``UNDERRUN``
+     - sticky, 1 once a data word was held for lack of gearbox rows, 0 after a core reset (interface, Underrun flag)
+   * - ``CTRL`` bit 1, ``CLEAR_UNDERRUN``
+     - write 1 with ``WSTRB[0]`` set to clear ``UNDERRUN``, reads 0
+   * - ``INFO``
+     - 0x1107_0813: ``REVISION`` 0x11, base-layer set 1 and metal revision 1
+
+The flag's register is a spare flop, ``spare_g011_dffhqn_13`` in both grades, on a leaf of the ``core_clk`` tree. It is not in a scan chain, so the 16 chains and their description are as in release 1.2, and patterns with one capture cycle cannot test the faults of its next-state gates (specification, Underrun flag). It has no reset pin: the core domain's synchronized reset clears it through its data input. Its paths to and from the configuration domain are synchronous 2:1 paths, timed like the block's other ``core_clk`` and ``cfg_clk`` paths, so the 20 ps limit on the offset between the two clocks at the pins applies to them as well.
+
+``make handoff`` puts the ECO report (``<level>_metal.rpt``) with the views. It gives each spare used with its master, place and function, the nets changed with their added wire and layers, the spares left by group and master, and the sign-off frozen check's figures. The spare-cell report marks the used spares. For the next metal revision, ``make revision-sim`` shows that moving bit 1 of ``REVISION`` reads ``INFO`` = 0x1307_0813.
+
+Timing at the block's edges and the lane windows are unchanged by the change itself. The lane window report now runs in the place-and-route tool and reads 2.9 to 12.1 ps narrower for that reason: 378.9 ps at SS and 403.8 ps at FF at 1.125 GHz, and 350.3 and 368.3 ps at 1.25 GHz, against at least 280 (run record "Release 1.3").
 
 Power
 -----
@@ -606,7 +631,7 @@ The gearbox banks draw the most, and the worst drop sits over them. The run reco
 Hand-off views
 --------------
 
-``make handoff`` writes the views to ``build/lenana_txf/handoff/``, and ``make handoff GRADE=1g25`` those of the 1.25 GHz grade to ``build/lenana_txf_1g25/handoff/``, with ``lenana_txf_1g25`` in place of ``lenana_txf`` in each file name. The abstract, the plain SDC, the scan chain description and the lane window report each have a check, and the target fails if any step fails. The figures in this section come from ``make handoff`` on the final layout of the release 1.2 run, commit 3bf88de. Its DEF has the SHA-256 hash 6ae0692e…, which the headers of the plain SDC and the lane window report give. ``make handoff GRADE=1g25`` in the same checkout gave the 1.25 GHz grade's views, from a DEF with the hash 95384cd0….
+``make handoff`` writes the views to ``build/lenana_txf/metal/handoff/`` (``build/lenana_txf/handoff/`` up to release 1.2), and ``make handoff GRADE=1g25`` those of the 1.25 GHz grade to ``build/lenana_txf_1g25/metal/handoff/``, with ``lenana_txf_1g25`` in place of ``lenana_txf`` in each file name. The abstract, the plain SDC, the scan chain description and the lane window report each have a check, and the target fails if any step fails. The figures in this section come from ``make handoff`` on the final layout of the release 1.2 run, commit 3bf88de. Its DEF has the SHA-256 hash 6ae0692e…, which the headers of the plain SDC and the lane window report give. ``make handoff GRADE=1g25`` in the same checkout gave the 1.25 GHz grade's views, from a DEF with the hash 95384cd0….
 
 .. list-table::
    :header-rows: 1
@@ -739,7 +764,7 @@ The SRAMs have typical Liberty only. Their delays carry a 10% derate each way at
 
 The kit has no layout for its SRAMs, so the four SRAM masters are empty cells in the block's GDS. The merge of the release 1.2 run, commit 3bf88de, reported "212 cells from the kit, 4 left empty" at 1.125 GHz. The keep-out is not drawn in the GDS either, and it appears only in the LEF abstract.
 
-The sign-off DRC deck checks a sample of the die's windows that it draws in each run, 61 of the 304, with a preference for windows with many cells. On each grade's release 1.2 layout the default draw and 19 further draws with ``--seed`` (seeds 2 to 20) passed, and by our own count covered 229 (1.125 GHz) and 230 (1.25 GHz) of the 304 windows. The draws stopped at the limit of 20 while still adding windows, so 75 and 74 windows, holding 1.4% and 1.0% of the logic cells and lying mostly over the SRAMs or in the PLL keep-out, have never been through the deck (run record "Release 1.2", DRC draws). ASAP7 has no antenna rules, so no antenna check was run.
+The sign-off DRC deck checks a sample of the die's windows that it draws in each run, 61 of the 304, with a preference for windows with many cells. On each grade's release 1.2 layout the default draw and 19 further draws with ``--seed`` (seeds 2 to 20) passed, and by our own count covered 229 (1.125 GHz) and 230 (1.25 GHz) of the 304 windows. The draws stopped at the limit of 20 while still adding windows, so 75 and 74 windows, holding 1.4% and 1.0% of the logic cells and lying mostly over the SRAMs or in the PLL keep-out, have never been through the deck (run record "Release 1.2", DRC draws). On release 1.3's layouts the default draw and seeds from 2 on, until every window holding wiring of the metal change had been drawn (seed 5 at 1.125 GHz, seed 11 at 1.25 GHz), passed as well (run record "Release 1.3", DRC draws over the change). ASAP7 has no antenna rules, so no antenna check was run.
 
 The drop is static, at the average power of the workload run. Peak current and current density were not judged.
 

@@ -166,3 +166,19 @@ Slacks are in the functional mode. Setup is at SS, and hold at SS before the clo
      - 1
      - 0
      - 12,862
+   * - `Release 1.3 <release_1_3.rst>`_, commit 1a85601, 1.125 GHz grade, metal revision 1 on release 1.2's base
+     - metal change judged at every margin, final views, GDS, SIGNOFF PASS (29 checks with the frozen check, recording)
+     - +79.2
+     - 0
+     - +18.2
+     - n/a (changed nets only)
+     - 0
+     - 12,929
+   * - `Release 1.3 <release_1_3.rst>`_, commit 1a85601, 1.25 GHz grade, metal revision 1 on release 1.2's base
+     - metal change judged at every margin, final views, GDS, SIGNOFF PASS (29 checks with the frozen check, recording)
+     - +22.9
+     - 0
+     - +17.6
+     - n/a (changed nets only)
+     - 0
+     - 12,862
