@@ -274,7 +274,7 @@ Both ended with ``signoff passed``, and both hand-offs passed every step: the la
 
 The worst paths, the figures of the run table and every report compared agree with the deciding runs. The reports of the release runs are committed as generated: the ECO reports (``runs/metal_lenana_txf_1_3.rpt``, ``runs/metal_lenana_txf_1g25_1_3.rpt``), the spare-cell reports with the used spares marked (``runs/spares_lenana_txf_1_3.rpt``, ``runs/spares_lenana_txf_1g25_1_3.rpt``) and the lane window reports (``runs/lane_window_1_3.rpt``, ``runs/lane_window_1g25_1_3.rpt``). The commits after 485cbca add the change's picture (a view of the picture script and its target), the DRC draws, the documents and the run records. They change no design, constraint, flow stage, check or sign-off configuration.
 
-CI (``.ci/run`` in a clean clone, with an empty HOME and the environment cleared but for PATH and PDK_ROOT) passed on commit fcce736 in 654 s, and before that on commit 67fb861; the commits after fcce736 change only documents and run records.
+CI (``.ci/run`` in a clean clone, with an empty HOME and the environment cleared but for PATH and PDK_ROOT) passed on commit fcce736 in 654 s, and before that on commit 67fb861; the commits after fcce736 change only documents and run records. It passed again on the tagged commit, cfd7d2a, in 366 s.
 
 Not run or open
 ---------------
