@@ -186,7 +186,7 @@ ci:
 
 # lane pin window and skew at SS and FF
 # The report goes into the hand-off folder as well as to the terminal.
-# OpenROAD runs only the steps that laypnr fails at: the hand-off SDC with its check, and the pictures
+# OpenROAD runs only the steps that the place-and-route tool was seen to fail at: the hand-off SDC with its check, and the pictures
 # (Tools, section Steps).
 OPENROAD ?= openroad
 HANDOFF_DIR := $(METAL_DIR)/handoff
