@@ -272,9 +272,9 @@ Both ended with ``signoff passed``, and both hand-offs passed every step: the la
 * 1.125 GHz: 024517a5b986d7fc2f49f4b625181ffdb4eb67a779aca77b1c1fe27225a55db7
 * 1.25 GHz: 0bac706b4d5a769ea40be436b1e30d335464b94d06c6fb171e25e856d7da8dbc
 
-The worst paths, the figures of the run table and every report compared agree with the deciding runs. The reports of the release runs are committed as generated: the ECO reports (``runs/metal_lenana_txf_1_3.rpt``, ``runs/metal_lenana_txf_1g25_1_3.rpt``), the spare-cell reports with the used spares marked (``runs/spares_lenana_txf_1_3.rpt``, ``runs/spares_lenana_txf_1g25_1_3.rpt``) and the lane window reports (``runs/lane_window_1_3.rpt``, ``runs/lane_window_1g25_1_3.rpt``). The commits after 485cbca add the change's picture (a view of the picture script and its target), the DRC draws, the documents and the run records. They change no design, constraint, flow stage, check or sign-off configuration.
+The worst paths, the figures of the run table and every report compared agree with the deciding runs. The reports of the release runs are committed as generated: the ECO reports (``runs/metal_lenana_txf_1_3.rpt``, ``runs/metal_lenana_txf_1g25_1_3.rpt``), the spare-cell reports with the used spares marked (``runs/spares_lenana_txf_1_3.rpt``, ``runs/spares_lenana_txf_1g25_1_3.rpt``) and the lane window reports (``runs/lane_window_1_3.rpt``, ``runs/lane_window_1g25_1_3.rpt``). The commits after 485cbca add the change's picture (a view of the picture script and its target), the DRC draws, the documents, the run records and the rewording of one Makefile comment. They change no design, constraint, flow stage, check or sign-off configuration.
 
-CI (``.ci/run`` in a clean clone, with an empty HOME and the environment cleared but for PATH and PDK_ROOT) passed on commit fcce736 in 654 s, and before that on commit 67fb861; the commits after fcce736 change only documents and run records. It passed again on the tagged commit, cfd7d2a, in 366 s.
+CI (``.ci/run`` in a clean clone, with an empty HOME and the environment cleared but for PATH and PDK_ROOT) passed on commit fcce736 in 654 s, and before that on commit 67fb861; the commits after fcce736 change only documents and run records. It passed again on commit cfd7d2a in 366 s, and on the tagged commit, 741773a, in 373 s. The tag stands on 741773a, which adds to cfd7d2a only a Makefile comment that no longer names a tool.
 
 Not run or open
 ---------------

@@ -80,7 +80,7 @@ The worst setup path at SS runs from `u_sequencer.tok_valid` into the pilot read
 
 ### Releases
 
-**Release 1.3 is the commit tagged `v1.3`, both grades, metal revision 1 on release 1.2's base layers, with the sticky flag `STATUS.UNDERRUN`.** In a clean checkout of commit 485cbca, whose design, constraints, flow and checks the tagged commit keeps unchanged, `make signoff SIGNOFF_FLAGS=--release` passed with **SIGNOFF PASS lenana_txf**, 30 checks, and `make signoff GRADE=1g25 SIGNOFF_FLAGS=--release` with **SIGNOFF PASS lenana_txf_1g25**, 30 checks, each rebuilding release 1.2's base layers (both final DEFs had release 1.2's sha256), making the metal change, passing the frozen check against the base and our own checks; `make handoff` and `make handoff GRADE=1g25` then gave each grade's views with every check passing, the ECO reports among them ([the release record](runs/release_1_3.rst), with the change, the spares used, the layers changed, the frozen figures, the timing against release 1.2 and the five worst setup and hold paths of each mode of both grades; as generated, the ECO reports ([1.125 GHz](runs/metal_lenana_txf_1_3.rpt), [1.25 GHz](runs/metal_lenana_txf_1g25_1_3.rpt)), the spare-cell reports with the used spares marked ([1.125 GHz](runs/spares_lenana_txf_1_3.rpt), [1.25 GHz](runs/spares_lenana_txf_1g25_1_3.rpt)) and the lane window reports ([1.125 GHz](runs/lane_window_1_3.rpt), [1.25 GHz](runs/lane_window_1g25_1_3.rpt))). The change touches M1, V1, M2, V2 and M3 only; its nets are in [the 1.125 GHz picture](runs/lenana_txf_metal.png) and [the 1.25 GHz picture](runs/lenana_txf_1g25_metal.png) (`make picture-metal`). Each grade's final DEF there was byte for byte the one of its deciding run (full hashes above). CI (`.ci/run` in a clean clone, with an empty HOME and the environment cleared but for PATH and PDK_ROOT) passed on commit fcce736 in 654 s, and before that on commit 67fb861; the commits after fcce736 change only documents and run records. It passed again on the tagged commit, cfd7d2a, in 366 s.
+**Release 1.3 is the commit tagged `v1.3`, both grades, metal revision 1 on release 1.2's base layers, with the sticky flag `STATUS.UNDERRUN`.** In a clean checkout of commit 485cbca, whose design, constraints, flow and checks the tagged commit keeps unchanged, `make signoff SIGNOFF_FLAGS=--release` passed with **SIGNOFF PASS lenana_txf**, 30 checks, and `make signoff GRADE=1g25 SIGNOFF_FLAGS=--release` with **SIGNOFF PASS lenana_txf_1g25**, 30 checks, each rebuilding release 1.2's base layers (both final DEFs had release 1.2's sha256), making the metal change, passing the frozen check against the base and our own checks; `make handoff` and `make handoff GRADE=1g25` then gave each grade's views with every check passing, the ECO reports among them ([the release record](runs/release_1_3.rst), with the change, the spares used, the layers changed, the frozen figures, the timing against release 1.2 and the five worst setup and hold paths of each mode of both grades; as generated, the ECO reports ([1.125 GHz](runs/metal_lenana_txf_1_3.rpt), [1.25 GHz](runs/metal_lenana_txf_1g25_1_3.rpt)), the spare-cell reports with the used spares marked ([1.125 GHz](runs/spares_lenana_txf_1_3.rpt), [1.25 GHz](runs/spares_lenana_txf_1g25_1_3.rpt)) and the lane window reports ([1.125 GHz](runs/lane_window_1_3.rpt), [1.25 GHz](runs/lane_window_1g25_1_3.rpt))). The change touches M1, V1, M2, V2 and M3 only; its nets are in [the 1.125 GHz picture](runs/lenana_txf_metal.png) and [the 1.25 GHz picture](runs/lenana_txf_1g25_metal.png) (`make picture-metal`). Each grade's final DEF there was byte for byte the one of its deciding run (full hashes above). CI (`.ci/run` in a clean clone, with an empty HOME and the environment cleared but for PATH and PDK_ROOT) passed on commit fcce736 in 654 s, and before that on commit 67fb861; the commits after fcce736 change only documents and run records. It passed again on commit cfd7d2a in 366 s, and on the tagged commit, 741773a, in 373 s. The tag stands on 741773a, which adds to cfd7d2a only a Makefile comment that no longer names a tool.
 
 **Release 1.2 is commit 20db2f1 (tag `v1.2`), both grades, with spare cells and the revision field.** In a clean checkout of commit 3bf88de, whose design, constraints, flow and scripts the tagged commit keeps unchanged (the commits between them change only documents and run records), `make signoff GRADE=1g25 SIGNOFF_FLAGS=--release` passed with **SIGNOFF PASS lenana_txf_1g25**, 29 checks, and `make signoff SIGNOFF_FLAGS=--release` with **SIGNOFF PASS lenana_txf**, 29 checks, each with our own checks; `make handoff GRADE=1g25` and `make handoff` then gave each grade's views with every check passing, the spare-cell reports among them ([the release record](runs/release_1_2.rst), with the five worst setup and hold paths of each mode of both grades, and, as generated, the lane window reports ([1.125 GHz](runs/lane_window_1_2.rpt), [1.25 GHz](runs/lane_window_1g25_1_2.rpt)) and the spare-cell reports ([1.125 GHz](runs/spares_lenana_txf.rpt), [1.25 GHz](runs/spares_lenana_txf_1g25.rpt))). Each grade's final DEF there was byte for byte the one of its deciding run, and is the base for later metal-only changes: 1.125 GHz 6ae0692e..., 1.25 GHz 95384cd0... (full hashes above). CI (`.ci/run` in a clean clone with an empty HOME) passed on the tagged commit, 20db2f1, in 29 minutes. A later CI run with FLOW_HOME cleared from the environment failed the clock report's and the capture timing's failure tests for that reason alone; since commit 9438b02 the Makefile exports its default, and CI passed so, last on commit 64399d5. Both release runs, repeated from an empty build on a replaced machine, passed again with the same final DEFs.
 
