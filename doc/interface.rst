@@ -201,6 +201,8 @@ The framer starts at entry 0 with a new superframe each time it leaves idle. Aft
 
 The framer issues one word per cycle while the gearbox holds the rows that data words need. When a data word's bits are not all in the gearbox, no word is sent in that cycle (``lane_valid`` low) and the schedule waits, so the order of words never changes. Schedule fetch, one-word entries back to back, superframe starts and pilot reads cost no cycle. A data word is sent only when the row after the one holding its first bit has been written, so the stream's last row is held until the next row arrives.
 
+The gearbox's readiness follows from the FEC handshakes alone. Count the rows accepted since the core domain's last reset from 0, and let a data word's first bit lie in row r of the stream. The word can be issued in a ``core_clk`` cycle only if row r + 1 was accepted at least two edges before the edge that begins the cycle. So with row r + 1 accepted at edge h, the word is held in every cycle that begins before h + 2 and is issued in the cycle that begins at h + 2, unless it was offered later. The first word after a core reset follows the same rule with r = 0.
+
 Enable, idle and draining
 -------------------------
 
@@ -208,10 +210,39 @@ The framer is idle after reset. It leaves idle when ``ENABLE`` is 1, no table ac
 
 Latency is fixed: a word leaves on the lane pins exactly seven ``core_clk`` cycles after it is issued. ``STATUS.RUNNING`` is 1 from leaving idle until the last issued word has left.
 
+Cycle timing
+~~~~~~~~~~~~
+
+The core domain keeps a copy of ``ENABLE`` that takes its value at every ``core_clk`` edge. Let E be the ``cfg_clk`` edge at which ``ENABLE`` changes. For a write to ``CTRL`` this is the ``cfg_clk`` edge after the write's handshake, for a configuration reset the edge at which the reset is seen (see Resets). Edges below are counted in ``core_clk`` edges, two to a ``cfg_clk`` cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Core edge
+   * - core copy of ``ENABLE`` changes
+     - E + 1
+   * - framer leaves idle (``STATUS.RUNNING`` rises), when it is idle at E + 1
+     - L = E + 2
+   * - first word offered, with q = 128 div ``PILOT_PITCH`` (q = 0 for a pitch of 0 or above 128)
+     - L + 2 + max(q + 2, 4)
+   * - last cycle in which a word is offered after ``ENABLE`` falls begins at
+     - E + 1
+   * - draining (``STATUS.DRAINING`` rises)
+     - E + 2
+   * - idle again (``STATUS.RUNNING`` and ``STATUS.DRAINING`` fall)
+     - E + 9
+
+The framer leaves idle at the first edge L that ends a cycle in which it was idle, the core copy of ``ENABLE`` was 1, no table access was in progress and the core domain was out of reset. When ``ENABLE`` rises while the framer drains, L is therefore one edge after it is idle again. After a core reset with ``ENABLE`` at 1, the copy is 1 from the first edge at which the domain's logic runs again, and L is the edge after that. A table access that has been answered is over before a later write to ``CTRL`` can change ``ENABLE``, so only an access cut short by a configuration reset could delay L, and it ends within five ``core_clk`` cycles.
+
+From the first word on, the framer offers a word in every cycle until ``ENABLE`` falls. A word that is offered is either issued in that cycle or, if it is a data word that lacks its row (see Rate schedule), held and offered again in the next cycle. Inserted words are never held. The cycle that begins at E + 1 is the last in which a word can be issued or held. A word offered in it and held is dropped, and the words already issued still leave on the lanes. If ``ENABLE`` falls before the first word is offered, no word is offered in that period.
+
 Underrun flag
 -------------
 
-``STATUS.UNDERRUN`` tells software that the FEC encoder fell behind. It is set at the end of every ``core_clk`` cycle in which the framer is running and not draining, its next word is a data word, and the gearbox does not yet hold that word's rows, so the word is held and ``lane_valid`` is low (see Rate schedule). Idle, draining, the start-up computation before the first word and framing or training words never set it. Once set, it stays 1 until software clears it or the core domain is reset.
+``STATUS.UNDERRUN`` tells software that the FEC encoder fell behind. It is set at the end of every ``core_clk`` cycle in which a data word is offered and held, so the word is held and ``lane_valid`` is low seven cycles later (see Rate schedule and Cycle timing). Idle, draining, the start-up computation before the first word and framing or training words never set it. Once set, it stays 1 until software clears it or the core domain is reset.
+
+The cycle timing gives the flag in every cycle from the ports. In the start-up computation no word is offered, so the flag is set from the first word's cycle on, and only if that word is a data word without its row. After ``ENABLE`` falls at E, a held data word in the cycle that begins at E + 1 still sets the flag, and no later cycle does. Before a core reset the lanes lose the last words issued, but whether each cycle held a word follows from the row handshakes as before. A set in a cycle that ends at the edge at which the core domain's logic is reset (e2 in Resets) is lost to the reset, while a set in the cycle before it holds until that edge and shows in a read that samples at it.
 
 A write to ``CTRL`` with ``WSTRB[0]`` set and ``WDATA[1]`` = 1 (``CLEAR_UNDERRUN``) clears the flag. The write changes ``ENABLE`` as usual, and a write that leaves byte 0 out of ``WSTRB`` clears nothing. The clear takes effect at the ``cfg_clk`` edge at which ``ENABLE`` takes its new value. An underrun in the ``core_clk`` cycle that ends at that edge wins over the clear, so the flag reads 1 afterwards and no underrun after the clear is lost. Underruns in earlier cycles, the ``core_clk`` cycle just before included, are cleared.
 

@@ -300,6 +300,7 @@ Release 1.3 adds ``STATUS.UNDERRUN`` and ``CTRL.CLEAR_UNDERRUN`` as a metal-only
 
 * Set. ``tok_valid & ~tok_insert & ~gbx_ready``, all three ``core_clk`` registers (``txf_sequencer`` and ``txf_gearbox``), so the set adds no logic depth to a register output. The sequencer clears ``tok_valid`` whenever it is not generating, so a token is only offered while the framer runs and does not drain, and the term needs neither ``running`` nor ``draining``. Before the first token and during the start-up computation ``tok_valid`` is 0.
 * Clear. ``cfg_rst_sync_n`` and the write decode that also loads ``ENABLE``, with ``req_wstrb[0]`` and ``req_wdata[1]``. It is a ``cfg_clk`` level that lasts one ``cfg_clk`` cycle, so two ``core_clk`` edges see it, which does no harm to a clear.
+* Every cycle from the ports. The set term is 1 exactly when the sequencer offers a data word and the gearbox holds it back, so the interface document's cycle timing (Enable, idle and draining) defines the flag in every cycle. The start-up computation takes max(q + 2, 4) + 2 cycles from leaving idle, with q = 128 div the pitch, before ``tok_valid`` rises. After ``ENABLE`` falls at ``cfg_clk`` edge E, the cycle that begins at core edge E + 1 is the last with ``tok_valid`` at 1, and the framer drains from E + 2. A core reset acts on the flag and the sequencer at the same edge, so a set in the cycle that ends there is lost and one in the cycle before shows until then.
 * Priority and reset. The register takes 0 while ``core_rst_sync_n`` is low, else 1 on a set, else 0 on a clear, else keeps its value. The reset is synchronous, like every functional register's. A configuration reset leaves the flag alone because the flag describes the core domain, like the gearbox's rows.
 * Crossings. Both are synchronous 2:1 paths between clocks from one source and are timed, not synchronized (see Clocks, resets and modes). The clear path runs from ``cfg_clk`` registers through the decode to the flag and gets one ``core_clk`` period. The flag reaches ``rsp_rdata[3]`` through two gates and gets the time to the next ``cfg_clk`` edge, at least one ``core_clk`` period. A set at the edge that ends the underrun cycle shows in a ``STATUS`` read that samples at a later ``cfg_clk`` edge, one or two ``core_clk`` cycles after that edge.
 * Test. The flag is a spare ``DFFHQNx1``, a plain flop outside the 16 scan chains, so scan can neither load it nor read it directly. In capture it loads from scanned registers and its value reaches the scanned ``rsp_rdata[3]`` through the read gates, so its faults need a pattern of two capture cycles. Single-capture patterns leave the stuck-at faults of the eleven gates of its next state and of the flop untested, two on each of their 34 pins. The bench's underrun runs exercise them functionally.
