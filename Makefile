@@ -66,6 +66,10 @@ all: place
 stamp = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } > $@.new && \
 	{ cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
+# The design description without its bench entry, which no build stage reads,
+# so that a change to the bench alone rebuilds nothing.
+DESIGN_SHA := $(shell python3 -c 'import hashlib, json, sys; d = json.load(open(sys.argv[1])); d.pop("bench", None); print(hashlib.sha256(json.dumps(d, sort_keys=True).encode()).hexdigest())' $(DESIGN_JSON) 2>/dev/null)
+
 # synthesis
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
@@ -73,7 +77,8 @@ SYNTH_SDC := constraints/func.sdc
 
 $(SYNTH_DIR)/inputs.sha: FORCE
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL" >&2; exit 1; }
-	@$(call stamp,$(DESIGN_JSON) $(BASE_RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(TOOL_VERSIONS) $(SYNTH_LIBERTY) $(CORE_PERIOD_PS))
+	@test -n "$(DESIGN_SHA)" || { echo "$(DESIGN_JSON) cannot be read" >&2; exit 1; }
+	@$(call stamp,$(BASE_RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(DESIGN_SHA) $(TOOL_VERSIONS) $(SYNTH_LIBERTY) $(CORE_PERIOD_PS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	rm -rf $@ $(SYNTH_DIR)/stages
@@ -106,7 +111,7 @@ place: $(PLACE_DEF)
 EQUIV_DIR := $(BUILD)/equiv
 
 $(EQUIV_DIR)/inputs.sha: $(PLACE_NETLIST) $(SYNTH_NETLIST) FORCE
-	@$(call stamp,$(PLACE_NETLIST) $(SYNTH_NETLIST) $(DESIGN_JSON) $(RTL_FILES) $(EQUIV) $(EQUIV_JOB),$(TOOL_VERSIONS))
+	@$(call stamp,$(PLACE_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV) $(EQUIV_JOB),$(DESIGN_SHA) $(TOOL_VERSIONS))
 
 $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
 	rm -f $@
@@ -150,6 +155,7 @@ test-scan-sim: $(SCAN_NETLIST) $(SCAN_DIR)/cells.v
 	grep -qE '^scan shift: [1-9][0-9]* bits checked over 16 chains, [1-9][0-9]* wrong$$' $(SCAN_BAD_DIR)/scan_shift.log
 
 include scripts/checks.mk
+-include scripts/power.mk
 
 # continuous integration
 # Each step runs even when an earlier one failed, and the run fails if any
