@@ -122,7 +122,7 @@ metal-report: $(FINAL_DEF)
 		--level $(LEVEL) --output $(METAL_REPORT) --wiring-out $(METAL_WIRING)
 
 # The report must fail on a copy of the final DEF with a filler cell moved and a held net's M5 wire
-# shifted.
+# shifted, and on the frozen check's netlists with one more cell cut off.
 test-metal-report: $(FINAL_DEF)
 	mkdir -p $(METAL_DIR)/tests
 	python3 tests/cases/metal_bad/break_layout.py $(FINAL_DEF) $(METAL_DIR)/tests/metal_bad.def
@@ -132,6 +132,12 @@ test-metal-report: $(FINAL_DEF)
 	grep -q '^FAIL 1 cells moved, first FILLER' $(METAL_DIR)/tests/metal_bad.rpt
 	grep -q '^FAIL layer M5 is held unchanged by the sign-off configuration, but the change draws on it$$' \
 		$(METAL_DIR)/tests/metal_bad.rpt
+	python3 tests/cases/metal_bad/break_frozen.py $(SIGNOFF_OUT) $(METAL_DIR)/tests/frozen_bad
+	! python3 scripts/metal_report.py --base $(BASE_FINAL_DEF) --changed $(FINAL_DEF) --plan $(METAL_PLAN) \
+		--config $(SIGNOFF_CONFIG) --signoff $(METAL_DIR)/tests/frozen_bad --level $(LEVEL) \
+		--output $(METAL_DIR)/tests/frozen_bad.rpt
+	grep -q "^FAIL the frozen check's cells_removed is 1, and 2 cells changed their connection" \
+		$(METAL_DIR)/tests/frozen_bad.rpt
 
 .PHONY: metal-report test-metal-report
 

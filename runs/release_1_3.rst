@@ -69,7 +69,7 @@ Sixteen spares are used in each grade, 946 stay free. The flops are ``spare_g011
 
 A net that only gains pins keeps its wiring and gets a branch from its old pin nearest the new ones, so none of the ten nets tapped loses a wire. The nets routed again are the three groups' tie nets, the revision bit's net and the net moved from ``rsp_rdata[3]``'s data input to the ``AO22x1``. The router took M2 and M3. The change therefore touches five masks, and every mask from V3 up is release 1.2's.
 
-Sign-off's frozen check passed in both grades with 0 changes in each kept item (ports, clock tree, base layers, pins, pin order, outline) and on each held layer. Its figures are cells added 1, removed 1, resized 0, moved 0 and 31 nets rerouted in each grade. Our own comparison of the two DEFs' components finds no cell added or removed, and the base-layer item, which compares cells and places with fill, reads 0 changes. We take the 1 and 1 to count the revision bit's two tie cells, one brought into use and one left open, but we did not establish how the check counts them.
+Sign-off's frozen check passed in both grades with 0 changes in each kept item (ports, clock tree, base layers, pins, pin order, outline) and on each held layer. Its figures are cells added 1, removed 1, resized 0, moved 0 and 31 nets rerouted in each grade. Our own comparison of the two DEFs' components finds no cell added or removed, and the base-layer item, which compares cells and places with fill, reads 0 changes. The 1 and 1 were later matched to cells from the frozen check's own files in each release run's folder (``build/LEVEL/signoff/whole/frozen``, the cell listings ``start.txt`` and ``final.txt`` and the netlists ``start.v`` and ``final.v`` that the check writes of its start and final layouts). The two listings are equal line for line in every cell's name, master, place and orientation (129,764 and 129,445 cells). In the netlists exactly two cells differ in whether any pin is connected: ``revision_alt_0``, a ``TIEHIx1`` with its output open in the base, now drives REVISION bit 0, and ``u_csr.g_revision[0].u_bit.g_low.u_tie``, the ``TIELOx1`` that drove it, is now left open. These are the move of bit 0 that the Revision field prescribes, and both cells keep their place and master, so neither is a change of a cell and release 1.3 has no defect here. The ECO report now carries this comparison in its notes (``make metal-report`` with a sign-off run, ``scripts/metal_report.py``), and fails when the figures do not match the cells whose connection changed, which ``make test-metal-report`` sees on a copy of the frozen check's netlist with one more cell cut off (``tests/cases/metal_bad/break_frozen.py``). The ECO reports in ``runs/`` were generated again from the release runs' folders with this script, and differ from the first ones only by that note.
 
 What failed on the way
 ----------------------

@@ -252,6 +252,9 @@ def main():
                     lines.append(f'  {item.get("name")}: {item.get("status")}, {item.get("text")}')
                 if str(frozen_check.get('status', '')).lower() != 'pass':
                     problems.append(f'the sign-off frozen check is {frozen_check.get("status")}')
+                figures = {key: (value.get('value') if isinstance(value, dict) else value)
+                           for key, value in (frozen_check.get('figures') or {}).items()}
+                explain_frozen_cells(Path(args.signoff) / 'frozen', figures, lines, problems)
 
     if args.wiring_out:
         Path(args.wiring_out).write_text(f'# Points (um) of the wires and vias that the metal change of {args.level} added '
@@ -264,6 +267,62 @@ def main():
     Path(args.output).write_text('\n'.join(lines) + '\n')
     print('\n'.join(lines[-len(problems) - 1:]))
     sys.exit(1 if problems else 0)
+
+
+INSTANCE = re.compile(r'^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w\[\]\.$]*)\s*\((.*?)\);', re.M | re.S)
+NOT_CELLS = {'module', 'input', 'output', 'inout', 'wire', 'assign'}
+
+
+def netlist_cells(path):
+    cells = {}
+    for master, name, body in INSTANCE.findall(path.read_text()):
+        if master not in NOT_CELLS:
+            cells[name.lstrip('\\')] = (master, bool(body.strip()))
+    return cells
+
+
+# The frozen check writes netlists and cell listings of its start and final layouts. Its
+# cells_added and cells_removed are matched here against the cells whose pins all went from
+# unconnected to connected, or back, as a revision tie cell and the opposite one beside it do
+# when a metal revision moves a bit, with every cell's name, master and place compared too.
+def explain_frozen_cells(folder, figures, lines, problems):
+    listings = {}
+    netlists = {}
+    for label in ('start', 'final'):
+        listing = folder / f'{label}.txt'
+        netlist = folder / f'{label}.v'
+        if not listing.is_file() or not netlist.is_file():
+            problems.append(f'the frozen check left no {label}.txt or {label}.v in {folder}')
+            return
+        listings[label] = sorted(line for line in listing.read_text().splitlines() if line.startswith('inst\t'))
+        netlists[label] = netlist_cells(netlist)
+    if not listings['start'] or not netlists['start']:
+        problems.append(f'no cells read from the frozen check\'s start listing or netlist in {folder}')
+        return
+
+    lines.append('')
+    lines.append(f'cells of the frozen check\'s start and final layouts ({folder}):')
+    if listings['start'] == listings['final']:
+        lines.append(f'  {len(listings["start"])} cells in each listing, with equal names, masters, places and orientations')
+    else:
+        changed = sorted(set(listings['start']) ^ set(listings['final']))
+        problems.append(f'the frozen check\'s start and final listings differ in {len(changed)} cell lines, first {changed[0]}')
+    start, final = netlists['start'], netlists['final']
+    if set(start) != set(final) or any(start[name][0] != final[name][0] for name in start):
+        problems.append('the frozen check\'s start and final netlists differ in their cells or masters')
+    connected = sorted(name for name in final if final[name][1] and not start.get(name, ('', True))[1])
+    unconnected = sorted(name for name in start if start[name][1] and not final.get(name, ('', True))[1])
+    lines.append(f'  unconnected at the start, connected at the end ({len(connected)}): {" ".join(connected) or "none"}')
+    lines.append(f'  connected at the start, unconnected at the end ({len(unconnected)}): {" ".join(unconnected) or "none"}')
+    for figure, names in (('cells_added', connected), ('cells_removed', unconnected)):
+        if figure not in figures:
+            problems.append(f'the frozen check gives no {figure}')
+        elif figures[figure] != len(names):
+            problems.append(f'the frozen check\'s {figure} is {figures[figure]}, and {len(names)} cells changed their '
+                            'connection, so the figure is not explained')
+    if figures.get('cells_added') == len(connected) and figures.get('cells_removed') == len(unconnected):
+        lines.append(f'  the frozen check\'s cells_added {len(connected)} and cells_removed {len(unconnected)} match '
+                     'these cells, which keep their place and master and only gain or lose their wiring')
 
 
 def find_check(data, name):

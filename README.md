@@ -128,7 +128,7 @@ The tools the project needs are the sign-off command `signoff` (the project's si
 | `make equiv`, `make scan-sim`, `make xcheck`, `make xcheck-netlist`, `make vt-mix`, `make lane-window`, `make clock-report`, `make capture-timing`, `make check-floorplan` | our own checks of the targets that the sign-off command does not measure |
 | `make test-check-floorplan`, `make test-xcheck`, `make test-vt-mix`, `make test-scan-sim`, `make test-clock-report`, `make test-scan-chains`, `make test-lef-readback`, `make test-handoff-sdc`, `make test-eco`, `make test-capture-timing`, `make test-worst-paths` | each of our own checks run on a bad input, on which it must fail: a floorplan that breaks each target, RTL whose write response has no reset, a layout with 40% SLVT, a netlist whose scan chain is cut at one flop, the placed block before its clock tree (clock report and capture timing), a chain list with two flops swapped, an abstract without the keep-out, a hand-off SDC with one budget changed, the ECO stage with a repair that does nothing (in each of its passes) or that leaves no setup path timed, and a small hand-written sign-off output whose timing reports are broken or disagree with its figures; the lane window report failed on the first routed block (`runs/routed_block_first.rst`) |
 | `make base-check`, `make test-base-check` | the check that the base's final DEF (`build/LEVEL/final/`, rebuilt from release 1.2's RTL in `base/rtl` and `rtl/`) has the sha256 that release 1.2 recorded, and its failure on a DEF that differs by one line |
-| `make metal`, `make metal-report`, `make test-metal-report` | the metal-only change on the base: the plan on spare cells (`flow/metal_patch.py`), the edits, the routing of the changed nets with every other net held, and the final views in `build/LEVEL/metal/final/`, judged at every margin as the ECO stage judges; then the ECO report (spares used, nets changed, wire added, layers changed, spares left, and the sign-off frozen check's figures when a run exists), whose test must see it fail on a DEF with a filler cell moved and a held M5 wire shifted |
+| `make metal`, `make metal-report`, `make test-metal-report` | the metal-only change on the base: the plan on spare cells (`flow/metal_patch.py`), the edits, the routing of the changed nets with every other net held, and the final views in `build/LEVEL/metal/final/`, judged at every margin as the ECO stage judges; then the ECO report (spares used, nets changed, wire added, layers changed, spares left, and the sign-off frozen check's figures when a run exists, with the cells behind its cells_added and cells_removed from the check's own start and final netlists), whose test must see it fail on a DEF with a filler cell moved and a held M5 wire shifted, and on the frozen check's netlist with one more cell cut off |
 | `make drc-metal` | DRC draws (`make drc-draw`) from seed 2 on, until every window that holds wiring of the metal change has been drawn once or `DRC_MAX_SEED` is reached |
 | `make revision-sim`, `make test-revision-sim` | the revision field after a metal-only change, on the final netlist: `INFO` read over AXI with the netlist as it is, with the net of the next metal revision's bit moved to its opposite tie cell (`revision_alt_<i>`), and with all eight bits moved, each of which must read as the Lenana-TXF specification (Revision field) predicts. `REVISION_NETLIST` picks another netlist, and `REVISION_FLAGS=--add-opposite` adds the opposite cells to the synthesized netlist, which has none. The test target must see the check fail on a tie cell cut off its net, two tie nets swapped, a tie net folded into a constant, a read that is never accepted, a netlist that does not build and one that does not exist. `make signoff` runs the check on the final netlist, and `make ci` runs both targets on the placed netlist (`make ci-revision`), which already holds the opposite cells. |
 | `make spare-report`, `make test-spare-report` | the spare-cell report of the final layout (`build/<level>/metal/final/spares.rpt`, with the spares a metal change used marked, also in `make handoff` as `<level>_spares.rpt`): every spare and tie cell with its master, place and group, the revision field's tie cells with their opposite cells, the spares' count, area, share of the logic area, power and reach, with checks that every spare data input is on its group's tie cell and every spare flop is clocked by `core_clk`, no spare is in a scan chain, every output is open, every spare is kept from repair and fixed, none lies in the PLL keep-out, a macro's halo or a lane strip, and the share stays within 1% to 2%. `make signoff` runs it. The test target must see it fail on the placed block after a hook (tests/cases/spares_bad) has broken each of these. |
