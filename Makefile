@@ -352,7 +352,8 @@ signoff-run: $(FINAL_GDS) $(METAL_SYNTH_NETLIST)
 signoff:
 	@failed=; \
 	for step in base-check test-base-check gds signoff-run worst-paths scan-sim xcheck xcheck-netlist vt-mix lane-window \
-		clock-report capture-timing check-floorplan test-eco revision-sim spare-report metal-report test-metal-report; do \
+		clock-report capture-timing check-floorplan test-eco revision-sim spare-report metal-report test-metal-report \
+		power-report test-power-report; do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v || failed="$$failed $$step"; \
 	done; \

@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+"""Write copies of a sign-off run's power inputs and of the probed workload log, each with one fault."""
+
+import argparse
+import json
+import shutil
+from pathlib import Path
+
+FILES = ["report.json", "power/instances.tsv", "power/macro0.lib", "power/macro1.lib", "power/macro2.lib",
+         "power/macro3.lib", "activity/activity.tcl"]
+SRAMS = ("fakeregfile_64x64", "fakeram7_128x64", "fakeram_256x64", "fakeram7_64x256")
+RAISE_W = 0.15e-3
+
+
+def lay(folder, signoff, probe, changed):
+    """Link the unchanged inputs and write the changed ones."""
+    for name in FILES + ["workload.log"]:
+        target = folder / ("signoff/" + name if name != "workload.log" else name)
+        target.parent.mkdir(parents=True, exist_ok=True)
+        if name in changed:
+            if changed[name] is not None:
+                target.write_text(changed[name])
+        else:
+            target.symlink_to((probe if name == "workload.log" else signoff / name).resolve())
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--signoff", required=True, type=Path, help="sign-off run folder")
+    parser.add_argument("--probe", required=True, type=Path, help="log of the probed workload run")
+    parser.add_argument("--out", required=True, type=Path, help="folder for the cases, emptied first")
+    args = parser.parse_args()
+
+    report = json.loads((args.signoff / "report.json").read_text())
+    instances = (args.signoff / "power/instances.tsv").read_text().splitlines(keepends=True)
+    activity = (args.signoff / "activity/activity.tcl").read_text().splitlines(keepends=True)
+    probe = args.probe.read_text().splitlines(keepends=True)
+
+    srams = [n for n, line in enumerate(instances) if line.split("\t")[1] in SRAMS]
+    dropped = instances[srams[-1]].split("\t")[0]
+
+    # one cell's power raised, internal and total alike, so that only the sum is wrong
+    raised = next(n for n, line in enumerate(instances[1:], start=1)
+                  if line.split("\t")[1] not in SRAMS and float(line.split("\t")[5]) > 0)
+    fields = instances[raised].rstrip("\n").split("\t")
+    fields[2] = repr(float(fields[2]) + RAISE_W)
+    fields[5] = repr(float(fields[5]) + RAISE_W)
+
+    no_section = json.loads(json.dumps(report))
+    del no_section["checks"]["power"]
+    no_figure = json.loads(json.dumps(report))
+    del no_figure["checks"]["power"]["figures"]["power_mw"]
+
+    cases = [
+        ("sram_missing", {"power/instances.tsv": "".join(instances[:srams[-1]] + instances[srams[-1] + 1:])},
+         rf"^FAIL sram: {dropped.replace('.', '[.]')} of the netlist has no row in instances.tsv"),
+        ("shares_off", {"power/instances.tsv": "".join(instances[:raised] + ["\t".join(fields) + "\n"]
+                                                        + instances[raised + 1:])},
+         r"^FAIL total: the shares add up to [0-9.]+ mW, power_mw is [0-9.]+ mW \(\+0\.150 mW"),
+        ("no_activity", {"activity/activity.tcl": None}, r"^FAIL input: .*activity[.]tcl: no such file"),
+        ("no_macro_lib", {"power/macro2.lib": None}, r"^FAIL input: .*macro2[.]lib: no such file"),
+        ("no_power_section", {"report.json": json.dumps(no_section)}, r"^FAIL input: .* has no checks[.]power section"),
+        ("no_power_figure", {"report.json": json.dumps(no_figure)},
+         r"^FAIL input: .* has no checks[.]power figure power_mw"),
+        ("short_tsv_line", {"power/instances.tsv": "".join(instances[:2] + ["u_extra\tBUFx2_ASAP7_75t_R\t0.0\n"]
+                                                            + instances[2:])},
+         r"^FAIL input: .*instances[.]tsv line 3: 3 fields, not 6"),
+        ("bad_activity_line", {"activity/activity.tcl": "".join(activity[:5] + ["set ::so::activity(x) 1\n"]
+                                                                 + activity[5:])},
+         r"^FAIL input: .*activity[.]tcl line 6: not an activity line"),
+        ("activity_after_block", {"activity/activity.tcl": "".join(activity) + "set x 1\n"},
+         rf"^FAIL input: .*activity[.]tcl line {len(activity) + 1}: not an activity line"),
+        ("probe_bank_missing", {"workload.log": "".join(line for line in probe
+                                                        if not line.startswith("POWER bank u_csr.u_table.row_write "))},
+         r"^FAIL probe: no count for register bank u_csr[.]u_table[.]row_write"),
+        ("probe_failed", {"workload.log": "".join(line.replace("BENCH PASS", "BENCH FAIL 1 mismatches")
+                                                  for line in probe)},
+         r"^FAIL input: .*the workload run did not pass"),
+    ]
+
+    shutil.rmtree(args.out, ignore_errors=True)
+    args.out.mkdir(parents=True)
+    for name, changed, _ in cases:
+        lay(args.out / name, args.signoff, args.probe, changed)
+    (args.out / "cases.tsv").write_text("".join(f"{name}\t{expected}\n" for name, _, expected in cases))
+    print(f"power bad inputs: {len(cases)} cases in {args.out}")
+
+
+if __name__ == "__main__":
+    main()
