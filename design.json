@@ -73,7 +73,10 @@
       "+test=schedule",
       "+test=vectors +case=mixed"
     ],
-    "timescale": "1ns/1ps"
+    "timescale": "1ns/1ps",
+    "defines": {
+      "TXF_INFO": "32'h1107_0813"
+    }
   },
   "spec": "doc/specification.rst",
   "model": "model/lenana_txf_model.py",

@@ -291,7 +291,9 @@ So this base read ``REVISION`` = 0x10 and ``INFO`` = 0x1007_0813 in release 1.2,
 
 Each of the eight bits comes from its own tie cell (``txf_tie``, a ``TIEHIx1`` for a 1 and a ``TIELOx1`` for a 0, instance ``u_csr.g_revision[i].u_bit``), kept as a cell of its own by synthesis and by every layout stage. The layout places the opposite tie cell (``revision_alt_<i>``) beside each, near the register read logic, with its output unconnected. A metal-only change moves the metal revision one step: since one step of a Gray code changes exactly one bit, it moves one net, that of the bit that changes, from its tie cell to the opposite one beside it, in metal and vias only. Sixteen metal revisions fit on one base; after the sixteenth, or with any change to the base layers, the base-layer set goes up by one and the metal revision starts again at 0.
 
-The RTL states the value in one place, the ``REVISION`` parameter of ``txf_csr``. A metal change sets it to the new value in the same change, so that the RTL, the bench and the equivalence proofs agree with the moved net. Both speed grades are built from one RTL and read the same value on the same base. A metal change that only one grade takes gives that grade the next metal revision; a metal revision number is used by one grade only, and the release record says which, so that a value never stands for two layouts.
+The RTL states the value in one place, the ``REVISION`` parameter of ``txf_csr``. A metal change sets it to the new value in the same change, so that the RTL and the equivalence proofs agree with the moved net.
+
+The testbench does not hold the value. It expects the ``INFO`` that the design description of the build it checks states as the bench define ``TXF_INFO`` (``design.json`` for 1.125 GHz, ``design_1g25.json`` for 1.25 GHz, and the description of any later build), and a description without it fails the run that reads ``INFO``. Each description states the value that this field prescribes for its build, so a build on another base-layer set or metal revision is checked against its own value with the bench unchanged. Both descriptions of release 1.3 state 0x1107_0813. Both speed grades are built from one RTL and read the same value on the same base. A metal change that only one grade takes gives that grade the next metal revision; a metal revision number is used by one grade only, and the release record says which, so that a value never stands for two layouts.
 
 Underrun flag
 -------------

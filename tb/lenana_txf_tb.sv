@@ -16,7 +16,15 @@ module lenana_txf_tb;
   localparam logic [12:0] PILOT_BASE = 13'h0800;
   localparam logic [12:0] TRAINING_BASE = 13'h1000;
 
-  localparam logic [31:0] INFO_VALUE = 32'h1107_0813;
+  // INFO comes from the design description of the build under test, as the
+  // bench define TXF_INFO, so that each layout is checked against its own value.
+`ifdef TXF_INFO
+  localparam bit INFO_STATED = 1'b1;
+  localparam logic [31:0] INFO_VALUE = `TXF_INFO;
+`else
+  localparam bit INFO_STATED = 1'b0;
+  localparam logic [31:0] INFO_VALUE = '0;
+`endif
   localparam int DENSEST_PITCH = 8;
   localparam int GEARBOX_ROWS = 64;
   localparam int MAX_ROWS = 16384;
@@ -33,10 +41,8 @@ module lenana_txf_tb;
   // cycles of the write response: two cycles to stop, seven of latency, margin.
   localparam int OLD_WORD_WINDOW = 12;
 
-  // UNDERRUN prediction, kept per core edge. A set or a flag value is 0, 1 or
-  // MAYBE where the ports leave it open.
+  // issue cycles and the underrun flag, kept per core edge
   localparam int HISTORY = 65536;
-  localparam int MAYBE = 2;
 
   localparam int FEC_OFF = 0;
   localparam int FEC_ALWAYS = 1;
@@ -82,6 +88,7 @@ module lenana_txf_tb;
   // run control and reporting
   string test_name;
   int errors = 0;
+  bit info_unstated = 1'b0;
   int cycle = 0;
   int watchdog_cycles = 60000;
 
@@ -235,6 +242,38 @@ module lenana_txf_tb;
   int stream_base = 0;
   longint position = 0;
   int rows_history [32];
+
+  // Issue side of the framer, followed at every core edge from the ports
+  // seven cycles ahead of the lanes. Each issue cycle, named by the edge that
+  // ends it, offers no word, issues one or holds one. Slots whose words a core
+  // reset takes off the lanes are marked lost.
+  typedef enum int {STOPPED, STARTING, OFFERING, STOPPING} framer_phase_t;
+
+  localparam byte NO_WORD = 0;
+  localparam byte ISSUED = 1;
+  localparam byte HELD = 2;
+  localparam byte LOST = 3;
+
+  framer_phase_t framer_phase = STOPPED;
+  bit     enable_register = 1'b0;
+  bit     enable_copy = 1'b0;
+  int     enable_change_edge [$];
+  bit     enable_change_value [$];
+  int     fall_edge = -100;
+  int     leave_edge = -100;
+  int     first_offer_edge = 0;
+  int     idle_edge = 0;
+  int     issue_entry;
+  int     issue_remaining;
+  int     issue_data_word;
+  bit     issue_sf_start;
+  int     issue_pitch;
+  longint issue_position = 0;
+  int     row_edge [MAX_ROWS];
+  byte    slot_at [HISTORY];
+  longint slot_position [HISTORY];
+  int     slot_entry [HISTORY];
+  int     slot_data_word [HISTORY];
 
   typedef enum int {IDLE, ACTIVE} period_state_t;
   period_state_t sb_state = IDLE;
@@ -421,7 +460,8 @@ module lenana_txf_tb;
                      expected[4*first +: 4], got[4*first +: 4]);
   endfunction
 
-  function automatic void take_word(input logic [511:0] got_data, input logic [3:0] got_ctl);
+  function automatic void take_word(input logic [511:0] got_data, input logic [3:0] got_ctl, input bit issued,
+                                     input int issue_cycle);
     logic [511:0] data;
     logic [3:0] ctl;
     int bits;
@@ -441,6 +481,13 @@ module lenana_txf_tb;
                        cycle - last_word_cycle));
       start_period();
     end
+
+    if (issued && (slot_entry[issue_cycle % HISTORY] != sb_entry ||
+                   slot_data_word[issue_cycle % HISTORY] != sb_data_word ||
+                   slot_position[issue_cycle % HISTORY] != position))
+      fail($sformatf("word %0d is entry %0d, data word %0d at bit %0d, where the cycle that ended at %0d issued entry %0d, data word %0d at bit %0d",
+                     words_seen, sb_entry, sb_data_word, position, issue_cycle, slot_entry[issue_cycle % HISTORY],
+                     slot_data_word[issue_cycle % HISTORY], slot_position[issue_cycle % HISTORY]));
 
     build_word(sb_entry, sb_data_word, sb_pilot_index, sb_sf_start, sb_pitch, sb_last_row, position,
                data, ctl, bits, pilots, insert, needed);
@@ -532,19 +579,25 @@ module lenana_txf_tb;
   int          mon_cfg_cycle;
   bit          mon_fec_hs;
 
+  // how the last offered cycle of each stop went, for the runs that aim at it
+  bit  stop_held = 1'b0;
+  bit  stop_next_held = 1'b0;
+  bit  stop_flag_before = 1'b0;
+
   // underrun flag
-  byte underrun_set_at [HISTORY];
-  byte underrun_flag_at [HISTORY];
+  bit  underrun_set_at [HISTORY];
+  bit  underrun_flag_at [HISTORY];
   bit  clear_at [HISTORY];
   bit  core_reset_at [HISTORY];
-  int  underrun_flag = 0;
-  int  underrun_stop_edge = 0;
+  bit  underrun_flag = 1'b0;
   int  last_clear_accept = -100;
   int  cfg_reset_edge = -100;
   int  cfg_reset_last = -100;
   int  underrun_known = 0;
   int  underrun_ones = 0;
-  int  underrun_open = 0;
+  int  issued_cycles = 0;
+  int  held_cycles = 0;
+  int  lost_slots = 0;
 
   typedef struct packed {
     int sample;
@@ -556,10 +609,11 @@ module lenana_txf_tb;
 
   initial begin
     for (int e = 0; e < HISTORY; e++) begin
-      underrun_set_at[e] = 0;
-      underrun_flag_at[e] = 0;
+      underrun_set_at[e] = 1'b0;
+      underrun_flag_at[e] = 1'b0;
       clear_at[e] = 1'b0;
       core_reset_at[e] = 1'b0;
+      slot_at[e] = NO_WORD;
     end
   end
 
@@ -569,8 +623,8 @@ module lenana_txf_tb;
     cfg_reset_last = cycle;
 
     // ENABLE falls at e2, and a CTRL write taken at e1 is not carried out
-    if (enable_model)
-      underrun_stop_edge = cycle + 2;
+    enable_change_edge.push_back(cycle);
+    enable_change_value.push_back(1'b0);
     if (last_clear_accept + 2 == cycle)
       clear_at[cycle % HISTORY] = 1'b0;
 
@@ -612,46 +666,69 @@ module lenana_txf_tb;
     return !enable_model && sb_state == IDLE && !drain_pending && cycle >= settle_cycle;
   endfunction
 
-  function automatic int or_maybe(input int a, input int b);
-    if (a == 1 || b == 1)
-      return 1;
-    if (a == MAYBE || b == MAYBE)
-      return MAYBE;
-    return 0;
+  // core edges from leaving idle to the first offered cycle
+  function automatic int startup_edges(input int pitch);
+    int q;
+    q = (pitch == 0 || pitch > 128) ? 0 : 128 / pitch;
+    return 2 + ((q + 2 > 4) ? q + 2 : 4);
   endfunction
 
-  // Whether the framer was held on a data word in the cycle that ended at
-  // edge `at`, judged from the lane slot of that cycle, seen seven cycles later.
-  // Between the first word of a period and a disable every empty slot is a held
-  // word. Before the first word only a word without its rows can be held.
-  function automatic int underrun_set_class(input bit word, input int at);
-    if (word || !checks_on || core_reset_at[at % HISTORY])
+  // pilot slots of a data word: multiples of the pitch among its 128 grid indices
+  function automatic int pilot_count(input int pitch, input int data_word);
+    longint first;
+    if (pitch == 0)
       return 0;
-    if (at < core_low_start)
-      return MAYBE;
-    if (sb_state == ACTIVE && enable_model && !drain_pending)
-      return 1;
-    if (sb_state == IDLE && ((!armed && !drain_pending) || next_word_issuable(rows_history[(cycle - 31) % 32])))
-      return 0;
-    if (drain_pending && !enable_model && at > underrun_stop_edge)
-      return 0;
-    return MAYBE;
+    first = longint'(data_word) * 128;
+    return int'((first + 127) / pitch - (first + pitch - 1) / pitch + 1);
+  endfunction
+
+  // A data word can be issued in the cycle that begins at `begin_edge` once the
+  // row after the one holding its first bit was accepted two edges earlier.
+  function automatic bit row_ready(input longint pos, input int begin_edge);
+    int needed;
+    needed = stream_base + int'(pos / 512) + 1;
+    return needed < rows_accepted && row_edge[needed] <= begin_edge - 2;
+  endfunction
+
+  function automatic bit issue_word_ready(input int begin_edge);
+    return sch_tbl[issue_entry][0] || row_ready(issue_position, begin_edge);
+  endfunction
+
+  function automatic void issue_advance();
+    logic [63:0] entry;
+    int format;
+    entry = sch_tbl[issue_entry];
+    if (issue_remaining < 0)
+      issue_remaining = int'(entry[15:8]) + 1;
+    issue_sf_start = 1'b0;
+    if (!entry[0]) begin
+      format = (entry[3:2] == 2'd3) ? QAM16 : int'(entry[3:2]);
+      issue_position += (format + 2) * (128 - pilot_count(issue_pitch, issue_data_word));
+      issue_data_word++;
+    end
+    issue_remaining--;
+    if (issue_remaining == 0) begin
+      issue_remaining = -1;
+      if (entry[4] || issue_entry == 127) begin
+        issue_entry = 0;
+        issue_sf_start = 1'b1;
+        issue_data_word = 0;
+      end else begin
+        issue_entry++;
+      end
+    end
   endfunction
 
   function automatic int last_set_before(input int at);
     for (int e = at; e > at - 1000 && e >= 0; e--)
-      if (underrun_set_at[e % HISTORY] == 1)
+      if (underrun_set_at[e % HISTORY])
         return e;
     return -1;
   endfunction
 
   function automatic void underrun_read_check(input underrun_read_t entry);
     int expected;
-    expected = underrun_flag_at[(entry.sample - 1) % HISTORY];
-    if (expected == MAYBE) begin
-      underrun_open++;
-      return;
-    end
+    expected = int'(underrun_flag_at[(entry.sample - 1) % HISTORY]);
     underrun_known++;
     if (expected == 1)
       underrun_ones++;
@@ -663,27 +740,101 @@ module lenana_txf_tb;
                      entry.sample, expected, entry.model_value));
   endfunction
 
-  // The flag after edge `at`. A set in the cycle that ends at the edge of a
-  // clear wins over it.
-  function automatic void underrun_edge(input bit word);
-    int at;
-    int set;
+  // The issue cycle that ends at this edge, then the framer and the ENABLE
+  // copy after it. A set in the cycle that ends at the edge of a clear wins
+  // over the clear, and one in the cycle that ends where the core logic is
+  // reset is lost.
+  function automatic void framer_edge();
+    int c;
+    bit reset_now;
+    bit enable_before;
+    bit copy_before;
+    byte outcome;
 
-    at = cycle - 7;
-    if (at < 0)
-      return;
-    set = underrun_set_class(word, at);
-    underrun_set_at[at % HISTORY] = set;
-    if (core_reset_at[at % HISTORY])
-      underrun_flag = 0;
-    else if (clear_at[at % HISTORY])
-      underrun_flag = set;
-    else
-      underrun_flag = or_maybe(underrun_flag, set);
-    underrun_flag_at[at % HISTORY] = underrun_flag;
+    c = cycle;
+    reset_now = core_reset_at[c % HISTORY];
 
-    while (underrun_reads.size() > 0 && underrun_reads[0].sample - 1 <= at)
+    outcome = NO_WORD;
+    if (framer_phase == OFFERING) begin
+      if (issue_word_ready(c - 1)) begin
+        outcome = ISSUED;
+        slot_position[c % HISTORY] = issue_position;
+        slot_entry[c % HISTORY] = issue_entry;
+        slot_data_word[c % HISTORY] = issue_data_word;
+        issue_advance();
+      end else begin
+        outcome = HELD;
+      end
+    end
+    slot_at[c % HISTORY] = outcome;
+    if (outcome == ISSUED)
+      issued_cycles++;
+    else if (outcome == HELD)
+      held_cycles++;
+
+    underrun_set_at[c % HISTORY] = (outcome == HELD);
+    if (reset_now)
+      underrun_flag = 1'b0;
+    else if (clear_at[c % HISTORY])
+      underrun_flag = (outcome == HELD);
+    else if (outcome == HELD)
+      underrun_flag = 1'b1;
+    underrun_flag_at[c % HISTORY] = underrun_flag;
+    while (underrun_reads.size() > 0 && underrun_reads[0].sample - 1 <= c)
       underrun_read_check(underrun_reads.pop_front());
+
+    enable_before = enable_register;
+    copy_before = enable_copy;
+    while (enable_change_edge.size() > 0 && enable_change_edge[0] <= c) begin
+      enable_register = enable_change_value.pop_front();
+      void'(enable_change_edge.pop_front());
+    end
+    if (enable_before && !enable_register)
+      fall_edge = c;
+    enable_copy = !reset_now && enable_before;
+
+    if (reset_now) begin
+      // the lanes lose the words of the last seven issue cycles
+      if (!core_reset_at[(c + HISTORY - 1) % HISTORY])
+        for (int a = c - 6; a <= c; a++)
+          if (a >= 0 && slot_at[a % HISTORY] == ISSUED) begin
+            slot_at[a % HISTORY] = LOST;
+            lost_slots++;
+          end
+      framer_phase = STOPPED;
+      issue_position = 0;
+      return;
+    end
+
+    case (framer_phase)
+      STOPPED: begin
+        if (copy_before) begin
+          framer_phase = STARTING;
+          leave_edge = c;
+          issue_pitch = pitch_model;
+          first_offer_edge = c + startup_edges(issue_pitch);
+          issue_entry = 0;
+          issue_remaining = -1;
+          issue_sf_start = 1'b1;
+          issue_data_word = 0;
+        end
+      end
+      STARTING, OFFERING: begin
+        if (c == fall_edge + 2) begin
+          stop_held = (outcome == HELD);
+          stop_next_held = framer_phase == OFFERING && !issue_word_ready(c);
+          stop_flag_before = underrun_flag_at[(c + HISTORY - 1) % HISTORY];
+          framer_phase = STOPPING;
+          idle_edge = fall_edge + 9;
+        end else if (framer_phase == STARTING && c == first_offer_edge) begin
+          framer_phase = OFFERING;
+        end
+      end
+      STOPPING: begin
+        if (c == idle_edge)
+          framer_phase = STOPPED;
+      end
+    endcase
   endfunction
 
   function automatic void monitor_cfg_edge();
@@ -768,6 +919,7 @@ module lenana_txf_tb;
     bit fec_hs;
     int held;
     int held_max;
+    byte slot;
 
     if (checks_on) begin
       if (lane_valid !== 4'h0 && lane_valid !== 4'hF)
@@ -785,15 +937,22 @@ module lenana_txf_tb;
     if (drain_pending && cycle > drain_deadline)
       close_period();
 
+    // the lane slot of the issue cycle that ended seven edges ago
+    slot = (cycle >= 7) ? slot_at[(cycle - 7) % HISTORY] : NO_WORD;
+    if (checks_on && slot == ISSUED && lane_valid !== 4'hF)
+      fail($sformatf("no lane word for the word issued in the cycle that ended at %0d", cycle - 7));
+    if (checks_on && (slot == HELD || slot == NO_WORD) && lane_valid === 4'hF)
+      fail($sformatf("lane word where the cycle that ended at %0d %s", cycle - 7,
+                     (slot == HELD) ? "held a data word" : "offered no word"));
+
     if (checks_on && lane_valid === 4'hF) begin
-      take_word(lane_data, lane_ctl[3:0]);
+      take_word(lane_data, lane_ctl[3:0], slot == ISSUED, cycle - 7);
       previous_valid = 1'b1;
     end else begin
       if (no_bubble)
         fail("no word in a cycle of steady traffic");
       previous_valid = 1'b0;
     end
-    underrun_edge(checks_on && lane_valid === 4'hF);
 
     // framer must not sit idle while the rows for its next word are in
     if (checks_on && enable_model && core_sync3 && !drain_pending && (sb_state == ACTIVE || armed) &&
@@ -827,6 +986,7 @@ module lenana_txf_tb;
         fail("bench row store full");
       else begin
         rows[rows_accepted] = fec_data;
+        row_edge[rows_accepted] = cycle;
         rows_accepted++;
       end
     end
@@ -844,6 +1004,7 @@ module lenana_txf_tb;
     monitor_core_edge();
     if (cfg_clk)
       monitor_cfg_edge();
+    framer_edge();
     if (!core_sync3 && !cfg_sync2)
       checks_on = 1'b1;
     cycle++;
@@ -989,6 +1150,8 @@ module lenana_txf_tb;
                                          input int at_cycle);
     if ((addr & 13'h1FFC) != CTRL || !strb[0])
       return;
+    enable_change_edge.push_back(at_cycle + 2);
+    enable_change_value.push_back(data[0]);
 
     // the clear takes effect where ENABLE takes its new value, at the end of
     // the cfg_clk cycle after the handshake
@@ -1004,23 +1167,20 @@ module lenana_txf_tb;
       armed_last_row = last_row_model;
       enable_rise_cycle = at_cycle;
     end else if (!data[0] && enable_model) begin
-      // ENABLE falls two edges after the handshake, and a held word may
-      // still set the flag for two more cycles
       enable_model = 1'b0;
-      underrun_stop_edge = at_cycle + 4;
       drain_pending = 1'b1;
       drain_deadline = 32'h7FFF_FFFF;
     end
   endfunction
 
-  // UNDERRUN is sampled at the cfg_clk edge after the AR handshake, and the
-  // flag of that edge is known seven cycles later
+  // UNDERRUN is sampled at the cfg_clk edge after the AR handshake and shows
+  // the flag after the edge before
   function automatic void underrun_read(input axi_result_t result, input int model_value);
     underrun_read_t entry;
     entry.sample = result.accept_cycle + 2;
     entry.value = int'(result.rdata[3]);
     entry.model_value = model_value;
-    if (entry.sample - 1 <= cycle - 8)
+    if (entry.sample - 1 < cycle)
       underrun_read_check(entry);
     else
       underrun_reads.push_back(entry);
@@ -1044,7 +1204,16 @@ module lenana_txf_tb;
       CTRL: data = {31'b0, enable_model};
       PILOT_PITCH: data = {24'b0, pitch_model};
       PILOT_LAST_ROW: data = {24'b0, last_row_model};
-      INFO: data = INFO_VALUE;
+      INFO: begin
+        if (INFO_STATED)
+          data = INFO_VALUE;
+        else begin
+          if (!info_unstated)
+            fail("INFO read, but the design description gives no INFO value (bench define TXF_INFO)");
+          info_unstated = 1'b1;
+          mask = '0;
+        end
+      end
       STATUS: begin
         if (snap.core_in_reset && core_low_last >= done_cycle)
           data = 32'h4;
@@ -1263,8 +1432,13 @@ module lenana_txf_tb;
       fail($sformatf("read of %h: expected %s got %s", addr, resp_name(expected), resp_name(result.resp)));
     if (result.resp != OKAY && result.rdata !== '0)
       fail($sformatf("read of %h ended with %s and RDATA %h, not 0", addr, resp_name(result.resp), result.rdata));
-    if (result.resp == OKAY && ((result.rdata ^ data) & mask) != 0)
-      fail($sformatf("read of %h: expected %h (mask %h) got %h", addr, data, mask, result.rdata));
+    if (result.resp == OKAY && ((result.rdata ^ data) & mask) != 0) begin
+      if ((addr & 13'h1FFC) == INFO)
+        fail($sformatf("INFO reads %h, but the design description gives %h (bench define TXF_INFO)", result.rdata,
+                       data));
+      else
+        fail($sformatf("read of %h: expected %h (mask %h) got %h", addr, data, mask, result.rdata));
+    end
     if ((addr & 13'h1FFC) == STATUS && result.resp == OKAY)
       underrun_read(result, (forced >= 0) ? int'(forced_data[3]) : -1);
 
@@ -1494,10 +1668,66 @@ module lenana_txf_tb;
     end
     while (cycle - 8 < result.accept_cycle + 1)
       core_wait(1);
-    predicted = underrun_flag_at[(result.accept_cycle + 1) % HISTORY];
+    predicted = int'(underrun_flag_at[(result.accept_cycle + 1) % HISTORY]);
     if (predicted != expected)
-      fail($sformatf("bench setup: UNDERRUN predicted %s at cycle %0d where the run expects %0d",
-                     (predicted == MAYBE) ? "open" : $sformatf("%0d", predicted), result.accept_cycle + 2, expected));
+      fail($sformatf("bench setup: UNDERRUN predicted %0d at cycle %0d where the run expects %0d", predicted,
+                     result.accept_cycle + 2, expected));
+  endtask
+
+  // STATUS read aimed at sample edge `target`. The aim is only a starting
+  // point: an idle slave has taken ARVALID one cfg_clk cycle after it rose,
+  // and each run counts the reads that met the edges it needs.
+  task automatic status_read_at(input int target, output axi_result_t result);
+    @(posedge cfg_clk);
+    #(SKEW);
+    while (mon_cfg_cycle < target - 6) begin
+      @(posedge cfg_clk);
+      #(SKEW);
+    end
+    axi_read_check(STATUS, -1, '0, result);
+  endtask
+
+  // Begin edge of the first cycle that will hold a data word if no more rows
+  // come, with the framer offering from the cycle that begins now
+  function automatic int first_hold_edge();
+    int saved_entry;
+    int saved_remaining;
+    int saved_data_word;
+    bit saved_sf_start;
+    longint saved_position;
+    int found;
+
+    if (framer_phase != OFFERING)
+      return -1;
+    saved_entry = issue_entry;
+    saved_remaining = issue_remaining;
+    saved_data_word = issue_data_word;
+    saved_sf_start = issue_sf_start;
+    saved_position = issue_position;
+    found = -1;
+    for (int b = cycle - 1; b < cycle + 2000; b++) begin
+      if (!issue_word_ready(b)) begin
+        found = b;
+        break;
+      end
+      issue_advance();
+    end
+    issue_entry = saved_entry;
+    issue_remaining = saved_remaining;
+    issue_data_word = saved_data_word;
+    issue_sf_start = saved_sf_start;
+    issue_position = saved_position;
+    return found;
+  endfunction
+
+  // Rows at full rate, returning once the first is in. The source is set
+  // clear of the source process, which also wakes SKEW after the edge, so that
+  // the first row comes two edges later in every simulator.
+  task automatic burst_start(input int count, output int first_row);
+    first_row = rows_accepted;
+    #(SKEW);
+    source(FEC_ALWAYS, count);
+    wait_rows(first_row + 1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1580,6 +1810,14 @@ module lenana_txf_tb;
   task automatic run_densest();
     logic [63:0] entries [$];
     int rate;
+    int floor_pitches [3] = '{40, 64, 128};
+    int startup_pitches [2] = '{8, 24};
+    int startup_offsets [8] = '{-12, -6, -3, -2, -1, 0, 1, 2};
+    axi_result_t result;
+    int sample;
+    int startup_zero = 0;
+    int startup_last_zero = 0;
+    int startup_first_one = 0;
 
     entries = '{schedule_entry(0, 0, QAM16, 0, 255, 0),
                 schedule_entry(1, 1, 0, 0, 0, 3),
@@ -1629,10 +1867,63 @@ module lenana_txf_tb;
     enable();
     wait_words(words_seen + 300);
     disable_and_wait();
+
+    // 128 div the pitch from 3 down to 1, where the start-up length turns to
+    // its floor of 4 + 2 edges
+    foreach (floor_pitches[i]) begin
+      set_pilots(floor_pitches[i], 1);
+      enable();
+      wait_words(words_seen + 20);
+      disable_and_wait();
+    end
+
+    // Start-up with the first data word's row missing, the source stopped.
+    // The flag must read 0 through the start-up computation and rise at the
+    // end of the first offered cycle. Its edge F + 1 has the parity of the
+    // cfg_clk edges at pitch 8 (F = L + 20) and the other at pitch 24
+    // (F = L + 9), so the reads meet both sides of the rise.
+    enable();
+    wait_words(words_seen + 1);
+    starve();
+    wr(CTRL, 32'h0);
+    wait_idle();
+    foreach (startup_pitches[i]) begin
+      set_pilots(startup_pitches[i], 1);
+      foreach (startup_offsets[j]) begin
+        wr(CTRL, 32'h2);
+        enable();
+        while (framer_phase == STOPPED)
+          core_wait(1);
+        status_read_at(first_offer_edge + 1 + startup_offsets[j], result);
+        sample = result.accept_cycle + 2;
+        while (cycle < first_offer_edge + 10)
+          core_wait(1);
+        if (slot_at[(first_offer_edge + 1) % HISTORY] != HELD)
+          fail("bench setup: the first offered word of the start-up had its row");
+        if (sample - 1 > leave_edge && sample - 1 <= first_offer_edge)
+          startup_zero++;
+        if (sample - 1 == first_offer_edge)
+          startup_last_zero++;
+        if (sample - 1 == first_offer_edge + 1)
+          startup_first_one++;
+        $display("start-up at pitch %0d: left idle at %0d, first offered cycle %0d to %0d, STATUS sampled at %0d",
+                 startup_pitches[i], leave_edge, first_offer_edge, first_offer_edge + 1, sample);
+        wr(CTRL, 32'h0);
+        wait_idle();
+      end
+    end
+    $display("start-up: %0d reads sampled in the start-up computation, %0d at the edge before the first offered cycle ends, %0d at the edge it ends",
+             startup_zero, startup_last_zero, startup_first_one);
+    if (startup_zero == 0 || startup_last_zero == 0 || startup_first_one == 0)
+      fail("bench setup: the start-up reads missed the edges around the first offered cycle");
   endtask
 
   task automatic run_cfg_reset();
     logic [63:0] entries [$];
+    int first_row;
+    int hold_edge;
+    int held_stops = 0;
+    int issued_stops = 0;
 
     entries = '{schedule_entry(1, 1, 0, 0, 0, 4),
                 schedule_entry(0, 0, QAM16, 0, 20, 0),
@@ -1681,7 +1972,82 @@ module lenana_txf_tb;
         core_wait(1);
       status_after_cfg_reset();
     end
+
+    // Configuration resets aimed at the end of a burst of ten rows, with a
+    // clear while the rows come in. The reset is seen at X, where ENABLE
+    // falls, and the cycle that begins at X + 1 is the last offered one. The
+    // reset input falls after cfg_clk edge X - 6.
+    entries = '{schedule_entry(0, 0, QPSK, 1, 0, 0)};
+    load_schedule(entries);
+    for (int phase = 0; phase < 6; phase++) begin
+      set_pilots(0, 0);
+      enable();
+      core_wait(40);
+      starve();
+      @(posedge cfg_clk);
+      #(SKEW);
+      core_wait(phase % 2);
+      burst_start(10, first_row);
+      wr(CTRL, 32'h3);
+      wait_rows(first_row + 10);
+      hold_edge = first_hold_edge();
+      @(posedge cfg_clk);
+      #(SKEW);
+      while (mon_cfg_cycle < hold_edge - 8) begin
+        @(posedge cfg_clk);
+        #(SKEW);
+      end
+      cfg_rst_n = 1'b0;
+      @(posedge cfg_clk);
+      #(SKEW);
+      cfg_rst_n = 1'b1;
+      repeat (3) @(posedge cfg_clk);
+      #(SKEW);
+      wait_idle();
+      status_underrun((stop_flag_before || stop_held) ? 1 : 0);
+      if (!stop_flag_before && stop_held)
+        held_stops++;
+      if (!stop_flag_before && !stop_held && stop_next_held)
+        issued_stops++;
+      $display("configuration reset seen at %0d: first hold %0d, last offered cycle %0s, next word %0s, flag before %0d",
+               fall_edge, hold_edge, stop_held ? "held" : "issued", stop_next_held ? "short of rows" : "ready",
+               stop_flag_before);
+    end
+    $display("configuration reset window: %0d stops held the word of the last offered cycle, %0d issued it with the next word short of rows",
+             held_stops, issued_stops);
+    if (held_stops == 0 || issued_stops == 0)
+      fail("bench setup: the configuration resets missed the last offered cycle");
+
+    // An enable that waits through a configuration reset is taken at the first
+    // edge after the release, while the framer still drains, so the framer
+    // leaves idle one edge after it is idle again (X + 10). Inserted words
+    // alone need no pilot rows at the reset's pitch of 16 and last row of 255.
+    entries = '{schedule_entry(1, 1, 0, 1, 0, 4)};
+    load_schedule(entries);
+    enable();
+    wait_words(words_seen + 20);
+    @(posedge cfg_clk);
+    #(SKEW);
+    cfg_rst_n = 1'b0;
+    @(posedge cfg_clk);
+    #(SKEW);
+    cfg_rst_n = 1'b1;
+    axi_hold_through_reset = 1'b1;
+    wr(CTRL, 32'h1);
+    axi_hold_through_reset = 1'b0;
+    wait_words(words_seen + 20);
+    $display("enable while draining: ENABLE fell at %0d, the framer left idle at %0d", fall_edge, leave_edge);
+    if (leave_edge != fall_edge + 10)
+      fail("bench setup: the enable was not taken while the framer drained");
+    disable_and_wait();
+
     wr(PILOT_LAST_ROW, 5);
+    entries = '{schedule_entry(1, 1, 0, 0, 0, 4),
+                schedule_entry(0, 0, QAM16, 0, 20, 0),
+                schedule_entry(0, 0, QAM8, 0, 6, 0),
+                schedule_entry(0, 0, QPSK, 1, 3, 0)};
+    load_schedule(entries);
+    source(FEC_ALWAYS);
     enable();
     wait_words(words_seen + 40);
     disable_and_wait();
@@ -1697,6 +2063,14 @@ module lenana_txf_tb;
     int rows_before;
     logic [31:0] value;
     bit taken_at_e1;
+    int first_row;
+    int hold_edge;
+    int reset_edge;
+    int sample;
+    int stretch_ones = 0;
+    int stretch_zeros = 0;
+    int lost_sets = 0;
+    int sets_shown = 0;
 
     entries = '{schedule_entry(0, 0, QAM16, 0, 9, 0),
                 schedule_entry(0, 0, QAM8, 0, 4, 0),
@@ -1878,6 +2252,62 @@ module lenana_txf_tb;
     end
     if (!taken_at_e1)
       fail("bench setup: the clearing write was not taken at e1 of the configuration reset");
+
+    // Held words in the seven cycles before a core reset, whose lanes the reset
+    // takes. Each try clears while a burst of rows comes in and resets the core
+    // logic at one edge only, e2, which falls 0 to 5 edges after the end of the
+    // first held cycle. A STATUS read is aimed at e2 or the cfg_clk edge before,
+    // and another follows once the framer runs again with rows to spare.
+    entries = '{schedule_entry(0, 0, QPSK, 1, 0, 0)};
+    load_schedule(entries);
+    set_pilots(8, 0);
+    enable();
+    source(FEC_ALWAYS);
+    core_wait(60);
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      starve();
+      @(posedge cfg_clk);
+      #(SKEW);
+      core_wait(attempt % 2);
+      burst_start(10, first_row);
+      wr(CTRL, 32'h3);
+      wait_rows(first_row + 10);
+      hold_edge = first_hold_edge();
+      reset_edge = hold_edge + 1 + attempt / 2;
+      fork
+        status_read_at(reset_edge - (reset_edge - mon_cfg_cycle) % 2, read_result);
+        begin
+          while (cycle < reset_edge - 2)
+            core_wait(1);
+          core_rst_n = 1'b0;
+          core_wait(1);
+          core_rst_n = 1'b1;
+        end
+      join
+      sample = read_result.accept_cycle + 2;
+      if (core_low_start != reset_edge)
+        fail($sformatf("bench setup: core reset seen at %0d, not %0d", core_low_start, reset_edge));
+      if (sample - 1 >= reset_edge - 7 && sample - 1 < reset_edge) begin
+        if (underrun_flag_at[(sample - 1) % HISTORY])
+          stretch_ones++;
+        else
+          stretch_zeros++;
+      end
+      if (reset_edge == hold_edge + 1)
+        lost_sets++;
+      if (reset_edge == hold_edge + 2 && sample == reset_edge)
+        sets_shown++;
+      $display("core reset at %0d: first held cycle ends at %0d, STATUS sampled at %0d", reset_edge, hold_edge + 1,
+               sample);
+      source(FEC_ALWAYS);
+      core_wait(40);
+      status_underrun(0);
+    end
+    $display("core reset window: %0d reads in the seven cycles before the reset at 1, %0d at 0, %0d resets at the end of the first held cycle, %0d reads at e2 of a set one edge before",
+             stretch_ones, stretch_zeros, lost_sets, sets_shown);
+    if (stretch_ones == 0 || stretch_zeros == 0 || lost_sets == 0 || sets_shown == 0)
+      fail("bench setup: the core resets missed the cycles before e2");
+    disable_and_wait();
   endtask
 
   task automatic run_tables();
@@ -2074,6 +2504,10 @@ module lenana_txf_tb;
     int stop_cycle;
     int last_set;
     int clear_edges [5];
+    int first_row;
+    int hold_edge;
+    int held_stops = 0;
+    int issued_stops = 0;
 
     entries = '{schedule_entry(0, 0, QAM16, 0, 5, 0),
                 schedule_entry(1, 1, 0, 0, 0, 10),
@@ -2233,6 +2667,36 @@ module lenana_txf_tb;
              clear_edges[1], clear_edges[2], clear_edges[3], clear_edges[4]);
     if (clear_edges[1] == 0 || clear_edges[2] == 0)
       fail("bench setup: no underrun ended at the edge of a clear or the edge before");
+
+    // Disables that also clear, aimed at the end of a burst of six rows. In
+    // some tries the last offered cycle (the one that begins at E + 1) holds
+    // its word and sets the flag, in others it issues the last word the rows
+    // allow and the word after it would have been held.
+    for (int phase = 0; phase < 8; phase++) begin
+      starve();
+      @(posedge cfg_clk);
+      #(SKEW);
+      core_wait(phase % 2);
+      burst_start(6, first_row);
+      wait_rows(first_row + 6);
+      hold_edge = first_hold_edge();
+      while (cycle < hold_edge - 6)
+        core_wait(1);
+      wr(CTRL, 32'h2);
+      wait_idle();
+      status_underrun((stop_flag_before || stop_held) ? 1 : 0);
+      if (!stop_flag_before && stop_held)
+        held_stops++;
+      if (!stop_flag_before && !stop_held && stop_next_held)
+        issued_stops++;
+      $display("disable at %0d: first hold %0d, last offered cycle %0s, next word %0s, flag before %0d", fall_edge,
+               hold_edge, stop_held ? "held" : "issued", stop_next_held ? "short of rows" : "ready", stop_flag_before);
+      enable();
+    end
+    $display("disable window: %0d stops held the word of the last offered cycle, %0d issued it with the next word short of rows",
+             held_stops, issued_stops);
+    if (held_stops == 0 || issued_stops == 0)
+      fail("bench setup: the disables missed the last offered cycle");
     disable_and_wait();
     source(FEC_OFF);
   endtask
@@ -2415,12 +2879,18 @@ module lenana_txf_tb;
       fail($sformatf("%0d STATUS reads never checked for UNDERRUN", underrun_reads.size()));
     $display("%s: %0d words, %0d rows, %0d superframes, %0d cycles", test_name, words_seen, rows_accepted,
              superframes_seen, cycle);
+    $display("issue cycles: %0d issued, %0d held, %0d words lost to a core reset", issued_cycles, held_cycles,
+             lost_slots);
     $display("UNDERRUN: %0d STATUS reads checked, %0d of them 1, %0d left open", underrun_known, underrun_ones,
-             underrun_open);
+             underrun_reads.size());
     if (errors == 0)
       $display("BENCH PASS");
     else begin
-      $display("BENCH FAIL %0d mismatches", errors);
+      if (info_unstated)
+        $display("BENCH FAIL %0d mismatches, and the design description gives no INFO value (bench define TXF_INFO)",
+                 errors);
+      else
+        $display("BENCH FAIL %0d mismatches", errors);
       $error("bench failed");
     end
     $finish;

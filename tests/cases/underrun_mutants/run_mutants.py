@@ -8,6 +8,7 @@ as a catch. The runs go through the sim_run recipe of tools/tools.mk.
 
 import argparse
 import json
+import shlex
 import shutil
 import subprocess
 import sys
@@ -113,7 +114,7 @@ all: {runs}
 
 RULE = """
 {run}:
-\t-$(call sim_run,{top},{log},$(SOURCES),{plusargs} +period_ns={period})
+\t-$(call sim_run,{top},{log},$(SOURCES),{defines}{plusargs} +period_ns={period})
 """
 
 
@@ -138,8 +139,10 @@ def simulate(name, rtl, design, cells, stubs, out):
     sources = [str(cells), str(stubs)] + sorted(str(p) for p in (rtl / "models").glob("*.sv"))
     sources += [str(rtl / Path(f).relative_to("rtl")) for f in design["files"]]
     sources += [str(ROOT / f) for f in bench["files"]]
-    rules = "".join(RULE.format(run=run, top=bench["top"], log=folder / f"{run}.log", plusargs=plusargs,
-                                period=design["clocks"][0]["period_ns"])
+    # quoted for the shell, since a define such as 32'h1107_0813 holds an apostrophe
+    defines = "".join(shlex.quote(f"-D{name}={value}") + " " for name, value in bench.get("defines", {}).items())
+    rules = "".join(RULE.format(run=run, top=bench["top"], log=folder / f"{run}.log", defines=defines,
+                                plusargs=plusargs, period=design["clocks"][0]["period_ns"])
                     for run, plusargs in zip(runs, bench["plusargs"]))
     (folder / "sim.mk").write_text(MAKEFILE.format(root=ROOT, sources=" ".join(sources), runs=" ".join(runs),
                                                    rules=rules))
