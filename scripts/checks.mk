@@ -117,7 +117,7 @@ REVISION_DIR := $(CHECKS_DIR)/revision
 # $(call revision_run,netlist,bits moved,work folder)
 # The run passes only with a zero exit and a summary line ending in PASS.
 revision_run = rm -rf $(3) && mkdir -p $(3) && \
-	python3 scripts/revision_sim.py $(1) --move $(2) $(REVISION_FLAGS) --netlist-out $(3)/netlist.v \
+	python3 scripts/revision_sim.py $(1) --move $(2) --design $(DESIGN_JSON) $(REVISION_FLAGS) --netlist-out $(3)/netlist.v \
 		--testbench-out $(3)/revision_tb.sv && \
 	{ $(call sim_run,revision_tb,$(3)/sim.log,$(SCAN_DIR)/cells.v rtl/models/*.sv $(3)/netlist.v $(3)/revision_tb.sv,$(SIM_NO_ASSERTIONS)); \
 		status=$$?; \

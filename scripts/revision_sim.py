@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import json
 import re
 import sys
 from pathlib import Path
@@ -18,7 +19,7 @@ TIE = re.compile(
     r"\((.*?)\);[ \t]*\n?", re.M | re.S)
 ALTERNATE = re.compile(r"^([ \t]*)(\w+)\s+(\\?revision_alt_(\d+)\s*)\((.*?)\);[ \t]*\n?", re.M | re.S)
 CONNECTION = re.compile(r"(?<=[\s(,])\.(\w+)\s*\(\s*(.*?)\s*\)", re.S)
-INFO_VALUE = re.compile(r"\bINFO_VALUE\s*=\s*32'h([0-9a-fA-F_]+)\s*;")
+INFO_DEFINE = re.compile(r"32'h([0-9a-fA-F_]+)")
 
 # One read of INFO after both resets, with cfg_clk at half the core_clk
 # frequency and rising with every other core_clk rising edge. Inputs change and
@@ -184,10 +185,16 @@ class TieCell:
         return f"{self.indent}{self.cell} {self.name} (\n{ports}\n{self.indent});\n"
 
 
-def read_base(bench):
-    match = INFO_VALUE.search(Path(bench).read_text())
+def read_base(design):
+    path = Path(design)
+    if not path.is_file():
+        raise NetlistError(f"no design description at {path}")
+    value = ((json.loads(path.read_text()).get("bench") or {}).get("defines") or {}).get("TXF_INFO")
+    if value is None:
+        raise NetlistError(f"{path} gives the bench no TXF_INFO")
+    match = INFO_DEFINE.fullmatch(str(value).strip())
     if not match:
-        raise NetlistError(f"no INFO_VALUE in {bench}")
+        raise NetlistError(f"TXF_INFO of {path} is {value}, not a 32-bit hex value")
     return int(match.group(1).replace("_", ""), 16)
 
 
@@ -288,10 +295,10 @@ def main():
                         help="REVISION bits to move: none, next (the next metal revision), all, or a list such as 0,3")
     parser.add_argument("--add-opposite", action="store_true",
                         help="add revision_alt_<i> where the netlist has none, as in a synthesized netlist")
-    parser.add_argument("--bench", default=str(Path(__file__).resolve().parents[1] / "tb" / "lenana_txf_tb.sv"),
-                        help="testbench whose INFO_VALUE is the value of the netlist as it is")
+    parser.add_argument("--design", default=str(Path(__file__).resolve().parents[1] / "design.json"),
+                        help="design description whose bench define TXF_INFO is the INFO of the netlist as it is")
     parser.add_argument("--base", type=lambda text: int(text, 16),
-                        help="INFO of the netlist as it is, where it is not the testbench's (a base layer's netlist)")
+                        help="INFO of the netlist as it is, where it is not the description's (a base layer's netlist)")
     parser.add_argument("--top", default="lenana_txf")
     parser.add_argument("--netlist-out", required=True, help="netlist to write, with the bits moved")
     parser.add_argument("--testbench-out", required=True, help="testbench to write")
@@ -301,7 +308,7 @@ def main():
         path = Path(args.netlist)
         if not path.is_file():
             raise NetlistError(f"no netlist at {path}")
-        base = read_base(args.bench) if args.base is None else args.base
+        base = read_base(args.design) if args.base is None else args.base
         bits = parse_bits(args.move, base)
         text = path.read_text()
         patched = move_bits(text, bits, args.add_opposite)
