@@ -183,7 +183,8 @@ ci:
 	@failed=; \
 	for step in ci-function ci-grade place equiv scan-sim test-scan-sim ci-early check-floorplan test-check-floorplan \
 		xcheck test-xcheck test-vt-mix test-clock-report test-capture-timing test-scan-chains test-lef-readback \
-		test-worst-paths test-spare-report test-drc-windows ci-revision; do \
+		test-worst-paths test-spare-report test-drc-windows ci-revision test-bench-info test-underrun-mutants \
+		test-underrun-windows; do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

@@ -155,3 +155,20 @@ test-revision-sim: $(SCAN_DIR)/cells.v
 	$(call revision_bad,truncate,truncate,none,^FAIL revision: no summary line in )
 
 .PHONY: revision-sim test-revision-sim
+
+# bench against changes of the RTL and of its design description
+# The INFO-reading run must pass with the description's TXF_INFO and fail with another base-layer
+# set's value and without it. The underrun mutants and the window variants must each be caught.
+BENCH_CHECKS_DIR := $(CHECKS_DIR)/bench
+
+test-bench-info: $(SCAN_DIR)/cells.v
+	python3 tests/cases/bench_info/run_info.py --cells $(SCAN_DIR)/cells.v --design $(DESIGN_JSON) \
+		--out $(BENCH_CHECKS_DIR)/info
+
+test-underrun-mutants: $(SCAN_DIR)/cells.v
+	python3 tests/cases/underrun_mutants/run_mutants.py --cells $(SCAN_DIR)/cells.v --out $(BENCH_CHECKS_DIR)/mutants
+
+test-underrun-windows: $(SCAN_DIR)/cells.v
+	python3 tests/cases/underrun_windows/run_windows.py --cells $(SCAN_DIR)/cells.v --out $(BENCH_CHECKS_DIR)/windows
+
+.PHONY: test-bench-info test-underrun-mutants test-underrun-windows
