@@ -19,6 +19,8 @@ POWER_RTL = $(call power_json," ".join(d["files"]))
 POWER_BENCH = $(call power_json," ".join(d["bench"]["files"]))
 POWER_BENCH_TOP = $(call power_json,d["bench"]["top"])
 POWER_PERIOD_NS = $(call power_json,d["clocks"][0]["period_ns"])
+# bench defines such as TXF_INFO, quoted for the shell as the sign-off passes them
+POWER_DEFINES = $(shell git show $(POWER_REVISION):$(DESIGN_JSON) | python3 -c 'import json, shlex, sys; d = json.load(sys.stdin); print(" ".join(shlex.quote(f"-D{k}={v}") for k, v in d["bench"].get("defines", {}).items()))')
 POWER_WORKLOAD = $(shell git show $(POWER_REVISION):signoff/common.toml | python3 -c 'import sys, tomllib; print(tomllib.loads(sys.stdin.read())["power"]["workload"])')
 POWER_COMMIT = $(shell git rev-parse --short $(POWER_REVISION))
 
@@ -40,7 +42,7 @@ power-run: $(SCAN_DIR)/cells.v
 	PYTHONDONTWRITEBYTECODE=1 python3 scripts/xcheck/kit_stubs.py $(POWER_DIR)/stubs.v $(addprefix $(POWER_SOURCE)/,$(POWER_RTL))
 	$(call sim_run,$(POWER_BENCH_TOP),$(POWER_DIR)/workload.log,$(SCAN_DIR)/cells.v $(POWER_DIR)/stubs.v \
 		$(POWER_SOURCE)/rtl/models/*.sv $(addprefix $(POWER_SOURCE)/,$(POWER_RTL) $(POWER_BENCH)) scripts/power_probe.sv,\
-		+$(POWER_WORKLOAD) +period_ns=$(POWER_PERIOD_NS)) || { tail -n 20 $(POWER_DIR)/workload.log; exit 1; }
+		$(POWER_DEFINES) +$(POWER_WORKLOAD) +period_ns=$(POWER_PERIOD_NS)) || { tail -n 20 $(POWER_DIR)/workload.log; exit 1; }
 	grep -E '^(FIGURE|BENCH)' $(POWER_DIR)/workload.log
 
 # POWER_RUNS=1 also puts the report into runs/
