@@ -182,3 +182,19 @@ Slacks are in the functional mode. Setup is at SS, and hold at SS before the clo
      - n/a (changed nets only)
      - 0
      - 12,862
+   * - `Bench after release 1.3 <bench_power_1_3.rst>`_, commit fde05bc, 1.125 GHz grade, release 1.3's layout rebuilt
+     - release 1.3's final DEF byte for byte, SIGNOFF PASS (29 checks, recording) with the new bench, power report
+     - +79.2
+     - 0
+     - +18.2
+     - n/a (changed nets only)
+     - 0
+     - 12,929
+   * - `Bench after release 1.3 <bench_power_1_3.rst>`_, commit fde05bc, 1.25 GHz grade, release 1.3's layout rebuilt
+     - release 1.3's final DEF byte for byte, SIGNOFF PASS (29 checks, recording) with the new bench, power report
+     - +22.9
+     - 0
+     - +17.6
+     - n/a (changed nets only)
+     - 0
+     - 12,862

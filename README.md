@@ -37,7 +37,7 @@ Figures come from the release 1.3 run: `make signoff SIGNOFF_FLAGS=--release` fr
 | Starting utilization | 46% | 46.02% | `make check-floorplan`, release 1.3 run, 485cbca |
 | Outline | 150.228 by 187.920 um, 28,230 to 28,232 um² | 28,231 um² (ratio 1.2509) | sign-off goal, release 1.3 run, 485cbca |
 | Static IR drop | 2% per rail | 1.57% VDD, 1.38% VSS | sign-off, release 1.3 run, 485cbca |
-| Power | recorded | 110.3 mW at TT on the workload run, 83.3 mW of it in the SRAMs (their views' figures); clock network 5.15 mW | sign-off, release 1.3 run, 485cbca |
+| Power | recorded | 110.3 mW at TT on the workload run, 83.3 mW of it in the SRAMs (their views' figures), 60.5 mW of that in their clock pins; clock network 5.15 mW, 16.1 mW with the register clock pins ([power report](runs/power_1_3_lenana_txf.rpt)) | sign-off, release 1.3 run, 485cbca; `make power-report` on it, fde05bc |
 | Latency, gearbox read to lane pins | at most 10 cycles | 7 cycles, fixed | `latency` assertion in every bench run |
 | Coverage | 90% of lines and branches | 100% of both, with four written exclusions | sign-off, release 1.3 run, 485cbca |
 | Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 19 of 20 in control; one control survivor | sign-off, release 1.3 run, 485cbca |
@@ -67,7 +67,7 @@ Figures come from the release 1.3 run of this grade, `make signoff GRADE=1g25 SI
 | SLVT share | at most 35% of cells | 1.4% of 45,371; leakage 1.564 mW at TT against 1.561 mW at 1.125 GHz | `make vt-mix`; sign-off power, release 1.3 run, 485cbca |
 | Outline, pins, keep-out, macros, grid | those of release 1.0 | the same; die 28,231 um², starting utilization 46.03% | sign-off goal, `make check-floorplan`, release 1.3 run, 485cbca |
 | Static IR drop | 2% per rail, SRAM power scaled by 1.25 / 1.125 | 1.74% VDD, 1.53% VSS | sign-off, release 1.3 run, 485cbca |
-| Power | recorded | 122.7 mW at TT on the workload run, 92.4 mW of it in the SRAMs; clock network 6.12 mW | sign-off, release 1.3 run, 485cbca |
+| Power | recorded | 122.7 mW at TT on the workload run, 92.4 mW of it in the SRAMs, 67.2 mW of that in their clock pins; clock network 6.12 mW, 18.3 mW with the register clock pins ([power report](runs/power_1_3_lenana_txf_1g25.rpt)) | sign-off, release 1.3 run, 485cbca; `make power-report` on it, fde05bc |
 | Latency, gearbox read to lane pins | at most 10 cycles | 7 cycles, fixed | `latency` assertion in every bench run |
 | Coverage | 90% of lines and branches | 100% of both, with four written exclusions | sign-off, release 1.3 run, 485cbca |
 | Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 19 of 20 in control; the same control survivor | sign-off, release 1.3 run, 485cbca |
@@ -79,6 +79,8 @@ Figures come from the release 1.3 run of this grade, `make signoff GRADE=1g25 SI
 The worst setup path at SS runs from `u_sequencer.tok_valid` into the pilot reader at 1.125 GHz, where the change taps an inverted copy of `tok_valid` and costs 6.3 ps against release 1.2, and in the slot selector at 1.25 GHz (`u_slot_select.r1_first[2]` to `r2_placed[14]`), as in release 1.2. The worst hold paths at FF of both grades end on scan inputs (`SI`), from the lane registers or from `scan_in[5]`, which the functional mode times although `scan_en` is 0 there ([the release 1.2 record](runs/release_1_2.rst) says why; [the release 1.3 record](runs/release_1_3.rst) lists the five worst paths of each mode of both grades).
 
 ### Releases
+
+**After release 1.3 the bench changed, with no new release.** Commits 621e76b to fde05bc, after the tag `v1.3`, make the bench expect each build's own `INFO` from the bench define `TXF_INFO` of its design description and predict the underrun flag in every cycle, and add the power report (`make power-report`) and the names of the frozen check's added and removed cell to the ECO report. Release 1.3's RTL, layouts and views are unchanged. In clean clones of commit fde05bc with empty build folders, `make signoff SIGNOFF_FLAGS=--record` and `make signoff GRADE=1g25 SIGNOFF_FLAGS=--record` rebuilt release 1.3's final DEFs byte for byte and passed with **SIGNOFF PASS lenana_txf** and **SIGNOFF PASS lenana_txf_1g25**, 29 checks each, and our own checks; they renewed `runs/signoff.csv`, and every figure came out as in release 1.3's release runs, which the tables above name. CI passed on fde05bc in 775 s. Power reports, from release 1.3's release runs: [1.125 GHz](runs/power_1_3_lenana_txf.rpt), [1.25 GHz](runs/power_1_3_lenana_txf_1g25.rpt); [the record](runs/bench_power_1_3.rst).
 
 **Release 1.3 is the commit tagged `v1.3`, both grades, metal revision 1 on release 1.2's base layers, with the sticky flag `STATUS.UNDERRUN`.** In a clean checkout of commit 485cbca, whose design, constraints, flow and checks the tagged commit keeps unchanged, `make signoff SIGNOFF_FLAGS=--release` passed with **SIGNOFF PASS lenana_txf**, 30 checks, and `make signoff GRADE=1g25 SIGNOFF_FLAGS=--release` with **SIGNOFF PASS lenana_txf_1g25**, 30 checks, each rebuilding release 1.2's base layers (both final DEFs had release 1.2's sha256), making the metal change, passing the frozen check against the base and our own checks; `make handoff` and `make handoff GRADE=1g25` then gave each grade's views with every check passing, the ECO reports among them ([the release record](runs/release_1_3.rst), with the change, the spares used, the layers changed, the frozen figures, the timing against release 1.2 and the five worst setup and hold paths of each mode of both grades; as generated, the ECO reports ([1.125 GHz](runs/metal_lenana_txf_1_3.rpt), [1.25 GHz](runs/metal_lenana_txf_1g25_1_3.rpt)), the spare-cell reports with the used spares marked ([1.125 GHz](runs/spares_lenana_txf_1_3.rpt), [1.25 GHz](runs/spares_lenana_txf_1g25_1_3.rpt)) and the lane window reports ([1.125 GHz](runs/lane_window_1_3.rpt), [1.25 GHz](runs/lane_window_1g25_1_3.rpt))). The change touches M1, V1, M2, V2 and M3 only; its nets are in [the 1.125 GHz picture](runs/lenana_txf_metal.png) and [the 1.25 GHz picture](runs/lenana_txf_1g25_metal.png) (`make picture-metal`). Each grade's final DEF there was byte for byte the one of its deciding run (full hashes above). CI (`.ci/run` in a clean clone, with an empty HOME and the environment cleared but for PATH and PDK_ROOT) passed on commit fcce736 in 654 s, and before that on commit 67fb861; the commits after fcce736 change only documents and run records. It passed again on commit cfd7d2a in 366 s, and on the tagged commit, 741773a, in 373 s. The tag stands on 741773a, which adds to cfd7d2a only a Makefile comment that no longer names a tool.
 
@@ -96,7 +98,7 @@ A first release run, of commit e4b7cfb, passed the same way on the same layout, 
 
 The RTL was frozen at commit db08d61, with the crossbar window set to 19, the value nearest the planned cell count; the count stays under the plan, as `runs/synthesis_size.rst` explains, and the design was neither padded nor cut. The outline was then fixed from that netlist at 150.228 by 187.920 um, and the locked limits hold it as a goal. Later RTL changes need a reason from a report, a review or a failing test.
 
-Closed, in each grade: every sign-off check that applies, in both modes at SS, TT and FF, at the release bars, on the layout rebuilt from a clean checkout, the outline goal and the recorded figures among them; the post-route ECO stage, which leaves 15 ps of hold at every register and 20 ps at every SRAM input at SS and FF on the extracted layout in both modes, as the specification derives (Budgets, hold margins), and reads the port budgets at FF as sign-off does; every clock transition at least a tenth under its limit; the lane window, skew and clock targets; the Vt mix; the floorplan targets; the scan shift simulation through all 16 chains of the final netlist; the four-state reset check on the RTL and on the final netlist; setup and hold of the test capture mode at SS, TT and FF; the hand-off views of `make handoff`, each with its own check, and the [integration notes](doc/integration.rst); the spare cells, with their report and its checks, and the revision field, read in a simulation of the final netlist as it is and with its nets moved as a metal change would move them; release 1.3's metal-only change on release 1.2's rebuilt and checked base, with the frozen check passing on every held layer, its ECO report and its checks, and the underrun flag in the bench, the reference model and the specification.
+Closed, in each grade: every sign-off check that applies, in both modes at SS, TT and FF, at the release bars, on the layout rebuilt from a clean checkout, the outline goal and the recorded figures among them; the post-route ECO stage, which leaves 15 ps of hold at every register and 20 ps at every SRAM input at SS and FF on the extracted layout in both modes, as the specification derives (Budgets, hold margins), and reads the port budgets at FF as sign-off does; every clock transition at least a tenth under its limit; the lane window, skew and clock targets; the Vt mix; the floorplan targets; the scan shift simulation through all 16 chains of the final netlist; the four-state reset check on the RTL and on the final netlist; setup and hold of the test capture mode at SS, TT and FF; the hand-off views of `make handoff`, each with its own check, and the [integration notes](doc/integration.rst); the spare cells, with their report and its checks, and the revision field, read in a simulation of the final netlist as it is and with its nets moved as a metal change would move them; release 1.3's metal-only change on release 1.2's rebuilt and checked base, with the frozen check passing on every held layer, its ECO report and its checks, and the underrun flag in the bench, the reference model and the specification, the bench predicting it in every cycle since commit 621e76b.
 
 The 1.25 GHz grade met its period with the flow's own repair, 1.4% SLVT and no RTL change, so nothing of the grade is open. Release 1.2's spare cells and revision field left every target of both grades met, and so did release 1.3's metal-only change, with the frozen check against release 1.2's layout passing in both grades, so no item was added to `signoff/pending`.
 
@@ -109,7 +111,8 @@ Not run in full, or resting on estimates:
 - The SRAMs' timing and power come from their typical-only views. Their SS and FF hold is not characterized, and the 20 ps margin at their inputs is our estimate.
 - The sign-off command reports one hold slack for all endpoints, so the SRAM input and register margins are the ECO stage's figures on the flow's extraction, judged again on release 1.3's layouts. There its pass at FF alone read the worst register 0.4 ps above sign-off's overall worst at 1.125 GHz (+18.2 against +17.8 ps) and 0.8 ps below it at 1.25 GHz (+15.1 against +15.9 ps).
 - Test capture (`test_mode` high, `scan_en` low) is timed by our own report (`make capture-timing`, on the shift constraints with `scan_en` low), not by the sign-off command, which signs off the functional and scan shift modes only.
-- Release 1.3's underrun flag is checked by the bench only where the ports tell a held word from other empty cycles. At start-up with the first word's rows missing, in the two cycles after `ENABLE` falls and in the seven before a core reset, the bench leaves the flag open and checks no read behind it, so a design that set the flag there would pass. The flag's register is not scanned, so patterns with one capture cycle leave the faults of its next-state gates untested.
+- Since commit 621e76b, after the tag `v1.3`, the bench predicts the underrun flag in every cycle from the interface document's cycle timing and checks every `STATUS` read, none left open, and three RTL variants that set the flag at start-up, after the last offered cycle and against a core reset are each caught ([the record](runs/bench_power_1_3.rst)). No read can sample between E and E + 2 of a stop, because the slave answers the disabling write only as the drain ends, and the words of the last seven issue cycles before a core reset never reach the lanes and are not compared, although their held cycles still count in the flag. A table access cut short by a configuration reset could delay leaving idle, and no run enables in that case. The flag's register is not scanned, so patterns with one capture cycle leave the faults of its next-state gates untested.
+- The power report's idle cycles and savings are estimates from the workload's activity (a clock gate and its enable taken as free, only leaf clock buffers credited), and its register clock-pin share is estimated from each cell type's energy per clock transition.
 - The kit's SRAMs have no layout, so their cells in the GDS are empty, and the PLL keep-out is in the LEF abstract and the DEF but draws nothing in the GDS.
 
 This is a flat block, so flat timing across a hierarchy does not apply.
@@ -122,7 +125,7 @@ The tools the project needs are the sign-off command `signoff` (the project's si
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the function sign-off (lock, design, bench, mutants, coverage), the 1.25 GHz grade's lock, design description and bench at its period (`make ci-grade`), the flow through placement, equivalence of the placed netlist with the RTL, the scan shift simulation, the early sign-off on the placed DEF, the floorplan check, the four-state reset check, the revision read on the placed netlist (`make ci-revision`), and the failure demonstrations of our own checks |
+| `make ci` | the test command: the function sign-off (lock, design, bench, mutants, coverage), the 1.25 GHz grade's lock, design description and bench at its period (`make ci-grade`), the flow through placement, equivalence of the placed netlist with the RTL, the scan shift simulation, the early sign-off on the placed DEF, the floorplan check, the four-state reset check, the revision read on the placed netlist (`make ci-revision`), the bench against a wrong `TXF_INFO` and the underrun flag's mutants and window variants, and the failure demonstrations of our own checks |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow, one stage each, each leaving a database and a DEF under `build/LEVEL/`; `make eco` repairs the routed block on its extracted parasitics, in the functional mode, in scan shift and at FF alone with the budgets read as sign-off reads them, and fails if a hold margin, a limit or a router marker is left |
 | `make south-pins` | remakes the table of south-edge pins (`flow/south_pins.txt`) from a final DEF; the committed table was made from release 1.0's |
 | `make equiv`, `make scan-sim`, `make xcheck`, `make xcheck-netlist`, `make vt-mix`, `make lane-window`, `make clock-report`, `make capture-timing`, `make check-floorplan` | our own checks of the targets that the sign-off command does not measure |
@@ -130,12 +133,14 @@ The tools the project needs are the sign-off command `signoff` (the project's si
 | `make base-check`, `make test-base-check` | the check that the base's final DEF (`build/LEVEL/final/`, rebuilt from release 1.2's RTL in `base/rtl` and `rtl/`) has the sha256 that release 1.2 recorded, and its failure on a DEF that differs by one line |
 | `make metal`, `make metal-report`, `make test-metal-report` | the metal-only change on the base: the plan on spare cells (`flow/metal_patch.py`), the edits, the routing of the changed nets with every other net held, and the final views in `build/LEVEL/metal/final/`, judged at every margin as the ECO stage judges; then the ECO report (spares used, nets changed, wire added, layers changed, spares left, and the sign-off frozen check's figures when a run exists, with the cells behind its cells_added and cells_removed from the check's own start and final netlists), whose test must see it fail on a DEF with a filler cell moved and a held M5 wire shifted, and on the frozen check's netlist with one more cell cut off |
 | `make drc-metal` | DRC draws (`make drc-draw`) from seed 2 on, until every window that holds wiring of the metal change has been drawn once or `DRC_MAX_SEED` is reached |
-| `make revision-sim`, `make test-revision-sim` | the revision field after a metal-only change, on the final netlist: `INFO` read over AXI with the netlist as it is, with the net of the next metal revision's bit moved to its opposite tie cell (`revision_alt_<i>`), and with all eight bits moved, each of which must read as the Lenana-TXF specification (Revision field) predicts. `REVISION_NETLIST` picks another netlist, and `REVISION_FLAGS=--add-opposite` adds the opposite cells to the synthesized netlist, which has none. The test target must see the check fail on a tie cell cut off its net, two tie nets swapped, a tie net folded into a constant, a read that is never accepted, a netlist that does not build and one that does not exist. `make signoff` runs the check on the final netlist, and `make ci` runs both targets on the placed netlist (`make ci-revision`), which already holds the opposite cells. |
+| `make revision-sim`, `make test-revision-sim` | the revision field after a metal-only change, on the final netlist: `INFO` read over AXI with the netlist as it is (whose value is the bench define `TXF_INFO` of the grade's design description), with the net of the next metal revision's bit moved to its opposite tie cell (`revision_alt_<i>`), and with all eight bits moved, each of which must read as the Lenana-TXF specification (Revision field) predicts. `REVISION_NETLIST` picks another netlist, and `REVISION_FLAGS=--add-opposite` adds the opposite cells to the synthesized netlist, which has none. The test target must see the check fail on a tie cell cut off its net, two tie nets swapped, a tie net folded into a constant, a read that is never accepted, a netlist that does not build and one that does not exist. `make signoff` runs the check on the final netlist, and `make ci` runs both targets on the placed netlist (`make ci-revision`), which already holds the opposite cells. |
 | `make spare-report`, `make test-spare-report` | the spare-cell report of the final layout (`build/<level>/metal/final/spares.rpt`, with the spares a metal change used marked, also in `make handoff` as `<level>_spares.rpt`): every spare and tie cell with its master, place and group, the revision field's tie cells with their opposite cells, the spares' count, area, share of the logic area, power and reach, with checks that every spare data input is on its group's tie cell and every spare flop is clocked by `core_clk`, no spare is in a scan chain, every output is open, every spare is kept from repair and fixed, none lies in the PLL keep-out, a macro's halo or a lane strip, and the share stays within 1% to 2%. `make signoff` runs it. The test target must see it fail on the placed block after a hook (tests/cases/spares_bad) has broken each of these. |
 | `make drc-draw DRC_SEED=N`, `make drc-windows DRC_SEEDS="2 3 ..."`, `make test-drc-windows` | one more draw of the sign-off command's DRC deck (`signoff run signoff/LEVEL.toml --only drc --seed N`, out folder `build/LEVEL/signoff/drc_draws/seedN/`), and our own tally of the windows that the whole sign-off run's draw and the seeds' draws covered, per draw and in all, with the map of windows never drawn and the logic cells they hold (`build/LEVEL/drc_windows.rpt`); the test shows the tally refusing a draw whose drc check did not pass and one without window clips |
 | `make handoff` | the hand-off views in `build/LEVEL/metal/handoff/`, named after the level: GDS, the LEF abstract with the PLL keep-out and its read-back, Liberty, SPEF and plain SDC of both modes at SS and FF (each SDC timed against the working constraints), the final netlist with its traced scan chains, the lane window report, the spare-cell report and the ECO report with the frozen check's figures |
 | `make picture`, `make picture-layout`, `make picture-spares` | the layout pictures in `runs/`, routed, without wires, and the spare groups over the logic |
 | `make signoff` | every stage from a clean checkout: release 1.2's base layers, the base check, the metal change and its GDS, then the whole sign-off run and our own checks |
+| `make power-report`, `make test-power-report` | where the whole sign-off run's workload power goes (`build/LEVEL/power/power_1_3_LEVEL.rpt`): each SRAM's clock pins, other pins, leakage and the limits' per-macro figure, with the share of cycles each is enabled and clocked; the clock network and the registers by unit; the combinational logic by unit; leakage by threshold voltage; and, as an estimate, the idle cycles of every SRAM port and register of more than 64 flops, counted by a probe bound into an RTL run of the workload (`scripts/power_probe.sv`), with what gating their clocks or holding their inputs in those cycles would save. Its shares must add up to the sign-off's `power_mw` within 0.1 mW. `POWER_SIGNOFF` picks another sign-off folder and `POWER_RUNS=1` copies the report into `runs/`. The test must see it refuse eleven inputs made from the real ones (`tests/cases/power_bad`), among them a per-instance table with one SRAM missing and shares 0.15 mW off. `make signoff` runs both. |
+| `make test-bench-info`, `make test-underrun-mutants`, `make test-underrun-windows` | the bench against a wrong design description and wrong RTL: the run that reads `INFO` must pass with the description's `TXF_INFO` and fail with release 1.2's base value and without the define; every run on each of the underrun flag's 16 mutants (`tests/cases/underrun_mutants`) and 3 window variants (`tests/cases/underrun_windows`), each of which some run must catch. `make ci` runs all three. |
 | `make worst-paths` | the five worst setup and hold paths of each mode at its worst corner, read from the whole sign-off run's own timing reports into `build/LEVEL/signoff/worst_paths.rpt`, as `make signoff` does after its sign-off run, with every corner's worst slack compared to the run's figures. It builds nothing and fails when there is no run. |
 
 Each stage reruns only when the content of its inputs changes. `build/` may be a link to a cache folder.
