@@ -233,7 +233,7 @@ The core domain keeps a copy of ``ENABLE`` that takes its value at every ``core_
    * - idle again (``STATUS.RUNNING`` and ``STATUS.DRAINING`` fall)
      - E + 9
 
-The framer leaves idle at the first edge L that ends a cycle in which it was idle, the core copy of ``ENABLE`` was 1, no table access was in progress and the core domain was out of reset. When ``ENABLE`` rises while the framer drains, L is therefore one edge after it is idle again. After a core reset with ``ENABLE`` at 1, the copy is 1 from the first edge at which the domain's logic runs again, and L is the edge after that. A table access that has been answered is over before a later write to ``CTRL`` can change ``ENABLE``, so only an access cut short by a configuration reset could delay L, and it ends within five ``core_clk`` cycles.
+The framer leaves idle at the first edge L that ends a cycle in which it was idle, the core copy of ``ENABLE`` was 1, no table access was in progress and the core domain was out of reset. When ``ENABLE`` rises while the framer drains, L is therefore one edge after it is idle again. After a core reset with ``ENABLE`` at 1, the copy is 1 from the first edge at which the domain's logic runs again, and L is the edge after that. A table access that has been answered is over before a later write to ``CTRL`` can change ``ENABLE``, so only an access cut short by a configuration reset could delay L, until the table engine has finished it a few ``core_clk`` cycles later.
 
 From the first word on, the framer offers a word in every cycle until ``ENABLE`` falls. A word that is offered is either issued in that cycle or, if it is a data word that lacks its row (see Rate schedule), held and offered again in the next cycle. Inserted words are never held. The cycle that begins at E + 1 is the last in which a word can be issued or held. A word offered in it and held is dropped, and the words already issued still leave on the lanes. If ``ENABLE`` falls before the first word is offered, no word is offered in that period.
 
