@@ -179,4 +179,4 @@ A first pair of runs, on commit c3fb606, passed the sign-off in both grades, 29 
 CI
 --
 
-``.ci/run`` passed in a clean clone of commit fde05bc, with an empty HOME and the environment cleared but for PATH and PDK_ROOT, in 775 s (``ci passed``). Its new steps ran the bench against a wrong ``TXF_INFO``, the 16 underrun mutants and the three window variants.
+``.ci/run`` passed in a clean clone of commit fde05bc, with an empty HOME and the environment cleared but for PATH and PDK_ROOT, in 775 s (``ci passed``). Its new steps ran the bench against a wrong ``TXF_INFO``, the 16 underrun mutants and the three window variants. It passed again on commit e6e9738, which adds this record and the README's statement, in 498 s.

@@ -80,7 +80,7 @@ The worst setup path at SS runs from `u_sequencer.tok_valid` into the pilot read
 
 ### Releases
 
-**After release 1.3 the bench changed, with no new release.** Commits 621e76b to fde05bc, after the tag `v1.3`, make the bench expect each build's own `INFO` from the bench define `TXF_INFO` of its design description and predict the underrun flag in every cycle, and add the power report (`make power-report`) and the names of the frozen check's added and removed cell to the ECO report. Release 1.3's RTL, layouts and views are unchanged. In clean clones of commit fde05bc with empty build folders, `make signoff SIGNOFF_FLAGS=--record` and `make signoff GRADE=1g25 SIGNOFF_FLAGS=--record` rebuilt release 1.3's final DEFs byte for byte and passed with **SIGNOFF PASS lenana_txf** and **SIGNOFF PASS lenana_txf_1g25**, 29 checks each, and our own checks; they renewed `runs/signoff.csv`, and every figure came out as in release 1.3's release runs, which the tables above name. CI passed on fde05bc in 775 s. Power reports, from release 1.3's release runs: [1.125 GHz](runs/power_1_3_lenana_txf.rpt), [1.25 GHz](runs/power_1_3_lenana_txf_1g25.rpt); [the record](runs/bench_power_1_3.rst).
+**After release 1.3 the bench changed, with no new release.** Commits 621e76b to fde05bc, after the tag `v1.3`, make the bench expect each build's own `INFO` from the bench define `TXF_INFO` of its design description and predict the underrun flag in every cycle, and add the power report (`make power-report`) and the names of the frozen check's added and removed cell to the ECO report. Release 1.3's RTL, layouts and views are unchanged. In clean clones of commit fde05bc with empty build folders, `make signoff SIGNOFF_FLAGS=--record` and `make signoff GRADE=1g25 SIGNOFF_FLAGS=--record` rebuilt release 1.3's final DEFs byte for byte and passed with **SIGNOFF PASS lenana_txf** and **SIGNOFF PASS lenana_txf_1g25**, 29 checks each, and our own checks; they renewed `runs/signoff.csv`, and every figure came out as in release 1.3's release runs, which the tables above name. CI passed on fde05bc in 775 s and on e6e9738 in 498 s. Power reports, from release 1.3's release runs: [1.125 GHz](runs/power_1_3_lenana_txf.rpt), [1.25 GHz](runs/power_1_3_lenana_txf_1g25.rpt); [the record](runs/bench_power_1_3.rst).
 
 **Release 1.3 is the commit tagged `v1.3`, both grades, metal revision 1 on release 1.2's base layers, with the sticky flag `STATUS.UNDERRUN`.** In a clean checkout of commit 485cbca, whose design, constraints, flow and checks the tagged commit keeps unchanged, `make signoff SIGNOFF_FLAGS=--release` passed with **SIGNOFF PASS lenana_txf**, 30 checks, and `make signoff GRADE=1g25 SIGNOFF_FLAGS=--release` with **SIGNOFF PASS lenana_txf_1g25**, 30 checks, each rebuilding release 1.2's base layers (both final DEFs had release 1.2's sha256), making the metal change, passing the frozen check against the base and our own checks; `make handoff` and `make handoff GRADE=1g25` then gave each grade's views with every check passing, the ECO reports among them ([the release record](runs/release_1_3.rst), with the change, the spares used, the layers changed, the frozen figures, the timing against release 1.2 and the five worst setup and hold paths of each mode of both grades; as generated, the ECO reports ([1.125 GHz](runs/metal_lenana_txf_1_3.rpt), [1.25 GHz](runs/metal_lenana_txf_1g25_1_3.rpt)), the spare-cell reports with the used spares marked ([1.125 GHz](runs/spares_lenana_txf_1_3.rpt), [1.25 GHz](runs/spares_lenana_txf_1g25_1_3.rpt)) and the lane window reports ([1.125 GHz](runs/lane_window_1_3.rpt), [1.25 GHz](runs/lane_window_1g25_1_3.rpt))). The change touches M1, V1, M2, V2 and M3 only; its nets are in [the 1.125 GHz picture](runs/lenana_txf_metal.png) and [the 1.25 GHz picture](runs/lenana_txf_1g25_metal.png) (`make picture-metal`). Each grade's final DEF there was byte for byte the one of its deciding run (full hashes above). CI (`.ci/run` in a clean clone, with an empty HOME and the environment cleared but for PATH and PDK_ROOT) passed on commit fcce736 in 654 s, and before that on commit 67fb861; the commits after fcce736 change only documents and run records. It passed again on commit cfd7d2a in 366 s, and on the tagged commit, 741773a, in 373 s. The tag stands on 741773a, which adds to cfd7d2a only a Makefile comment that no longer names a tool.
 
