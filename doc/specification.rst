@@ -196,6 +196,110 @@ Memories
 
 Each wrapper instantiates its macro, and each macro has a behavioural model of our own (``rtl/models/``), written from the LEF's pins: a synchronous read that gives the addressed row after the clock edge, and a write of the whole row. The regfile model asserts that its two ports never meet on one address. The macros' Liberty is typical-only, so their paths carry a 10% derate and every figure that rests on them is an estimate.
 
+Clock gating
+------------
+
+Release 2.0 gates the clocks of the SRAMs and of the register banks that idle, on new base layers, because release 1.3's power report (its groups and its idle-cycle estimates, in ``runs/power_1_3_lenana_txf.rpt`` and ``runs/power_1_3_lenana_txf_1g25.rpt``) put 55% of the block's power in SRAM clock pins that toggle in every cycle: the macros' Liberty gives a clock edge the same energy whether the macro is enabled or not. Every gate is a ``txf_clock_gate``, the kit's integrated clock gate (a latch that is open while the clock is low, and an AND), whose test enable is ``scan_en``. No other cell gates a clock, and synthesis infers none.
+
+**Rule.** A gate's enable is 1 in every cycle in which a register behind it takes a new value or an SRAM port behind it is enabled, and it may be 1 in more cycles, which costs only power. An SRAM keeps its own enable pins as before, so a macro behind a gate sees exactly the accesses it saw ungated. A register whose enable becomes its gate loses its hold multiplexer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 30 20
+
+   * - Gate (instance)
+     - Clocks
+     - Enable
+     - Idle in release 1.3's workload run (whole run / while running)
+   * - ``u_gearbox.g_bank[b].u_bank.u_wgate``, b = 0 to 7
+     - ``wclk`` of bank b
+     - ``wr_valid``, the bank's write enable itself, a register of ``txf_fec_in``
+     - 39.4% / 9.1%
+   * - ``u_gearbox.g_bank[b].u_bank.u_rgate``
+     - ``rclk`` of bank b
+     - ``gbx_rows_held`` ≥ 2, from the row-count register. The read enable itself (``held`` ≥ 2, or ≥ 3 when the word advances) waits for the late fire decision and would miss the gate's setup; the register form differs from it only in a cycle that advances with exactly two rows held.
+     - 31.4% / 0.0%
+   * - ``u_pilot.u_sram.u_gate``
+     - ``clk`` of the pilot SRAM
+     - the SRAM's ``ce``
+     - 81.7% / 74.4%
+   * - ``u_sequencer.u_fetch.u_sram.u_gate``
+     - ``clk`` of the schedule SRAM
+     - the SRAM's ``ce``
+     - 97.4% / 96.8%
+   * - ``u_training.u_south.u_gate``, ``u_training.u_north.u_gate``
+     - ``clk`` of each training SRAM
+     - the SRAMs' ``ce``
+     - 98.7% / 99.4%
+   * - ``u_gearbox.u_window_gate`` (release 1.0)
+     - row window A (512 flops)
+     - ``advance_q``
+     -
+   * - ``u_gearbox.u_high_gate``
+     - row window B (512 flops)
+     - ``upper_read``, the read enable registered: the banks' read data changes only at an edge that reads, so B takes a new value only at the edge after it
+     - 41.1% / 9.1%
+   * - ``u_fec_in.u_in_gate`` (release 1.0)
+     - FEC input row (512 flops)
+     - ``accept``
+     -
+   * - ``u_rotator.u_r1_gate``
+     - coarse-shift result and fine shift amount (548 flops)
+     - ``r1_valid``, a token in R1
+     - 36.1% / 1.3%
+   * - ``u_rotator.u_r2_gate``
+     - ``m_word`` (512 flops)
+     - ``r2_valid``, a token in R2
+     - 36.1% / 1.3%
+   * - ``u_mapper.u_m_gate``
+     - ``x1_symbols`` (512 flops)
+     - ``m_valid``, a token in M
+     - 35.7% / 0.6%
+   * - ``u_slot_select.u_r1_gate``, ``u_r2_gate``, ``u_m_gate``
+     - the slot selector's R2, M and X1 registers (the pilot positions and their thermometers, the per-slot counts and pilot marks, the pilot symbols and the word fields)
+     - ``r1_valid``, ``r2_valid``, ``m_valid``
+     - 99% to 100% / 98% to 100% (constant while the pitch is)
+   * - ``u_crossbar.u_x1_gate``
+     - the partial selects, group selects and word fields of X2 (1,578 flops)
+     - ``x1_valid``
+     - 36.6% / 2.0%
+   * - ``u_crossbar.u_x2_gate``
+     - ``l_slots`` and the word fields of L (517 flops)
+     - ``x2_valid``
+     - 35.6% / 0.6%
+   * - ``u_pilot.g_ring[i].u_gate``, i = 0 to 3
+     - pilot ring row i (64 flops)
+     - ``ring_pending`` and ``ring_slot`` = i
+     - 95.9% (rows) / 74.6%
+   * - ``u_pilot.g_head[i].u_gate``, i = 0 and 1
+     - pilot head row i (64 flops)
+     - ``head_first`` (row 0) and ``head_second`` (row 1)
+     - 99.9% / 99.9%
+   * - ``u_sequencer.u_fetch.g_queue[i].u_gate``, i = 0 to 3
+     - schedule queue entry i (19 flops)
+     - ``push`` and ``write_ptr`` = i
+     - 99.5% (rows) / 96.8%
+   * - ``u_csr.u_table.u_low_gate``, ``u_high_gate``
+     - the table engine's row buffer, bits 0 to 63 and 64 to 511
+     - a merge of a write; a merge of a training write
+     - 98.4% / 100.0%
+
+Not gated: the lane launch registers and the forwarded lane clocks. The launch registers take a new value in all but 0.6% of the cycles in which the framer runs (0.37 mW estimated over the whole run), and a lane's data and its clock inverter hang from one branch so that the lane window and the 50 ps pin skew rest on equal paths; a gate on the data side alone would add its delay to the data and not to the clock. The lane clocks must run whenever ``core_clk`` does. Also not gated: the registers of G0 (their load decision is the late fire decision), registers of 64 flops or fewer besides the rows above, the ``cfg_clk`` domain (0.07 mW of clock cells), and the spare flops.
+
+**Place in the tree.** An SRAM gate takes the place of release 1.3's SRAM clock buffer: its clock pin joins the register tree, after the tree is built, at the input net of the leaf buffer nearest its macro, and its output drives the one macro clock pin, so the macro is clocked the gate's delay after that net, up to 50 ps before its neighbour registers, as before. A register gate stands below the upper tree, and the tree builder builds and balances the subtree below it against the ungated leaves. The SDC needs no line for a gate: the timer propagates ``core_clk`` through it and checks its enable like a latch input.
+
+**Enable timing.** A gate's clock arrives earlier than its registers' clock: an SRAM gate by one leaf buffer, about 25 ps at SS, and a register gate by its own delay and its subtree's, about 60 to 120 ps at SS for the gates of 500 flops or more. Every enable above is a register output or at most a few gates from registers of the same clock (the pilot SRAM's ``ce`` is the longest, about six levels), launched at the registers' arrival. Its setup at the gate therefore has the period, less 25 ps of uncertainty, less that lead, less the gate's setup: about 888.9 − 25 − 120 − 30 = 714 ps at 1.125 GHz and 800 − 25 − 120 − 30 = 625 ps at 1.25 GHz, at SS, for paths of a few gates. Hold at the gate is the latch closing at the gate's clock edge against an enable launched by a register clocked later, so the lead adds to the hold slack at FF instead of taking from it. The sign-off's timing checks both at every corner, and the post-route repair keeps the register hold margin of 15 ps at gate enables too.
+
+**Insertion and skew.** Below a register gate the tree builder balances the gated leaves against the free ones, within the 80 ps skew and 350 ps insertion of ``core_clk``. The gate stage replaces about one buffer level of the subtree, so the insertion at its registers stays near that of the free leaves; the clock report checks both limits on the final views with the gated registers included.
+
+**Test.** In ``shift`` (``scan_en`` = 1) every gate passes the clock, so every scan flop shifts and every SRAM is clocked as in release 1.3. In capture (``test_mode`` = 1, ``scan_en`` = 0) every gate follows its functional enable, which comes from scan flops, so the enables' logic is tested by capture, while the gates' own latches are not scanned. ``scan_en`` falls and rises while the shift clock is low, when each gate's latch is open, so the first capture edge already sees the functional enable. The capture-timing report times the gate enables in capture as in func.
+
+**Resets.** Every enable above is 0 in core reset: the valids, ``wr_valid``, the ring and queue pending bits, the merge states and ``running`` are reset, and ``gbx_rows_held`` is reset to 1. The registers behind a register gate have no reset and hold their last value through a reset, as they held it before only when their hold multiplexer did; nothing reads them before a valid token has loaded them again. A configuration reset alone does not reach any enable but through the table engine's ``ce`` outputs, which the gates follow.
+
+**What catches a wrong enable.** An SRAM gate that misses an enabled cycle loses a write or a read, which shows at the ports as a wrong lane word or a wrong table read back, and each SRAM wrapper asserts in simulation that its gate is enabled whenever a port of its macro is. A register gate on a valid that misses a cycle leaves a stale value in a valid word, which shows on the lanes. A gate that replaces a hold multiplexer (ring, head, queue, row buffer) and opens at a wrong cycle loads a wrong pilot row, schedule entry or table row, which shows at the lanes or in a table read. An enable that is 1 in too many cycles changes no port and only costs power; the power report compares each gate's enabled cycles with its registers' new values and its SRAM's enables in the workload run.
+
+**Power.** The locked goal on the sign-off's ``power_mw`` is 88.0 mW at 1.125 GHz and 98.0 mW at 1.25 GHz on the whole workload run, 20% below release 1.3's 110.3 and 122.7 mW. The running window (from the workload's first lane word to its last) is measured by the same power check in configurations of their own (``signoff/lenana_txf_running.toml``, ``signoff/lenana_txf_1g25_running.toml``), for release 1.3's layouts and for 2.0's, and must come at least 10% below release 1.3's figure in each grade. The release 1.3 report estimated 28.7 / 31.9 mW for the SRAM gates and 6.8 / 7.7 mW for the register gates over the whole run, 13.5 / 15.0 and 3.9 / 4.4 mW while running.
+
 Budgets
 -------
 

@@ -90,3 +90,8 @@ min = 1000
 figure = "die_area_um2"
 min = 28230
 max = 28232
+
+# power at TT on the whole workload run, 20% below release 1.3's 110.3 mW
+[[goal]]
+figure = "power_mw"
+max = 88.0
