@@ -1,7 +1,7 @@
 Lenana-TXF design review
 ========================
 
-The plan was reviewed against the statement of work before design work began, by reading it through concrete cases: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading added the cases from row 12 on, a reading of release 1.1 added rows 16 and 17, and one of release 1.2 row 18. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Every bench run named here passes on the RTL.
+The plan was reviewed against the statement of work before design work began, by reading it through concrete cases: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading added the cases from row 12 on, a reading of release 1.1 added rows 16 and 17, and one of release 1.2 row 18. The clock gating plan of release 2.0 was read through its own cases before its RTL, which added rows 19 to 27. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Every bench run named here passes on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,48 @@ The plan was reviewed against the statement of work before design work began, by
      - minor
      - Capture timing and the lane window report run in the place-and-route tool. The hand-off SDC and its check stay in the open timer, because the check fails in the place-and-route tool on all four views, which time a port delay given against a reference pin otherwise. The tools document records that failure and lists every step with its tool.
      - tools document (Steps, Log excerpts); the lane window reports of release 1.3, whose windows read 2.9 to 11.5 ps narrower in the place-and-route tool because it credits less of the common clock path
+   * - 19
+     - The plan allowed any gate's enable to be 1 in more cycles than needed, and also removed the hold multiplexer of the ring, head, queue and row buffer. A ring row gated on ``ring_pending`` alone would take SRAM row 2 at every superframe start, and a queue entry gated on ``push`` alone would copy each entry into all four.
+     - moderate
+     - Only SRAM and valid gates may open in extra cycles. A register that loses a hold multiplexer has its old load condition, exactly, as its gate's enable (``ring_pending`` and ``ring_slot`` = i, ``head_first``, ``head_second``, ``push`` and ``write_ptr`` = i, a merge of a write).
+     - bench runs ``workload`` (16 pilot rows through the ring), ``formats`` and ``densest`` (ring and head), ``schedule`` (queue), ``tables`` and ``collide`` (row buffer, partial writes read back); sign-off mutants
+   * - 20
+     - The tree step took every SRAM clock pin off its net before the tree and hung it on a new buffer from ``core_clk`` afterwards. With gates in the RTL that would have cut all 20 gates off their macros and clocked the macros ungated again, which no bench and no pre-route check would notice.
+     - moderate
+     - The tree step takes each SRAM gate's clock pin off ``core_clk`` and leaves the macro pins on the gates. It stops when a macro pin is not driven by a gate of its own.
+     - tree step log (one line for each of the 20 macro pins, naming its gate); sign-off equivalence on the final netlist; the power report's gate checks
+   * - 21
+     - The smallest gate is slower than release 1.3's SRAM clock buffer (31.6 against 20.8 ps at SS), so the SRAM clock lead falls by 11 to 22 ps and can turn negative, and the script reverted a move up the tree without an error. Hold at the SRAM inputs, 20.4 ps at the worst training data pin in release 1.3, loses the same.
+     - moderate
+     - The flow gives the SRAM gates ``ICGx4``. The tree step stops when a macro pin is left more than 15 ps after its neighbour registers, and the post-route repair adds hold buffers at the SRAM inputs to their 20 ps margin.
+     - tree step lead lines; sign-off hold at SS and FF with the 20 ps SRAM margin checked by the post-route stage; sign-off setup on the read-offset loop in both grades
+   * - 22
+     - The enable setup figures used 30 ps for the gate's setup, where the kit gives 45 to 57 ps at SS, and claimed every enable came from registers. ``u_fec_in.u_in_gate`` is enabled from ``fec_valid`` and had the least enable slack, 109 ps at 1.25 GHz.
+     - minor
+     - The specification uses the kit's figure (687 and 598 ps for a register-driven enable) and names the one enable from a port.
+     - sign-off setup at SS in both grades, which checks every gate enable; capture timing
+   * - 23
+     - The power estimate for the register gates counted the ungated lane registers and took the slot selector's registers and row window B as idle whenever they hold their value, while their gates open on the stage valids. The running-window target could not be checked, because no release 1.3 figure for it was given.
+     - minor
+     - Each gate's own closed share is given, the estimate is about 5.1 mW over the whole run and 1.8 mW while running, and the running window of release 1.3 is measured: 117.19 and 130.29 mW.
+     - release 1.3 running-window runs; the power report and running-window runs of release 2.0
+   * - 24
+     - A mutant that widens an SRAM or valid gate's enable (``held`` ≥ 2 made ≥ 1, a valid stuck at 1) changes only power, and an assertion comparing a macro's ``ce`` with a gate enabled by that same ``ce`` checks nothing.
+     - minor
+     - Every enable is a register output, the macro's own ``ce`` or an exact decode, so only ``held`` ≥ 2 and the decodes are new logic. The gearbox asserts that the read clocks are open in every read. The survivors that no port can show are listed.
+     - sign-off mutants; the gearbox assertion in every bench run
+   * - 25
+     - Nothing observes the pins of the 20 SRAM gates in capture, since the macros are black boxes there, and ``scan_en`` is never timed in any mode.
+     - minor
+     - The specification lists these faults as untested by scan and states the tester's rule for ``scan_en`` (settled at every test-enable pin while the shift clock is low).
+     - scan shift simulation; capture timing
+   * - 26
+     - The worst setup path of release 1.3 at 1.25 GHz (``r1_first`` to ``r2_placed``, 28.6 ps) ends in a register that moves behind ``u_slot_select.u_r1_gate``, so it depends on that gate's subtree.
+     - minor
+     - The specification names the path, and the tree step's and post-route stage's setup reports are read for it before routing.
+     - sign-off setup at SS at 1.25 GHz; clock report
+   * - 27
+     - The plan said every enable is 0 in core reset and that a configuration reset reaches the gates only through the table engine. The enables follow the old state until the second edge of a core reset, and a configuration reset also acts through ``ENABLE``, as a disable does.
+     - minor
+     - The specification says both.
+     - bench runs ``cfgreset`` and ``resets``

@@ -201,7 +201,7 @@ Clock gating
 
 Release 2.0 gates the clocks of the SRAMs and of the register banks that idle, on new base layers, because release 1.3's power report (its groups and its idle-cycle estimates, in ``runs/power_1_3_lenana_txf.rpt`` and ``runs/power_1_3_lenana_txf_1g25.rpt``) put 55% of the block's power in SRAM clock pins that toggle in every cycle: the macros' Liberty gives a clock edge the same energy whether the macro is enabled or not. Every gate is a ``txf_clock_gate``, the kit's integrated clock gate (a latch that is open while the clock is low, and an AND), whose test enable is ``scan_en``. No other cell gates a clock, and synthesis infers none.
 
-**Rule.** A gate's enable is 1 in every cycle in which a register behind it takes a new value or an SRAM port behind it is enabled, and it may be 1 in more cycles, which costs only power. An SRAM keeps its own enable pins as before, so a macro behind a gate sees exactly the accesses it saw ungated. A register whose enable becomes its gate loses its hold multiplexer.
+**Rule.** An SRAM keeps its own enable pins as before, and its gate's enable is 1 in every cycle in which a port behind it is enabled. The gate may also open in a few more cycles, which costs only power, so a macro behind a gate sees exactly the accesses it saw ungated. A pipeline register that loaded in every cycle in release 1.3 is gated on the valid of its stage's token, and nothing reads it while that valid is 0. A register that had a hold multiplexer loses it, and its gate's enable must equal the old load condition exactly, because a gate that opens in one cycle too many loads a wrong value there (a ring row gated on ``ring_pending`` alone would take row 2 at every superframe start).
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +210,7 @@ Release 2.0 gates the clocks of the SRAMs and of the register banks that idle, o
    * - Gate (instance)
      - Clocks
      - Enable
-     - Idle in release 1.3's workload run (whole run / while running)
+     - Gate closed in release 1.3's workload run (whole run / while running)
    * - ``u_gearbox.g_bank[b].u_bank.u_wgate``, b = 0 to 7
      - ``wclk`` of bank b
      - ``wr_valid``, the bank's write enable itself, a register of ``txf_fec_in``
@@ -238,7 +238,7 @@ Release 2.0 gates the clocks of the SRAMs and of the register banks that idle, o
    * - ``u_gearbox.u_high_gate``
      - row window B (512 flops)
      - ``upper_read``, the read enable registered: the banks' read data changes only at an edge that reads, so B takes a new value only at the edge after it
-     - 41.1% / 9.1%
+     - 31.4% / 0.0%
    * - ``u_fec_in.u_in_gate`` (release 1.0)
      - FEC input row (512 flops)
      - ``accept``
@@ -258,7 +258,7 @@ Release 2.0 gates the clocks of the SRAMs and of the register banks that idle, o
    * - ``u_slot_select.u_r1_gate``, ``u_r2_gate``, ``u_m_gate``
      - the slot selector's R2, M and X1 registers (the pilot positions and their thermometers, the per-slot counts and pilot marks, the pilot symbols and the word fields)
      - ``r1_valid``, ``r2_valid``, ``m_valid``
-     - 99% to 100% / 98% to 100% (constant while the pitch is)
+     - about 36% / 1% (the valids; the registers themselves hold their value in 98% of running cycles, while the pitch is constant)
    * - ``u_crossbar.u_x1_gate``
      - the partial selects, group selects and word fields of X2 (1,578 flops)
      - ``x1_valid``
@@ -286,19 +286,19 @@ Release 2.0 gates the clocks of the SRAMs and of the register banks that idle, o
 
 Not gated: the lane launch registers and the forwarded lane clocks. The launch registers take a new value in all but 0.6% of the cycles in which the framer runs (0.37 mW estimated over the whole run), and a lane's data and its clock inverter hang from one branch so that the lane window and the 50 ps pin skew rest on equal paths; a gate on the data side alone would add its delay to the data and not to the clock. The lane clocks must run whenever ``core_clk`` does. Also not gated: the registers of G0 (their load decision is the late fire decision), registers of 64 flops or fewer besides the rows above, the ``cfg_clk`` domain (0.07 mW of clock cells), and the spare flops.
 
-**Place in the tree.** An SRAM gate takes the place of release 1.3's SRAM clock buffer: its clock pin joins the register tree, after the tree is built, at the input net of the leaf buffer nearest its macro, and its output drives the one macro clock pin, so the macro is clocked the gate's delay after that net, up to 50 ps before its neighbour registers, as before. A register gate stands below the upper tree, and the tree builder builds and balances the subtree below it against the ungated leaves. The SDC needs no line for a gate: the timer propagates ``core_clk`` through it and checks its enable like a latch input.
+**Place in the tree.** An SRAM gate takes the place of release 1.3's SRAM clock buffer. Its clock pin joins the register tree, after the tree is built, at the input net of the free leaf buffer nearest its macro pin, and its output drives that one macro clock pin. The smallest gate is slower than the buffer it replaces (31.6 ps against 20.8 ps at SS into 5.8 fF), so the flow gives the SRAM gates the kit's ``ICGx4`` and they stay behind the wrapper's instance name. The first layout of 2.0 at 1.125 GHz put the macro pins between 6.5 ps after and 24.3 ps before their neighbour registers at SS, against 25 to 40 ps before in release 1.3. A macro that comes late moves one level up the tree unless that puts it more than 50 ps early, and the tree step stops when a macro pin is left more than 15 ps after its neighbour registers. Hold at the SRAM inputs loses what the lead lost, so the post-route repair adds hold buffers at those pins. A register gate stands below the upper tree, and the tree builder builds and balances the subtree below it against the ungated leaves. The SDC needs no line for a gate: the timer propagates ``core_clk`` through it and checks its enable like a latch input.
 
-**Enable timing.** A gate's clock arrives earlier than its registers' clock: an SRAM gate by one leaf buffer, about 25 ps at SS, and a register gate by its own delay and its subtree's, about 60 to 120 ps at SS for the gates of 500 flops or more. Every enable above is a register output or at most a few gates from registers of the same clock (the pilot SRAM's ``ce`` is the longest, about six levels), launched at the registers' arrival. Its setup at the gate therefore has the period, less 25 ps of uncertainty, less that lead, less the gate's setup: about 888.9 − 25 − 120 − 30 = 714 ps at 1.125 GHz and 800 − 25 − 120 − 30 = 625 ps at 1.25 GHz, at SS, for paths of a few gates. Hold at the gate is the latch closing at the gate's clock edge against an enable launched by a register clocked later, so the lead adds to the hold slack at FF instead of taking from it. The sign-off's timing checks both at every corner, and the post-route repair keeps the register hold margin of 15 ps at gate enables too.
+**Enable timing.** A gate's clock arrives earlier than its registers' clock: an SRAM gate by one leaf buffer, about 25 ps at SS, and a register gate by its own delay and its subtree's, about 60 to 120 ps at SS for the gates of 500 flops or more. The gate's setup on its enable is 45 to 57 ps at SS. An enable launched at the registers' arrival therefore has about 888.9 − 25 − 120 − 57 = 687 ps at 1.125 GHz and 800 − 25 − 120 − 57 = 598 ps at 1.25 GHz. Every new enable is a register output or a few gates from registers of the same clock, and none waits for the fire decision. The pilot SRAM's ``ce`` is the deepest, about six levels. The one enable from a port is release 1.0's ``u_fec_in.u_in_gate`` (``accept``, from ``fec_valid`` with its 400 ps input budget), which had 109 ps of setup slack at 1.25 GHz in release 1.3. Hold at the gate is the latch closing at the gate's clock edge against an enable launched by a register clocked later, so the lead adds to the hold slack at FF instead of taking from it (88.8 and 116.2 ps on the two gates of release 1.3). The sign-off's timing checks both at every corner, and the post-route repair keeps the register hold margin of 15 ps at gate enables too. The worst setup path of release 1.3 at 1.25 GHz (``r1_first`` to ``r2_placed``, 28.6 ps) now ends behind ``u_slot_select.u_r1_gate``, so the balance of that gate's subtree decides it.
 
 **Insertion and skew.** Below a register gate the tree builder balances the gated leaves against the free ones, within the 80 ps skew and 350 ps insertion of ``core_clk``. The gate stage replaces about one buffer level of the subtree, so the insertion at its registers stays near that of the free leaves; the clock report checks both limits on the final views with the gated registers included.
 
-**Test.** In ``shift`` (``scan_en`` = 1) every gate passes the clock, so every scan flop shifts and every SRAM is clocked as in release 1.3. In capture (``test_mode`` = 1, ``scan_en`` = 0) every gate follows its functional enable, which comes from scan flops, so the enables' logic is tested by capture, while the gates' own latches are not scanned. ``scan_en`` falls and rises while the shift clock is low, when each gate's latch is open, so the first capture edge already sees the functional enable. The capture-timing report times the gate enables in capture as in func.
+**Test.** In ``shift`` (``scan_en`` = 1) every gate passes the clock, so every scan flop shifts and every SRAM is clocked as in release 1.3. In capture (``test_mode`` = 1, ``scan_en`` = 0) every gate follows its functional enable, which comes from scan flops, so a fault on a register gate's enable shows in the flops behind it, while the gates' own latches are not scanned. The SRAMs are black boxes in capture, so nothing observes the enable, test enable or clock pins of the 20 SRAM gates, nor the ``held`` ≥ 2 compare that feeds only the read-clock gates. These faults are untested by scan. ``scan_en`` is constant by case analysis in every mode, so the tester must settle it at every test-enable pin while the shift clock is low (2.5 ns), before the next rising edge. Each gate's latch is open in that phase, so the first capture edge already sees the functional enable.
 
-**Resets.** Every enable above is 0 in core reset: the valids, ``wr_valid``, the ring and queue pending bits, the merge states and ``running`` are reset, and ``gbx_rows_held`` is reset to 1. The registers behind a register gate have no reset and hold their last value through a reset, as they held it before only when their hold multiplexer did; nothing reads them before a valid token has loaded them again. A configuration reset alone does not reach any enable but through the table engine's ``ce`` outputs, which the gates follow.
+**Resets.** Every enable is 0 from the second edge of a core reset (e2): the valids, ``wr_valid``, the ring and queue pending bits, the merge states and ``running`` are reset, and ``gbx_rows_held`` is reset to 1. Between e1 and e2 the enables follow the old state, as the registers did ungated. The registers behind a register gate have no reset and hold their last value through a reset; nothing reads them before a valid token has loaded them again. A configuration reset acts on the gates as a disable does (through ``ENABLE``, the sequencer's state and ``running``), and through the table engine's ``ce`` outputs, which the gates follow.
 
-**What catches a wrong enable.** An SRAM gate that misses an enabled cycle loses a write or a read, which shows at the ports as a wrong lane word or a wrong table read back, and each SRAM wrapper asserts in simulation that its gate is enabled whenever a port of its macro is. A register gate on a valid that misses a cycle leaves a stale value in a valid word, which shows on the lanes. A gate that replaces a hold multiplexer (ring, head, queue, row buffer) and opens at a wrong cycle loads a wrong pilot row, schedule entry or table row, which shows at the lanes or in a table read. An enable that is 1 in too many cycles changes no port and only costs power; the power report compares each gate's enabled cycles with its registers' new values and its SRAM's enables in the workload run.
+**What catches a wrong enable.** An SRAM gate that misses an enabled cycle loses a write or a read, which shows at the ports as a wrong lane word or a wrong table read back. The gearbox also asserts in simulation that the read clocks are open whenever the banks read, the one SRAM gate whose enable is not the port's own. A register gate on a valid that misses a cycle leaves a stale value in a valid word, which shows on the lanes. A gate that replaces a hold multiplexer (ring, head, queue, row buffer) loads a wrong pilot row, schedule entry or table row when it opens at a wrong cycle, which shows at the lanes or in a table read. An SRAM or valid gate that opens in too many cycles changes no port and only costs power, so a mutant that widens one (``held`` ≥ 2 made ≥ 1, a valid stuck at 1) can survive the bench. The power report compares each gate's enabled cycles with its SRAM's enables and its registers' new values in the workload run.
 
-**Power.** The locked goal on the sign-off's ``power_mw`` is 88.0 mW at 1.125 GHz and 98.0 mW at 1.25 GHz on the whole workload run, 20% below release 1.3's 110.3 and 122.7 mW. The running window (from the workload's first lane word to its last) is measured by the same power check in configurations of their own (``signoff/lenana_txf_running.toml``, ``signoff/lenana_txf_1g25_running.toml``), for release 1.3's layouts and for 2.0's, and must come at least 10% below release 1.3's figure in each grade. The release 1.3 report estimated 28.7 / 31.9 mW for the SRAM gates and 6.8 / 7.7 mW for the register gates over the whole run, 13.5 / 15.0 and 3.9 / 4.4 mW while running.
+**Power.** The locked goal on the sign-off's ``power_mw`` is 88.0 mW at 1.125 GHz and 98.0 mW at 1.25 GHz on the whole workload run, 20% below release 1.3's 110.3 and 122.7 mW. The running window, from the workload's first lane word to its last (1087.7 to 3146.6 ns at 1.125 GHz, 978.8 to 2831.6 ns at 1.25 GHz), is measured by the same power check in configurations of their own (``signoff/lenana_txf_running.toml``, ``signoff/lenana_txf_1g25_running.toml``). On release 1.3's final views it gave 117.19 and 130.29 mW, so 2.0 must reach 105.47 and 117.26 mW. Release 1.3's report estimated 28.7 / 31.9 mW for the SRAM gates over the whole run and 13.5 / 15.0 mW while running. For the register gates as planned the estimate is about 5.1 mW over the whole run and 1.8 mW while running at 1.125 GHz, since most of them open on their stage's valid.
 
 Budgets
 -------
