@@ -194,6 +194,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", default=sorted(CASES), help="case names")
     parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--suffix", default="", help="appended to each case's file names")
     parser.add_argument("--out", type=pathlib.Path,
                         default=pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases")
     args = parser.parse_args()
@@ -201,7 +202,8 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
     for name in args.cases:
         rec = CASES[name](args.seed)
-        rec.save(args.out, name, f"--seed {args.seed} {name}")
+        suffix = f" --suffix {args.suffix}" if args.suffix else ""
+        rec.save(args.out, name + args.suffix, f"--seed {args.seed}{suffix} {name}")
         print(f"{name}: {len(rec.ops)} steps, {len(rec.rows)} rows, {len(rec.words)} words")
 
 

@@ -17,8 +17,8 @@ SCHEDULE_BASE = 0x0400
 PILOT_BASE = 0x0800
 TRAINING_BASE = 0x1000
 
-# REVISION: base-layer set 1, metal revision 1 (Gray code)
-REVISION = 0x11
+# REVISION: base-layer set 2, metal revision 0 (Gray code)
+REVISION = 0x20
 INFO_VALUE = (REVISION << 24) | (LATENCY << 16) | (DENSEST_PITCH << 8) | XBAR_WINDOW
 
 ROW_BITS = 512

@@ -31,7 +31,7 @@ def random_rows(count, seed=2):
 
 def test_info_and_reset_values():
     model = m.LenanaTxf()
-    assert model.axi_read(m.INFO) == (m.OKAY, 0x11070813)
+    assert model.axi_read(m.INFO) == (m.OKAY, 0x20070813)
     assert model.axi_read(m.CTRL) == (m.OKAY, 0)
     assert model.axi_read(m.STATUS) == (m.OKAY, 0)
     assert model.axi_read(m.PILOT_PITCH) == (m.OKAY, 0x10)

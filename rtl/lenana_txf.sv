@@ -105,6 +105,7 @@ module lenana_txf #(
     .cfg_rst_sync_n  (cfg_rst_sync_n),
     .core_clk        (core_clk),
     .core_rst_sync_n (core_rst_sync_n),
+    .scan_en         (scan_en),
     .axi_awaddr      (axi_awaddr),
     .axi_awvalid     (axi_awvalid),
     .axi_awready     (axi_awready),
@@ -165,6 +166,7 @@ module lenana_txf #(
   txf_sequencer u_sequencer (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
     .cfg_enable     (cfg_enable),
     .cfg_pitch      (cfg_pitch),
     .cfg_last_row   (cfg_last_row),
@@ -195,6 +197,7 @@ module lenana_txf #(
   txf_pilot u_pilot (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
     .running        (running),
     .pilot_last_row (pilot_last_row),
     .pilot_ready    (pilot_ready),
@@ -250,12 +253,18 @@ module lenana_txf #(
   );
 
   // rotator and mapper
+  logic         r1_valid;
+  logic         r2_valid;
+  logic         m_valid;
   logic [511:0] m_word;
   logic [1:0]   m_format;
   logic [511:0] x1_symbols;
 
   txf_rotator u_rotator (
     .core_clk       (core_clk),
+    .scan_en        (scan_en),
+    .r1_valid       (r1_valid),
+    .r2_valid       (r2_valid),
     .r1_window_low  (r1_window_low),
     .r1_window_high (r1_window_high),
     .r1_shift       (r1_shift),
@@ -264,6 +273,8 @@ module lenana_txf #(
 
   txf_mapper u_mapper (
     .core_clk   (core_clk),
+    .scan_en    (scan_en),
+    .m_valid    (m_valid),
     .m_word     (m_word),
     .m_format   (m_format),
     .x1_symbols (x1_symbols)
@@ -292,6 +303,7 @@ module lenana_txf #(
   ) u_slot_select (
     .core_clk      (core_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .tok_fire      (tok_fire),
     .tok_insert    (tok_insert),
     .tok_framing   (tok_framing),
@@ -302,6 +314,9 @@ module lenana_txf #(
     .tok_pitch     (tok_pitch),
     .tok_row       (tok_row),
     .pilot_symbols (pilot_symbols),
+    .r1_valid      (r1_valid),
+    .r2_valid      (r2_valid),
+    .m_valid       (m_valid),
     .m_format      (m_format),
     .x1_valid      (x1_valid),
     .x1_insert     (x1_insert),
@@ -317,6 +332,7 @@ module lenana_txf #(
   txf_training u_training (
     .core_clk      (core_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .x1_valid      (x1_valid),
     .x1_insert     (x1_insert),
     .x1_row        (x1_row),
@@ -333,6 +349,7 @@ module lenana_txf #(
   ) u_crossbar (
     .core_clk      (core_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .x1_symbols    (x1_symbols),
     .x1_skip       (x1_skip),
     .x1_pilot_slot (x1_pilot_slot),

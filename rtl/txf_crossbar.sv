@@ -10,6 +10,7 @@ module txf_crossbar #(
 ) (
   input  logic                    core_clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic [511:0]            x1_symbols,
   input  logic [128*SkipBits-1:0] x1_skip,
   input  logic [127:0]            x1_pilot_slot,
@@ -43,6 +44,8 @@ module txf_crossbar #(
   logic       x2_sf_start;
   logic [1:0] x2_format;
   logic [511:0] slots;
+  logic         x1_clk;
+  logic         x2_clk;
 
   // Word fields
   always_ff @(posedge core_clk) begin
@@ -55,11 +58,29 @@ module txf_crossbar #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // Each stage's registers load only behind a token
+  txf_clock_gate u_x1_gate (
+    .clk_in      (core_clk),
+    .enable      (x1_valid),
+    .test_enable (scan_en),
+    .clk_out     (x1_clk)
+  );
+
+  txf_clock_gate u_x2_gate (
+    .clk_in      (core_clk),
+    .enable      (x2_valid),
+    .test_enable (scan_en),
+    .clk_out     (x2_clk)
+  );
+
+  always_ff @(posedge x1_clk) begin
     x2_insert <= x1_insert;
     x2_framing <= x1_framing;
     x2_sf_start <= x1_sf_start;
     x2_format <= x1_format;
+  end
+
+  always_ff @(posedge x2_clk) begin
     l_slots <= slots;
     l_insert <= x2_insert;
     l_framing <= x2_framing;
@@ -118,7 +139,7 @@ module txf_crossbar #(
       end
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge x1_clk) begin
       x2_partial <= partial;
     end
 
@@ -127,7 +148,7 @@ module txf_crossbar #(
       localparam int GroupBits = $clog2(Groups);
       logic [GroupBits-1:0] x2_group;
 
-      always_ff @(posedge core_clk) begin
+      always_ff @(posedge x1_clk) begin
         x2_group <= skip[2 +: GroupBits];
       end
 

@@ -11,6 +11,7 @@ module txf_csr #(
   input  logic         cfg_rst_sync_n,
   input  logic         core_clk,
   input  logic         core_rst_sync_n,
+  input  logic         scan_en,
 
   input  logic [12:0]  axi_awaddr,
   input  logic         axi_awvalid,
@@ -74,7 +75,7 @@ module txf_csr #(
   // code, in bits 3:0 (specification, Revision field). This is the only place that states it.
   // Each bit comes from its own tie cell, so a metal-only change moves a bit by moving that
   // cell's net to the opposite tie cell placed beside it.
-  localparam logic [7:0] REVISION = 8'h11;
+  localparam logic [7:0] REVISION = 8'h20;
 
   localparam logic [23:0] INFO_PARAMETERS = {8'(LATENCY), 8'(PITCH_FLOOR), 8'(XBAR_WINDOW)};
 
@@ -271,6 +272,7 @@ module txf_csr #(
   txf_table_engine u_table (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .request       (table_request),
     .request_write (req_write),
     .request_addr  (req_addr),

@@ -36,8 +36,10 @@ module txf_gearbox (
   logic         advance;
   logic [5:0]   read_row;
   logic         read_enable;
+  logic         read_clock_enable;
   logic [511:0] read_data;
   logic         window_clk;
+  logic         high_clk;
 
   // Read-offset loop
   // The sum does not wait for the fire decision, which comes late from the
@@ -75,21 +77,39 @@ module txf_gearbox (
   assign gbx_rows_held = held;
 
   // Banks
+  // The read clocks open whenever two rows are held, from the row count alone,
+  // because read_enable waits for the fire decision.
+  assign read_clock_enable = held >= 7'd2;
+
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     txf_sram_regfile u_bank (
-      .clk   (core_clk),
-      .we    (wr_valid),
-      .waddr (wr_addr),
-      .wdata (wr_data[64*bank +: 64]),
-      .re    (read_enable),
-      .raddr (read_row),
-      .rdata (read_data[64*bank +: 64])
+      .clk               (core_clk),
+      .scan_en           (scan_en),
+      .we                (wr_valid),
+      .waddr             (wr_addr),
+      .wdata             (wr_data[64*bank +: 64]),
+      .read_clock_enable (read_clock_enable),
+      .re                (read_enable),
+      .raddr             (read_row),
+      .rdata             (read_data[64*bank +: 64])
     );
   end
 
   // Row window
-  always_ff @(posedge core_clk) begin
+  // The banks' read data changes only at an edge that reads, so B loads only
+  // at the edge after a read.
+  txf_clock_gate u_high_gate (
+    .clk_in      (core_clk),
+    .enable      (upper_read),
+    .test_enable (scan_en),
+    .clk_out     (high_clk)
+  );
+
+  always_ff @(posedge high_clk) begin
     r1_window_high <= read_data;
+  end
+
+  always_ff @(posedge core_clk) begin
     r1_shift <= offset;
   end
 
@@ -109,6 +129,10 @@ module txf_gearbox (
   // runs start the model from random state before any reset has acted.
   bank_ports_apart : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     !(wr_valid && read_enable && wr_addr == read_row));
+
+  // Every read finds its bank's read clock open
+  read_clock_open : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+    read_enable |-> read_clock_enable);
 
   // Writes land on the first row past those held
   write_order : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)

@@ -7,6 +7,7 @@
 module txf_pilot (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        running,
   input  logic [7:0]  pilot_last_row,
   output logic        pilot_ready,
@@ -79,12 +80,18 @@ module txf_pilot (
 
   assign head_start = running && !running_q;
 
-  always_ff @(posedge clk) begin
-    if (head_first) begin
-      head[0] <= ram_rdata;
-    end
-    if (head_second) begin
-      head[1] <= ram_rdata;
+  for (genvar row = 0; row < 2; row++) begin : g_head
+    logic head_clk;
+
+    txf_clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (row == 0 ? head_first : head_second),
+      .test_enable (scan_en),
+      .clk_out     (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head[row] <= ram_rdata;
     end
   end
 
@@ -123,9 +130,18 @@ module txf_pilot (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ring_pending) begin
-      ring[ring_slot] <= ram_rdata;
+  for (genvar row = 0; row < 4; row++) begin : g_ring
+    logic ring_clk;
+
+    txf_clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (ring_pending && ring_slot == 2'(row)),
+      .test_enable (scan_en),
+      .clk_out     (ring_clk)
+    );
+
+    always_ff @(posedge ring_clk) begin
+      ring[row] <= ram_rdata;
     end
   end
 
@@ -148,12 +164,13 @@ module txf_pilot (
   assign pil_tbl_rdata = ram_rdata;
 
   txf_sram_pilot u_sram (
-    .clk   (clk),
-    .ce    (ram_ce),
-    .we    (ram_we),
-    .addr  (ram_addr),
-    .wdata (pil_tbl_wdata),
-    .rdata (ram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_ce),
+    .we      (ram_we),
+    .addr    (ram_addr),
+    .wdata   (pil_tbl_wdata),
+    .rdata   (ram_rdata)
   );
 
   // Read position

@@ -5,6 +5,7 @@
 module txf_seq_fetch (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        active,
   input  logic        pop,
   output logic        head_valid,
@@ -74,12 +75,13 @@ module txf_seq_fetch (
   assign sch_tbl_rdata = ram_rdata;
 
   txf_sram_schedule u_sram (
-    .clk   (clk),
-    .ce    (ram_ce),
-    .we    (ram_we),
-    .addr  (ram_addr),
-    .wdata (sch_tbl_wdata),
-    .rdata (ram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_ce),
+    .we      (ram_we),
+    .addr    (ram_addr),
+    .wdata   (sch_tbl_wdata),
+    .rdata   (ram_rdata)
   );
 
   // Entry queue
@@ -95,9 +97,18 @@ module txf_seq_fetch (
     ram_rdata[0]
   };
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[write_ptr] <= entry_in;
+  for (genvar entry = 0; entry < 4; entry++) begin : g_queue
+    logic entry_clk;
+
+    txf_clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (push && write_ptr == 2'(entry)),
+      .test_enable (scan_en),
+      .clk_out     (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue[entry] <= entry_in;
     end
   end
 

@@ -6,6 +6,7 @@
 module txf_sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        cfg_enable,
   input  logic [7:0]  cfg_pitch,
   input  logic [7:0]  cfg_last_row,
@@ -191,6 +192,7 @@ module txf_sequencer (
   txf_seq_fetch u_fetch (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .active        (state == Start || state == Run),
     .pop           (pop),
     .head_valid    (head_valid),

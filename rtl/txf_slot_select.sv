@@ -9,6 +9,7 @@ module txf_slot_select #(
 ) (
   input  logic                    core_clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    tok_fire,
   input  logic                    tok_insert,
   input  logic                    tok_framing,
@@ -19,6 +20,9 @@ module txf_slot_select #(
   input  logic [7:0]              tok_pitch,
   input  logic [5:0]              tok_row,
   input  logic [63:0]             pilot_symbols,
+  output logic                    r1_valid,
+  output logic                    r2_valid,
+  output logic                    m_valid,
   output logic [1:0]              m_format,
   output logic                    x1_valid,
   output logic                    x1_insert,
@@ -52,9 +56,9 @@ module txf_slot_select #(
   word_info_t r1_info;
   word_info_t r2_info;
   word_info_t m_info;
-  logic       r1_valid;
-  logic       r2_valid;
-  logic       m_valid;
+  logic       r1_clk;
+  logic       r2_clk;
+  logic       m_clk;
 
   logic [4:0]  r1_npilots;
   logic [7:0]  r1_first;
@@ -107,6 +111,28 @@ module txf_slot_select #(
     r1_pitch <= tok_pitch;
   end
 
+  // Each stage's registers load only behind a token
+  txf_clock_gate u_r1_gate (
+    .clk_in      (core_clk),
+    .enable      (r1_valid),
+    .test_enable (scan_en),
+    .clk_out     (r1_clk)
+  );
+
+  txf_clock_gate u_r2_gate (
+    .clk_in      (core_clk),
+    .enable      (r2_valid),
+    .test_enable (scan_en),
+    .clk_out     (r2_clk)
+  );
+
+  txf_clock_gate u_m_gate (
+    .clk_in      (core_clk),
+    .enable      (m_valid),
+    .test_enable (scan_en),
+    .clk_out     (m_clk)
+  );
+
   // R1: pilot positions
   always_comb begin
     for (int m = 0; m < 16; m++) begin
@@ -123,7 +149,7 @@ module txf_slot_select #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge r1_clk) begin
     r2_info <= r1_info;
     r2_pilots <= pilot_symbols;
     r2_placed <= placed;
@@ -154,7 +180,7 @@ module txf_slot_select #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge r2_clk) begin
     m_info <= r2_info;
     m_pilots <= r2_pilots;
     m_coarse_below <= coarse_below;
@@ -197,7 +223,7 @@ module txf_slot_select #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge m_clk) begin
     x1_insert <= m_info.insert;
     x1_framing <= m_info.framing;
     x1_sf_start <= m_info.sf_start;
@@ -216,7 +242,7 @@ module txf_slot_select #(
     if (Width > 0) begin : g_skip
       logic [Width-1:0] skip;
 
-      always_ff @(posedge core_clk) begin
+      always_ff @(posedge m_clk) begin
         skip <= count[s][Width-1:0];
       end
 

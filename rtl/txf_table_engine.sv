@@ -7,6 +7,7 @@
 module txf_table_engine (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         request,
   input  logic         request_write,
@@ -62,6 +63,8 @@ module txf_table_engine (
   logic [511:0]  row_read;
   logic [511:0]  row_merged;
   logic [511:0]  row_write;
+  logic          low_clk;
+  logic          high_clk;
 
   // Request decode
   assign is_training = request_addr[12];
@@ -189,13 +192,30 @@ module txf_table_engine (
     end
   end
 
+  // The row buffer's halves are clocked only at the merge of a write
+  txf_clock_gate u_low_gate (
+    .clk_in      (clk),
+    .enable      (state == MERGE && write),
+    .test_enable (scan_en),
+    .clk_out     (low_clk)
+  );
+
+  txf_clock_gate u_high_gate (
+    .clk_in      (clk),
+    .enable      (state == MERGE && write && training),
+    .test_enable (scan_en),
+    .clk_out     (high_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    row_write[63:0] <= row_merged[63:0];
+  end
+
+  always_ff @(posedge high_clk) begin
+    row_write[511:64] <= row_merged[511:64];
+  end
+
   always_ff @(posedge clk) begin
-    if (state == MERGE && write) begin
-      row_write[63:0] <= row_merged[63:0];
-    end
-    if (state == MERGE && write && training) begin
-      row_write[511:64] <= row_merged[511:64];
-    end
     if (state == MERGE && !write) begin
       rdata <= row_read[32 * word_index +: 32];
     end

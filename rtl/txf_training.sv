@@ -2,6 +2,7 @@
 module txf_training (
   input  logic         core_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         x1_valid,
   input  logic         x1_insert,
   input  logic [5:0]   x1_row,
@@ -27,21 +28,23 @@ module txf_training (
 
   // Slots 0 to 63 south, 64 to 127 north
   txf_sram_training u_south (
-    .clk   (core_clk),
-    .ce    (ce),
-    .we    (we),
-    .addr  (addr),
-    .wdata (trn_tbl_wdata[255:0]),
-    .rdata (rdata[255:0])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (ce),
+    .we      (we),
+    .addr    (addr),
+    .wdata   (trn_tbl_wdata[255:0]),
+    .rdata   (rdata[255:0])
   );
 
   txf_sram_training u_north (
-    .clk   (core_clk),
-    .ce    (ce),
-    .we    (we),
-    .addr  (addr),
-    .wdata (trn_tbl_wdata[511:256]),
-    .rdata (rdata[511:256])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (ce),
+    .we      (we),
+    .addr    (addr),
+    .wdata   (trn_tbl_wdata[511:256]),
+    .rdata   (rdata[511:256])
   );
 
   assign x2_training = rdata;
