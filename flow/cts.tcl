@@ -74,23 +74,40 @@ proc launch_register {port_name} {
   error "no register within reach of $port_name"
 }
 
-# SRAM clock pins off the tree
-# The tree builder would give the macros a tree of their own, clocked well before the
-# registers. They are hung on the register tree once it stands.
-set macro_clock_iterms {}
+# SRAM clock gates off the tree
+# Each SRAM clock pin is driven by a gate of its own. The tree builder would give the
+# gates a tree of their own, clocked well before the registers, so their clock pins are
+# hung on the register tree once it stands. The gates get a stronger master, because
+# release 1.3's SRAM clock buffer was faster than the kit's smallest gate.
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach pin_name $macro_clock_pins {
     set iterm [$inst findITerm $pin_name]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend macro_clock_iterms $iterm
-      $iterm disconnect
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
     }
+    set gate NULL
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq "NULL" || [$gate findITerm GCLK] eq "NULL"} {
+      error "cts: [$inst getName]/$pin_name is not driven by a clock gate"
+    }
+    if {[llength [[$iterm getNet] getITerms]] != 2} {
+      error "cts: the gate [$gate getName] drives more than [$inst getName]/$pin_name"
+    }
+    replace_cell [get_cells [$gate getName]] $macro_clock_gate_master
+    set clock_iterm [$gate findITerm CLK]
+    lappend macro_gates [list $gate $clock_iterm $iterm]
+    $clock_iterm disconnect
   }
 }
-puts "cts: [llength $macro_clock_iterms] SRAM clock pins taken off core_clk"
+puts "cts: [llength $macro_gates] SRAM clock gates taken off core_clk"
 
 # lane branches
 # Each lane's launch registers and its clock inverter get one buffer of their own, at
@@ -233,10 +250,10 @@ proc is_register {inst} {
   return [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"}]
 }
 
-# SRAM clock pins onto the register tree
-# Each macro gets a buffer of its own, fed from the input net of the nearest free leaf
-# buffer. It then runs ahead of the registers by about the leaf's delay less its own,
-# and its wire loads no net that registers hang from.
+# SRAM clock gates onto the register tree
+# Each gate is fed from the input net of the free leaf buffer nearest its macro pin. The
+# macro then runs ahead of the registers by about the leaf's delay less the gate's, and
+# the gate's wire loads no net that registers hang from.
 estimate_parasitics -placement
 set leaf_buffers {}
 foreach inst [$block getInsts] {
@@ -256,7 +273,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Only buffers straight from the core_clk port qualify, so no SRAM lands behind a clock gate.
+# Only buffers straight from the core_clk port qualify, so no SRAM lands behind another gate.
 proc on_free_core_clock {net} {
   for {set depth 0} {$depth < 20} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -281,12 +298,10 @@ set leaf_buffers [lmap buffer $leaf_buffers {
   expr {[$buffer getName] ni $lane_buffers && [on_free_core_clock [[$buffer findITerm A] getNet]] ? $buffer : [continue]}
 }]
 
-foreach iterm $macro_clock_iterms {
-  dict lappend macro_pins [[$iterm getInst] getName] $iterm
-}
-set macro_buffers {}
-dict for {macro_name iterms} $macro_pins {
-  lassign [[lindex $iterms 0] getAvgXY] found x y
+set macro_leaves {}
+foreach entry $macro_gates {
+  lassign $entry gate clock_iterm macro_iterm
+  lassign [$macro_iterm getAvgXY] found x y
   set nearest {}
   foreach buffer $leaf_buffers {
     lassign [$buffer getLocation] buffer_x buffer_y
@@ -296,21 +311,12 @@ dict for {macro_name iterms} $macro_pins {
     }
   }
   set leaf [lindex $nearest 1]
-  set load_pins {}
-  foreach iterm $iterms {
-    $iterm connect [[$leaf findITerm A] getNet]
-    lappend load_pins [get_pins "$macro_name/[[$iterm getMTerm] getName]"]
-  }
-  lassign [$leaf getLocation] leaf_x leaf_y
-  set location [list [expr {($leaf_x + $x) / 2.0 / $dbu}] [expr {($leaf_y + $y) / 2.0 / $dbu}]]
-  set macro_buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $load_pins \
-    -location $location -buffer_name macro_clock_buf -net_name macro_clock]
-  set macro_buffer [$block findInst [get_full_name $macro_buffer]]
-  lappend macro_buffers [list $macro_buffer $leaf $load_pins]
+  $clock_iterm connect [[$leaf findITerm A] getNet]
+  lappend macro_leaves [list $gate $leaf $macro_iterm]
 }
 estimate_parasitics -placement
-foreach entry $macro_buffers {
-  lassign $entry macro_buffer leaf load_pins
+foreach entry $macro_leaves {
+  lassign $entry gate leaf macro_iterm
   set register_pin {}
   foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
     if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
@@ -319,28 +325,29 @@ foreach entry $macro_buffers {
     }
   }
   set register_arrival [clock_arrival $register_pin core_clk SS]
-  set pin_name [get_full_name [lindex $load_pins 0]]
+  set pin_name "[[$macro_iterm getInst] getName]/[[$macro_iterm getMTerm] getName]"
   set lead [expr {$register_arrival - [clock_arrival $pin_name core_clk SS]}]
   # A macro that comes late moves one level up the tree, unless that puts it further
   # ahead than the lead allows.
   if {$lead < 0} {
-    set buffer_input [get_pins "[$macro_buffer getName]/A"]
-    set feed [get_nets -of_objects $buffer_input]
+    set gate_input [get_pins "[$gate getName]/CLK"]
+    set feed [get_nets -of_objects $gate_input]
     set upper_driver [get_cells -of_objects [get_pins -of_objects $feed -filter "direction == output"]]
     set upper_net [get_nets -of_objects [get_pins -of_objects $upper_driver -filter "direction == input"]]
-    disconnect_pin $feed $buffer_input
-    connect_pin $upper_net $buffer_input
+    disconnect_pin $feed $gate_input
+    connect_pin $upper_net $gate_input
     estimate_parasitics -placement
     set upper_lead [expr {$register_arrival - [clock_arrival $pin_name core_clk SS]}]
     if {$upper_lead > $macro_clock_lead} {
-      disconnect_pin $upper_net $buffer_input
-      connect_pin $feed $buffer_input
+      disconnect_pin $upper_net $gate_input
+      connect_pin $feed $gate_input
       estimate_parasitics -placement
     }
   }
-  foreach pin $load_pins {
-    puts [format "cts: %s %.1f ps ahead of its neighbour registers at SS" [get_full_name $pin] \
-      [expr {$register_arrival - [clock_arrival [get_full_name $pin] core_clk SS]}]]
+  set lead [expr {$register_arrival - [clock_arrival $pin_name core_clk SS]}]
+  puts [format "cts: %s %.1f ps ahead of its neighbour registers at SS, through %s" $pin_name $lead [$gate getName]]
+  if {$lead < -$macro_clock_lag} {
+    error "cts: $pin_name is [format %.1f [expr {-$lead}]] ps behind its neighbour registers at SS"
   }
 }
 

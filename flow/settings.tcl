@@ -144,8 +144,9 @@ set clock_max_skew 40
 set clock_buffer_distance 70
 set clock_ndr_layers M5:M7
 set macro_clock_pins {clk rclk wclk}
-set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_gate_master ICGx4_ASAP7_75t_L
 set macro_clock_lead 50
+set macro_clock_lag 15
 set cfg_clock_window 30
 set cfg_delay_buffer BUFx4_ASAP7_75t_L
 set lane_delay_buffer BUFx4_ASAP7_75t_L
