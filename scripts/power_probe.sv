@@ -124,6 +124,8 @@ module txf_power_probe (
   int unsigned valid_edges = 0;
   int unsigned first_valid = 0;
   int unsigned last_valid = 0;
+  realtime first_valid_ns = 0.0;
+  realtime last_valid_ns = 0.0;
 
   always @(posedge core_clk) begin
     core_edges++;
@@ -131,9 +133,12 @@ module txf_power_probe (
       running_edges++;
     if (u_lanes.lane_valid[0] === 1'b1) begin
       valid_edges++;
-      if (first_valid == 0)
+      if (first_valid == 0) begin
         first_valid = core_edges;
+        first_valid_ns = $realtime;
+      end
       last_valid = core_edges;
+      last_valid_ns = $realtime;
     end
   end
 
@@ -143,6 +148,7 @@ module txf_power_probe (
   final begin
     $display("POWER cycles core_clk=%0d cfg_clk=%0d running=%0d", core_edges, cfg_edges, running_edges);
     $display("POWER lanes valid=%0d first=%0d last=%0d", valid_edges, first_valid, last_valid);
+    $display("POWER lane_times first_ns=%0.3f last_ns=%0.3f", first_valid_ns, last_valid_ns);
   end
 
   // gearbox banks, with a read and a write port each
