@@ -50,9 +50,6 @@ include tools/tools.mk
 # black boxes from their Liberty.
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/models/")))' $(DESIGN_JSON) 2>/dev/null)
 
-# The base layers are release 1.2's and are built from its RTL. base/rtl holds, as that release
-# froze them, the files that a later metal change edited, and the rest comes from rtl/.
-BASE_RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(wildcard base/$(file)),base/$(file),$(file)))
 # INFO of the base layers, which the placed netlist in CI reads
 BASE_INFO := 0x10070813
 
@@ -78,11 +75,11 @@ SYNTH_SDC := constraints/func.sdc
 $(SYNTH_DIR)/inputs.sha: FORCE
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL" >&2; exit 1; }
 	@test -n "$(DESIGN_SHA)" || { echo "$(DESIGN_JSON) cannot be read" >&2; exit 1; }
-	@$(call stamp,$(BASE_RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(DESIGN_SHA) $(TOOL_VERSIONS) $(SYNTH_LIBERTY) $(CORE_PERIOD_PS))
+	@$(call stamp,$(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(DESIGN_SHA) $(TOOL_VERSIONS) $(SYNTH_LIBERTY) $(CORE_PERIOD_PS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	rm -rf $@ $(SYNTH_DIR)/stages
-	printf '%s\n' $(BASE_RTL_FILES) > $(SYNTH_DIR)/rtl.f
+	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/rtl.f
 	$(call synth_run,$(SYNTH_DIR),$(SYNTH_DIR)/rtl.f,$(SYNTH_SDC))
 	cat $(SYNTH_DIR)/cells_by_unit.txt
 
