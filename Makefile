@@ -20,8 +20,7 @@ $(error GRADE is 1g125 (1.125 GHz, release 1.0) or 1g25 (1.25 GHz), not $(GRADE)
 endif
 BUILD := build/$(LEVEL)
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
-# The report scripts read the views of the metal change (flow/metal.mk).
-BUILD_DIR := $(CURDIR)/$(BUILD)/metal
+BUILD_DIR := $(CURDIR)/$(BUILD)
 export CORE_PERIOD_PS LEVEL BUILD_DIR
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -93,13 +92,12 @@ PLACE_DEF := $(BUILD)/place/$(DESIGN).def
 PLACE_NETLIST := $(BUILD)/place/$(DESIGN).v
 
 -include flow/layout.mk
--include flow/metal.mk
 
 floorplan: $(FLOORPLAN_DEF)
 
 # The south-edge pins of every grade stand as in release 1.0. The table was made once from that
 # release's final DEF, and remaking it from another layout moves them.
-SOUTH_PINS_DEF ?= $(BASE_FINAL_DEF)
+SOUTH_PINS_DEF ?= $(FINAL_DEF)
 south-pins:
 	python3 scripts/south_pins.py --def $(SOUTH_PINS_DEF) --out flow/south_pins.txt
 place: $(PLACE_DEF)
@@ -193,7 +191,7 @@ ci:
 # OpenROAD runs only the steps that the place-and-route tool was seen to fail at: the hand-off SDC with its check, and the pictures
 # (Tools, section Steps).
 OPENROAD ?= openroad
-HANDOFF_DIR := $(METAL_DIR)/handoff
+HANDOFF_DIR := $(BUILD)/handoff
 
 lane-window: $(FINAL_DEF)
 	mkdir -p $(HANDOFF_DIR)
@@ -202,7 +200,7 @@ lane-window: $(FINAL_DEF)
 # hand-off views
 # GDS, LEF abstract, Liberty at SS and FF, netlist and SPEF, plain SDC for each mode and corner, the scan
 # chains and the lane window report, each with its check.
-HANDOFF_WORK := $(METAL_DIR)/handoff_work
+HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_VIEWS := func.SS func.FF shift.SS shift.FF
 HANDOFF_SDC := $(patsubst %,$(HANDOFF_DIR)/$(LEVEL).%.sdc,$(HANDOFF_VIEWS))
 empty :=
@@ -277,7 +275,7 @@ test-scan-chains: $(PLACE_NETLIST)
 # LEF abstract, with the PLL keep-out added, and its read-back against the DEF
 handoff-lef: $(FINAL_DEF)
 	mkdir -p $(HANDOFF_DIR)
-	HANDOFF_VIEW=lef $(call view_run,flow/handoff.tcl,$(HANDOFF_WORK)/lef.log)
+	HANDOFF_VIEW=lef $(call layout_run,flow/handoff.tcl,$(HANDOFF_WORK)/lef.log)
 	grep '^handoff:' $(HANDOFF_WORK)/lef.log
 	python3 scripts/lef_readback.py --lef $(HANDOFF_DIR)/$(LEVEL).lef --def $(FINAL_DEF) --out $(HANDOFF_DIR)/lef_readback.rpt
 
@@ -296,27 +294,29 @@ test-lef-readback: $(PLACE_DEF)
 handoff: $(FINAL_GDS)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@failed=; \
-	for step in lane-window handoff-lef handoff-liberty handoff-sdc test-handoff-sdc scan-chains spare-report; do \
+	for step in lane-window handoff-lef handoff-liberty handoff-sdc test-handoff-sdc scan-chains spare-report \
+		handoff-copy; do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	echo "== metal-report"; \
-	$(MAKE) --no-print-directory metal-report METAL_REPORT_SIGNOFF=$(SIGNOFF_OUT)/report.json || failed="$$failed metal-report"; \
-	cp $(METAL_REPORT) $(HANDOFF_DIR)/$(LEVEL)_metal.rpt || failed="$$failed copy"; \
-	for view in gds v SS.spef FF.spef; do \
-		cp $(FINAL_DIR)/$(DESIGN).$$view $(HANDOFF_DIR)/$(LEVEL).$$view || failed="$$failed copy"; \
-	done; \
-	cp $(SPARE_REPORT) $(HANDOFF_DIR)/$(LEVEL)_spares.rpt || failed="$$failed copy"; \
 	ls -l $(HANDOFF_DIR); \
 	test -z "$$failed" || { echo "handoff failed:$$failed"; exit 1; }
+
+# GDS, netlist, SPEF and the spare report, as the final views hold them
+handoff-copy: $(FINAL_GDS)
+	mkdir -p $(HANDOFF_DIR)
+	for view in gds v SS.spef FF.spef; do \
+		cp $(FINAL_DIR)/$(DESIGN).$$view $(HANDOFF_DIR)/$(LEVEL).$$view || exit 1; \
+	done
+	cp $(SPARE_REPORT) $(HANDOFF_DIR)/$(LEVEL)_spares.rpt
 
 # Liberty, one session a corner
 handoff-liberty: $(FINAL_DEF)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
-	HANDOFF_VIEW=SS $(call view_run,flow/handoff.tcl,$(HANDOFF_WORK)/SS.log)
-	HANDOFF_VIEW=FF $(call view_run,flow/handoff.tcl,$(HANDOFF_WORK)/FF.log)
+	HANDOFF_VIEW=SS $(call layout_run,flow/handoff.tcl,$(HANDOFF_WORK)/SS.log)
+	HANDOFF_VIEW=FF $(call layout_run,flow/handoff.tcl,$(HANDOFF_WORK)/FF.log)
 
-.PHONY: handoff handoff-sdc handoff-lef handoff-liberty scan-chains test-handoff-sdc test-scan-chains test-lef-readback
+.PHONY: handoff handoff-copy handoff-sdc handoff-lef handoff-liberty scan-chains test-handoff-sdc test-scan-chains test-lef-readback
 
 # picture of the routed block for the README and run records
 picture: $(FINAL_DEF)
@@ -344,16 +344,15 @@ SIGNOFF_OUT := $(BUILD)/signoff/whole
 
 SIGNOFF_FLAGS ?=
 
-signoff-run: $(FINAL_GDS) $(METAL_SYNTH_NETLIST)
+signoff-run: $(FINAL_GDS) $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 signoff:
 	@failed=; \
-	for step in base-check test-base-check gds signoff-run worst-paths scan-sim xcheck xcheck-netlist vt-mix lane-window \
-		clock-report capture-timing check-floorplan test-eco revision-sim spare-report metal-report test-metal-report \
-		power-report test-power-report; do \
+	for step in gds signoff-run worst-paths scan-sim xcheck xcheck-netlist vt-mix lane-window clock-report \
+		capture-timing check-floorplan test-eco revision-sim spare-report power-report test-power-report; do \
 		echo "== $$step"; \
-		$(MAKE) --no-print-directory $$step SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v || failed="$$failed $$step"; \
+		$(MAKE) --no-print-directory $$step SCAN_NETLIST=$(FINAL_NETLIST) || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff passed"

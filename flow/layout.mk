@@ -116,54 +116,45 @@ $(ECO_DEF): $(BUILD)/eco/inputs.sha
 
 eco: $(ECO_DEF)
 
-# fill, final checks and views of the base layers
-BASE_FINAL_DIR := $(BUILD)/final
-BASE_FINAL_DEF := $(BASE_FINAL_DIR)/$(DESIGN).def
+# fill, final checks and views
+FINAL_DIR := $(BUILD)/final
+FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
+FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN).v
 
-$(BASE_FINAL_DIR)/inputs.sha: $(ECO_DEF) FORCE
+$(FINAL_DIR)/inputs.sha: $(ECO_DEF) FORCE
 	@$(call stamp,$(ECO_DEF) $(SYNTH_SDC) flow/settings.tcl flow/final.tcl tools/tools.mk,$(TOOL_VERSIONS) $(CORE_PERIOD_PS))
 
-$(BASE_FINAL_DEF): $(BASE_FINAL_DIR)/inputs.sha
-	rm -f $@ $(BASE_FINAL_DIR)/$(DESIGN).*.spef $(BASE_FINAL_DIR)/$(DESIGN).v
+$(FINAL_DEF): $(FINAL_DIR)/inputs.sha
+	rm -f $@ $(FINAL_DIR)/$(DESIGN).*.spef $(FINAL_DIR)/$(DESIGN).v
 	$(call layout_run,flow/final.tcl,$(@D)/final.log)
 	grep -E '^(worst slack|tns|Design area|Violations left)|DPL-0001' $(@D)/final.log
 
-final: $(BASE_FINAL_DEF)
+$(FINAL_NETLIST): $(FINAL_DEF)
+	test -f $@
 
-# The views that the sign-off, the hand-off and our own checks read are those of the metal change
-# on the base (flow/metal.mk).
-METAL_DIR := $(BUILD)/metal
-FINAL_DIR := $(METAL_DIR)/final
-FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
-FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
-VIEW_ENV := RESULTS_DIR=$(METAL_DIR) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SYNTH_SDC)
-view_run = $(VIEW_ENV) $(PNR) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+final: $(FINAL_DEF)
 
-# GDS, with the kit's cell layouts merged in, of the base and of the change
+# GDS, with the kit's cell layouts merged in
 PYTHON_EXE ?= python3
 LEF_DIR := $(PLATFORM_DIR)/lef
 GDS_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(patsubst %,$(LEF_DIR)/%.lef,$(MACROS))
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-BASE_GDS := $(BASE_FINAL_DIR)/$(DESIGN).gds
 
-# The stamps are kept, or make would remove them as intermediate files and merge again.
-.PRECIOUS: %/gds.sha
+$(FINAL_DIR)/gds.sha: $(FINAL_DEF) FORCE
+	@$(call stamp,$(FINAL_DEF) flow/gds.py,$(GDS_LEFS) $(CELL_GDS))
 
-%/gds.sha: %/$(DESIGN).def FORCE
-	@$(call stamp,$< flow/gds.py,$(GDS_LEFS) $(CELL_GDS))
-
-%/$(DESIGN).gds: %/gds.sha
+$(FINAL_GDS): $(FINAL_DIR)/gds.sha
 	rm -f $@
-	$(PYTHON_EXE) flow/gds.py --def $*/$(DESIGN).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --cells ,$(CELL_GDS)) --allow-empty '^fake' \
-		--output $@ > $*/gds.log 2>&1 || { tail -n 20 $*/gds.log; exit 1; }
-	tail -n 1 $*/gds.log
+		--output $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -n 20 $(FINAL_DIR)/gds.log; exit 1; }
+	tail -n 1 $(FINAL_DIR)/gds.log
 
 gds: $(FINAL_GDS)
-base-gds: $(BASE_GDS)
 
-.PHONY: route eco final gds base-gds
+.PHONY: route eco final gds
 
 # core_clk insertion and skew on the final views
 clock-report: $(FINAL_DEF)
@@ -188,8 +179,8 @@ test-clock-report: $(PLACE_DEF)
 SPARE_REPORT := $(FINAL_DIR)/spares.rpt
 
 spare-report: $(FINAL_DEF)
-	SPARE_REPORT=$(SPARE_REPORT) SPARE_USED=$(METAL_PLAN) SCAN_CHAIN_LIST=$(SCAN_CHAINS) LEVEL=$(LEVEL) \
-		$(call view_run,scripts/spare_report.tcl,$(FINAL_DIR)/spare_report.log)
+	SPARE_REPORT=$(SPARE_REPORT) SCAN_CHAIN_LIST=$(SCAN_CHAINS) LEVEL=$(LEVEL) \
+		$(call layout_run,scripts/spare_report.tcl,$(FINAL_DIR)/spare_report.log)
 	tail -n 1 $(FINAL_DIR)/spare_report.log
 
 # The report must fail on the placed block once a hook has untied an input, used an output, moved a

@@ -30,27 +30,11 @@ if {$view eq "layout"} {
   lappend hidden {Shape Types/Routing/Segments} {Shape Types/Routing/Vias} \
     {Instances/Physical/Fill cell} Instances/Physical/Welltap Instances/Physical/Endcap Misc/Instances/Names
   set target picture-layout
-} elseif {$view eq "metal"} {
-  # The area of a metal change, with its nets highlighted over the held wiring
-  set resolution 0.03
-  set target picture-metal
-  lappend hidden {Shape Types/Routing/Segments} {Shape Types/Routing/Vias} {Instances/Physical/Fill cell} \
-    Misc/Instances/Names
-  set nets [open $::env(PICTURE_NETS)]
-  foreach line [split [read $nets] \n] {
-    if {$line ne "" && [string index $line 0] ne "#"} {
-      select -type Net -name [lindex $line 0] -highlight 0
-    }
-  }
-  close $nets
 } elseif {$view ne "route"} {
   error "unknown picture view $view"
 }
 
 set options {}
-if {[info exists ::env(PICTURE_AREA)]} {
-  lappend options -area $::env(PICTURE_AREA)
-}
 foreach name $hidden {
   lappend options -display_option [list $name false]
 }
