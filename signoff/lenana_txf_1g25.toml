@@ -2,22 +2,17 @@
 include = ["signoff/lenana_txf_1g25.limits.toml", "signoff/common.toml"]
 design = "design_1g25.json"
 
-# the final views, those of the metal change on the base; -D final=FOLDER points a run at a saved copy
+# final views
+# Release 2.0 is on new base layers, laid out whole from the current RTL with no metal change on top.
+# -D final=FOLDER points a run at a saved copy.
 [vars]
-final = "build/lenana_txf_1g25/metal/final"
-synthesized = "build/lenana_txf_1g25/metal/synth/lenana_txf.v"
+final = "build/lenana_txf_1g25/final"
+synthesized = "build/lenana_txf_1g25/synth/lenana_txf.v"
 
 [files]
 synth = "$synthesized"
 def = "$final/lenana_txf.def"
 gds = "$final/lenana_txf.gds"
-
-# Release 1.3 changes metal and vias alone on release 1.2's base layers, whose final DEF the flow
-# checks first. The change draws on M1 to M3 and vias V1 and V2 only.
-[frozen]
-start = "build/lenana_txf_1g25/final/lenana_txf.def"
-keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
 # modes, with the grade's core_clk period in ps for the constraints
 [[mode]]
