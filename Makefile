@@ -50,7 +50,7 @@ include tools/tools.mk
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/models/")))' $(DESIGN_JSON) 2>/dev/null)
 
 # INFO of the base layers, which the placed netlist in CI reads
-BASE_INFO := 0x10070813
+BASE_INFO := 0x20070813
 
 .PHONY: all synth floorplan south-pins place equiv scan-sim test-scan-sim ci ci-function ci-grade ci-early ci-revision FORCE
 all: place

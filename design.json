@@ -75,7 +75,7 @@
     ],
     "timescale": "1ns/1ps",
     "defines": {
-      "TXF_INFO": "32'h1107_0813"
+      "TXF_INFO": "32'h2007_0813"
     }
   },
   "spec": "doc/specification.rst",
