@@ -712,7 +712,7 @@ def main():
     parser.add_argument("--sources", required=True, type=Path, help="sha256sum of the RTL and bench of that run")
     parser.add_argument("--grade", required=True, help="grade for the title, such as '1.125 GHz'")
     parser.add_argument("--level", required=True)
-    parser.add_argument("--release", default="1.3")
+    parser.add_argument("--release", default="2.0")
     parser.add_argument("--period-ns", required=True, type=float, help="core_clk period of the workload run")
     parser.add_argument("--bench", default="-", help="where the run's bench came from")
     parser.add_argument("--command", default="", help="command to name on the first line")
