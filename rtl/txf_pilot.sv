@@ -90,9 +90,13 @@ module txf_pilot (
       .clk_out     (head_clk)
     );
 
+    logic [63:0] head_row;
+
     always_ff @(posedge head_clk) begin
-      head[row] <= ram_rdata;
+      head_row <= ram_rdata;
     end
+
+    assign head[row] = head_row;
   end
 
   // Sequence rows
@@ -140,9 +144,13 @@ module txf_pilot (
       .clk_out     (ring_clk)
     );
 
+    logic [63:0] ring_row;
+
     always_ff @(posedge ring_clk) begin
-      ring[row] <= ram_rdata;
+      ring_row <= ram_rdata;
     end
+
+    assign ring[row] = ring_row;
   end
 
   // SRAM port

@@ -107,9 +107,13 @@ module txf_seq_fetch (
       .clk_out     (entry_clk)
     );
 
+    logic [EntryBits-1:0] entry_q;
+
     always_ff @(posedge entry_clk) begin
-      queue[entry] <= entry_in;
+      entry_q <= entry_in;
     end
+
+    assign queue[entry] = entry_q;
   end
 
   always_ff @(posedge clk) begin
