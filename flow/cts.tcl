@@ -298,10 +298,21 @@ set leaf_buffers [lmap buffer $leaf_buffers {
   expr {[$buffer getName] ni $lane_buffers && [on_free_core_clock [[$buffer findITerm A] getNet]] ? $buffer : [continue]}
 }]
 
+# Each gate first moves into the channel in front of its macro pin, so that its output
+# wire stays short. The legalization at the end of this step finds it a site there.
 set macro_leaves {}
 foreach entry $macro_gates {
   lassign $entry gate clock_iterm macro_iterm
   lassign [$macro_iterm getAvgXY] found x y
+  set macro_box [[$macro_iterm getInst] getBBox]
+  set gate_width [[$gate getMaster] getWidth]
+  if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+    set gate_x [expr {[$macro_box xMin] - $gate_width - int($macro_gate_gap * $dbu)}]
+  } else {
+    set gate_x [expr {[$macro_box xMax] + int($macro_gate_gap * $dbu)}]
+  }
+  $gate setLocation $gate_x [expr {int($y)}]
+  $gate setPlacementStatus PLACED
   set nearest {}
   foreach buffer $leaf_buffers {
     lassign [$buffer getLocation] buffer_x buffer_y
@@ -327,8 +338,8 @@ foreach entry $macro_leaves {
   set register_arrival [clock_arrival $register_pin core_clk SS]
   set pin_name "[[$macro_iterm getInst] getName]/[[$macro_iterm getMTerm] getName]"
   set lead [expr {$register_arrival - [clock_arrival $pin_name core_clk SS]}]
-  # A macro that comes late moves one level up the tree, unless that puts it further
-  # ahead than the lead allows.
+  # A macro that comes late moves one level up the tree, if that leaves it nearer the
+  # window of 0 to macro_clock_lead ps early.
   if {$lead < 0} {
     set gate_input [get_pins "[$gate getName]/CLK"]
     set feed [get_nets -of_objects $gate_input]
@@ -338,7 +349,7 @@ foreach entry $macro_leaves {
     connect_pin $upper_net $gate_input
     estimate_parasitics -placement
     set upper_lead [expr {$register_arrival - [clock_arrival $pin_name core_clk SS]}]
-    if {$upper_lead > $macro_clock_lead} {
+    if {$upper_lead - $macro_clock_lead >= -$lead} {
       disconnect_pin $upper_net $gate_input
       connect_pin $feed $gate_input
       estimate_parasitics -placement

@@ -147,6 +147,7 @@ set macro_clock_pins {clk rclk wclk}
 set macro_clock_gate_master ICGx4_ASAP7_75t_L
 set macro_clock_lead 50
 set macro_clock_lag 15
+set macro_gate_gap 1.0
 set cfg_clock_window 30
 set cfg_delay_buffer BUFx4_ASAP7_75t_L
 set lane_delay_buffer BUFx4_ASAP7_75t_L
