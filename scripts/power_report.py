@@ -279,11 +279,13 @@ def read_netlist(path):
 PROBE_FIELDS = {
     "cycles": ("core_clk", "cfg_clk", "running"),
     "lanes": ("valid", "first", "last"),
-    "sram": ("edges", "enabled", "toggles", "held", "running", "running_enabled"),
-    "gate": ("edges", "enabled", "toggles", "held", "running", "running_enabled"),
+    "lane_times": ("first_ns", "last_ns"),
+    "sram": ("edges", "enabled", "toggles", "held", "running", "running_enabled", "shut"),
+    "gate": ("edges", "enabled", "running", "running_enabled", "changes", "running_changes"),
     "bank": ("bits", "edges", "changes", "running", "running_changes"),
     "row": ("bits", "edges", "changes", "running", "running_changes"),
 }
+PROBE_TEXT = {"sram": ("port", "pin"), "gate": ("registers",), "lane_times": ("first_ns", "last_ns")}
 
 
 def read_probe(path):
@@ -300,15 +302,23 @@ def read_probe(path):
         kind = words[1] if len(words) > 1 else ""
         if kind not in PROBE_FIELDS:
             raise InputError(f"{path} line {number}: unknown count {line!r}")
-        named = kind not in ("cycles", "lanes")
+        named = kind not in ("cycles", "lanes", "lane_times")
         fields = dict(word.partition("=")[::2] for word in words[2 + named:])
-        text = {key: fields.pop(key, None) for key in ("port", "pin")} if kind == "sram" else {}
-        if (named and len(words) < 3) or set(fields) != set(PROBE_FIELDS[kind]) or \
+        text = {key: fields.pop(key, None) for key in PROBE_TEXT.get(kind, ())}
+        numbers = [key for key in PROBE_FIELDS[kind] if key not in text]
+        if (named and len(words) < 3) or set(fields) != set(numbers) or \
                 not all(value.isdigit() for value in fields.values()) or None in text.values():
             raise InputError(f"{path} line {number}: cannot read {line!r}")
         counts = {key: int(value) for key, value in fields.items()}
         if kind == "sram":
             probe["sram"].setdefault(words[2], {})[text["port"]] = dict(counts, pin=text["pin"])
+        elif kind == "gate":
+            if words[2] in probe["gate"]:
+                raise InputError(f"{path} line {number}: a second count for the gate {words[2]}")
+            registers = [] if text["registers"] == "-" else text["registers"].split(",")
+            probe["gate"][words[2]] = dict(counts, registers=registers)
+        elif kind == "lane_times":
+            probe[kind] = text
         elif named:
             probe[kind][words[2]] = counts
         else:
@@ -581,14 +591,14 @@ def clock_attribution(design, rows, network, sinks, named):
         power = rows[name]["total"]
         if info["kind"] == "gate":
             gates[named.get(name) or "top"] += power
-            kind = f"clock gate {name.rsplit('.', 1)[0]}"
+            kind = f"{info['root']}, clock gates"
         else:
             spread = capacitance_below(name)
             whole = sum(spread.values())
             for unit, value in spread.items():
                 tree[unit] += power * value / whole
             loads = output_loads(name)
-            branch = info["root"] + (f" below {info['gate'].rsplit('.', 1)[0]}" if info["gate"] else "")
+            branch = info["root"] + (" below clock gates" if info["gate"] else "")
             if info["kind"] == "mux":
                 kind = f"{branch}, clock mux"
             elif any(design.instances[load][0] in design.macros for load, _ in loads):
@@ -605,7 +615,8 @@ def clock_attribution(design, rows, network, sinks, named):
         source = design.driver.get(net)
         loads = design.loads.get(net, [])
         whole = sum(design.load_capacitance(n, p) for n, p in loads)
-        if not source or source[0] not in network or not whole:
+        # A gate's power follows its ungated input clock, so an SRAM pin on a gate takes no share of it
+        if not source or source[0] not in network or network[source[0]]["kind"] == "gate" or not whole:
             leaf[(name, pin)] = 0.0
             continue
         dynamic = rows[source[0]]["internal"] + rows[source[0]]["switching"]
@@ -630,6 +641,48 @@ def register_banks(design, registers):
         if family:
             families[family][bank].append(name)
     return banks, rows_of, families
+
+
+def gate_name(instance):
+    return instance.rsplit(".", 1)[0]
+
+
+def gate_loads(design, network, sinks):
+    """SRAM clock pins, flops and clock cells below each clock gate of the netlist."""
+    loads = {name: {"srams": [], "flops": [], "cells": []} for name, (cell, _) in design.instances.items()
+             if cell in design.cells and design.cells[cell]["gate"]}
+    for (name, pin), (_, gate, _) in sinks.items():
+        if gate in loads:
+            if design.instances[name][0] in design.macros:
+                loads[gate]["srams"].append((name, pin))
+            else:
+                loads[gate]["flops"].append(name)
+    for name, info in network.items():
+        if info["kind"] != "gate" and info["gate"] in loads:
+            loads[info["gate"]]["cells"].append(name)
+    return loads
+
+
+def watched(flop, registers):
+    """Whether a flop is one of the registers the probe names for its gate (register, row, family or bit range)."""
+    bank, row, family = bank_of(flop)
+    if bank is None:
+        return False
+    leaf = flop.split("$_")[0].rpartition(".")[2]
+    indices = [int(index) for index in re.findall(r"\[(\d+)\]", leaf)]
+    for entry in registers:
+        if entry in (bank, row, family):
+            return True
+        bits = re.fullmatch(r"(.+)\[(\d+):(\d+)\]", entry)
+        if bits and bits.group(1) == bank and len(indices) == 1 and \
+                int(bits.group(3)) <= indices[0] <= int(bits.group(2)):
+            return True
+    return False
+
+
+def short_list(names, limit=3):
+    names = sorted(names)
+    return ", ".join(names[:limit]) + (f" and {len(names) - limit} more" if len(names) > limit else "")
 
 
 class Idle:
@@ -836,6 +889,13 @@ def report(args):
 
     # SRAM enables of the RTL run against the sign-off's activity
     ports_counted = ("read", "write", "either")
+    port_of_pin = {"rclk": "read", "wclk": "write", "clk": "either"}
+    pin_gate = {(name, pin): sinks[(name, pin)][1] for name in srams for pin, info in macros[instances[name][0]].items()
+                if info["clock"] and (name, pin) in sinks}
+
+    def gate_counts(instance):
+        return probe["gate"].get(gate_name(instance)) if instance else None
+
     enable_rows = []
     for name in srams:
         counts = probe["sram"].get(name, {})
@@ -854,13 +914,82 @@ def report(args):
             check("enable", abs(counted - duty) <= ENABLE_TOLERANCE,
                   f"{name} {port}: {100 * duty:.2f}% of cycles by the sign-off's duty, {100 * counted:.2f}% "
                   f"by the RTL run")
-        clock_signoff = min(design.rate(name, pin) for pin in clock_pins) / core_rate
-        clock_counted = min(counts[port]["edges"] for port in ports_counted) / cycles
-        enable_rows.append([name, f"{100 * clock_signoff:.1f}% / {100 * clock_counted:.1f}%"] +
-                           [(f"{100 * duties[port]:.1f}%" if port in duties else "-") +
-                            f" / {100 * counts[port]['enabled'] / cycles:.1f}%" for port in ports_counted])
+        for pin in clock_pins:
+            gate = pin_gate.get((name, pin))
+            gated = gate_counts(gate)
+            clock_signoff = design.rate(name, pin) / core_rate
+            clock_counted = (gated["enabled"] if gated else cycles) / cycles
+            shown = [port for port in ports_counted if port in duties and (port == port_of_pin[pin] or pin == "clk")]
+            enable_rows.append([name, pin, gate_name(gate) if gate else "-",
+                                f"{100 * clock_signoff:.1f}% / {100 * clock_counted:.1f}%"] +
+                               [(f"{100 * duties[port]:.1f}% / {100 * counts[port]['enabled'] / cycles:.1f}%"
+                                 if port in shown else "") for port in ports_counted])
 
-    # idle cycles and savings
+    # clock gates of the netlist against the probe's
+    below = gate_loads(design, network, sinks)
+    netlist_gates = {gate_name(instance): instance for instance in below}
+    for gate in sorted(set(probe["gate"]) - set(netlist_gates)):
+        check("gate", False, f"the probe counts {gate}, which the netlist does not have")
+    gate_rows = []
+    wide_rows = []
+    gate_results = {}
+    for gate, instance in sorted(netlist_gates.items()):
+        loads = below[instance]
+        cell, pins = instances[instance]
+        counts = probe["gate"].get(gate)
+        if counts is None:
+            check("gate", False, f"{gate} ({instance}) of the netlist has no probe count")
+            continue
+        output = next((pin for pin in pins if design.direction(cell, pin) == "output"), None)
+        signoff_share = design.rate(instance, output) / core_rate if output else 0.0
+        check("gate", abs(signoff_share - counts["enabled"] / cycles) <= ENABLE_TOLERANCE,
+              f"{gate}: its clock runs in {100 * signoff_share:.2f}% of cycles by the sign-off's activity, the gate "
+              f"is enabled in {100 * counts['enabled'] / cycles:.2f}% in the RTL run")
+
+        # what it drives, and the cycles in which that does work
+        pins_power = sum(sram[n]["clock_pins"].get(p, 0.0) for n, p in loads["srams"] if n in sram) + \
+            sum(register_clock.get(n, 0.0) for n in loads["flops"])
+        cells_power = sum(rows[n]["total"] for n in loads["cells"] if n in rows)
+        if loads["srams"]:
+            work = work_running = 0
+            for name, pin in loads["srams"]:
+                port = port_of_pin.get(pin)
+                port_counts = probe["sram"].get(name, {}).get(port)
+                if port_counts is None:
+                    check("sram gate", False, f"{gate}: no count for the {port} port of {name}")
+                    continue
+                work = max(work, port_counts["enabled"])
+                work_running = max(work_running, port_counts["running_enabled"])
+                check("sram gate", counts["enabled"] >= port_counts["enabled"] and not port_counts["shut"],
+                      f"{gate} is enabled in {counts['enabled']} cycles, the {port} port of {name} in "
+                      f"{port_counts['enabled']}, and {port_counts['shut']} of those find the gate shut")
+            drives = " and ".join(f"{n}.{p}" for n, p in sorted(loads["srams"]))
+            work_kind = "SRAM port"
+        else:
+            work = min(counts["changes"], counts["enabled"])
+            work_running = min(counts["running_changes"], counts["running_enabled"])
+            unwatched = [n for n in loads["flops"] if not watched(n, counts["registers"])]
+            registers_behind = {bank_of(n)[0] or n for n in loads["flops"]}
+            check("gate registers", loads["flops"] and not unwatched,
+                  f"{gate}: the probe watches all {len(loads['flops'])} flops behind it" if loads["flops"] and
+                  not unwatched else f"{gate}: {len(unwatched)} of its {len(loads['flops'])} flops are in no register "
+                  f"the probe watches for it (first {short_list(unwatched, 1) or 'none'})")
+            drives = (f"{len(loads['flops'])} flops of {short_list(registers_behind, 2)}" if loads["flops"]
+                      else "nothing")
+            work_kind = "new value"
+        excess = counts["enabled"] - work
+        cost = (pins_power + cells_power) * excess / counts["enabled"] if counts["enabled"] else 0.0
+        running_excess = counts["running_enabled"] - work_running
+        gate_results[gate] = {"cost": cost, "kind": "sram" if loads["srams"] else "register",
+                              "pins": pins_power, "cells": cells_power}
+        gate_rows.append([gate, cell, drives, mw(rows[instance]["total"]) if instance in rows else "-",
+                          len(loads["cells"]), mw(cells_power), mw(pins_power)])
+        wide_rows.append([gate, work_kind, share(counts["enabled"], cycles), share(work, cycles),
+                          f"{excess} ({share(excess, counts['enabled'])})",
+                          share(running_excess, counts["running_enabled"]), mw(cost)])
+    wide_rows.sort(key=lambda row: -float(row[-1]))
+
+    # what is still idle behind or without gates
     idle = Idle(design, probe, sinks, register_clock, leaf, args.probe)
     savings = []
     sram_rows = []
@@ -869,54 +998,73 @@ def report(args):
             continue
         part = sram[name]
         counts = probe["sram"][name]
+        if any(port not in counts for port in ports_counted):
+            continue
         toggles = sum(counts[port]["toggles"] for port in counts)
         held = sum(counts[port]["held"] for port in counts)
         holding = part["other"] * (toggles - held) / toggles if toggles else 0.0
         ports_of = [("read", "rclk"), ("write", "wclk")] if "rclk" in macros[part["cell"]] else [("either", "clk")]
         for number, (port, pin) in enumerate(ports_of):
             last = number == len(ports_of) - 1
-            edges = counts[port]["edges"]
-            idle_cycles = edges - counts[port]["enabled"]
-            running_edges = counts[port]["running"]
-            running_idle = running_edges - counts[port]["running_enabled"]
+            gate = pin_gate.get((name, pin))
+            gated = gate_counts(gate)
+            clocked = gated["enabled"] if gated else counts[port]["edges"]
+            running_clocked = gated["running_enabled"] if gated else counts[port]["running"]
+            idle_cycles = max(0, clocked - counts[port]["enabled"])
+            running_idle = max(0, running_clocked - counts[port]["running_enabled"])
             buffer = leaf.get((name, pin), 0.0)
-            gating = (part["clock_pins"][pin] + buffer) * idle_cycles / edges if edges else 0.0
+            gating = (part["clock_pins"][pin] + buffer) * idle_cycles / clocked if clocked else 0.0
             saving = gating + (holding if last else 0.0)
             enable = {"read": "ren_in", "write": "wen_in", "either": "ce_in"}[port]
-            steady = (part["clock_pins"][pin] + buffer) * running_idle / running_edges if running_edges else 0.0
-            savings.append((saving, "sram", f"gate {pin} of {name} with {enable}", steady))
-            sram_rows.append([name, f"{pin} ({enable})", counts[port]["enabled"],
-                              f"{idle_cycles} ({share(idle_cycles, edges)})", share(running_idle, running_edges),
-                              mw(part["clock_pins"][pin]), mw(buffer), mw(gating),
-                              f"{holding * 1e6:.1f}" if last else "", mw(saving)])
+            steady = (part["clock_pins"][pin] + buffer) * running_idle / running_clocked if running_clocked else 0.0
+            change = f"narrow the gate of {pin} of {name} to {enable}" if gate else \
+                f"gate {pin} of {name} with {enable}"
+            savings.append((saving, "sram", change, steady))
+            sram_rows.append([name, f"{pin} ({enable})", gate_name(gate) if gate else "-", clocked,
+                              counts[port]["enabled"], f"{idle_cycles} ({share(idle_cycles, clocked)})",
+                              share(running_idle, running_clocked), mw(part["clock_pins"][pin]), mw(buffer),
+                              mw(gating), f"{holding * 1e6:.1f}" if last else "", mw(saving)])
 
     banks, rows_of, families = register_banks(design, registers)
     bank_names = sorted((bank for bank, flops in banks.items() if len(flops) > BANK_MIN_FLOPS),
                         key=lambda bank: (-len(banks[bank]), bank))
     bank_rows = []
     bank_results = {}
+    split_banks = set()
     for bank in bank_names:
         counts = probe["bank"].get(bank)
         if counts is None:
             check("probe", False, f"no count for register bank {bank} ({len(banks[bank])} flops)")
             continue
-        result = idle.bank(banks[bank], counts)
-        bank_results[bank] = result
-        savings.append((result["saving"], "register",
-                        f"gate {bank} ({len(banks[bank])} flops) when it takes no new value", result["steady"]))
-        bank_rows.append([bank, len(banks[bank]), result["gate"] or "-", result["clocked"], result["changes"],
-                          f"{result['idle']} ({share(result['idle'], result['clocked'])})",
-                          share(result["running_idle"], result["running"]), mw(result["pins"]), mw(result["leaf"]),
-                          mw(result["saving"])])
-        if result["gate"]:
-            signoff_share = design.rate(banks[bank][0], clock_pin(design, banks[bank][0])) / core_rate
-            check("gate", abs(signoff_share - result["clocked"] / cycles) <= ENABLE_TOLERANCE,
-                  f"{result['gate']}: the clock of {bank} runs in {100 * signoff_share:.2f}% of cycles by the "
-                  f"sign-off's activity, the gate is enabled in {100 * result['clocked'] / cycles:.2f}% in the RTL run")
+        parts = collections.defaultdict(list)
+        for flop in banks[bank]:
+            parts[sinks[(flop, clock_pin(design, flop))][1]].append(flop)
+        if len(parts) > 1:
+            split_banks.add(bank)
+        for gate, flops in sorted(parts.items(), key=lambda item: item[0] or ""):
+            part_counts = counts
+            label = bank
+            if len(parts) > 1:
+                label = f"{bank}, {len(flops)} behind {gate_name(gate)}" if gate else f"{bank}, {len(flops)} ungated"
+                # A gate of this part alone counts the part's new values
+                gated = gate_counts(gate)
+                if gated and gate in below and set(below[gate]["flops"]) <= set(banks[bank]):
+                    part_counts = gated
+            result = idle.bank(flops, part_counts)
+            if len(parts) == 1:
+                bank_results[bank] = result
+            savings.append((result["saving"], "register",
+                            f"narrow {result['gate']} to the new values of {bank} ({len(flops)} flops)"
+                            if result["gate"] else f"gate {bank} ({len(flops)} flops) when it takes no new value",
+                            result["steady"]))
+            bank_rows.append([label, len(flops), result["gate"] or "-", result["clocked"], result["changes"],
+                              f"{result['idle']} ({share(result['idle'], result['clocked'])})",
+                              share(result["running_idle"], result["running"]), mw(result["pins"]),
+                              mw(result["leaf"]), mw(result["saving"])])
 
     array_rows = []
     for bank in bank_names:
-        if bank not in rows_of or bank not in bank_results:
+        if bank not in rows_of or bank not in bank_results or bank in split_banks:
             continue
         flops = 0
         idle_flop_cycles = 0
@@ -1083,12 +1231,31 @@ def report(args):
         "the rest of the instance's internal power, and switching is the power of the nets that the macro "
         "drives. The limits' figure is added whatever the activity.")
     out.append("")
-    out.append(table(["Instance", "Clock toggles", "Read", "Write", "Read or write"], enable_rows))
+    out.append(table(["Instance", "Pin", "Gate", "Clock toggles", "Read", "Write", "Read or write"], enable_rows,
+                     "lllrrrr"))
     out.append("")
     out.append(
         "Each entry gives a share of the workload's core_clk cycles, first by the sign-off's activity, then "
-        "as the RTL run counts it. The activity fixes a share only where one pin holds it for whole cycles: "
-        "ren_in and wen_in of a register file and ce_in of a single-port SRAM, which reads when we_in is low.")
+        "as the RTL run counts it. A gated clock pin toggles in the cycles in which its gate is enabled. The "
+        "activity fixes an enable's share only where one pin holds it for whole cycles: ren_in and wen_in of a "
+        "register file and ce_in of a single-port SRAM, which reads when we_in is low.")
+
+    out.append(heading("Clock gates"))
+    out.append(table(["Gate", "Cell", "Drives", "Gate mW", "Cells below", "Their mW", "Clock pins mW"], gate_rows,
+                     "lllrrrr"))
+    out.append("")
+    out.append(
+        f"The netlist has {len(netlist_gates)} clock gates. Gate mW is the gate cell's own power, which follows "
+        "its ungated input clock. The clock buffers and inverters below a gate and the clock pins it drives "
+        "toggle only in the cycles in which it is enabled.")
+    out.append("")
+    out.append(table(["Gate", "Work", "Enabled", "Working", "Enabled, idle", "Idle running", "Costs mW"], wide_rows))
+    out.append("")
+    out.append(
+        "Working is the share of cycles in which what the gate drives does work: its SRAM port is enabled, or "
+        "a register behind it takes a new value. A gate enabled beyond that clocks its load for nothing, and "
+        "Costs is the power of that load (cells below and clock pins) in those cycles. Enabled and Working "
+        "are shares of all core_clk cycles, the idle cycles a share of the enabled ones.")
 
     out.append(heading("Clock network and registers by unit"))
     out.append(table(["Unit", "Flops", "Clock tree", "Clock gates", "Register clock pins", "Clock network",
@@ -1123,29 +1290,32 @@ def report(args):
         out.append("")
         out.append(f"Fill, decap and tap cells leak {physical_leakage * 1e6:.1f} uW of this.")
 
-    out.append(heading("Idle cycles and what gating them would save"))
+    out.append(heading("What is still idle behind or without gates"))
     out.append(
         "These savings are estimates from the workload's activity. For each SRAM port and for each register of "
         f"more than {BANK_MIN_FLOPS} flops, the RTL run counts the cycles in which its clock runs but it does no "
-        "work: an SRAM port that is not enabled, or a register none of whose flops takes a new value. The power "
+        "work: an SRAM port that is not enabled, or a register none of whose flops takes a new value. Behind a "
+        "gate the clock runs in the cycles in which the gate is enabled, and elsewhere in every cycle. The power "
         "that the sign-off gives its clock pins, with its share of the leaf clock buffer that drives them (split "
-        "by pin capacitance), is then scaled by the share of those idle cycles. Holding an SRAM's inputs scales "
-        "the rest of its internal power by the share of its input toggles (address, data and we_in) that would "
-        "go if they were held from one enabled edge to the next. We take a gate and its enable to cost nothing, "
-        "leave the clock tree above the leaf buffers as it is, and keep the limits' per-macro figures, which "
-        "the sign-off adds whatever the activity. Like the sign-off's power run, the count includes the table "
-        "loads and the gearbox fill before the framer runs, so the column Idle running gives the idle share "
-        "of the cycles in which the framer runs as well.")
+        "by pin capacitance), is then scaled by the share of those idle cycles. A gate that drives an SRAM pin "
+        "itself adds no buffer share, since its own power follows the ungated clock. Holding an SRAM's inputs "
+        "scales the rest of its internal power by the share of its input toggles (address, data and we_in) "
+        "that would go if they were held from one enabled edge to the next. We take a gate and its enable to "
+        "cost nothing, leave the clock tree above the leaf buffers as it is, and keep the limits' per-macro "
+        "figures, which the sign-off adds whatever the activity. Like the sign-off's power run, the count "
+        "includes the table loads and the gearbox fill before the framer runs, so the column Idle running "
+        "gives the idle share of the cycles in which the framer runs as well.")
     out.append("")
-    out.append(table(["SRAM", "Pin (enable)", "Enabled", "Idle cycles", "Idle running", "Clock pin", "Leaf buffer",
-                      "Gating saves", "Holding uW", "Saves mW"], sram_rows, "llrrrrrrrr"))
+    out.append(table(["SRAM", "Pin (enable)", "Gate", "Clocked", "Enabled", "Idle clocked cycles", "Idle running",
+                      "Clock pin", "Leaf buffer", "Idle saves", "Holding uW", "Saves mW"], sram_rows,
+                     "lllrrrrrrrrr"))
     out.append("")
     out.append(table(["Register", "Flops", "Gate", "Clocked", "New value", "Idle clocked cycles", "Idle running",
                       "Clock pins", "Leaf buffers", "Saves mW"], bank_rows, "lrlrrrrrrr"))
     out.append("")
     out.append("Clocked counts the cycles in which the register's clock runs (those in which its gate is enabled, "
-               "where it has one), and New value those in which any of its flops changes. Every register here "
-               "is on core_clk.")
+               "where it has one), and New value those in which any of its flops changes. A register whose flops "
+               "sit behind several gates has a line for each. Every register here is on core_clk.")
     if array_rows:
         out.append("")
         out.append(table(["Array", "Rows", "Flops", "Idle row cycles", "Saves mW"], array_rows))
@@ -1169,42 +1339,43 @@ def report(args):
     out.extend(check.lines)
 
     # reading
-    write_clocks = sum(value for value, _, text, _ in savings if text.startswith("gate wclk "))
-    read_clocks = sum(value for value, _, text, _ in savings if text.startswith("gate rclk "))
     sram_savings = sum(value for value, kind, _, _ in savings if kind == "sram")
     sram_steady = sum(steady for _, kind, _, steady in savings if kind == "sram")
     register_savings = sum(value for value, kind, _, _ in savings if kind == "register")
     register_steady = sum(steady for _, kind, _, steady in savings if kind == "register")
     steady_registers = sorted(((steady, text) for _, kind, text, steady in savings if kind == "register"),
                               reverse=True)
-    regfiles = [name for name in srams if "rclk" in macros[instances[name][0]]]
-    running_write = (sum(probe["sram"][n]["write"]["running_enabled"] for n in regfiles) /
-                     max(1, sum(probe["sram"][n]["write"]["running"] for n in regfiles)))
+    ungated_clock = sum(macros[part["cell"]][pin]["energy"] * 1e-12 * core_rate
+                        for part in sram.values() for pin in part["clock_pins"])
+    gated_pins = sum(1 for gate in pin_gate.values() if gate)
+    wide_total = sum(result["cost"] for result in gate_results.values())
+    widest = max(gate_results.items(), key=lambda item: item[1]["cost"], default=None)
     out.append(heading("Reading"))
     out.append(
-        f"The SRAMs take {share(sram_total, power)} of the {figures['power_mw']:.1f} mW. Nearly all of it is "
-        f"their clock pins ({mw(sram_clock, 1)} mW, {share(sram_clock, power)} of the block) and the limits' "
-        f"per-macro figures ({mw(limits_total, 1)} mW). The macros' Liberty gives a clock edge the same energy "
-        f"whether the macro is enabled or not, so a clock that runs while the macro idles costs as much as an "
-        f"access. Gating each SRAM clock with its enable would save about {mw(sram_savings, 1)} mW on this "
-        f"workload and {mw(sram_steady, 1)} mW while the framer runs. The training, schedule and pilot SRAMs "
-        f"are idle in most cycles either way. The gearbox banks' write clocks ({mw(write_clocks, 1)} mW) and "
-        f"read clocks ({mw(read_clocks, 1)} mW) idle mostly before the framer starts. While it runs the banks "
-        f"read in every cycle and write in {100 * running_write:.0f}% of them, so in steady traffic only their "
-        f"write clocks gain.")
+        f"The SRAMs take {share(sram_total, power)} of the {figures['power_mw']:.1f} mW: their clock pins "
+        f"{mw(sram_clock, 1)} mW ({share(sram_clock, power)} of the block), the limits' per-macro figures "
+        f"{mw(limits_total, 1)} mW and the rest {mw(sram_total - sram_clock - limits_total, 1)} mW. "
+        f"{gated_pins} of the {len(pin_gate)} SRAM clock pins are behind a gate of their own, and the clock "
+        f"pins take {share(sram_clock, ungated_clock)} of the {mw(ungated_clock, 1)} mW they would take if "
+        f"they toggled in every cycle. What is still idle behind the SRAM gates, with the inputs held between "
+        f"enabled edges, is worth about {mw(sram_savings, 1)} mW on this workload and {mw(sram_steady, 1)} mW "
+        f"while the framer runs.")
+    out.append("")
+    out.append(
+        f"The {len(netlist_gates)} clock gates themselves take {mw(gates_total, 3)} mW. Their enables are wider "
+        f"than the work behind them at a cost of {mw(wide_total, 3)} mW" +
+        (f", most of it at {widest[0]} ({mw(widest[1]['cost'])} mW)" if widest and widest[1]["cost"] > 0 else "") +
+        ".")
     out.append("")
     out.append(
         f"Among the standard cells the register clock pins ({mw(pins_total, 1)} mW) come first, ahead of the "
         f"combinational logic ({mw(combinational_total, 1)} mW) and the clock tree ({mw(tree_total, 1)} mW)" +
         (f", and {top_clock_unit[0]} has the most clock network power ({top_clock_unit[5]} mW)" if top_clock_unit
          else "") +
-        f". Gating the registers counted here in their idle cycles would save about {mw(register_savings, 1)} mW "
-        f"on this workload and {mw(register_steady, 1)} mW while the framer runs. The pipeline registers take a "
-        f"new value in nearly every cycle once the framer runs, so their share comes from the cycles before it "
-        f"starts. Those that hold their value while the framer runs gain in steady traffic too, and the most "
-        f"({mw(steady_registers[0][0])} mW) would come from the change to {steady_registers[0][1]}. The pilot "
-        f"head and ring and the pilot positions and counts of txf_slot_select and the crossbar follow, because "
-        f"they stay put while the pitch does.")
+        f". The registers counted here are still clocked without a new value for about {mw(register_savings, 1)} "
+        f"mW on this workload and {mw(register_steady, 1)} mW while the framer runs" +
+        (f", and the most in steady traffic ({mw(steady_registers[0][0])} mW) would come from the change to "
+         f"{steady_registers[0][1]}" if steady_registers else "") + ".")
     if flops_by_unit["spares"]:
         out.append("")
         out.append(
