@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import re
 import shutil
 from pathlib import Path
 
@@ -46,6 +47,14 @@ def main():
     fields[2] = repr(float(fields[2]) + RAISE_W)
     fields[5] = repr(float(fields[5]) + RAISE_W)
 
+    # an SRAM gate enabled in one cycle fewer than its port, within the activity check's tolerance
+    gate_line = next(n for n, line in enumerate(probe) if line.startswith("POWER gate u_pilot.u_sram.u_gate "))
+    port_line = next(line for line in probe if line.startswith("POWER sram u_pilot.u_sram.u_ram port=either "))
+    port_enabled = int(re.search(r" enabled=(\d+)", port_line).group(1))
+    short_gate = probe[:gate_line] + [re.sub(r" enabled=\d+", f" enabled={port_enabled - 1}", probe[gate_line], count=1)] \
+        + probe[gate_line + 1:]
+    extra_gate = probe + [probe[gate_line].replace("u_pilot.u_sram.u_gate", "u_pilot.u_spare_gate")]
+
     no_section = json.loads(json.dumps(report))
     del no_section["checks"]["power"]
     no_figure = json.loads(json.dumps(report))
@@ -73,6 +82,14 @@ def main():
         ("probe_bank_missing", {"workload.log": "".join(line for line in probe
                                                         if not line.startswith("POWER bank u_csr.u_table.row_write "))},
          r"^FAIL probe: no count for register bank u_csr[.]u_table[.]row_write"),
+        ("gate_short", {"workload.log": "".join(short_gate)},
+         r"^FAIL sram gate: u_pilot[.]u_sram[.]u_gate is enabled in [0-9]+ cycles, the either port of "
+         r"u_pilot[.]u_sram[.]u_ram in [0-9]+"),
+        ("probe_gate_missing", {"workload.log": "".join(line for line in probe
+                                                        if not line.startswith("POWER gate u_training.u_north.u_gate "))},
+         r"^FAIL gate: u_training[.]u_north[.]u_gate \(.*\) of the netlist has no probe count"),
+        ("probe_gate_extra", {"workload.log": "".join(extra_gate)},
+         r"^FAIL gate: the probe counts u_pilot[.]u_spare_gate, which the netlist does not have"),
         ("probe_failed", {"workload.log": "".join(line.replace("BENCH PASS", "BENCH FAIL 1 mismatches")
                                                   for line in probe)},
          r"^FAIL input: .*the workload run did not pass"),
