@@ -968,14 +968,17 @@ def report(args):
         else:
             work = min(counts["changes"], counts["enabled"])
             work_running = min(counts["running_changes"], counts["running_enabled"])
-            unwatched = [n for n in loads["flops"] if not watched(n, counts["registers"])]
-            registers_behind = {bank_of(n)[0] or n for n in loads["flops"]}
-            check("gate registers", loads["flops"] and not unwatched,
-                  f"{gate}: the probe watches all {len(loads['flops'])} flops behind it" if loads["flops"] and
-                  not unwatched else f"{gate}: {len(unwatched)} of its {len(loads['flops'])} flops are in no register "
-                  f"the probe watches for it (first {short_list(unwatched, 1) or 'none'})")
-            drives = (f"{len(loads['flops'])} flops of {short_list(registers_behind, 2)}" if loads["flops"]
-                      else "nothing")
+            # Scan lockup latches hang on the gated clock too but hold no RTL register
+            lockups = [n for n in loads["flops"] if unit_of(n) == "scan"]
+            flops = [n for n in loads["flops"] if n not in lockups]
+            unwatched = [n for n in flops if not watched(n, counts["registers"])]
+            registers_behind = {bank_of(n)[0] or n for n in flops}
+            aside = f" ({len(lockups)} scan lockup latch{'es' if len(lockups) > 1 else ''} aside)" if lockups else ""
+            check("gate registers", flops and not unwatched,
+                  f"{gate}: the probe watches all {len(flops)} flops behind it{aside}" if flops and not unwatched
+                  else f"{gate}: {len(unwatched)} of its {len(flops)} flops{aside} are in no register the probe "
+                  f"watches for it (first {short_list(unwatched, 1) or 'none'})")
+            drives = f"{len(flops)} flops of {short_list(registers_behind, 2)}" if flops else "nothing"
             work_kind = "new value"
         excess = counts["enabled"] - work
         cost = (pins_power + cells_power) * excess / counts["enabled"] if counts["enabled"] else 0.0
@@ -1263,8 +1266,8 @@ def report(args):
     out.append("")
     out.append(
         "Clock buffers and inverters are shared out over the units by the clock pin capacitance below them, "
-        "through every level of the tree, so the SRAM clock buffers and the tree above them go to the units "
-        "that own the SRAMs. A register's clock pin power is its clock's transition rate times the internal "
+        "through every level of the tree, so the tree above the SRAM gates goes to the units that own the "
+        "SRAMs. A register's clock pin power is its clock's transition rate times the internal "
         "energy per clock transition of its cell type, taken as the mean over the flops of that type whose "
         "data and output never toggle in the workload" +
         (f". For {', '.join(fallback)} no flop is that quiet, and the least energy per clock transition among "
