@@ -972,7 +972,7 @@ def report(args):
             lockups = [n for n in loads["flops"] if unit_of(n) == "scan"]
             flops = [n for n in loads["flops"] if n not in lockups]
             unwatched = [n for n in flops if not watched(n, counts["registers"])]
-            registers_behind = {bank_of(n)[0] or n for n in flops}
+            registers_behind = {bank_of(n)[2] or bank_of(n)[0] or n for n in flops}
             aside = f" ({len(lockups)} scan lockup latch{'es' if len(lockups) > 1 else ''} aside)" if lockups else ""
             check("gate registers", flops and not unwatched,
                   f"{gate}: the probe watches all {len(flops)} flops behind it{aside}" if flops and not unwatched
@@ -1352,6 +1352,8 @@ def report(args):
                         for part in sram.values() for pin in part["clock_pins"])
     gated_pins = sum(1 for gate in pin_gate.values() if gate)
     wide_total = sum(result["cost"] for result in gate_results.values())
+    cell_groups = sorted([(pins_total, "the register clock pins"), (combinational_total, "the combinational logic"),
+                          (tree_total, "the clock tree")], reverse=True)
     widest = max(gate_results.items(), key=lambda item: item[1]["cost"], default=None)
     out.append(heading("Reading"))
     out.append(
@@ -1371,8 +1373,9 @@ def report(args):
         ".")
     out.append("")
     out.append(
-        f"Among the standard cells the register clock pins ({mw(pins_total, 1)} mW) come first, ahead of the "
-        f"combinational logic ({mw(combinational_total, 1)} mW) and the clock tree ({mw(tree_total, 1)} mW)" +
+        f"Among the standard cells the largest share goes to {cell_groups[0][1]} ({mw(cell_groups[0][0], 1)} "
+        f"mW), ahead of {cell_groups[1][1]} ({mw(cell_groups[1][0], 1)} mW) and {cell_groups[2][1]} "
+        f"({mw(cell_groups[2][0], 1)} mW)" +
         (f", and {top_clock_unit[0]} has the most clock network power ({top_clock_unit[5]} mW)" if top_clock_unit
          else "") +
         f". The registers counted here are still clocked without a new value for about {mw(register_savings, 1)} "
