@@ -350,14 +350,20 @@ module txf_power_probe (
   `POWER_GATE(crossbar_x2_gate, u_crossbar.u_x2_gate, crossbar_x2_changed,
               "u_crossbar.l_slots,u_crossbar.l_insert,u_crossbar.l_framing,u_crossbar.l_sf_start,u_crossbar.l_format")
 
-  // pilot rows and schedule queue entries, a gate each
+  // Pilot rows and schedule queue entries, a gate each. They are read through the arrays, which
+  // hold them whether they are registers of the arrays or of their generate blocks.
   for (genvar row = 0; row < 4; row++) begin : g_ring_gate
     logic changed;
 
     `POWER_WATCH(watch, changed, u_pilot.ring[row])
     txf_power_gate u_gate (.clk(u_pilot.g_ring[row].u_gate.clk_in), .running(running),
                            .enable(u_pilot.g_ring[row].u_gate.enable), .changed(changed));
-    final $display("POWER gate u_pilot.g_ring[%0d].u_gate %s registers=u_pilot.ring[%0d]", row, u_gate.counts(), row);
+    txf_power_changes #(64) u_row (.clk(core_clk), .running(running), .value(u_pilot.ring[row]));
+    final begin
+      $display("POWER gate u_pilot.g_ring[%0d].u_gate %s registers=u_pilot.g_ring[%0d].ring_row,u_pilot.ring[%0d]", row,
+               u_gate.counts(), row, row);
+      $display("POWER bank u_pilot.g_ring[%0d].ring_row %s", row, u_row.counts());
+    end
   end
 
   for (genvar row = 0; row < 2; row++) begin : g_head_gate
@@ -366,7 +372,12 @@ module txf_power_probe (
     `POWER_WATCH(watch, changed, u_pilot.head[row])
     txf_power_gate u_gate (.clk(u_pilot.g_head[row].u_gate.clk_in), .running(running),
                            .enable(u_pilot.g_head[row].u_gate.enable), .changed(changed));
-    final $display("POWER gate u_pilot.g_head[%0d].u_gate %s registers=u_pilot.head[%0d]", row, u_gate.counts(), row);
+    txf_power_changes #(64) u_row (.clk(core_clk), .running(running), .value(u_pilot.head[row]));
+    final begin
+      $display("POWER gate u_pilot.g_head[%0d].u_gate %s registers=u_pilot.g_head[%0d].head_row,u_pilot.head[%0d]", row,
+               u_gate.counts(), row, row);
+      $display("POWER bank u_pilot.g_head[%0d].head_row %s", row, u_row.counts());
+    end
   end
 
   for (genvar entry = 0; entry < 4; entry++) begin : g_queue_gate
@@ -375,8 +386,16 @@ module txf_power_probe (
     `POWER_WATCH(watch, changed, u_sequencer.u_fetch.queue[entry])
     txf_power_gate u_gate (.clk(u_sequencer.u_fetch.g_queue[entry].u_gate.clk_in), .running(running),
                            .enable(u_sequencer.u_fetch.g_queue[entry].u_gate.enable), .changed(changed));
-    final $display("POWER gate u_sequencer.u_fetch.g_queue[%0d].u_gate %s registers=u_sequencer.u_fetch.queue[%0d]",
-                   entry, u_gate.counts(), entry);
+    txf_power_changes #($bits(u_sequencer.u_fetch.queue[entry])) u_entry (
+      .clk     (core_clk),
+      .running (running),
+      .value   (u_sequencer.u_fetch.queue[entry])
+    );
+    final begin
+      $display("POWER gate u_sequencer.u_fetch.g_queue[%0d].u_gate %s registers=%s", entry, u_gate.counts(),
+               $sformatf("u_sequencer.u_fetch.g_queue[%0d].entry_q,u_sequencer.u_fetch.queue[%0d]", entry, entry));
+      $display("POWER bank u_sequencer.u_fetch.g_queue[%0d].entry_q %s", entry, u_entry.counts());
+    end
   end
 
   // table row buffer halves
