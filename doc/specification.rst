@@ -346,7 +346,7 @@ Data flows west to east, and bits and slots run south to north on every stage. T
 
 Signals use M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, and M7, M8 and M9 straps, with M8 and M9 as the block's supply pins. Static drop must stay within 2% per rail at the statement of work's macro powers.
 
-The ``core_clk`` tree uses M5 and above with a non-default rule and strong buffers, within 350 ps of insertion delay and 80 ps of skew. The ``cfg_clk`` tree ends within about 30 ps of it. Each lane's launch registers and its clock inverter hang from one branch, which ends in two buffers of the same size. SRAM clock pins join the register tree after it is built, up to 50 ps early, so that the macro inputs need few hold buffers. Synthesis maps to LVT, with SLVT only where a path needs it, and the layout's repair moves cells that have slack to RVT, which has far less leakage. SLVT must stay at or below 35% of cells. The routed block at commit 2d60f35 was 93.3% RVT, 5.7% LVT and 1.0% SLVT.
+The ``core_clk`` tree uses M5 and above with a non-default rule and strong buffers, within 350 ps of insertion delay and 80 ps of skew. The ``cfg_clk`` tree ends within about 30 ps of it. Each lane's launch registers and its clock inverter hang from one branch, which ends in two buffers of the same size. SRAM clock gates join the register tree after it is built, each in front of its macro pin, which keeps the macros near their neighbour registers' arrival (see Clock gating), so that the macro inputs need few hold buffers. Synthesis maps to LVT, with SLVT only where a path needs it, and the layout's repair moves cells that have slack to RVT, which has far less leakage. SLVT must stay at or below 35% of cells. The routed block at commit 2d60f35 was 93.3% RVT, 5.7% LVT and 1.0% SLVT.
 
 Speed grades
 ------------
@@ -391,27 +391,27 @@ Revision field
 * bits 7:4 (``INFO`` bits 31:28), the base-layer set: the layers up to the cells' contacts, which fix every transistor, tie cell and spare cell. This base is set 1. Releases 1.0 and 1.1, which had no such field, read 0 there.
 * bits 3:0 (``INFO`` bits 27:24), the metal revision on that base, in Gray code: metal revision m reads m XOR (m >> 1). This base reads metal revision 0.
 
-So this base read ``REVISION`` = 0x10 and ``INFO`` = 0x1007_0813 in release 1.2, in both speed grades. Release 1.3 is metal revision 1 on the same base (see Underrun flag), so it reads ``REVISION`` = 0x11 and ``INFO`` = 0x1107_0813 in both grades. Its change moved the net of bit 0 to ``revision_alt_0``.
+So release 1.2's base read ``REVISION`` = 0x10 and ``INFO`` = 0x1007_0813, in both speed grades. Release 1.3 was metal revision 1 on the same base (see Underrun flag), so it read ``REVISION`` = 0x11 and ``INFO`` = 0x1107_0813 in both grades, after its change moved the net of bit 0 to ``revision_alt_0``. Release 2.0 gates the clocks (see Clock gating), which changes the cells, so it is base-layer set 2 with metal revision 0 and reads ``REVISION`` = 0x20 and ``INFO`` = 0x2007_0813 in both grades.
 
 Each of the eight bits comes from its own tie cell (``txf_tie``, a ``TIEHIx1`` for a 1 and a ``TIELOx1`` for a 0, instance ``u_csr.g_revision[i].u_bit``), kept as a cell of its own by synthesis and by every layout stage. The layout places the opposite tie cell (``revision_alt_<i>``) beside each, near the register read logic, with its output unconnected. A metal-only change moves the metal revision one step: since one step of a Gray code changes exactly one bit, it moves one net, that of the bit that changes, from its tie cell to the opposite one beside it, in metal and vias only. Sixteen metal revisions fit on one base; after the sixteenth, or with any change to the base layers, the base-layer set goes up by one and the metal revision starts again at 0.
 
 The RTL states the value in one place, the ``REVISION`` parameter of ``txf_csr``. A metal change sets it to the new value in the same change, so that the RTL and the equivalence proofs agree with the moved net.
 
-The testbench does not hold the value. It expects the ``INFO`` that the design description of the build it checks states as the bench define ``TXF_INFO`` (``design.json`` for 1.125 GHz, ``design_1g25.json`` for 1.25 GHz, and the description of any later build), and a description without it fails the run that reads ``INFO``. Each description states the value that this field prescribes for its build, so a build on another base-layer set or metal revision is checked against its own value with the bench unchanged. Both descriptions of release 1.3 state 0x1107_0813. Both speed grades are built from one RTL and read the same value on the same base. A metal change that only one grade takes gives that grade the next metal revision; a metal revision number is used by one grade only, and the release record says which, so that a value never stands for two layouts.
+The testbench does not hold the value. It expects the ``INFO`` that the design description of the build it checks states as the bench define ``TXF_INFO`` (``design.json`` for 1.125 GHz, ``design_1g25.json`` for 1.25 GHz, and the description of any later build), and a description without it fails the run that reads ``INFO``. Each description states the value that this field prescribes for its build, so a build on another base-layer set or metal revision is checked against its own value with the bench unchanged. Both descriptions of release 2.0 state 0x2007_0813. Both speed grades are built from one RTL and read the same value on the same base. A metal change that only one grade takes gives that grade the next metal revision; a metal revision number is used by one grade only, and the release record says which, so that a value never stands for two layouts.
 
 Underrun flag
 -------------
 
-Release 1.3 adds ``STATUS.UNDERRUN`` and ``CTRL.CLEAR_UNDERRUN`` as a metal-only change on release 1.2's base layers, in both grades. The interface document gives their behaviour. The RTL was written for the spares: the flag is one register in ``txf_csr``, in the ``core_clk`` domain, whose set and clear are plain terms of signals that already exist.
+Release 1.3 added ``STATUS.UNDERRUN`` and ``CTRL.CLEAR_UNDERRUN`` as a metal-only change on release 1.2's base layers, in both grades, and release 2.0 synthesizes them with the rest of the logic on its new base layers, with the same behaviour. The interface document gives it. The RTL was written for the spares: the flag is one register in ``txf_csr``, in the ``core_clk`` domain, whose set and clear are plain terms of signals that already exist.
 
 * Set. ``tok_valid & ~tok_insert & ~gbx_ready``, all three ``core_clk`` registers (``txf_sequencer`` and ``txf_gearbox``), so the set adds no logic depth to a register output. The sequencer clears ``tok_valid`` whenever it is not generating, so a token is only offered while the framer runs and does not drain, and the term needs neither ``running`` nor ``draining``. Before the first token and during the start-up computation ``tok_valid`` is 0.
 * Clear. ``cfg_rst_sync_n`` and the write decode that also loads ``ENABLE``, with ``req_wstrb[0]`` and ``req_wdata[1]``. It is a ``cfg_clk`` level that lasts one ``cfg_clk`` cycle, so two ``core_clk`` edges see it, which does no harm to a clear.
 * Every cycle from the ports. The set term is 1 exactly when the sequencer offers a data word and the gearbox holds it back, so the interface document's cycle timing (Enable, idle and draining) defines the flag in every cycle. The start-up computation takes max(q + 2, 4) + 2 cycles from leaving idle, with q = 128 div the pitch, before ``tok_valid`` rises. After ``ENABLE`` falls at ``cfg_clk`` edge E, the cycle that begins at core edge E + 1 is the last with ``tok_valid`` at 1, and the framer drains from E + 2. A core reset acts on the flag and the sequencer at the same edge, so a set in the cycle that ends there is lost and one in the cycle before shows until then.
 * Priority and reset. The register takes 0 while ``core_rst_sync_n`` is low, else 1 on a set, else 0 on a clear, else keeps its value. The reset is synchronous, like every functional register's. A configuration reset leaves the flag alone because the flag describes the core domain, like the gearbox's rows.
 * Crossings. Both are synchronous 2:1 paths between clocks from one source and are timed, not synchronized (see Clocks, resets and modes). The clear path runs from ``cfg_clk`` registers through the decode to the flag and gets one ``core_clk`` period. The flag reaches ``rsp_rdata[3]`` through two gates and gets the time to the next ``cfg_clk`` edge, at least one ``core_clk`` period. A set at the edge that ends the underrun cycle shows in a ``STATUS`` read that samples at a later ``cfg_clk`` edge, one or two ``core_clk`` cycles after that edge.
-* Test. The flag is a spare ``DFFHQNx1``, a plain flop outside the 16 scan chains, so scan can neither load it nor read it directly. In capture it loads from scanned registers and its value reaches the scanned ``rsp_rdata[3]`` through the read gates, so its faults need a pattern of two capture cycles. Single-capture patterns leave the stuck-at faults of the eleven gates of its next state and of the flop untested, two on each of their 34 pins. The bench's underrun runs exercise them functionally.
+* Test. In release 1.3 the flag was a spare ``DFFHQNx1``, a plain flop outside the 16 scan chains, whose faults needed patterns of two capture cycles. In release 2.0 it is a scan flop like every other functional register (``u_csr.underrun``, chain 6 in the 1.125 GHz layout), so single-capture patterns reach its next-state logic.
 
-The change maps this logic onto spare cells of three groups, chosen for each grade as the groups nearest the nets each part reads (``flow/metal_patch.py``, ``make metal``). Where a function names an existing net, the plan takes a net of the base with that function, and checks the patched netlist against the resynthesized one before any edit.
+In release 1.3 the change mapped this logic onto spare cells of three groups, chosen for each grade as the groups nearest the nets each part reads (``flow/metal_patch.py`` and ``make metal`` at the tag ``v1.3``). Where a function names an existing net, the plan takes a net of the base with that function, and checks the patched netlist against the resynthesized one before any edit.
 
 .. list-table::
    :header-rows: 1
