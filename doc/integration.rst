@@ -3,7 +3,7 @@ Lenana-TXF integration notes
 
 Lenana-TXF is the transmit framer of one polarization. It takes 512-bit FEC codeword rows on its west edge and sends one 128-slot symbol word every 888.9 ps on four source-synchronous lanes with forwarded clocks on its east edge, and software configures it over AXI4-Lite. It is one flat ASAP7 hard block, ``lenana_txf``, with twelve SRAM macros inside, and the chip places two instances of it, one for each polarization. The block comes in two speed grades, 1.125 GHz and 1.25 GHz, on the same outline and pins. This page describes the 1.125 GHz grade, and Speed grades gives what differs at 1.25 GHz.
 
-The behaviour at the ports is given in the interface, and the reasons behind the numbers in the specification. Release 1.3 changes metal and vias only on release 1.2's layout, and the section Release 1.3 below gives what that changes for the chip. Unless a figure says otherwise, it comes from the release 1.2 run, commit 3bf88de, which is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit, recorded in the run record "Release 1.2". That run rebuilt the block from synthesis to GDS and passed sign-off and our own checks. Every figure names its run, so it can be found and refreshed after a new run.
+The behaviour at the ports is given in the interface, and the reasons behind the numbers in the specification. Release 2.0 is a new layout on new base layers with clock gating, and the section Release 2.0 below gives what that changes for the chip, as the section Release 1.3 does for that release's metal-only change. Unless a figure says otherwise, it comes from the release 1.2 run, commit 3bf88de, which is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit, recorded in the run record "Release 1.2". That run rebuilt the block from synthesis to GDS and passed sign-off and our own checks. Every figure names its run, so it can be found and refreshed after a new run.
 
 The block
 ---------
@@ -554,6 +554,42 @@ Both grades carry spare cells for a later metal-only fix, and ``INFO`` bits 31:2
 
 The figures come from ``make spare-report`` and the sign-off power check on the layouts of the release 1.2 runs, commit 3bf88de. Almost all of the spares' power is the flops' clock pins, since every other spare input is tied. The clock network's figure holds the 74 spare flops' clock pins and whatever the tree added for them, but the layouts of the two releases differ elsewhere too, so the difference is not the spares' alone. Starting utilization is unchanged at 46% of the frozen outline, since the spares come in after the floorplan.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of both grades on new base layers (base-layer set 2), so every mask changes and the chip takes all of release 2.0's views: GDS, LEF abstract, Liberty, netlist, SPEF and plain SDC, from its hand-off. The outline, pins and their order, the PLL keep-out, the macro placement and the power grid are release 1.3's, so the chip floorplan does not change. The behaviour at the ports and registers is release 1.3's too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - Release 1.3
+     - Release 2.0
+   * - ``INFO``
+     - 0x1107_0813
+     - 0x2007_0813: ``REVISION`` 0x20, base-layer set 2 and metal revision 0
+   * - Power at TT on the workload, 1.125 / 1.25 GHz
+     - 110.3 / 122.7 mW
+     - 77.7 / 86.3 mW
+   * - Power at TT while the framer sends words, 1.125 / 1.25 GHz
+     - 117.19 / 130.29 mW
+     - 103.56 / 115.12 mW
+   * - Static drop, VDD, 1.125 / 1.25 GHz
+     - 1.57% / 1.74%
+     - 1.14% / 1.27%
+   * - Clock gates
+     - 2
+     - 43: one on each of the 20 SRAM clock pins, 23 on register banks
+   * - ``STATUS.UNDERRUN``
+     - a spare flop outside the scan chains
+     - a scan flop in chain 6 (1.125 GHz), synthesized with the rest
+
+The power figures are the sign-off's, on the workload run and on its running window (from the first lane word to the last), from the release 2.0 runs and from the same power check on release 1.3's final views. The drop at the block's pins falls with the power, so the chip's supply budget for each instance may shrink by the same share, while the per-macro powers of the drop analysis (Power, below) stay as before.
+
+The timing views change with the gates. ``core_clk`` now reaches the SRAMs and 23 register banks through integrated clock gates, and the Liberty views of the hand-off are made from the gated tree, so the insertion and the port budgets of each grade are its own (Clocks, Port budgets). The gates need no SDC line of their own: the timer propagates the clock through them and checks their enables. Nothing at the pins depends on a gate, and the forwarded lane clocks and the lane launch registers are not gated.
+
+In test, ``scan_en`` is the test enable of every gate. In scan shift every gate passes the clock, so every chain shifts as before. In capture every gate follows its functional enable. ``scan_en`` reaches the gates untimed, since it is constant in every mode, so the tester must settle it at every gate while the shift clock is low, before the next rising edge (2.5 ns at 200 MHz). The faults on the pins of the 20 SRAM gates are not observable in capture, because the SRAMs are black boxes there (specification, Clock gating). The 16 chains have the same ports and are balanced as before, and their flops follow release 2.0's placement, so the chain description of the hand-off must be taken anew.
+
 Release 1.3
 -----------
 
@@ -575,7 +611,7 @@ Software sees two new bits and a new ``INFO``:
 
 The flag's register is a spare flop, ``spare_g011_dffhqn_13`` in both grades, on a leaf of the ``core_clk`` tree. It is not in a scan chain, so the 16 chains and their description are as in release 1.2, and patterns with one capture cycle cannot test the faults of its next-state gates (specification, Underrun flag). It has no reset pin: the core domain's synchronized reset clears it through its data input. Its paths to and from the configuration domain are synchronous 2:1 paths, timed like the block's other ``core_clk`` and ``cfg_clk`` paths, so the 20 ps limit on the offset between the two clocks at the pins applies to them as well.
 
-``make handoff`` puts the ECO report (``<level>_metal.rpt``) with the views. It gives each spare used with its master, place and function, the nets changed with their added wire and layers, the spares left by group and master, and the sign-off frozen check's figures. The spare-cell report marks the used spares. For the next metal revision, ``make revision-sim`` shows that moving bit 1 of ``REVISION`` reads ``INFO`` = 0x1307_0813.
+Release 1.3's ``make handoff`` put the ECO report (``<level>_metal.rpt``) with the views. It gives each spare used with its master, place and function, the nets changed with their added wire and layers, the spares left by group and master, and the sign-off frozen check's figures. The spare-cell report marks the used spares. For the next metal revision, ``make revision-sim`` shows that moving bit 1 of ``REVISION`` reads ``INFO`` = 0x1307_0813.
 
 Timing at the block's edges and the lane windows are unchanged by the change itself. The lane window report now runs in the place-and-route tool and reads 2.9 to 12.1 ps narrower for that reason: 378.9 ps at SS and 403.8 ps at FF at 1.125 GHz, and 350.3 and 368.3 ps at 1.25 GHz, against at least 280 (run record "Release 1.3").
 
@@ -631,7 +667,7 @@ The gearbox banks draw the most, and the worst drop sits over them. The run reco
 Hand-off views
 --------------
 
-``make handoff`` writes the views to ``build/lenana_txf/metal/handoff/`` (``build/lenana_txf/handoff/`` up to release 1.2), and ``make handoff GRADE=1g25`` those of the 1.25 GHz grade to ``build/lenana_txf_1g25/metal/handoff/``, with ``lenana_txf_1g25`` in place of ``lenana_txf`` in each file name. The abstract, the plain SDC, the scan chain description and the lane window report each have a check, and the target fails if any step fails. The figures in this section come from ``make handoff`` on the final layout of the release 1.2 run, commit 3bf88de. Its DEF has the SHA-256 hash 6ae0692e…, which the headers of the plain SDC and the lane window report give. ``make handoff GRADE=1g25`` in the same checkout gave the 1.25 GHz grade's views, from a DEF with the hash 95384cd0….
+``make handoff`` writes the views to ``build/lenana_txf/handoff/`` (``build/lenana_txf/metal/handoff/`` in release 1.3), and ``make handoff GRADE=1g25`` those of the 1.25 GHz grade to ``build/lenana_txf_1g25/handoff/``, with ``lenana_txf_1g25`` in place of ``lenana_txf`` in each file name. The abstract, the plain SDC, the scan chain description and the lane window report each have a check, and the target fails if any step fails. The figures in this section come from ``make handoff`` on the final layout of the release 1.2 run, commit 3bf88de. Its DEF has the SHA-256 hash 6ae0692e…, which the headers of the plain SDC and the lane window report give. ``make handoff GRADE=1g25`` in the same checkout gave the 1.25 GHz grade's views, from a DEF with the hash 95384cd0….
 
 .. list-table::
    :header-rows: 1
