@@ -1,29 +1,29 @@
 name,figure,value
 lenana_txf,bench_lane_words_per_kcycle,1000
-lenana_txf,cell_area_um2,6750.48
+lenana_txf,cell_area_um2,6867.09
 lenana_txf,core_area_um2,26788.7
 lenana_txf,die_area_um2,28230.8
 lenana_txf,excepted_endpoints,8
 lenana_txf,exceptions,12
-lenana_txf,hold_slack_ns,0.017834
+lenana_txf,hold_slack_ns,0.017037
 lenana_txf,max_delays_ns,2.6667
 lenana_txf,period_ns,0.8889
-lenana_txf,power_mw,110.321
-lenana_txf,setup_slack_ns,0.092633
-lenana_txf,synth_cells,35522
-lenana_txf,timed_endpoints,37738
-lenana_txf,wire_length_um,416264
+lenana_txf,power_mw,77.7014
+lenana_txf,setup_slack_ns,0.094227
+lenana_txf,synth_cells,34071
+lenana_txf,timed_endpoints,37822
+lenana_txf,wire_length_um,423620
 lenana_txf_1g25,bench_lane_words_per_kcycle,1000
-lenana_txf_1g25,cell_area_um2,6682.95
+lenana_txf_1g25,cell_area_um2,6762.99
 lenana_txf_1g25,core_area_um2,26788.7
 lenana_txf_1g25,die_area_um2,28230.8
 lenana_txf_1g25,excepted_endpoints,8
 lenana_txf_1g25,exceptions,12
-lenana_txf_1g25,hold_slack_ns,0.015906
+lenana_txf_1g25,hold_slack_ns,0.016469
 lenana_txf_1g25,max_delays_ns,2.4
 lenana_txf_1g25,period_ns,0.8
-lenana_txf_1g25,power_mw,122.686
-lenana_txf_1g25,setup_slack_ns,0.028588
-lenana_txf_1g25,synth_cells,35557
-lenana_txf_1g25,timed_endpoints,37736
-lenana_txf_1g25,wire_length_um,415009
+lenana_txf_1g25,power_mw,86.2797
+lenana_txf_1g25,setup_slack_ns,0.050725
+lenana_txf_1g25,synth_cells,34159
+lenana_txf_1g25,timed_endpoints,37822
+lenana_txf_1g25,wire_length_um,426206
