@@ -286,7 +286,7 @@ Release 2.0 gates the clocks of the SRAMs and of the register banks that idle, o
 
 Not gated: the lane launch registers and the forwarded lane clocks. The launch registers take a new value in all but 0.6% of the cycles in which the framer runs (0.37 mW estimated over the whole run), and a lane's data and its clock inverter hang from one branch so that the lane window and the 50 ps pin skew rest on equal paths; a gate on the data side alone would add its delay to the data and not to the clock. The lane clocks must run whenever ``core_clk`` does. Also not gated: the registers of G0 (their load decision is the late fire decision), registers of 64 flops or fewer besides the rows above, the ``cfg_clk`` domain (0.07 mW of clock cells), and the spare flops.
 
-**Place in the tree.** An SRAM gate takes the place of release 1.3's SRAM clock buffer. Its clock pin joins the register tree, after the tree is built, at the input net of the free leaf buffer nearest its macro pin, and its output drives that one macro clock pin. The smallest gate is slower than the buffer it replaces (31.6 ps against 20.8 ps at SS into 5.8 fF), so the flow gives the SRAM gates the kit's ``ICGx4`` and they stay behind the wrapper's instance name. The first layout of 2.0 at 1.125 GHz put the macro pins between 6.5 ps after and 24.3 ps before their neighbour registers at SS, against 25 to 40 ps before in release 1.3. A macro that comes late moves one level up the tree unless that puts it more than 50 ps early, and the tree step stops when a macro pin is left more than 15 ps after its neighbour registers. Hold at the SRAM inputs loses what the lead lost, so the post-route repair adds hold buffers at those pins. A register gate stands below the upper tree, and the tree builder builds and balances the subtree below it against the ungated leaves. The SDC needs no line for a gate: the timer propagates ``core_clk`` through it and checks its enable like a latch input.
+**Place in the tree.** An SRAM gate takes the place of release 1.3's SRAM clock buffer. Before the tree is built its clock pin is taken off ``core_clk`` and the gate is moved into the channel in front of its macro pin, so that its output drives that one pin over a short wire. After the tree is built its clock pin joins the register tree at the input net of the free leaf buffer nearest the pin, or one level up when that leaves the macro nearer 0 to 50 ps ahead of its neighbour registers. The smallest gate is slower than the buffer it replaces (31.6 ps against 20.8 ps at SS into 5.8 fF), so the flow gives the SRAM gates the kit's ``ICGx4``, under the wrapper's instance name. The tree step stops when a macro pin is left more than 15 ps after its neighbour registers. In release 2.0's layouts every SRAM gate went one level up, which the step expects to leave the macro pins between 10.4 ps after and 21.5 ps before their neighbour registers at SS at 1.125 GHz (0.6 ps after to 11.7 ps before at 1.25 GHz), against 25 to 40 ps before in release 1.3. Hold at the SRAM inputs loses what the lead lost, so the post-route repair adds hold buffers at those pins. A register gate stands below the upper tree, and the tree builder builds and balances the subtree below it against the ungated leaves. The SDC needs no line for a gate: the timer propagates ``core_clk`` through it and checks its enable like a latch input.
 
 **Enable timing.** A gate's clock arrives earlier than its registers' clock: an SRAM gate by one leaf buffer, about 25 ps at SS, and a register gate by its own delay and its subtree's, about 60 to 120 ps at SS for the gates of 500 flops or more. The gate's setup on its enable is 45 to 57 ps at SS. An enable launched at the registers' arrival therefore has about 888.9 − 25 − 120 − 57 = 687 ps at 1.125 GHz and 800 − 25 − 120 − 57 = 598 ps at 1.25 GHz. Every new enable is a register output or a few gates from registers of the same clock, and none waits for the fire decision. The pilot SRAM's ``ce`` is the deepest, about six levels. The one enable from a port is release 1.0's ``u_fec_in.u_in_gate`` (``accept``, from ``fec_valid`` with its 400 ps input budget), which had 109 ps of setup slack at 1.25 GHz in release 1.3. Hold at the gate is the latch closing at the gate's clock edge against an enable launched by a register clocked later, so the lead adds to the hold slack at FF instead of taking from it (88.8 and 116.2 ps on the two gates of release 1.3). The sign-off's timing checks both at every corner, and the post-route repair keeps the register hold margin of 15 ps at gate enables too. The worst setup path of release 1.3 at 1.25 GHz (``r1_first`` to ``r2_placed``, 28.6 ps) now ends behind ``u_slot_select.u_r1_gate``, so the balance of that gate's subtree decides it.
 

@@ -198,3 +198,35 @@ Slacks are in the functional mode. Setup is at SS, and hold at SS before the clo
      - n/a (changed nets only)
      - 0
      - 12,862
+   * - `Release 2.0 <release_2_0.rst>`_, first layouts of the clock-gated RTL, commit 334d2e2, 1.125 GHz grade
+     - final views; the sign-off's RTL check stopped on an unmapped memory ($mem_v2), run stopped
+     - +89.9
+     - 0
+     - +17.1
+     - 3
+     - 0
+     - 13,011
+   * - `Release 2.0 <release_2_0.rst>`_, first layouts of the clock-gated RTL, commit 334d2e2, 1.25 GHz grade
+     - final views, 9.8 ps of setup left after the post-route stage; not signed off
+     - +9.8
+     - 0
+     - +17.6
+     - 6
+     - 0
+     - 13,030
+   * - `Release 2.0 <release_2_0.rst>`_, deciding run, commit 8a66258, 1.125 GHz grade, new base layers
+     - SIGNOFF OPEN (24 passed, recording; bench, coverage, mutants and gatesim open on the held replay case), stand-in function checks and our own checks passed, power 77.70 mW
+     - +85.1
+     - 0
+     - +17.5
+     - 4
+     - 0
+     - 13,046
+   * - `Release 2.0 <release_2_0.rst>`_, deciding run, commit 8a66258, 1.25 GHz grade, new base layers
+     - SIGNOFF OPEN (24 passed, recording; the same four open), stand-in function checks and our own checks passed, power 86.28 mW
+     - +45.8
+     - 0
+     - +17.1
+     - 1
+     - 0
+     - 12,942
