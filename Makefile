@@ -19,6 +19,8 @@ else
 $(error GRADE is 1g125 (1.125 GHz, release 1.0) or 1g25 (1.25 GHz), not $(GRADE))
 endif
 BUILD := build/$(LEVEL)
+# stand-in design description of the function checks (function-set2)
+SET2_DESIGN := $(BUILD)/set2/design.json
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 BUILD_DIR := $(CURDIR)/$(BUILD)
 export CORE_PERIOD_PS LEVEL BUILD_DIR
@@ -164,7 +166,6 @@ ci-function:
 # The held mixed case records the INFO of base-layer set 1, so its replay fails on set 2 and the
 # coverage and mutants checks cannot judge a bench with a failing run. A description of our own,
 # the grade's with that one run replaying the mixed case made for set 2, runs the same checks.
-SET2_DESIGN := $(BUILD)/set2/design.json
 SET2_CHECKS ?= bench,coverage,mutants,gatesim
 
 $(SET2_DESIGN): $(DESIGN_JSON) scripts/set2_design.py FORCE

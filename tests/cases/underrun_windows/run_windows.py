@@ -37,12 +37,14 @@ def main():
     parser.add_argument("--cells", required=True, type=Path,
                         help="cell models of the kit, as made for the scan shift simulation")
     parser.add_argument("--out", required=True, type=Path, help="work folder, emptied first")
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json",
+                        help="design description whose bench runs are used")
     parser.add_argument("names", nargs="*", help="variants to run (diff names without .diff), all by default")
     args = parser.parse_args()
     args.cells = args.cells.resolve()
     args.out = args.out.resolve()
 
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads(args.design.read_text())
     variants = [diff for diff in sorted(HERE.glob("*.diff")) if not args.names or diff.stem in args.names]
     if not variants:
         raise SystemExit("no variant to run")
