@@ -199,7 +199,7 @@ Each wrapper instantiates its macro, and each macro has a behavioural model of o
 Clock gating
 ------------
 
-Release 2.0 gates the clocks of the SRAMs and of the register banks that idle, on new base layers, because release 1.3's power report (its groups and its idle-cycle estimates, in ``runs/power_1_3_lenana_txf.rpt`` and ``runs/power_1_3_lenana_txf_1g25.rpt``) put 55% of the block's power in SRAM clock pins that toggle in every cycle: the macros' Liberty gives a clock edge the same energy whether the macro is enabled or not. Every gate is a ``txf_clock_gate``, the kit's integrated clock gate (a latch that is open while the clock is low, and an AND), whose test enable is ``scan_en``. No other cell gates a clock, and synthesis infers none.
+Release 2.0 gates the clocks of the SRAMs and of the register banks that idle, on new base layers, because release 1.3's power reports of both grades (sections Where the power goes, and Idle cycles and what gating them would save) put 55% of the block's power in SRAM clock pins that toggle in every cycle: the macros' Liberty gives a clock edge the same energy whether the macro is enabled or not. Every gate is a ``txf_clock_gate``, the kit's integrated clock gate (a latch that is open while the clock is low, and an AND), whose test enable is ``scan_en``. No other cell gates a clock, and synthesis infers none.
 
 **Rule.** An SRAM keeps its own enable pins as before, and its gate's enable is 1 in every cycle in which a port behind it is enabled. The gate may also open in a few more cycles, which costs only power, so a macro behind a gate sees exactly the accesses it saw ungated. A pipeline register that loaded in every cycle in release 1.3 is gated on the valid of its stage's token, and nothing reads it while that valid is 0. A register that had a hold multiplexer loses it, and its gate's enable must equal the old load condition exactly, because a gate that opens in one cycle too many loads a wrong value there (a ring row gated on ``ring_pending`` alone would take row 2 at every superframe start).
 
