@@ -299,5 +299,5 @@ Not run or open
 
 * Open on ``tb/pending``, in both grades: the held replay case (``tests/cases/mixed_ops.hex``, held with the bench) records ``INFO`` as base-layer set 1 read it, 0x1107_0813, and the held bench fails its ``vectors`` run where the design description's ``TXF_INFO`` differs, with ``bench checker and model disagree on a read of 0010: bench 20070813, model 11070813``. Release 2.0 reads 0x2007_0813, as the specification's Revision field prescribes for new base layers, and the locked files allow neither a new case name nor another ``TXF_INFO`` in the held runs. So the bench and gatesim checks fail on that run, and coverage and mutants, which need every run to pass, cannot judge. ``make function-set2`` stands in with the same bench and runs on a description of our own whose ``vectors`` run replays the same case made for set 2 (``tests/cases/mixed_set2_*``, from ``model/gen_cases.py --suffix _set2``; the two cases differ in that read alone), and all four checks pass there in both grades. The release runs therefore end in SIGNOFF FAIL at the release bars with only these four checks failing.
 * Open as before: the table engine's early busy release survives the bench (a control mutant that no port shows), with the bars met.
-* Not checked: a too-wide gate enable changes only power, so no bench run can catch a mutant that widens one; the power report compares each gate's enabled cycles with its work on the workload alone. The pins of the 20 SRAM gates and the ``held`` ≥ 2 compare are not observable in capture, and ``scan_en`` is not timed to the gates' test enables in any mode (integration notes, Release 2.0, give the tester's rule). The running-window margin over the 10% target is 1.9 and 2.1 mW; the power report names about 1.4 mW more in the slot selector and crossbar that a gate on a change of the pitch could save, which would need its own review.
+* Not checked: a too-wide gate enable changes only power, so no bench run can catch a mutant that widens one (the stand-in's draw held one, ``u_training.word_read`` stuck at 1, which the sign-off set aside by its rule for a RAM's idle pins); the power report compares each gate's enabled cycles with its work on the workload alone. The pins of the 20 SRAM gates and the ``held`` ≥ 2 compare are not observable in capture, and ``scan_en`` is not timed to the gates' test enables in any mode (integration notes, Release 2.0, give the tester's rule). The running-window margin over the 10% target is 1.9 and 2.1 mW; the power report names about 1.4 mW more in the slot selector and crossbar that a gate on a change of the pitch could save, which would need its own review.
 * Estimates: the SRAMs' timing and power rest on typical-only views and the limits' per-macro figures, and activity comes from a run without cell delays, so glitch power is left out.

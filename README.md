@@ -108,12 +108,12 @@ Open, on `tb/pending`, in both grades:
 
 Not run in full, or resting on estimates:
 
-- DRC on release 2.0's new layouts: the sign-off's deck checks a drawn sample of 61 of the 304 windows in each run. the default draw of each release run and four more draws per grade (`make drc-draw`, seeds 2, 4, 7 and 9 at 1.125 GHz, 3 to 6 at 1.25 GHz) all passed with 0 judged markers. By our own count (`make drc-windows`) they drew 157 of the 304 windows in each grade, still adding windows (12 and 18 in the last draw), and the 147 never drawn hold 16.0% and 16.1% of the logic cells. The rule of the design review (row 17), further draws until three in a row add no window or 20 have run, was not carried through for lack of time on this release, so these layouts' DRC stands on a sample.
+- DRC on release 2.0's new layouts: the sign-off's deck checks a drawn sample of 61 of the 304 windows in each run. The default draw of each release run and four more draws per grade (`make drc-draw`, seeds 2, 4, 7 and 9 at 1.125 GHz, 3 to 6 at 1.25 GHz) all passed with 0 judged markers. By our own count (`make drc-windows`) they drew 157 of the 304 windows in each grade, still adding windows (12 and 18 in the last draw), and the 147 never drawn hold 16.0% and 16.1% of the logic cells. The rule of the design review (row 17), further draws until three in a row add no window or 20 have run, was not carried through for lack of time on this release, so these layouts' DRC stands on a sample.
 - The SRAMs' timing and power come from their typical-only views. Their SS and FF hold is not characterized, and the 20 ps margin at their inputs is our estimate. The SRAM gates' delay is the kit's, but the macro clock pin they drive is the typical view's.
 - The sign-off command reports one hold slack for all endpoints, so the SRAM input and register margins are the ECO stage's figures on the flow's extraction.
 - Test capture (`test_mode` high, `scan_en` low) is timed by our own report (`make capture-timing`), not by the sign-off command, which signs off the functional and scan shift modes only. `scan_en` is constant in every mode, so its arrival at the clock gates' test enables is not timed; the integration notes give the tester's rule. The pins of the 20 SRAM gates and the `held` ≥ 2 compare are not observable in capture, because the SRAMs are black boxes there.
 - The running-window power target was met by 1.9 and 2.1 mW. The power report names what still idles while the framer runs (the slot selector's pitch-dependent registers and the crossbar's group selects behind gates that open on every valid, about 1.4 mW, and the ungated lane launch registers); gating those on a change of the pitch would need its own review.
-- A mutant that widens a clock gate's enable changes only power, so the bench cannot catch it; none was in the stand-in's draw. The power report's check of each gate against the RTL run's enabled cycles is the only check of a too-wide enable, and only on the workload.
+- A mutant that widens a clock gate's enable changes only power, so the bench cannot catch it. One was in the stand-in's draw, `u_training.word_read` stuck at 1, which also holds the training SRAMs' enable and gates open; the sign-off set it aside by its rule for a RAM's idle pins. The power report's check of each gate against the RTL run's enabled cycles is the only check of a too-wide enable, and only on the workload.
 - The bench's limits on the underrun flag are those of release 1.3: no read can sample between E and E + 2 of a stop, the words of the last seven issue cycles before a core reset are not compared, and a table access cut short by a configuration reset could delay leaving idle with no run enabling in that case.
 - The power report's idle cycles and savings are estimates from the workload's activity (a gate and its enable taken as free, only leaf clock buffers credited), and its register clock-pin share is estimated from each cell type's energy per clock transition. Activity comes from a run without cell delays, so glitch power is left out.
 - The kit's SRAMs have no layout, so their cells in the GDS are empty, and the PLL keep-out is in the LEF abstract and the DEF but draws nothing in the GDS.
