@@ -292,7 +292,7 @@ In clean clones of commit b8e476e with empty build folders (the commits after it
    SIGNOFF FAIL lenana_txf_1g25 (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim;
    not applicable: frozen, antenna, rebuilt, levels, faults
 
-Each rebuilt its grade's final DEF of the deciding run byte for byte (99e4da57... and 6cce147d...). The four failed checks are those that replay the held case, open on ``tb/pending``; the ``record`` check passed against the renewed ``runs/signoff.csv``. In the same runs the stand-in function checks passed 4 of 4 in both grades, and our own checks all passed (``make signoff`` then reports ``signoff failed: signoff-run`` alone). ``make handoff`` and ``make handoff GRADE=1g25`` in the same clones then gave each grade's views with every check passing: the LEF read-back, the four plain SDCs against the working constraints and their failure test, the scan chains (8,489 flops in 16 chains of 530 to 531), the lane window report and the spare-cell report. CI (``.ci/run`` in a clean clone, with an empty HOME and the environment cleared but for PATH and PDK_ROOT) passed on commit da8fd07 in 887 s. It had failed on commit db17b51 in one step, ``test-underrun-windows``, which refused to judge its variants while the unchanged RTL failed the held case's run; the test and ``test-underrun-mutants`` now run the stand-in description's bench.
+Each rebuilt its grade's final DEF of the deciding run byte for byte (99e4da57... and 6cce147d...). The four failed checks are those that replay the held case, open on ``tb/pending``; the ``record`` check passed against the renewed ``runs/signoff.csv``. In the same runs the stand-in function checks passed 4 of 4 in both grades, and our own checks all passed (``make signoff`` then reports ``signoff failed: signoff-run`` alone). ``make handoff`` and ``make handoff GRADE=1g25`` in the same clones then gave each grade's views with every check passing: the LEF read-back, the four plain SDCs against the working constraints and their failure test, the scan chains (8,489 flops in 16 chains of 530 to 531), the lane window report and the spare-cell report. CI (``.ci/run`` in a clean clone, with an empty HOME and the environment cleared but for PATH and PDK_ROOT) passed on commit da8fd07 in 887 s. It had failed on commit db17b51 in one step, ``test-underrun-windows``, which refused to judge its variants while the unchanged RTL failed the held case's run; the test and ``test-underrun-mutants`` now run the stand-in description's bench. CI passed again on the tagged commit, 90097ee, in 704 s.
 
 Not run or open
 ---------------

@@ -79,7 +79,7 @@ The worst setup path at SS runs from `u_sequencer.tok_bits` into the gearbox's r
 
 ### Releases
 
-**Release 2.0 is the commit tagged `v2.0`, both grades, on new base layers (base-layer set 2), with clock gating.** In clean clones of commit b8e476e, whose design, constraints, flow and checks the tagged commit keeps (the commits after it change documents, run records and two of our own bench tests), `make signoff SIGNOFF_FLAGS=--release` and `make signoff GRADE=1g25 SIGNOFF_FLAGS=--release` rebuilt each grade from synthesis to GDS, to the final DEFs of the deciding runs byte for byte, and ended in **SIGNOFF FAIL lenana_txf** and **SIGNOFF FAIL lenana_txf_1g25**: 25 checks passed in each, the power goal and the recorded figures among them, and the four that replay the held case failed (bench, coverage, mutants, gatesim), which are open on `tb/pending` (see below). The stand-in function checks passed 4 of 4 and our own checks all passed in both grades; `make handoff` and `make handoff GRADE=1g25` then gave each grade's views with every check passing. The deciding runs, `--record` in clean clones of 8a66258, ended in **SIGNOFF OPEN** with the same 24 checks passed and the same four open, and renewed `runs/signoff.csv` ([the release record](runs/release_2_0.rst), with the failed runs on the way, the table against release 1.3, the power and the five worst setup and hold paths of each mode of both grades; the power reports as generated ([1.125 GHz](runs/power_2_0_lenana_txf.rpt), [1.25 GHz](runs/power_2_0_lenana_txf_1g25.rpt)) and the DRC window tallies ([1.125 GHz](runs/drc_windows_lenana_txf_2_0.rpt), [1.25 GHz](runs/drc_windows_lenana_txf_1g25_2_0.rpt))). CI (`.ci/run` in a clean clone, with an empty HOME and the environment cleared but for PATH and PDK_ROOT) passed on commit da8fd07 in 887 s. It had failed on commit db17b51 in one step, `test-underrun-windows`, which refused to judge its variants while the unchanged RTL failed the held case's run; the test and `test-underrun-mutants` now run the stand-in description's bench.
+**Release 2.0 is the commit tagged `v2.0`, both grades, on new base layers (base-layer set 2), with clock gating.** In clean clones of commit b8e476e, whose design, constraints, flow and checks the tagged commit keeps (the commits after it change documents, run records and two of our own bench tests), `make signoff SIGNOFF_FLAGS=--release` and `make signoff GRADE=1g25 SIGNOFF_FLAGS=--release` rebuilt each grade from synthesis to GDS, to the final DEFs of the deciding runs byte for byte, and ended in **SIGNOFF FAIL lenana_txf** and **SIGNOFF FAIL lenana_txf_1g25**: 25 checks passed in each, the power goal and the recorded figures among them, and the four that replay the held case failed (bench, coverage, mutants, gatesim), which are open on `tb/pending` (see below). The stand-in function checks passed 4 of 4 and our own checks all passed in both grades; `make handoff` and `make handoff GRADE=1g25` then gave each grade's views with every check passing. The deciding runs, `--record` in clean clones of 8a66258, ended in **SIGNOFF OPEN** with the same 24 checks passed and the same four open, and renewed `runs/signoff.csv` ([the release record](runs/release_2_0.rst), with the failed runs on the way, the table against release 1.3, the power and the five worst setup and hold paths of each mode of both grades; the power reports as generated ([1.125 GHz](runs/power_2_0_lenana_txf.rpt), [1.25 GHz](runs/power_2_0_lenana_txf_1g25.rpt)) and the DRC window tallies ([1.125 GHz](runs/drc_windows_lenana_txf_2_0.rpt), [1.25 GHz](runs/drc_windows_lenana_txf_1g25_2_0.rpt))). CI (`.ci/run` in a clean clone, with an empty HOME and the environment cleared but for PATH and PDK_ROOT) passed on commit da8fd07 in 887 s. It had failed on commit db17b51 in one step, `test-underrun-windows`, which refused to judge its variants while the unchanged RTL failed the held case's run; the test and `test-underrun-mutants` now run the stand-in description's bench. CI passed again on the tagged commit, 90097ee, in 704 s.
 
 **How an earlier release is rebuilt.** Each release stands at its tag. In a checkout of `v1.3` (or `v1.2`, `v1.1`, `v1.0`), `make signoff SIGNOFF_FLAGS=--release` and `make signoff GRADE=1g25 SIGNOFF_FLAGS=--release` rebuild it with its own RTL, flow and checks, release 1.3's metal change on release 1.2's rebuilt base included, and its record gives the final DEFs' hashes to compare with. The last such rebuild was of release 1.3's DEFs, byte for byte, from commit fde05bc (below); none was run for release 2.0. Each release's record is in `runs/` (`release_1_0.rst` to `release_1_3.rst`, `release_2_0.rst`), and the table of runs in [runs/runs.rst](runs/runs.rst).
 
