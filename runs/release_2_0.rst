@@ -276,7 +276,7 @@ The worst hold paths end on the scan inputs of neighbouring flops, which the fun
 DRC draws
 ---------
 
-The sign-off's deck checks a drawn sample of 61 of the 304 windows in each run. On release 2.0's layouts, besides the release runs' own draws, ``make drc-draw`` ran seeds 2, 4, 7 and 9 at 1.125 GHz and 3 to 6 at 1.25 GHz in the release clones, all passed with 0 judged markers. ``make drc-windows`` counts 157 of 304 windows drawn in each grade, still growing (new windows in the last three draws: 24, 23, 12 at 1.125 GHz and 20, 19, 18 at 1.25 GHz); the 147 never drawn hold 7,379 of 46,220 and 7,212 of 44,859 logic cells. The design review's rule for a new layout (row 17: draws until three in a row add no window or 20 have run) was stopped at five draws a grade, for time, so both layouts' DRC rests on that sample. Three more draws were started and lost to a clash of two draw loops in one checkout; they are not counted. Tallies as generated: ``runs/drc_windows_lenana_txf_2_0.rpt``, ``runs/drc_windows_lenana_txf_1g25_2_0.rpt``. The lane window and spare-cell reports of the hand-off are in ``runs/lane_window_2_0.rpt``, ``runs/lane_window_1g25_2_0.rpt``, ``runs/spares_lenana_txf_2_0.rpt`` and ``runs/spares_lenana_txf_1g25_2_0.rpt``, as generated.
+The sign-off's deck checks a drawn sample of 61 of the 304 windows in each run. On release 2.0's layouts, besides the release runs' own draws, ``make drc-draw`` (or its ``signoff run --only drc --seed N`` directly, so that several draws in one checkout did not race on the stage stamps) ran seeds 2 to 20 in each grade's release clone, all passed with 0 judged markers. ``make drc-windows`` counts 220 of 304 windows drawn in each grade after the 20 draws, the limit of the design review's rule for a new layout (row 17), still adding windows in the last three draws (3, 1 and 2 at 1.125 GHz, 4, 1 and 2 at 1.25 GHz). The 84 windows never drawn hold 771 of 46,220 and 845 of 44,859 logic cells, most of them over an SRAM or in the PLL keep-out. Three of the first draws were lost to two draw loops racing on the stage stamps in one checkout and were run again. Tallies as generated: ``runs/drc_windows_lenana_txf_2_0.rpt``, ``runs/drc_windows_lenana_txf_1g25_2_0.rpt``. The lane window and spare-cell reports of the hand-off are in ``runs/lane_window_2_0.rpt``, ``runs/lane_window_1g25_2_0.rpt``, ``runs/spares_lenana_txf_2_0.rpt`` and ``runs/spares_lenana_txf_1g25_2_0.rpt``, as generated.
 
 Release runs
 ------------

@@ -79,7 +79,7 @@ The worst setup path at SS runs from `u_sequencer.tok_bits` into the gearbox's r
 
 ### Releases
 
-**Release 2.0 is the commit tagged `v2.0`, both grades, on new base layers (base-layer set 2), with clock gating.** In clean clones of commit b8e476e, whose design, constraints, flow and checks the tagged commit keeps (the commits after it change documents, run records and two of our own bench tests), `make signoff SIGNOFF_FLAGS=--release` and `make signoff GRADE=1g25 SIGNOFF_FLAGS=--release` rebuilt each grade from synthesis to GDS, to the final DEFs of the deciding runs byte for byte, and ended in **SIGNOFF FAIL lenana_txf** and **SIGNOFF FAIL lenana_txf_1g25**: 25 checks passed in each, the power goal and the recorded figures among them, and the four that replay the held case failed (bench, coverage, mutants, gatesim), which are open on `tb/pending` (see below). The stand-in function checks passed 4 of 4 and our own checks all passed in both grades; `make handoff` and `make handoff GRADE=1g25` then gave each grade's views with every check passing. The deciding runs, `--record` in clean clones of 8a66258, ended in **SIGNOFF OPEN** with the same 24 checks passed and the same four open, and renewed `runs/signoff.csv` ([the release record](runs/release_2_0.rst), with the failed runs on the way, the table against release 1.3, the power and the five worst setup and hold paths of each mode of both grades; the power reports as generated ([1.125 GHz](runs/power_2_0_lenana_txf.rpt), [1.25 GHz](runs/power_2_0_lenana_txf_1g25.rpt)) and the DRC window tallies ([1.125 GHz](runs/drc_windows_lenana_txf_2_0.rpt), [1.25 GHz](runs/drc_windows_lenana_txf_1g25_2_0.rpt))). CI (`.ci/run` in a clean clone, with an empty HOME and the environment cleared but for PATH and PDK_ROOT) passed on commit da8fd07 in 887 s. It had failed on commit db17b51 in one step, `test-underrun-windows`, which refused to judge its variants while the unchanged RTL failed the held case's run; the test and `test-underrun-mutants` now run the stand-in description's bench. CI passed again on the tagged commit, 90097ee, in 704 s.
+**Release 2.0 is the commit tagged `v2.0`, both grades, on new base layers (base-layer set 2), with clock gating.** In clean clones of commit b8e476e, whose design, constraints, flow and checks the tagged commit keeps (the commits after it change documents, run records and two of our own bench tests), `make signoff SIGNOFF_FLAGS=--release` and `make signoff GRADE=1g25 SIGNOFF_FLAGS=--release` rebuilt each grade from synthesis to GDS, to the final DEFs of the deciding runs byte for byte, and ended in **SIGNOFF FAIL lenana_txf** and **SIGNOFF FAIL lenana_txf_1g25**: 25 checks passed in each, the power goal and the recorded figures among them, and the four that replay the held case failed (bench, coverage, mutants, gatesim), which are open on `tb/pending` (see below). The stand-in function checks passed 4 of 4 and our own checks all passed in both grades; `make handoff` and `make handoff GRADE=1g25` then gave each grade's views with every check passing. The deciding runs, `--record` in clean clones of 8a66258, ended in **SIGNOFF OPEN** with the same 24 checks passed and the same four open, and renewed `runs/signoff.csv` ([the release record](runs/release_2_0.rst), with the failed runs on the way, the table against release 1.3, the power and the five worst setup and hold paths of each mode of both grades; the power reports as generated ([1.125 GHz](runs/power_2_0_lenana_txf.rpt), [1.25 GHz](runs/power_2_0_lenana_txf_1g25.rpt)) and the DRC window tallies of 20 draws a grade ([1.125 GHz](runs/drc_windows_lenana_txf_2_0.rpt), [1.25 GHz](runs/drc_windows_lenana_txf_1g25_2_0.rpt))). CI (`.ci/run` in a clean clone, with an empty HOME and the environment cleared but for PATH and PDK_ROOT) passed on commit da8fd07 in 887 s. It had failed on commit db17b51 in one step, `test-underrun-windows`, which refused to judge its variants while the unchanged RTL failed the held case's run; the test and `test-underrun-mutants` now run the stand-in description's bench. CI passed again on the tagged commit, 90097ee, in 704 s.
 
 **How an earlier release is rebuilt.** Each release stands at its tag. In a checkout of `v1.3` (or `v1.2`, `v1.1`, `v1.0`), `make signoff SIGNOFF_FLAGS=--release` and `make signoff GRADE=1g25 SIGNOFF_FLAGS=--release` rebuild it with its own RTL, flow and checks, release 1.3's metal change on release 1.2's rebuilt base included, and its record gives the final DEFs' hashes to compare with. The last such rebuild was of release 1.3's DEFs, byte for byte, from commit fde05bc (below); none was run for release 2.0. Each release's record is in `runs/` (`release_1_0.rst` to `release_1_3.rst`, `release_2_0.rst`), and the table of runs in [runs/runs.rst](runs/runs.rst).
 
@@ -108,7 +108,7 @@ Open, on `tb/pending`, in both grades:
 
 Not run in full, or resting on estimates:
 
-- DRC on release 2.0's new layouts: the sign-off's deck checks a drawn sample of 61 of the 304 windows in each run. The default draw of each release run and four more draws per grade (`make drc-draw`, seeds 2, 4, 7 and 9 at 1.125 GHz, 3 to 6 at 1.25 GHz) all passed with 0 judged markers. By our own count (`make drc-windows`) they drew 157 of the 304 windows in each grade, still adding windows (12 and 18 in the last draw), and the 147 never drawn hold 16.0% and 16.1% of the logic cells. The rule of the design review (row 17), further draws until three in a row add no window or 20 have run, was not carried through for lack of time on this release, so these layouts' DRC stands on a sample.
+- DRC on release 2.0's new layouts: the sign-off's deck checks a drawn sample of 61 of the 304 windows in each run. The default draw of each release run and 19 more draws per grade (`make drc-draw`, seeds 2 to 20), run in the release clones, all passed with 0 judged markers. By our own count (`make drc-windows`) they drew 220 of the 304 windows in each grade, and the draws stopped at 20 as the design review's rule for a new layout allows (row 17), while still adding windows (3, 1 and 2 in the last three at 1.125 GHz, 4, 1 and 2 at 1.25 GHz). The 84 windows never drawn hold 771 of 46,220 (1.7%) and 845 of 44,859 (1.9%) logic cells ([1.125 GHz](runs/drc_windows_lenana_txf_2_0.rpt), [1.25 GHz](runs/drc_windows_lenana_txf_1g25_2_0.rpt), as generated).
 - The SRAMs' timing and power come from their typical-only views. Their SS and FF hold is not characterized, and the 20 ps margin at their inputs is our estimate. The SRAM gates' delay is the kit's, but the macro clock pin they drive is the typical view's.
 - The sign-off command reports one hold slack for all endpoints, so the SRAM input and register margins are the ECO stage's figures on the flow's extraction.
 - Test capture (`test_mode` high, `scan_en` low) is timed by our own report (`make capture-timing`), not by the sign-off command, which signs off the functional and scan shift modes only. `scan_en` is constant in every mode, so its arrival at the clock gates' test enables is not timed; the integration notes give the tester's rule. The pins of the 20 SRAM gates and the `held` ≥ 2 compare are not observable in capture, because the SRAMs are black boxes there.
