@@ -1,5 +1,9 @@
 """Bit-exact reference model of Lenana-TXF at its ports, without cycle timing."""
 
+import json
+import pathlib
+import re
+
 OKAY = 0
 SLVERR = 2
 
@@ -17,9 +21,22 @@ SCHEDULE_BASE = 0x0400
 PILOT_BASE = 0x0800
 TRAINING_BASE = 0x1000
 
-# REVISION: base-layer set 2, metal revision 0 (Gray code)
-REVISION = 0x20
-INFO_VALUE = (REVISION << 24) | (LATENCY << 16) | (DENSEST_PITCH << 8) | XBAR_WINDOW
+# INFO bits 23:0; bits 31:24 (REVISION) follow the base-layer set and the metal revision of the layout,
+# so the model takes the whole value from the design description's TXF_INFO (see described_info).
+INFO_PARAMETERS = (LATENCY << 16) | (DENSEST_PITCH << 8) | XBAR_WINDOW
+DESIGN_JSON = pathlib.Path(__file__).resolve().parent.parent / "design.json"
+
+
+def described_info(design=DESIGN_JSON):
+    """INFO as the bench define TXF_INFO of a design description states it, such as 32'h2007_0813."""
+    stated = json.loads(pathlib.Path(design).read_text())["bench"].get("defines", {}).get("TXF_INFO")
+    found = re.fullmatch(r"32'h([0-9a-fA-F_]+)", stated or "")
+    if not found:
+        raise ValueError(f"{design}: no INFO value of the form 32'hXXXX_XXXX (bench define TXF_INFO): {stated!r}")
+    value = int(found.group(1).replace("_", ""), 16)
+    if value & 0xFFFFFF != INFO_PARAMETERS:
+        raise ValueError(f"{design}: TXF_INFO {value:#010x} does not end in the model's {INFO_PARAMETERS:06x}")
+    return value
 
 ROW_BITS = 512
 SLOTS = 128
@@ -96,7 +113,8 @@ class LenanaTxf:
     the model reads the flag as it was before those words.
     """
 
-    def __init__(self):
+    def __init__(self, info=None):
+        self.info = described_info() if info is None else info
         self.schedule = [None] * 128
         self.pilot = [None] * 256
         self.training = [None] * 64
@@ -235,7 +253,7 @@ class LenanaTxf:
             STATUS: self.status,
             PILOT_PITCH: self.pitch,
             PILOT_LAST_ROW: self.last_row,
-            INFO: INFO_VALUE,
+            INFO: self.info,
         }
         if addr in registers:
             return OKAY, registers[addr]

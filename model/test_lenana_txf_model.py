@@ -31,7 +31,9 @@ def random_rows(count, seed=2):
 
 def test_info_and_reset_values():
     model = m.LenanaTxf()
-    assert model.axi_read(m.INFO) == (m.OKAY, 0x20070813)
+    assert model.axi_read(m.INFO) == (m.OKAY, m.described_info())
+    assert m.described_info() & 0xFFFFFF == 0x070813
+    assert m.LenanaTxf(info=0x30070813).axi_read(m.INFO) == (m.OKAY, 0x30070813)
     assert model.axi_read(m.CTRL) == (m.OKAY, 0)
     assert model.axi_read(m.STATUS) == (m.OKAY, 0)
     assert model.axi_read(m.PILOT_PITCH) == (m.OKAY, 0x10)
@@ -257,6 +259,23 @@ def test_underrun_and_resets():
     assert model.axi_read(m.STATUS) == (m.OKAY, 9)
 
 
+def test_described_info_refuses_a_description_without_it():
+    import json
+    import tempfile
+    from pathlib import Path
+
+    with tempfile.TemporaryDirectory() as folder:
+        design = Path(folder) / "design.json"
+        for defines, message in (({}, "no INFO value"), ({"TXF_INFO": "32'h2007_0814"}, "does not end in")):
+            design.write_text(json.dumps({"bench": {"defines": defines}}))
+            try:
+                m.described_info(design)
+            except ValueError as error:
+                assert message in str(error)
+            else:
+                raise AssertionError(f"{defines} accepted")
+
+
 if __name__ == "__main__":
     count = 0
     for name, check in sorted(globals().items()):
@@ -264,3 +283,4 @@ if __name__ == "__main__":
             check()
             count += 1
     print(f"{count} passed, 0 failed")
+

@@ -2749,7 +2749,9 @@ module lenana_txf_tb;
       fail($sformatf("only %0d superframes", superframes_seen));
   endtask
 
-  // replay of a case written by the reference model
+  // replay of a case written by the reference model (model/gen_cases.py): four words a step, the command
+  // (operation in bits 31:24, bit 8 set on a read whose value is the design description's, the response in
+  // bits 5:4 and the strobe in bits 3:0), the address or count, the write data and the read data
   localparam int OP_END = 0;
   localparam int OP_WRITE = 1;
   localparam int OP_READ = 2;
@@ -2782,6 +2784,7 @@ module lenana_txf_tb;
     vector_mode = 1'b1;
     fec_from_file = 1'b1;
     fec_file_next = 0;
+    $display("replaying case %s from cycle %0d", name, cycle);
 
     i = 0;
     forever begin
@@ -2791,6 +2794,8 @@ module lenana_txf_tb;
       rdata = vec_ops[i + 3];
       i += 4;
       op = int'(command[31:24]);
+      if (command[23:9] != 0 || command[7:6] != 0 || (command[8] && op != OP_READ))
+        fail($sformatf("replay step %0d: command %h has bits the bench does not know", i / 4 - 1, command));
       case (op)
         OP_WRITE: begin
           wr_expect(argument[12:0], data, command[3:0], int'(command[5:4]));
@@ -2798,7 +2803,16 @@ module lenana_txf_tb;
             core_wait(30);
         end
         OP_READ:
-          rd_expect(argument[12:0], int'(command[5:4]), rdata);
+          if (command[8]) begin
+            // The case leaves the value to the design description: INFO holds the layout's base-layer set
+            // and metal revision, so it is compared with TXF_INFO, as on every other INFO read.
+            if (argument[12:0] != INFO || int'(command[5:4]) != OKAY || rdata != 0)
+              fail($sformatf("replay step %0d: a read of %h takes its value from the design description, which only an OKAY read of INFO with no value may",
+                             i / 4 - 1, argument[12:0]));
+            else
+              rd(INFO);
+          end else
+            rd_expect(argument[12:0], int'(command[5:4]), rdata);
         OP_ROWS: begin
           source(FEC_ALWAYS, int'(argument));
           wait_rows(rows_accepted + int'(argument));
