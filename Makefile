@@ -19,8 +19,6 @@ else
 $(error GRADE is 1g125 (1.125 GHz, release 1.0) or 1g25 (1.25 GHz), not $(GRADE))
 endif
 BUILD := build/$(LEVEL)
-# stand-in design description of the function checks (function-set2)
-SET2_DESIGN := $(BUILD)/set2/design.json
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 BUILD_DIR := $(CURDIR)/$(BUILD)
 export CORE_PERIOD_PS LEVEL BUILD_DIR
@@ -54,7 +52,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(f for f in jso
 # INFO of the base layers, which the placed netlist in CI reads
 BASE_INFO := 0x20070813
 
-.PHONY: all synth floorplan south-pins place equiv scan-sim test-scan-sim ci ci-function ci-function-set2 function-set2 ci-grade ci-early ci-revision FORCE
+.PHONY: all synth floorplan south-pins place equiv scan-sim test-scan-sim ci ci-function ci-grade ci-early ci-revision FORCE
 all: place
 
 # content stamps
@@ -162,21 +160,6 @@ CI_SIGNOFF_ONLY := lock,design,bench,mutants,coverage
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY) --out $(BUILD)/signoff/function
 
-# stand-in for the function checks
-# The held mixed case records the INFO of base-layer set 1, so its replay fails on set 2 and the
-# coverage and mutants checks cannot judge a bench with a failing run. A description of our own,
-# the grade's with that one run replaying the mixed case made for set 2, runs the same checks.
-SET2_CHECKS ?= bench,coverage,mutants,gatesim
-
-$(SET2_DESIGN): $(DESIGN_JSON) scripts/set2_design.py FORCE
-	python3 scripts/set2_design.py $(DESIGN_JSON) $@
-
-function-set2: $(SET2_DESIGN)
-	signoff run signoff/$(LEVEL)_set2.toml --only $(SET2_CHECKS) --out $(BUILD)/signoff/set2
-
-ci-function-set2:
-	$(MAKE) --no-print-directory function-set2 SET2_CHECKS=bench,coverage,mutants
-
 # The other grade shares the RTL, so CI runs its lock, design description and bench at its own period.
 ci-grade:
 	signoff run signoff/lenana_txf_1g25.toml --only lock,design,bench --out build/lenana_txf_1g25/signoff/function
@@ -193,10 +176,10 @@ ci-early: $(PLACE_DEF)
 
 ci:
 	@failed=; \
-	for step in ci-function ci-function-set2 ci-grade place equiv scan-sim test-scan-sim ci-early check-floorplan test-check-floorplan \
+	for step in ci-function ci-grade place equiv scan-sim test-scan-sim ci-early check-floorplan test-check-floorplan \
 		xcheck test-xcheck test-vt-mix test-clock-report test-capture-timing test-scan-chains test-lef-readback \
 		test-worst-paths test-spare-report test-drc-windows ci-revision test-bench-info test-underrun-mutants \
-		test-underrun-windows; do \
+		test-underrun-windows test-replay-revision test-model; do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -366,7 +349,7 @@ signoff-run: $(FINAL_GDS) $(SYNTH_NETLIST)
 
 signoff:
 	@failed=; \
-	for step in gds signoff-run function-set2 worst-paths scan-sim xcheck xcheck-netlist vt-mix lane-window clock-report \
+	for step in gds signoff-run worst-paths scan-sim xcheck xcheck-netlist vt-mix lane-window clock-report \
 		capture-timing check-floorplan test-eco revision-sim spare-report power-report test-power-report; do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step SCAN_NETLIST=$(FINAL_NETLIST) || failed="$$failed $$step"; \

@@ -165,14 +165,42 @@ test-bench-info: $(SCAN_DIR)/cells.v
 	python3 tests/cases/bench_info/run_info.py --cells $(SCAN_DIR)/cells.v --design $(DESIGN_JSON) \
 		--out $(BENCH_CHECKS_DIR)/info
 
-# Both run the bench of the stand-in description, whose vectors run replays the mixed case of
-# base-layer set 2, since the held case fails on set 2 (see function-set2).
-test-underrun-mutants: $(SCAN_DIR)/cells.v $(SET2_DESIGN)
-	python3 tests/cases/underrun_mutants/run_mutants.py --cells $(SCAN_DIR)/cells.v --design $(SET2_DESIGN) \
+test-underrun-mutants: $(SCAN_DIR)/cells.v
+	python3 tests/cases/underrun_mutants/run_mutants.py --cells $(SCAN_DIR)/cells.v --design $(DESIGN_JSON) \
 		--out $(BENCH_CHECKS_DIR)/mutants
 
-test-underrun-windows: $(SCAN_DIR)/cells.v $(SET2_DESIGN)
-	python3 tests/cases/underrun_windows/run_windows.py --cells $(SCAN_DIR)/cells.v --design $(SET2_DESIGN) \
+test-underrun-windows: $(SCAN_DIR)/cells.v
+	python3 tests/cases/underrun_windows/run_windows.py --cells $(SCAN_DIR)/cells.v --design $(DESIGN_JSON) \
 		--out $(BENCH_CHECKS_DIR)/windows
 
-.PHONY: test-bench-info test-underrun-mutants test-underrun-windows
+# The bench and the replay case state no base-layer set: on an RTL copy with REVISION 0x30, the whole
+# bench passes under a description that states 0x3007_0813 and fails in every run under one that
+# states the RTL's own INFO, and the vectors run fails on copies of the case with one read changed.
+# The second run gives the demonstration a bench whose replay skips its INFO read, which it must refuse.
+REPLAY_DIR := $(BENCH_CHECKS_DIR)/replay
+REPLAY_SKIP := s/^              rd(INFO);$$/              core_wait(1);/
+
+test-replay-revision: $(SCAN_DIR)/cells.v
+	python3 tests/cases/replay_revision/run_replay.py --cells $(SCAN_DIR)/cells.v --design $(DESIGN_JSON) \
+		--revision 30 --out $(REPLAY_DIR)/given
+	mkdir -p $(REPLAY_DIR)
+	sed '$(REPLAY_SKIP)' tb/lenana_txf_tb.sv > $(REPLAY_DIR)/skip_info_tb.sv
+	test "$$(grep -c '^              core_wait(1);$$' $(REPLAY_DIR)/skip_info_tb.sv)" = 1
+	! python3 tests/cases/replay_revision/run_replay.py --cells $(SCAN_DIR)/cells.v --design $(DESIGN_JSON) \
+		--revision 30 --bench $(REPLAY_DIR)/skip_info_tb.sv --out $(REPLAY_DIR)/skip_info > $(REPLAY_DIR)/skip_info.log
+	grep -E "^stale_info +RTL REVISION 30, TXF_INFO 32'h2007_0813, vectors_mixed: not refused as expected" \
+		$(REPLAY_DIR)/skip_info.log
+	test "$$(grep -c 'not refused\|did not pass' $(REPLAY_DIR)/skip_info.log)" = 1
+	grep -q '^replay revision: FAIL$$' $(REPLAY_DIR)/skip_info.log
+
+
+# the reference model's worked examples, and the replay cases as its generator writes them
+MODEL_DIR := $(CHECKS_DIR)/model
+
+test-model:
+	python3 model/test_lenana_txf_model.py
+	rm -rf $(MODEL_DIR)
+	python3 model/gen_cases.py --out $(MODEL_DIR)
+	for kind in ops rows words; do cmp $(MODEL_DIR)/mixed_$$kind.hex tests/cases/mixed_$$kind.hex || exit 1; done
+
+.PHONY: test-bench-info test-underrun-mutants test-underrun-windows test-replay-revision test-model

@@ -131,7 +131,8 @@ def outcome(log):
     return (verdicts[-1] if verdicts else "no verdict", mismatches)
 
 
-def simulate(name, rtl, design, cells, stubs, out):
+def simulate(name, rtl, design, cells, stubs, out, cwd=ROOT, jobs=1):
+    """Run every bench run of `design` on the RTL in `rtl`, from `cwd`, where the bench finds tests/cases."""
     folder = out / name
     folder.mkdir(parents=True, exist_ok=True)
     bench = design["bench"]
@@ -146,7 +147,7 @@ def simulate(name, rtl, design, cells, stubs, out):
                     for run, plusargs in zip(runs, bench["plusargs"]))
     (folder / "sim.mk").write_text(MAKEFILE.format(root=ROOT, sources=" ".join(sources), runs=" ".join(runs),
                                                    rules=rules))
-    subprocess.run(["make", "-s", "-k", "-f", str(folder / "sim.mk"), "all"], cwd=ROOT,
+    subprocess.run(["make", "-s", "-k", f"-j{jobs}", "-f", str(folder / "sim.mk"), "all"], cwd=cwd,
                    stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL, check=False)
     return {run: outcome(folder / f"{run}.log") for run in runs}
 
