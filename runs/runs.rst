@@ -230,3 +230,19 @@ Slacks are in the functional mode. Setup is at SS, and hold at SS before the clo
      - 1
      - 0
      - 12,942
+   * - `Release 2.0.1 <release_2_0_1.rst>`_, release run, commit 796d50b, 1.125 GHz, release 2.0's layouts
+     - SIGNOFF PASS (29 passed, release bars), our own checks and hand-off passed, power 77.70 mW, final DEF release 2.0's
+     - +94.2
+     - 0
+     - +17.0
+     - —
+     - 0
+     - 13,046
+   * - `Release 2.0.1 <release_2_0_1.rst>`_, release run, commit 796d50b, 1.25 GHz, release 2.0's layouts
+     - SIGNOFF PASS (29 passed, release bars), our own checks and hand-off passed, power 86.28 mW, final DEF release 2.0's
+     - +50.7
+     - 0
+     - +16.5
+     - —
+     - 0
+     - 12,942

@@ -4,116 +4,116 @@ Lenana-TXF is the transmit framer of one polarization in an 800G-class coherent 
 
 | Grade | Level | `core_clk` | Build | State |
 |---|---|---|---|---|
-| 1.125 GHz | `lenana_txf` | 888.9 ps | `make ...` (the default, `GRADE=1g125`), `build/lenana_txf/` | release 2.0: every target met, sign-off open on one held test case (below); releases 1.0 to 1.3 signed off |
-| 1.25 GHz | `lenana_txf_1g25` | 800 ps | `make ... GRADE=1g25`, `build/lenana_txf_1g25/` | release 2.0 as above; releases 1.1 to 1.3 signed off |
+| 1.125 GHz | `lenana_txf` | 888.9 ps | `make ...` (the default, `GRADE=1g125`), `build/lenana_txf/` | release 2.0.1 signed off: release 2.0's layouts, byte for byte; releases 1.0 to 1.3 signed off; release 2.0 met every target and failed sign-off on a replay case (below) |
+| 1.25 GHz | `lenana_txf_1g25` | 800 ps | `make ... GRADE=1g25`, `build/lenana_txf_1g25/` | release 2.0.1 signed off as above; releases 1.1 to 1.3 signed off |
 
-Release 2.0 gates the clocks of the SRAMs and of the register banks that idle, on new base layers, and draws 77.7 mW at 1.125 GHz and 86.3 mW at 1.25 GHz on the workload run, against 110.3 and 122.7 mW in release 1.3. Every SRAM clock pin now has a clock gate of its own, and 23 more gates clock the pipeline stages on their valid and the pilot, schedule and table buffers on their load conditions (specification, Clock gating). Its base-layer set is 2 and `INFO` reads 0x2007_0813. Both grades keep release 1.2's spare cells and revision field for later metal-only fixes, and `STATUS.UNDERRUN`, which release 1.3 added on spares, is now synthesized with the rest of the logic.
+Release 2.0 gates the clocks of the SRAMs and of the register banks that idle, on new base layers, and draws 77.7 mW at 1.125 GHz and 86.3 mW at 1.25 GHz on the workload run, against 110.3 and 122.7 mW in release 1.3. Every SRAM clock pin now has a clock gate of its own, and 23 more gates clock the pipeline stages on their valid and the pilot, schedule and table buffers on their load conditions (specification, Clock gating). Its base-layer set is 2 and `INFO` reads 0x2007_0813. Both grades keep release 1.2's spare cells and revision field for later metal-only fixes, and `STATUS.UNDERRUN`, which release 1.3 added on spares, is now synthesized with the rest of the logic. Release 2.0.1 signs off release 2.0's layouts unchanged, after the bench's replay case stopped recording the `INFO` value of one base-layer set ([its record](runs/release_2_0_1.rst)).
 
 <img src="runs/lenana_txf_layout.png" width="360" alt="final layout without wires: macros, cells, PLL keep-out and pins"> <img src="runs/lenana_txf_spares.png" width="360" alt="spare groups (red) over the logic (grey), the control units (blue), the macros and the PLL keep-out">
 
-The 1.125 GHz grade's final layout of release 2.0 without its wires (`make picture-layout`), and its 75 spare groups in red over the logic, with the control units in blue and the revision field's tie cells in green (`make picture-spares`). The gearbox banks stand on the west side, the training SRAMs on the south and north edges, the schedule and pilot SRAMs on the south edge east of centre, the PLL keep-out in the northeast corner, and the pins: FEC on the west edge, lanes on the east edge, and AXI, clocks, resets and test on the south edge. The routed block is in `runs/lenana_txf_route.png` (`make picture`), and the 1.25 GHz grade's pictures in `runs/lenana_txf_1g25_layout.png`, `runs/lenana_txf_1g25_route.png` and `runs/lenana_txf_1g25_spares.png` (the same targets with `GRADE=1g25`).
+The 1.125 GHz grade's final layout of release 2.0 (and 2.0.1) without its wires (`make picture-layout`), and its 75 spare groups in red over the logic, with the control units in blue and the revision field's tie cells in green (`make picture-spares`). The gearbox banks stand on the west side, the training SRAMs on the south and north edges, the schedule and pilot SRAMs on the south edge east of centre, the PLL keep-out in the northeast corner, and the pins: FEC on the west edge, lanes on the east edge, and AXI, clocks, resets and test on the south edge. The routed block is in `runs/lenana_txf_route.png` (`make picture`), and the 1.25 GHz grade's pictures in `runs/lenana_txf_1g25_layout.png`, `runs/lenana_txf_1g25_route.png` and `runs/lenana_txf_1g25_spares.png` (the same targets with `GRADE=1g25`).
 
 ## Targets and results
 
 ### 1.125 GHz grade
 
-Figures come from the release 2.0 run: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit b8e476e, which builds the block from synthesis to GDS, runs the whole sign-off at the release bars and our own checks ([its record](runs/release_2_0.rst)). Its final DEF has the sha256 hash 99e4da57c97e84caec15a0d7233d67921fd0973975215f2764a4c7fae0bc1e9c. Release 1.3's figures are in [its record](runs/release_1_3.rst). Slacks that touch an SRAM rest on the macros' typical-only Liberty and are estimates.
+Figures come from the release 2.0.1 run: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 796d50b, which builds the block from synthesis to GDS, runs the whole sign-off at the release bars and our own checks ([its record](runs/release_2_0_1.rst)). Its final DEF has the sha256 hash 99e4da57c97e84caec15a0d7233d67921fd0973975215f2764a4c7fae0bc1e9c, release 2.0's, and every figure equals that of release 2.0's run of commit b8e476e ([its record](runs/release_2_0.rst)). Release 1.3's figures are in [its record](runs/release_1_3.rst). Slacks that touch an SRAM rest on the macros' typical-only Liberty and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, functional mode | 888.9 ps at SS (0.63 V, 100 C) with 5% OCV, hold at SS, TT and FF | setup slack +94.2 ps (SS), hold slack +17.0 ps (FF); release 1.3 +92.6 and +17.8 ps | sign-off, release 2.0 run, b8e476e |
-| Scan shift mode | shift clock at SS, TT and FF | setup slack +830.9 ps, hold slack +17.0 ps | sign-off, release 2.0 run, b8e476e |
-| Hold margin at the registers | 15 ps at SS and FF, extracted | +17.5 ps (FF, also read as sign-off reads the budgets), +44.6 ps (SS) | ECO stage's judgement, release 2.0 run, b8e476e |
-| Hold margin at the SRAM inputs | 20 ps at SS and FF, extracted | +22.2 ps (FF), +100.5 ps (SS) | ECO stage's judgement, release 2.0 run, b8e476e |
-| Clock transition at the clock pins | 60 ps at TT, kept under 54 ps | 41.7 ps (an SRAM clock pin behind its gate) | `make clock-report`, release 2.0 run, b8e476e |
-| Test capture mode | setup and hold at SS, TT and FF, shift clock | setup slack +830.0 ps (SS), hold slack +17.5 ps (FF) | `make capture-timing`, release 2.0 run, b8e476e |
-| Throughput | one 128-slot word per cycle | 1000 lane words per 1000 cycles | bench run `workload`, release 2.0 run, b8e476e |
-| Lane window at the pins | valid 280 ps before and after the lane clock, SS and FF | narrowest 384.6 ps (SS), 408.9 ps (FF) | `make lane-window`, release 2.0 run, b8e476e |
-| Skew within a lane | 50 ps, SS and FF | 18.5 ps (SS), 13.7 ps (FF) | `make lane-window`, release 2.0 run, b8e476e |
-| Skew across lanes | 200 ps, SS and FF | 27.8 ps (SS), 17.0 ps (FF) | `make lane-window`, release 2.0 run, b8e476e |
-| `core_clk` insertion delay at the registers | 350 ps | 313.5 ps (SS), 193.9 ps (FF), latest register | `make clock-report`, release 2.0 run, b8e476e |
-| `core_clk` skew at the registers | 80 ps | 46.0 ps (SS), 28.5 ps (FF), gated registers included | `make clock-report`, release 2.0 run, b8e476e |
-| SLVT share | at most 35% of cells | 0.8% of 47,270 | `make vt-mix`, release 2.0 run, b8e476e |
-| Outline, pins, keep-out, macros, grid | those of release 1.0 | the same; die 28,231 um² (ratio 1.2509), starting utilization 45.52% | sign-off goal, `make check-floorplan`, release 2.0 run, b8e476e |
-| Static IR drop | 2% per rail | 1.14% VDD, 1.01% VSS (release 1.3: 1.57% and 1.38%) | sign-off, release 2.0 run, b8e476e |
-| Power, whole workload run | at most 88.0 mW at TT | **77.7 mW** (release 1.3: 110.3 mW); SRAMs 54.7 mW, 32.0 of it in their clock pins (60.5); clock network 11.4 mW with the register clock pins (16.1), of which 0.30 mW in the 43 gates ([power report](runs/power_2_0_lenana_txf.rpt)) | sign-off, release 2.0 run, b8e476e; `make power-report` on it |
-| Power, running window | at least 10% below release 1.3's 117.19 mW, so at most 105.47 mW | **103.56 mW**, 11.6% below | `signoff run signoff/lenana_txf_running.toml --only power` on release 2.0's and release 1.3's final views |
+| Clock, functional mode | 888.9 ps at SS (0.63 V, 100 C) with 5% OCV, hold at SS, TT and FF | setup slack +94.2 ps (SS), hold slack +17.0 ps (FF); release 1.3 +92.6 and +17.8 ps | sign-off, release 2.0.1 run, 796d50b |
+| Scan shift mode | shift clock at SS, TT and FF | setup slack +830.9 ps, hold slack +17.0 ps | sign-off, release 2.0.1 run, 796d50b |
+| Hold margin at the registers | 15 ps at SS and FF, extracted | +17.5 ps (FF, also read as sign-off reads the budgets), +44.6 ps (SS) | ECO stage's judgement, release 2.0.1 run, 796d50b |
+| Hold margin at the SRAM inputs | 20 ps at SS and FF, extracted | +22.2 ps (FF), +100.5 ps (SS) | ECO stage's judgement, release 2.0.1 run, 796d50b |
+| Clock transition at the clock pins | 60 ps at TT, kept under 54 ps | 41.7 ps (an SRAM clock pin behind its gate) | `make clock-report`, release 2.0.1 run, 796d50b |
+| Test capture mode | setup and hold at SS, TT and FF, shift clock | setup slack +830.0 ps (SS), hold slack +17.5 ps (FF) | `make capture-timing`, release 2.0.1 run, 796d50b |
+| Throughput | one 128-slot word per cycle | 1000 lane words per 1000 cycles | bench run `workload`, release 2.0.1 run, 796d50b |
+| Lane window at the pins | valid 280 ps before and after the lane clock, SS and FF | narrowest 384.6 ps (SS), 408.9 ps (FF) | `make lane-window`, release 2.0.1 run, 796d50b |
+| Skew within a lane | 50 ps, SS and FF | 18.5 ps (SS), 13.7 ps (FF) | `make lane-window`, release 2.0.1 run, 796d50b |
+| Skew across lanes | 200 ps, SS and FF | 27.8 ps (SS), 17.0 ps (FF) | `make lane-window`, release 2.0.1 run, 796d50b |
+| `core_clk` insertion delay at the registers | 350 ps | 313.5 ps (SS), 193.9 ps (FF), latest register | `make clock-report`, release 2.0.1 run, 796d50b |
+| `core_clk` skew at the registers | 80 ps | 46.0 ps (SS), 28.5 ps (FF), gated registers included | `make clock-report`, release 2.0.1 run, 796d50b |
+| SLVT share | at most 35% of cells | 0.8% of 47,270 | `make vt-mix`, release 2.0.1 run, 796d50b |
+| Outline, pins, keep-out, macros, grid | those of release 1.0 | the same; die 28,231 um² (ratio 1.2509), starting utilization 45.52% | sign-off goal, `make check-floorplan`, release 2.0.1 run, 796d50b |
+| Static IR drop | 2% per rail | 1.14% VDD, 1.01% VSS (release 1.3: 1.57% and 1.38%) | sign-off, release 2.0.1 run, 796d50b |
+| Power, whole workload run | at most 88.0 mW at TT | **77.7 mW** (release 1.3: 110.3 mW); SRAMs 54.7 mW, 32.0 of it in their clock pins (60.5); clock network 11.4 mW with the register clock pins (16.1), of which 0.30 mW in the 43 gates ([power report](runs/power_2_0_lenana_txf.rpt), release 2.0's; release 2.0.1's is the same but for the verdict and commit in its header) | sign-off, release 2.0.1 run, 796d50b; `make power-report` on it |
+| Power, running window | at least 10% below release 1.3's 117.19 mW, so at most 105.47 mW | **103.56 mW**, 11.6% below | `signoff run signoff/lenana_txf_running.toml --only power` on release 2.0's and release 1.3's final views, run at release 2.0 (not run again for 2.0.1, whose final DEFs are release 2.0's) |
 | Latency, gearbox read to lane pins | at most 10 cycles | 7 cycles, fixed | `latency` assertion in every bench run |
-| Coverage | 90% of lines and branches | 100% of both (597 lines, 245 branches), with four written exclusions | `make function-set2` (stand-in, see Open), release 2.0 run, b8e476e |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 19 of 20 in control; the control survivor of earlier releases | `make function-set2` (stand-in), release 2.0 run, b8e476e |
-| Spare cells | about 1% to 2% of the logic's cell area, clear of the keep-out, macro halos and lane strips | 75 groups, 975 spares and 75 tie cells, 108.3 um² (1.60%); every logic cell within 16.2 um of a group | `make spare-report`, release 2.0 run, b8e476e |
-| Revision field | `INFO` = 0x2007_0813 (base-layer set 2, metal revision 0), each bit movable on metal | read as 0x2007_0813, and as 0x2107_0813 and 0xdf07_0813 with the next revision's bit and all eight nets moved | bench; `make revision-sim`, release 2.0 run, b8e476e |
-| Placed cells | 48,000 planned | 47,270: 46,220 logic, 975 spares and 75 tie cells, besides taps, fill and decaps (34,071 at synthesis) | `make vt-mix`, `make spare-report`, release 2.0 run, b8e476e |
+| Coverage | 90% of lines and branches | 100% of both (597 lines, 245 branches), with four written exclusions | sign-off, release 2.0.1 run, 796d50b |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 19 of 20 in control; the control survivor of earlier releases (see Open) | sign-off, release 2.0.1 run, 796d50b |
+| Spare cells | about 1% to 2% of the logic's cell area, clear of the keep-out, macro halos and lane strips | 75 groups, 975 spares and 75 tie cells, 108.3 um² (1.60%); every logic cell within 16.2 um of a group | `make spare-report`, release 2.0.1 run, 796d50b |
+| Revision field | `INFO` = 0x2007_0813 (base-layer set 2, metal revision 0), each bit movable on metal | read as 0x2007_0813, and as 0x2107_0813 and 0xdf07_0813 with the next revision's bit and all eight nets moved | bench; `make revision-sim`, release 2.0.1 run, 796d50b |
+| Placed cells | 48,000 planned | 47,270: 46,220 logic, 975 spares and 75 tie cells, besides taps, fill and decaps (34,071 at synthesis) | `make vt-mix`, `make spare-report`, release 2.0.1 run, 796d50b |
 
 ### 1.25 GHz grade
 
-Figures come from the release 2.0 run of this grade, `make signoff GRADE=1g25 SIGNOFF_FLAGS=--release` in the same clean checkout of commit b8e476e ([its record](runs/release_2_0.rst)), by the same methods as above. Its final DEF has the sha256 hash 6cce147db30f2ef288afae4618ca64d4166b66eb6cd9548ee74b62ca9457ed17. Budgets that the chip and the receiver see in absolute time are the same as in the 1.125 GHz grade. The specification (Speed grades) gives what changes with the period.
+Figures come from the release 2.0.1 run of this grade, `make signoff GRADE=1g25 SIGNOFF_FLAGS=--release` in a clean checkout of commit 796d50b ([its record](runs/release_2_0_1.rst)), by the same methods as above. Its final DEF has the sha256 hash 6cce147db30f2ef288afae4618ca64d4166b66eb6cd9548ee74b62ca9457ed17, release 2.0's, and every figure equals that of release 2.0's run. Budgets that the chip and the receiver see in absolute time are the same as in the 1.125 GHz grade. The specification (Speed grades) gives what changes with the period.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, functional mode | 800 ps at SS (0.63 V, 100 C) with 5% OCV, hold at SS, TT and FF | setup slack +50.7 ps (SS), hold slack +16.5 ps (FF); release 1.3 +28.6 and +15.9 ps | sign-off, release 2.0 run, b8e476e |
-| Scan shift mode | shift clock at SS, TT and FF | setup slack +696.5 ps, hold slack +16.5 ps | sign-off, release 2.0 run, b8e476e |
-| Hold margin at the registers | 15 ps at SS and FF, extracted | +17.0 ps (FF, read as sign-off reads the budgets), +44.1 ps (SS) | ECO stage's judgement, release 2.0 run, b8e476e |
-| Hold margin at the SRAM inputs | 20 ps at SS and FF, extracted | +26.8 ps (FF), +100.9 ps (SS) | ECO stage's judgement, release 2.0 run, b8e476e |
-| Clock transition at the clock pins | 60 ps at TT, kept under 54 ps | 42.0 ps (an SRAM clock pin behind its gate) | `make clock-report`, release 2.0 run, b8e476e |
-| Test capture mode | setup and hold at SS, TT and FF, shift clock | setup slack +695.3 ps (SS), hold slack +16.8 ps (FF) | `make capture-timing`, release 2.0 run, b8e476e |
-| Throughput | one 128-slot word per cycle | 1000 lane words per 1000 cycles at 0.8 ns | bench run `workload`, release 2.0 run, b8e476e |
-| Lane window at the pins | valid 280 ps before and after the lane clock, SS and FF | narrowest 348.0 ps (SS), 369.9 ps (FF) | `make lane-window`, release 2.0 run, b8e476e |
-| Skew within a lane | 50 ps, SS and FF | 21.3 ps (SS), 14.4 ps (FF) | `make lane-window`, release 2.0 run, b8e476e |
-| Skew across lanes | 200 ps, SS and FF | 23.0 ps (SS), 16.0 ps (FF) | `make lane-window`, release 2.0 run, b8e476e |
-| `core_clk` insertion delay at the registers | 350 ps | 284.2 ps (SS), 178.2 ps (FF), latest register | `make clock-report`, release 2.0 run, b8e476e |
-| `core_clk` skew at the registers | 80 ps | 21.5 ps (SS), 19.3 ps (FF), gated registers included | `make clock-report`, release 2.0 run, b8e476e |
-| SLVT share | at most 35% of cells | 1.4% of 45,937 | `make vt-mix`, release 2.0 run, b8e476e |
-| Outline, pins, keep-out, macros, grid | those of release 1.0 | the same; starting utilization 45.52% | sign-off goal, `make check-floorplan`, release 2.0 run, b8e476e |
-| Static IR drop | 2% per rail, SRAM power scaled by 1.25 / 1.125 | 1.27% VDD, 1.12% VSS (release 1.3: 1.74% and 1.53%) | sign-off, release 2.0 run, b8e476e |
-| Power, whole workload run | at most 98.0 mW at TT | **86.3 mW** (release 1.3: 122.7 mW); SRAMs 60.7 mW, 35.5 of it in their clock pins (67.2); clock network 12.9 mW with the register clock pins (18.3), of which 0.29 mW in the 43 gates ([power report](runs/power_2_0_lenana_txf_1g25.rpt)) | sign-off, release 2.0 run, b8e476e; `make power-report` on it |
-| Power, running window | at least 10% below release 1.3's 130.29 mW, so at most 117.26 mW | **115.12 mW**, 11.6% below | `signoff run signoff/lenana_txf_1g25_running.toml --only power` on release 2.0's and release 1.3's final views |
+| Clock, functional mode | 800 ps at SS (0.63 V, 100 C) with 5% OCV, hold at SS, TT and FF | setup slack +50.7 ps (SS), hold slack +16.5 ps (FF); release 1.3 +28.6 and +15.9 ps | sign-off, release 2.0.1 run, 796d50b |
+| Scan shift mode | shift clock at SS, TT and FF | setup slack +696.5 ps, hold slack +16.5 ps | sign-off, release 2.0.1 run, 796d50b |
+| Hold margin at the registers | 15 ps at SS and FF, extracted | +17.0 ps (FF, read as sign-off reads the budgets), +44.1 ps (SS) | ECO stage's judgement, release 2.0.1 run, 796d50b |
+| Hold margin at the SRAM inputs | 20 ps at SS and FF, extracted | +26.8 ps (FF), +100.9 ps (SS) | ECO stage's judgement, release 2.0.1 run, 796d50b |
+| Clock transition at the clock pins | 60 ps at TT, kept under 54 ps | 42.0 ps (an SRAM clock pin behind its gate) | `make clock-report`, release 2.0.1 run, 796d50b |
+| Test capture mode | setup and hold at SS, TT and FF, shift clock | setup slack +695.3 ps (SS), hold slack +16.8 ps (FF) | `make capture-timing`, release 2.0.1 run, 796d50b |
+| Throughput | one 128-slot word per cycle | 1000 lane words per 1000 cycles at 0.8 ns | bench run `workload`, release 2.0.1 run, 796d50b |
+| Lane window at the pins | valid 280 ps before and after the lane clock, SS and FF | narrowest 348.0 ps (SS), 369.9 ps (FF) | `make lane-window`, release 2.0.1 run, 796d50b |
+| Skew within a lane | 50 ps, SS and FF | 21.3 ps (SS), 14.4 ps (FF) | `make lane-window`, release 2.0.1 run, 796d50b |
+| Skew across lanes | 200 ps, SS and FF | 23.0 ps (SS), 16.0 ps (FF) | `make lane-window`, release 2.0.1 run, 796d50b |
+| `core_clk` insertion delay at the registers | 350 ps | 284.2 ps (SS), 178.2 ps (FF), latest register | `make clock-report`, release 2.0.1 run, 796d50b |
+| `core_clk` skew at the registers | 80 ps | 21.5 ps (SS), 19.3 ps (FF), gated registers included | `make clock-report`, release 2.0.1 run, 796d50b |
+| SLVT share | at most 35% of cells | 1.4% of 45,937 | `make vt-mix`, release 2.0.1 run, 796d50b |
+| Outline, pins, keep-out, macros, grid | those of release 1.0 | the same; starting utilization 45.52% | sign-off goal, `make check-floorplan`, release 2.0.1 run, 796d50b |
+| Static IR drop | 2% per rail, SRAM power scaled by 1.25 / 1.125 | 1.27% VDD, 1.12% VSS (release 1.3: 1.74% and 1.53%) | sign-off, release 2.0.1 run, 796d50b |
+| Power, whole workload run | at most 98.0 mW at TT | **86.3 mW** (release 1.3: 122.7 mW); SRAMs 60.7 mW, 35.5 of it in their clock pins (67.2); clock network 12.9 mW with the register clock pins (18.3), of which 0.29 mW in the 43 gates ([power report](runs/power_2_0_lenana_txf_1g25.rpt), release 2.0's, the same as release 2.0.1's but for its header) | sign-off, release 2.0.1 run, 796d50b; `make power-report` on it |
+| Power, running window | at least 10% below release 1.3's 130.29 mW, so at most 117.26 mW | **115.12 mW**, 11.6% below | `signoff run signoff/lenana_txf_1g25_running.toml --only power` on release 2.0's and release 1.3's final views, run at release 2.0 (not run again for 2.0.1, whose final DEFs are release 2.0's) |
 | Latency, gearbox read to lane pins | at most 10 cycles | 7 cycles, fixed | `latency` assertion in every bench run |
-| Coverage | 90% of lines and branches | 100% of both, with four written exclusions | `make function-set2 GRADE=1g25` (stand-in), release 2.0 run, b8e476e |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 19 of 20 in control; the same control survivor | `make function-set2 GRADE=1g25` (stand-in), release 2.0 run, b8e476e |
-| Spare cells | about 1% to 2% of the logic's cell area, clear of the keep-out, macro halos and lane strips | 77 groups, 1,001 spares and 77 tie cells, 111.1 um² (1.67%); every logic cell within 16.3 um of a group | `make spare-report`, release 2.0 run, b8e476e |
-| Revision field | `INFO` = 0x2007_0813, each bit movable on metal | read as 0x2007_0813, and as 0x2107_0813 and 0xdf07_0813 with the next revision's bit and all eight nets moved | bench at 0.8 ns; `make revision-sim`, release 2.0 run, b8e476e |
-| Placed cells | 48,000 planned | 45,937: 44,859 logic, 1,001 spares and 77 tie cells, besides taps, fill and decaps (34,159 at synthesis) | `make vt-mix`, `make spare-report`, release 2.0 run, b8e476e |
+| Coverage | 90% of lines and branches | 100% of both (597 lines, 245 branches), with four written exclusions | sign-off, release 2.0.1 run, 796d50b |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 19 of 20 in control; the same control survivor | sign-off, release 2.0.1 run, 796d50b |
+| Spare cells | about 1% to 2% of the logic's cell area, clear of the keep-out, macro halos and lane strips | 77 groups, 1,001 spares and 77 tie cells, 111.1 um² (1.67%); every logic cell within 16.3 um of a group | `make spare-report`, release 2.0.1 run, 796d50b |
+| Revision field | `INFO` = 0x2007_0813, each bit movable on metal | read as 0x2007_0813, and as 0x2107_0813 and 0xdf07_0813 with the next revision's bit and all eight nets moved | bench at 0.8 ns; `make revision-sim`, release 2.0.1 run, 796d50b |
+| Placed cells | 48,000 planned | 45,937: 44,859 logic, 1,001 spares and 77 tie cells, besides taps, fill and decaps (34,159 at synthesis) | `make vt-mix`, `make spare-report`, release 2.0.1 run, 796d50b |
 
-The worst setup path at SS runs from `u_sequencer.tok_bits` into the gearbox's row count at 1.125 GHz and within the sequencer (`repeat_count` to `phase`) at 1.25 GHz; release 1.3's worst path at 1.25 GHz, in the slot selector (`r1_first` to `r2_placed`), now ends behind `u_slot_select.u_r1_gate` and has 65.1 ps or more. The worst hold paths at FF end on scan inputs (`SI`) of neighbouring flops, which the functional mode times although `scan_en` is 0 there, and at 1.25 GHz also on `fec_data[292]` ([the release 2.0 record](runs/release_2_0.rst) lists the five worst paths of each mode of both grades).
+The worst setup path at SS runs from `u_sequencer.tok_bits` into the gearbox's row count at 1.125 GHz and within the sequencer (`repeat_count` to `phase`) at 1.25 GHz; release 1.3's worst path at 1.25 GHz, in the slot selector (`r1_first` to `r2_placed`), now ends behind `u_slot_select.u_r1_gate` and has 65.1 ps or more. The worst hold paths at FF end on scan inputs (`SI`) of neighbouring flops, which the functional mode times although `scan_en` is 0 there, and at 1.25 GHz also on `fec_data[292]` ([the release 2.0 record](runs/release_2_0.rst) lists the five worst paths of each mode of both grades, which the release 2.0.1 runs' `make worst-paths` gave again on the same layouts).
 
 ### Releases
 
-**Release 2.0 is the commit tagged `v2.0`, both grades, on new base layers (base-layer set 2), with clock gating.** In clean clones of commit b8e476e, whose design, constraints, flow and checks the tagged commit keeps (the commits after it change documents, run records and two of our own bench tests), `make signoff SIGNOFF_FLAGS=--release` and `make signoff GRADE=1g25 SIGNOFF_FLAGS=--release` rebuilt each grade from synthesis to GDS, to the final DEFs of the deciding runs byte for byte, and ended in **SIGNOFF FAIL lenana_txf** and **SIGNOFF FAIL lenana_txf_1g25**: 25 checks passed in each, the power goal and the recorded figures among them, and the four that replay the held case failed (bench, coverage, mutants, gatesim), which are open on `tb/pending` (see below). The stand-in function checks passed 4 of 4 and our own checks all passed in both grades; `make handoff` and `make handoff GRADE=1g25` then gave each grade's views with every check passing. The deciding runs, `--record` in clean clones of 8a66258, ended in **SIGNOFF OPEN** with the same 24 checks passed and the same four open, and renewed `runs/signoff.csv` ([the release record](runs/release_2_0.rst), with the failed runs on the way, the table against release 1.3, the power and the five worst setup and hold paths of each mode of both grades; the power reports as generated ([1.125 GHz](runs/power_2_0_lenana_txf.rpt), [1.25 GHz](runs/power_2_0_lenana_txf_1g25.rpt)) and the DRC window tallies of 20 draws a grade ([1.125 GHz](runs/drc_windows_lenana_txf_2_0.rpt), [1.25 GHz](runs/drc_windows_lenana_txf_1g25_2_0.rpt))). CI (`.ci/run` in a clean clone, with an empty HOME and the environment cleared but for PATH and PDK_ROOT) passed on commit da8fd07 in 887 s. It had failed on commit db17b51 in one step, `test-underrun-windows`, which refused to judge its variants while the unchanged RTL failed the held case's run; the test and `test-underrun-mutants` now run the stand-in description's bench. CI passed again on the tagged commit, 90097ee, in 704 s.
+Each release's commit is named below; the tags `v1.0` to `v2.0.1` stand on these commits where the repository carries tags. The sign-off result is that of the release runs, `make signoff SIGNOFF_FLAGS=--release` and `make signoff GRADE=1g25 SIGNOFF_FLAGS=--release` in clean checkouts with empty build folders, on the commit named in brackets where the release runs ran on an earlier commit than the release's (the commits between change only documents, run records and, for 2.0, two of our own bench tests). `INFO` is the value the register reads: base-layer set in bits 31:28, metal revision in bits 27:24, none before release 1.2.
 
-**How an earlier release is rebuilt.** Each release stands at its tag. In a checkout of `v1.3` (or `v1.2`, `v1.1`, `v1.0`), `make signoff SIGNOFF_FLAGS=--release` and `make signoff GRADE=1g25 SIGNOFF_FLAGS=--release` rebuild it with its own RTL, flow and checks, release 1.3's metal change on release 1.2's rebuilt base included, and its record gives the final DEFs' hashes to compare with. The last such rebuild was of release 1.3's DEFs, byte for byte, from commit fde05bc (below); none was run for release 2.0. Each release's record is in `runs/` (`release_1_0.rst` to `release_1_3.rst`, `release_2_0.rst`), and the table of runs in [runs/runs.rst](runs/runs.rst).
+| Release | Commit | Grades | Base-layer set, metal revision (`INFO`) | Final DEF sha256, 1.125 GHz | Final DEF sha256, 1.25 GHz | Sign-off, release runs | Record |
+|---|---|---|---|---|---|---|---|
+| 2.0.1 | 796d50b (`v2.0.1`) | both | set 2, revision 0 (0x2007_0813) | 99e4da57c97e84caec15a0d7233d67921fd0973975215f2764a4c7fae0bc1e9c | 6cce147db30f2ef288afae4618ca64d4166b66eb6cd9548ee74b62ca9457ed17 | **SIGNOFF PASS**, 29 passed in each grade (796d50b) | [release 2.0.1](runs/release_2_0_1.rst) |
+| 2.0 | 90097ee (`v2.0`) | both | set 2, revision 0 (0x2007_0813) | 99e4da57c97e84caec15a0d7233d67921fd0973975215f2764a4c7fae0bc1e9c | 6cce147db30f2ef288afae4618ca64d4166b66eb6cd9548ee74b62ca9457ed17 | SIGNOFF FAIL, 25 passed in each grade; bench, coverage, mutants and gatesim failed on the replay case (b8e476e) | [release 2.0](runs/release_2_0.rst) |
+| 1.3 | 741773a (`v1.3`) | both | set 1, revision 1 (0x1107_0813) | 024517a5b986d7fc2f49f4b625181ffdb4eb67a779aca77b1c1fe27225a55db7 | 0bac706b4d5a769ea40be436b1e30d335464b94d06c6fb171e25e856d7da8dbc | **SIGNOFF PASS**, 30 passed in each grade (485cbca) | [release 1.3](runs/release_1_3.rst) |
+| 1.2 | 20db2f1 (`v1.2`) | both | set 1, revision 0 (0x1007_0813) | 6ae0692ea382a63f144532a0c67fb937fa868478010fa89f8729fb9091b04142 | 95384cd049ac58a8700d08f61933e5e194327538b84f5547288da287a68d3a2f | **SIGNOFF PASS**, 29 passed in each grade (3bf88de) | [release 1.2](runs/release_1_2.rst) |
+| 1.1 | dedba6b (`v1.1`) | both | no revision field (0x0007_0813) | ba0e17a5a5f81ac84752578bf9df9993323c782cf72dffe37f068ffbd8bb555c, release 1.0's | 0b345585794977b1e2bac3259f95a2e2af87c8642bca3d07ecbb89978116c843 | **SIGNOFF PASS**, 29 passed in each grade | [release 1.1](runs/release_1_1.rst) |
+| 1.0 | 3c677fb (`v1.0`) | 1.125 GHz | no revision field (0x0007_0813) | ba0e17a5a5f81ac84752578bf9df9993323c782cf72dffe37f068ffbd8bb555c | — | **SIGNOFF PASS**, 29 passed | [release 1.0](runs/release_1_0.rst) |
 
-**After release 1.3 the bench changed, with no new release.** Commits 621e76b to fde05bc, after the tag `v1.3`, make the bench expect each build's own `INFO` from the bench define `TXF_INFO` of its design description and predict the underrun flag in every cycle, and add the power report (`make power-report`) and the names of the frozen check's added and removed cell to the ECO report. Release 1.3's RTL, layouts and views are unchanged. In clean clones of commit fde05bc with empty build folders, `make signoff SIGNOFF_FLAGS=--record` and `make signoff GRADE=1g25 SIGNOFF_FLAGS=--record` rebuilt release 1.3's final DEFs byte for byte and passed with **SIGNOFF PASS lenana_txf** and **SIGNOFF PASS lenana_txf_1g25**, 29 checks each, and our own checks; they renewed `runs/signoff.csv`, and every figure came out as in release 1.3's release runs, which the tables above name. CI passed on fde05bc in 775 s and on e6e9738 in 498 s. Power reports, from release 1.3's release runs: [1.125 GHz](runs/power_1_3_lenana_txf.rpt), [1.25 GHz](runs/power_1_3_lenana_txf_1g25.rpt); [the record](runs/bench_power_1_3.rst).
+**Release 2.0.1** is the signed-off state of release 2.0's layouts. Release 2.0's replay case recorded the `INFO` value that base-layer set 1 reads, so the bench's `vectors` run failed on set 2's 0x2007_0813; the case now marks its `INFO` read as taken from the design description, which the bench compares with `TXF_INFO` like every other `INFO` read. The RTL, descriptions, constraints, flow and sign-off configurations are release 2.0's, and both release runs rebuilt release 2.0's final DEFs byte for byte, passed the whole sign-off at the release bars with no `--record` run needed, and passed our own checks; `make handoff` and `make handoff GRADE=1g25` then gave each grade's views with every check passing. CI (`.ci/run` in a clean clone, with an empty HOME and the environment cleared but for PATH and PDK_ROOT) passed on 796d50b in 726 s ([the record](runs/release_2_0_1.rst), with the cause, the fix, the runs before and after, and what stays open).
 
-**Release 1.3 is the commit tagged `v1.3`, both grades, metal revision 1 on release 1.2's base layers, with the sticky flag `STATUS.UNDERRUN`.** In a clean checkout of commit 485cbca, whose design, constraints, flow and checks the tagged commit keeps unchanged, `make signoff SIGNOFF_FLAGS=--release` passed with **SIGNOFF PASS lenana_txf**, 30 checks, and `make signoff GRADE=1g25 SIGNOFF_FLAGS=--release` with **SIGNOFF PASS lenana_txf_1g25**, 30 checks, each rebuilding release 1.2's base layers (both final DEFs had release 1.2's sha256), making the metal change, passing the frozen check against the base and our own checks; `make handoff` and `make handoff GRADE=1g25` then gave each grade's views with every check passing, the ECO reports among them ([the release record](runs/release_1_3.rst), with the change, the spares used, the layers changed, the frozen figures, the timing against release 1.2 and the five worst setup and hold paths of each mode of both grades; as generated, the ECO reports ([1.125 GHz](runs/metal_lenana_txf_1_3.rpt), [1.25 GHz](runs/metal_lenana_txf_1g25_1_3.rpt)), the spare-cell reports with the used spares marked ([1.125 GHz](runs/spares_lenana_txf_1_3.rpt), [1.25 GHz](runs/spares_lenana_txf_1g25_1_3.rpt)) and the lane window reports ([1.125 GHz](runs/lane_window_1_3.rpt), [1.25 GHz](runs/lane_window_1g25_1_3.rpt))). The change touches M1, V1, M2, V2 and M3 only; its nets are in [the 1.125 GHz picture](runs/lenana_txf_metal.png) and [the 1.25 GHz picture](runs/lenana_txf_1g25_metal.png) (`make picture-metal`). Each grade's final DEF there was byte for byte the one of its deciding run (full hashes above). CI (`.ci/run` in a clean clone, with an empty HOME and the environment cleared but for PATH and PDK_ROOT) passed on commit fcce736 in 654 s, and before that on commit 67fb861; the commits after fcce736 change only documents and run records. It passed again on commit cfd7d2a in 366 s, and on the tagged commit, 741773a, in 373 s. The tag stands on 741773a, which adds to cfd7d2a only a Makefile comment that no longer names a tool.
+**Release 2.0** gates the clocks of the SRAMs and idle register banks on new base layers. It met every target in both grades, and its release runs ended in SIGNOFF FAIL with only the four checks that replay the case failing ([the record](runs/release_2_0.rst), with the failed runs on the way, the table against release 1.3, the power, the five worst setup and hold paths of each mode of both grades and the DRC draws). It stays as recorded; release 2.0.1 signs off the same layouts.
 
-**Release 1.2 is commit 20db2f1 (tag `v1.2`), both grades, with spare cells and the revision field.** In a clean checkout of commit 3bf88de, whose design, constraints, flow and scripts the tagged commit keeps unchanged (the commits between them change only documents and run records), `make signoff GRADE=1g25 SIGNOFF_FLAGS=--release` passed with **SIGNOFF PASS lenana_txf_1g25**, 29 checks, and `make signoff SIGNOFF_FLAGS=--release` with **SIGNOFF PASS lenana_txf**, 29 checks, each with our own checks; `make handoff GRADE=1g25` and `make handoff` then gave each grade's views with every check passing, the spare-cell reports among them ([the release record](runs/release_1_2.rst), with the five worst setup and hold paths of each mode of both grades, and, as generated, the lane window reports ([1.125 GHz](runs/lane_window_1_2.rpt), [1.25 GHz](runs/lane_window_1g25_1_2.rpt)) and the spare-cell reports ([1.125 GHz](runs/spares_lenana_txf.rpt), [1.25 GHz](runs/spares_lenana_txf_1g25.rpt))). Each grade's final DEF there was byte for byte the one of its deciding run, and is the base for later metal-only changes: 1.125 GHz 6ae0692e..., 1.25 GHz 95384cd0... (full hashes above). CI (`.ci/run` in a clean clone with an empty HOME) passed on the tagged commit, 20db2f1, in 29 minutes. A later CI run with FLOW_HOME cleared from the environment failed the clock report's and the capture timing's failure tests for that reason alone; since commit 9438b02 the Makefile exports its default, and CI passed so, last on commit 64399d5. Both release runs, repeated from an empty build on a replaced machine, passed again with the same final DEFs.
+**Releases 1.0 to 1.3** each passed its release runs, our own checks and `make handoff` in every grade it has, as their records give. Release 1.3 is a metal-only change (the sticky flag `STATUS.UNDERRUN` on spare cells) on release 1.2's base layers, which its flow rebuilds and checks against release 1.2's hash before making the change. After release 1.3 the bench changed with no new release (commits 621e76b to fde05bc); `--record` runs of fde05bc rebuilt release 1.3's final DEFs byte for byte and passed with SIGNOFF PASS, 29 checks in each grade ([the record](runs/bench_power_1_3.rst)).
 
-**Release 1.1 is commit dedba6b (tag `v1.1`), both grades.** From a clean checkout of that commit, `make signoff GRADE=1g25 SIGNOFF_FLAGS=--release` passed with **SIGNOFF PASS lenana_txf_1g25**, 29 checks, and our own checks, on the layout from which the 1.25 GHz table was taken; `make signoff SIGNOFF_FLAGS=--release` passed with **SIGNOFF PASS lenana_txf**, 29 checks, on release 1.0's layout (final DEF sha256 ba0e17a5...) with every figure equal to release 1.0's; `make handoff GRADE=1g25` and `make handoff` gave each grade's views with every check passing; and CI passed on the same commit ([the release record](runs/release_1_1.rst), with the five worst setup and hold paths of each mode of both grades, and the 1.25 GHz per-lane window report [as generated](runs/lane_window_1g25_release.rpt)). The commits after it add only run records, the DRC draws and this statement.
-
-**Release 1.0 is commit 3c677fb (tag `v1.0`), the 1.125 GHz grade alone.** `make signoff SIGNOFF_FLAGS=--release` and then `make handoff` from a clean checkout of that commit passed: **SIGNOFF PASS**, 29 checks, our own checks and the hand-off views with their checks, on a layout identical to the one the 1.125 GHz table was taken from and with every figure equal ([the release record](runs/release_1_0.rst), and the per-lane window report [as generated](runs/lane_window_release.rpt)). Every commit up to release 1.1 rebuilds that grade to the same final DEF (sha256 ba0e17a5...). Release 1.2 adds spare cells and the revision field, so its layouts are new.
-
-The whole sign-off run from a clean checkout of commit 6f9ae50 at the release bars (`make signoff SIGNOFF_FLAGS=--release`) ended in **SIGNOFF PASS**: 29 checks passed, both modes, SS, TT and FF, the outline goal and the recorded figures among them, and five do not apply to this block (see [the run's record](runs/closure_eco.rst)). Our own checks of the targets passed on the same build. One item stays on `signoff/pending`: a control mutant that no port shows survives the bench. Earlier runs are listed in [the run table](runs/runs.rst).
-
-A first release run, of commit e4b7cfb, passed the same way on the same layout, with `make handoff` from the same checkout ([its record](runs/release_candidate.rst)).
+**How an earlier release is rebuilt.** Check out its commit (or tag) and run `make signoff SIGNOFF_FLAGS=--release` and `make signoff GRADE=1g25 SIGNOFF_FLAGS=--release` with an empty build folder; each release's own RTL, flow and checks rebuild it, and the final DEFs' hashes above are what to compare with. The last such rebuilds were release 1.3's from fde05bc and release 2.0's layouts from 796d50b. The table of every run is in [runs/runs.rst](runs/runs.rst).
 
 ## What is closed and what is open
 
-Closed, in each grade of release 2.0: every sign-off check but the four that need the held replay case (below), in both modes at SS, TT and FF, on the layout built from a clean checkout, the power goal, the outline goal and the recorded figures among them; the post-route ECO stage, which leaves 15 ps of hold at every register and 20 ps at every SRAM input at SS and FF on the extracted layout in both modes, as the specification derives (Budgets, hold margins); every clock transition at least a tenth under its limit; the lane window, skew and clock targets with the gated registers and SRAMs included; the running-window power target; the Vt mix; the floorplan targets; the scan shift simulation through all 16 chains of the final netlist; the four-state reset check on the RTL and on the final netlist; setup and hold of the test capture mode at SS, TT and FF; the hand-off views of `make handoff`, each with its own check, and the [integration notes](doc/integration.rst); the spare cells, with their report and its checks, and the revision field, read in a simulation of the final netlist; the power report with its 117 checks, among them each of the 43 gates against the RTL run's enabled cycles; the design review of the clock gating plan (rows 19 to 27 of the [design review](doc/design_review.rst)), each row with the run that covers it.
+Closed, in each grade of release 2.0.1: every sign-off check at the release bars, in both modes at SS, TT and FF, on the layout built from a clean checkout, the bench with the replay case, gatesim, coverage, mutants, the power goal, the outline goal and the recorded figures among them; the replay case free of the base-layer set, shown by `make test-replay-revision` in CI; the post-route ECO stage, which leaves 15 ps of hold at every register and 20 ps at every SRAM input at SS and FF on the extracted layout in both modes, as the specification derives (Budgets, hold margins); every clock transition at least a tenth under its limit; the lane window, skew and clock targets with the gated registers and SRAMs included; the running-window power target (run at release 2.0 on the same layouts); the Vt mix; the floorplan targets; the scan shift simulation through all 16 chains of the final netlist; the four-state reset check on the RTL and on the final netlist; setup and hold of the test capture mode at SS, TT and FF; the hand-off views of `make handoff`, each with its own check, and the [integration notes](doc/integration.rst); the spare cells, with their report and its checks, and the revision field, read in a simulation of the final netlist; the power report with its 117 checks, among them each of the 43 gates against the RTL run's enabled cycles; the design review of the clock gating plan (rows 19 to 27 of the [design review](doc/design_review.rst)), each row with the run that covers it.
 
 Open, on `tb/pending`, in both grades:
 
-- The held replay case of the bench (`tests/cases/mixed_ops.hex`) records `INFO` as base-layer set 1 read it, 0x1107_0813, and the held bench fails its `vectors` run where that differs from the design description's `TXF_INFO`. Release 2.0 reads 0x2007_0813, as the specification's Revision field prescribes for new base layers, so that run fails on that one read, and the sign-off's bench, gatesim, coverage and mutants checks, which need every run to pass, stay open. Our own stand-in, `make function-set2`, runs the same four checks with the same bench on a description whose `vectors` run replays the same case made for set 2 (`tests/cases/mixed_set2_*`, from `model/gen_cases.py --suffix _set2`, differing from the held case in that read alone), and they pass in both grades. So `make signoff SIGNOFF_FLAGS=--release` ends in SIGNOFF FAIL with only these four checks failing, and the run without `--release` in SIGNOFF OPEN.
-- One control mutant survives the bench (in the stand-in's mutants check). It lets the table engine drop its busy flag as it returns to idle, before the configuration domain drops its request; no port shows this, since the AXI slave serves one transaction at a time, and the bench may not look inside the design. The bars are met.
+- One control mutant survives the bench (90 in the sign-off's draw). It lets the table engine drop its busy flag as it returns to idle, before the configuration domain drops its request; no port shows this, since the AXI slave serves one transaction at a time, and the bench may not look inside the design. The bars are met.
 
 Not run in full, or resting on estimates:
 
-- DRC on release 2.0's new layouts: the sign-off's deck checks a drawn sample of 61 of the 304 windows in each run. The default draw of each release run and 19 more draws per grade (`make drc-draw`, seeds 2 to 20), run in the release clones, all passed with 0 judged markers. By our own count (`make drc-windows`) they drew 220 of the 304 windows in each grade, and the draws stopped at 20 as the design review's rule for a new layout allows (row 17), while still adding windows (3, 1 and 2 in the last three at 1.125 GHz, 4, 1 and 2 at 1.25 GHz). The 84 windows never drawn hold 771 of 46,220 (1.7%) and 845 of 44,859 (1.9%) logic cells ([1.125 GHz](runs/drc_windows_lenana_txf_2_0.rpt), [1.25 GHz](runs/drc_windows_lenana_txf_1g25_2_0.rpt), as generated).
+- DRC on release 2.0's layouts, which release 2.0.1 keeps: the sign-off's deck checks a drawn sample of 61 of the 304 windows in each run. The default draw of each release run and 19 more draws per grade (`make drc-draw`, seeds 2 to 20), run in the release clones, all passed with 0 judged markers. By our own count (`make drc-windows`) they drew 220 of the 304 windows in each grade, and the draws stopped at 20 as the design review's rule for a new layout allows (row 17), while still adding windows (3, 1 and 2 in the last three at 1.125 GHz, 4, 1 and 2 at 1.25 GHz). The 84 windows never drawn hold 771 of 46,220 (1.7%) and 845 of 44,859 (1.9%) logic cells ([1.125 GHz](runs/drc_windows_lenana_txf_2_0.rpt), [1.25 GHz](runs/drc_windows_lenana_txf_1g25_2_0.rpt), as generated).
 - The SRAMs' timing and power come from their typical-only views. Their SS and FF hold is not characterized, and the 20 ps margin at their inputs is our estimate. The SRAM gates' delay is the kit's, but the macro clock pin they drive is the typical view's.
 - The sign-off command reports one hold slack for all endpoints, so the SRAM input and register margins are the ECO stage's figures on the flow's extraction.
 - Test capture (`test_mode` high, `scan_en` low) is timed by our own report (`make capture-timing`), not by the sign-off command, which signs off the functional and scan shift modes only. `scan_en` is constant in every mode, so its arrival at the clock gates' test enables is not timed; the integration notes give the tester's rule. The pins of the 20 SRAM gates and the `held` ≥ 2 compare are not observable in capture, because the SRAMs are black boxes there.
 - The running-window power target was met by 1.9 and 2.1 mW. The power report names what still idles while the framer runs (the slot selector's pitch-dependent registers and the crossbar's group selects behind gates that open on every valid, about 1.4 mW, and the ungated lane launch registers); gating those on a change of the pitch would need its own review.
-- A mutant that widens a clock gate's enable changes only power, so the bench cannot catch it. One was in the stand-in's draw, `u_training.word_read` stuck at 1, which also holds the training SRAMs' enable and gates open; the sign-off set it aside by its rule for a RAM's idle pins. The power report's check of each gate against the RTL run's enabled cycles is the only check of a too-wide enable, and only on the workload.
+- A mutant that widens a clock gate's enable changes only power, so the bench cannot catch it. One is in the sign-off's draw, `u_training.word_read` stuck at 1, which also holds the training SRAMs' enable and gates open; the sign-off sets it aside by its rule for a RAM's idle pins. The power report's check of each gate against the RTL run's enabled cycles is the only check of a too-wide enable, and only on the workload.
 - The bench's limits on the underrun flag are those of release 1.3: no read can sample between E and E + 2 of a stop, the words of the last seven issue cycles before a core reset are not compared, and a table access cut short by a configuration reset could delay leaving idle with no run enabling in that case.
 - The power report's idle cycles and savings are estimates from the workload's activity (a gate and its enable taken as free, only leaf clock buffers credited), and its register clock-pin share is estimated from each cell type's energy per clock transition. Activity comes from a run without cell delays, so glitch power is left out.
 - The kit's SRAMs have no layout, so their cells in the GDS are empty, and the PLL keep-out is in the LEF abstract and the DEF but draws nothing in the GDS.
@@ -128,7 +128,7 @@ The tools the project needs are the sign-off command `signoff` (the project's si
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the function sign-off (lock, design, bench, mutants, coverage, with the held replay case's run open, see Open) and its stand-in on the replay case of base-layer set 2 (`make ci-function-set2`), the 1.25 GHz grade's lock, design description and bench at its period (`make ci-grade`), the flow through placement, equivalence of the placed netlist with the RTL, the scan shift simulation, the early sign-off on the placed DEF, the floorplan check, the four-state reset check, the revision read on the placed netlist (`make ci-revision`), the bench against a wrong `TXF_INFO` and the underrun flag's mutants and window variants, and the failure demonstrations of our own checks |
+| `make ci` | the test command: the function sign-off (lock, design, bench, mutants, coverage), the 1.25 GHz grade's lock, design description and bench at its period (`make ci-grade`), the flow through placement, equivalence of the placed netlist with the RTL, the scan shift simulation, the early sign-off on the placed DEF, the floorplan check, the four-state reset check, the revision read on the placed netlist (`make ci-revision`), the bench against a wrong `TXF_INFO`, the underrun flag's mutants and window variants, the replay across base-layer sets (`make test-replay-revision`), the reference model's examples with the committed case (`make test-model`), and the failure demonstrations of our own checks |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow, one stage each, each leaving a database and a DEF under `build/LEVEL/`; `make eco` repairs the routed block on its extracted parasitics, in the functional mode, in scan shift and at FF alone with the budgets read as sign-off reads them, and fails if a hold margin, a limit or a router marker is left |
 | `make south-pins` | remakes the table of south-edge pins (`flow/south_pins.txt`) from a final DEF; the committed table was made from release 1.0's |
 | `make equiv`, `make scan-sim`, `make xcheck`, `make xcheck-netlist`, `make vt-mix`, `make lane-window`, `make clock-report`, `make capture-timing`, `make check-floorplan` | our own checks of the targets that the sign-off command does not measure |
@@ -138,10 +138,10 @@ The tools the project needs are the sign-off command `signoff` (the project's si
 | `make drc-draw DRC_SEED=N`, `make drc-windows DRC_SEEDS="2 3 ..."`, `make test-drc-windows` | one more draw of the sign-off command's DRC deck (`signoff run signoff/LEVEL.toml --only drc --seed N`, out folder `build/LEVEL/signoff/drc_draws/seedN/`), and our own tally of the windows that the whole sign-off run's draw and the seeds' draws covered, per draw and in all, with the map of windows never drawn and the logic cells they hold (`build/LEVEL/drc_windows.rpt`); the test shows the tally refusing a draw whose drc check did not pass and one without window clips |
 | `make handoff` | the hand-off views in `build/LEVEL/handoff/`, named after the level: GDS, the LEF abstract with the PLL keep-out and its read-back, Liberty, SPEF and plain SDC of both modes at SS and FF (each SDC timed against the working constraints), the final netlist with its traced scan chains, the lane window report and the spare-cell report |
 | `make picture`, `make picture-layout`, `make picture-spares` | the layout pictures in `runs/`, routed, without wires, and the spare groups over the logic |
-| `make signoff` | every stage from a clean checkout to the GDS, then the whole sign-off run, the stand-in function checks (`make function-set2`) and our own checks |
-| `make function-set2`, `make ci-function-set2` | the sign-off's bench, coverage, mutants and gatesim checks (CI: without gatesim) on a stand-in design description of the grade (`scripts/set2_design.py`, configurations `signoff/LEVEL_set2.toml`), whose one `vectors` run replays the mixed case made for base-layer set 2, because the held case records set 1's `INFO` |
+| `make signoff` | every stage from a clean checkout to the GDS, then the whole sign-off run and our own checks |
 | `make power-report`, `make test-power-report` | where the whole sign-off run's workload power goes (`build/LEVEL/power/power_2_0_LEVEL.rpt`): each SRAM's clock pins, other pins, leakage and the limits' per-macro figure, with the share of cycles each is enabled and clocked; each of the 43 clock gates with what it drives, its enabled share against its SRAM's enables or its registers' new values, and checks that the sign-off's activity of every gated clock matches the enabled cycles of an RTL run of the workload with a probe bound in (`scripts/power_probe.sv`) and that every SRAM gate is open whenever its port is enabled; the clock network and the registers by unit; the combinational logic by unit; leakage by threshold voltage; and, as an estimate, what still idles behind or without gates. Its shares must add up to the sign-off's `power_mw` within 0.1 mW. `POWER_SIGNOFF` picks another sign-off folder and `POWER_RUNS=1` copies the report into `runs/`. The test must see it refuse 14 inputs made from the real ones (`tests/cases/power_bad`), among them a per-instance table with one SRAM missing, shares 0.15 mW off and an SRAM gate enabled in one cycle fewer than its port. `make signoff` runs both. |
 | `make test-bench-info`, `make test-underrun-mutants`, `make test-underrun-windows` | the bench against a wrong design description and wrong RTL: the run that reads `INFO` must pass with the description's `TXF_INFO` and fail with release 1.2's base value and without the define; every run on each of the underrun flag's 16 mutants (`tests/cases/underrun_mutants`) and 3 window variants (`tests/cases/underrun_windows`), each of which some run must catch. `make ci` runs all three. |
+| `make test-replay-revision`, `make test-model` | the replay case across base-layer sets: the whole bench on a copy of the RTL whose revision field holds 0x30 must pass under a description stating 0x3007_0813 and fail in every run under 0x2007_0813, the replay's `INFO` read included, and the `vectors` run must fail on copies of the case with another read's value changed, the read-from-description mark moved to another read, and `INFO`'s value recorded (`tests/cases/replay_revision/run_replay.py`); the target must see the test fail with a bench whose replay skips its `INFO` read. `make test-model` runs the reference model's worked examples and compares the case generator's output with `tests/cases/mixed_*.hex`. |
 | `make worst-paths` | the five worst setup and hold paths of each mode at its worst corner, read from the whole sign-off run's own timing reports into `build/LEVEL/signoff/worst_paths.rpt`, as `make signoff` does after its sign-off run, with every corner's worst slack compared to the run's figures. It builds nothing and fails when there is no run. |
 | `signoff run signoff/LEVEL_running.toml --only power --out DIR` | the sign-off's power check over the running window of the workload (its first to last lane word), with `-D final=FOLDER -D synthesized=NETLIST` for another release's final views |
 
@@ -158,5 +158,5 @@ Each stage reruns only when the content of its inputs changes. `build/` may be a
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing, post-route repair and final stages |
 | `scripts/` | our own checks and reports |
 | `tools/` | everything that names the four build tools |
-| `signoff/` | the sign-off configuration of each grade over a shared part, the specification's locked limits of each grade, the running-window power configurations and the stand-in configurations of the function checks |
+| `signoff/` | the sign-off configuration of each grade over a shared part, the specification's locked limits of each grade, and the running-window power configurations |
 | `runs/` | the run table, run records, reports and layout pictures |
