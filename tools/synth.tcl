@@ -18,8 +18,15 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DH
 set_tie_cells -low {TIELOx1_ASAP7_75t_L L} -high {TIEHIx1_ASAP7_75t_L H} -per_port
 
 # sources
+# The design description's defines come as NAME=VALUE words; the released grades have none.
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+  }
+}
 set file_list [open $::env(SYNTH_FILES)]
-read_rtl -top $top {*}[read $file_list]
+read_rtl -top $top {*}$defines {*}[read $file_list]
 close $file_list
 
 # registers as written

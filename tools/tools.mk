@@ -23,12 +23,14 @@ EQUIV_JOB := tools/eqcheck/$(DESIGN).yaml
 TOOL_VERSIONS := $(foreach tool,gatesyn laypnr poppy eqcheck,$(shell $(tool) --version 2>/dev/null | head -n 1))
 
 # $(call synth_run,out folder,file list,sdc)
-synth_run = SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(1) SYNTH_FILES=$(2) SYNTH_SDC=$(3) \
+# RTL_DEFINES, the design description's NAME=VALUE defines, reach synthesis and the equivalence
+# reference.
+synth_run = SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(1) SYNTH_FILES=$(2) SYNTH_SDC=$(3) SYNTH_DEFINES="$(RTL_DEFINES)" \
 	SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) SYNTH_LIBERTY="$(SYNTH_LIBERTY)" \
 	$(SYNTH) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1
 
 # $(call equiv_run,file list,netlist,synthesis stages,work folder)
-equiv_run = LIBERTY="$(LIBERTY)" $(EQUIV) $(DESIGN) $(1) $(2) $(3) $(4) > $(4).log 2>&1
+equiv_run = LIBERTY="$(LIBERTY)" SYNTH_DEFINES="$(RTL_DEFINES)" $(EQUIV) $(DESIGN) $(1) $(2) $(3) $(4) > $(4).log 2>&1
 
 # $(call cell_models,model file,liberty files)
 # Delay-free models of every cell but the clock gates.

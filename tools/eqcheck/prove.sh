@@ -20,7 +20,12 @@ lib_flags=()
 for lib in $LIBERTY; do
   lib_flags+=(--lib "$lib")
 done
-gatesyn ref --top "$top" "${lib_flags[@]}" --remove-port scan_out --threads 4 \
+# the design description's defines, NAME=VALUE words
+define_flags=()
+for define in ${SYNTH_DEFINES:-}; do
+  define_flags+=(-D "$define")
+done
+gatesyn ref --top "$top" "${lib_flags[@]}" "${define_flags[@]}" --remove-port scan_out --threads 4 \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" $(cat "$file_list") > "$work/ref.log" 2>&1
 
 # netlist copy without the scan outputs
