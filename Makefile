@@ -15,8 +15,14 @@ else ifeq ($(GRADE),1g25)
 LEVEL := lenana_txf_1g25
 CORE_PERIOD_PS := 800
 DESIGN_JSON := design_1g25.json
+else ifeq ($(GRADE),compact)
+# The compact derivative: the 1.125 GHz block in a smaller outline, on base-layer set 3. Its
+# layout settings stand in flow/levels/lenana_txf_compact.tcl.
+LEVEL := lenana_txf_compact
+CORE_PERIOD_PS := 888.9
+DESIGN_JSON := design_compact.json
 else
-$(error GRADE is 1g125 (1.125 GHz, release 1.0) or 1g25 (1.25 GHz), not $(GRADE))
+$(error GRADE is 1g125 (1.125 GHz, release 1.0), 1g25 (1.25 GHz) or compact (the compact derivative at 1.125 GHz), not $(GRADE))
 endif
 BUILD := build/$(LEVEL)
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
@@ -49,8 +55,13 @@ include tools/tools.mk
 # black boxes from their Liberty.
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/models/")))' $(DESIGN_JSON) 2>/dev/null)
 
-# INFO of the base layers, which the placed netlist in CI reads
-BASE_INFO := 0x20070813
+# INFO of the base layers, which the placed netlist in CI reads: the bench define TXF_INFO of the
+# level's design description
+BASE_INFO := $(shell python3 -c 'import json, re, sys; print("0x" + re.sub(r"[^0-9a-fA-F]", "", json.load(open(sys.argv[1]))["bench"]["defines"]["TXF_INFO"].split("h")[-1]).lower())' $(DESIGN_JSON) 2>/dev/null)
+
+# RTL defines of the design description, as NAME=VALUE words: the compact derivative's REVISION
+# (values hold no space or double quote).
+RTL_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(f"{k}={v}" for k, v in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' $(DESIGN_JSON) 2>/dev/null)
 
 .PHONY: all synth floorplan south-pins place equiv scan-sim test-scan-sim ci ci-function ci-grade ci-early ci-revision FORCE
 all: place

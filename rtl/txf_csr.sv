@@ -74,8 +74,14 @@ module txf_csr #(
   // REVISION, INFO bits 31:24: the base-layer set in bits 7:4 and the metal revision, in Gray
   // code, in bits 3:0 (specification, Revision field). This is the only place that states it.
   // Each bit comes from its own tie cell, so a metal-only change moves a bit by moving that
-  // cell's net to the opposite tie cell placed beside it.
+  // cell's net to the opposite tie cell placed beside it. A level laid on other base layers
+  // states its own value as TXF_REVISION in its design description (specification, Compact
+  // derivative); the released grades give none and take the value below.
+`ifdef TXF_REVISION
+  localparam logic [7:0] REVISION = `TXF_REVISION;
+`else
   localparam logic [7:0] REVISION = 8'h20;
+`endif
 
   localparam logic [23:0] INFO_PARAMETERS = {8'(LATENCY), 8'(PITCH_FLOOR), 8'(XBAR_WINDOW)};
 
