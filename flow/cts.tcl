@@ -363,6 +363,116 @@ foreach entry $macro_leaves {
   }
 }
 
+# split feeds of the SRAM gates
+# Where the nearest leaves of many SRAM gates share one input net, that net spans several
+# macros, and its routed wire gave 68.6 ps of clock transition at the gates at TT, against the
+# 38.5 ps that placement estimated. A level can bound the gates on one net. The loads of such a
+# net are cut by height into groups of that many gates, each other load joining the group
+# nearest in height, and every group but the driver's own gets a twin of the driver, on the
+# same input net, at the group's centre. The loads then keep their level of the tree.
+if {$macro_gate_feed_limit ne ""} {
+  set feed_gates [dict create]
+  foreach entry $macro_gates {
+    set gate [lindex $entry 0]
+    dict lappend feed_gates [[[$gate findITerm CLK] getNet] getName] $gate
+  }
+  set twin_count 0
+  dict for {net_name gates} $feed_gates {
+    if {[llength $gates] <= $macro_gate_feed_limit} {
+      continue
+    }
+    set net [$block findNet $net_name]
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend loads [list [lindex [$iterm getAvgXY] 2] $iterm [expr {[$iterm getInst] in $gates}]]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "cts: $net_name feeds [llength $gates] SRAM gates and has no buffer as driver"
+    }
+    set loads [lsort -real -index 0 $loads]
+
+    # groups of gates by height, the other loads to the nearest
+    set groups {}
+    set group {}
+    set group_gates 0
+    foreach load $loads {
+      if {[lindex $load 2]} {
+        if {$group_gates == $macro_gate_feed_limit} {
+          lappend groups $group
+          set group {}
+          set group_gates 0
+        }
+        incr group_gates
+      }
+      lappend group $load
+    }
+    lappend groups $group
+    set spans [lmap group $groups {
+      set heights [lmap load $group {expr {[lindex $load 2] ? [lindex $load 0] : [continue]}}]
+      list [tcl::mathfunc::min {*}$heights] [tcl::mathfunc::max {*}$heights]
+    }]
+    set members [lmap group $groups {list}]
+    foreach group $groups {
+      foreach load $group {
+        set y [lindex $load 0]
+        set best 0
+        set best_distance {}
+        for {set index 0} {$index < [llength $spans]} {incr index} {
+          lassign [lindex $spans $index] low high
+          set distance [expr {$y < $low ? $low - $y : ($y > $high ? $y - $high : 0)}]
+          if {$best_distance eq {} || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+        }
+        lset members $best [concat [lindex $members $best] [list [lindex $load 1]]]
+      }
+    }
+
+    # the driver keeps the group nearest its own height
+    set driver_y [lindex [$driver getLocation] 1]
+    set kept 0
+    set kept_distance {}
+    for {set index 0} {$index < [llength $spans]} {incr index} {
+      lassign [lindex $spans $index] low high
+      set distance [expr {$driver_y < $low ? $low - $driver_y : ($driver_y > $high ? $driver_y - $high : 0)}]
+      if {$kept_distance eq {} || $distance < $kept_distance} {
+        set kept $index
+        set kept_distance $distance
+      }
+    }
+    set input_net [[$driver findITerm A] getNet]
+    for {set index 0} {$index < [llength $members]} {incr index} {
+      if {$index == $kept} {
+        continue
+      }
+      set twin_name "[$driver getName]_twin$index"
+      set twin [odb::dbInst_create $block [$driver getMaster] $twin_name]
+      set twin_net [odb::dbNet_create $block "${net_name}_twin$index"]
+      $twin_net setSigType CLOCK
+      [$twin findITerm A] connect $input_net
+      [$twin findITerm Y] connect $twin_net
+      foreach iterm [lindex $members $index] {
+        $iterm disconnect
+        $iterm connect $twin_net
+      }
+      set location [center_of [lmap iterm [lindex $members $index] {$iterm getInst}]]
+      $twin setLocation [expr {int([lindex $location 0] * $dbu)}] [expr {int([lindex $location 1] * $dbu)}]
+      $twin setPlacementStatus PLACED
+      incr twin_count
+      puts [format "cts: %s takes %d loads of %s, %d of them SRAM gates, at %.1f %.1f" $twin_name \
+        [llength [lindex $members $index]] $net_name \
+        [llength [lmap iterm [lindex $members $index] {expr {[$iterm getInst] in $gates ? 1 : [continue]}}]] {*}$location]
+    }
+  }
+  puts "cts: $twin_count twin drivers for the SRAM gates' feeds"
+}
+
 # cfg_clk delay
 # The configuration tree is short, so delay buffers ahead of the test clock mux bring
 # its registers to the mean arrival of core_clk's.

@@ -1,6 +1,8 @@
 # Layout stages, included by the top Makefile after FLOORPLAN_DEF, PLACE_DEF and PLACE_NETLIST
 
 LAYOUT_ENV := RESULTS_DIR=$(BUILD) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SYNTH_SDC)
+# the level's own settings over flow/settings.tcl, where it has any (the compact derivative)
+LEVEL_SETTINGS := $(wildcard flow/levels/$(LEVEL).tcl)
 PDN_DEF := $(BUILD)/pdn/$(DESIGN).def
 
 # Runs one stage script and shows the end of its log when it fails.
@@ -9,7 +11,7 @@ layout_run = $(LAYOUT_ENV) $(PNR) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1;
 
 # floorplan
 $(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
-	@$(call stamp,$(SYNTH_NETLIST) $(SYNTH_SDC) flow/settings.tcl flow/floorplan.tcl flow/macros.tcl \
+	@$(call stamp,$(SYNTH_NETLIST) $(SYNTH_SDC) flow/settings.tcl $(LEVEL_SETTINGS) flow/floorplan.tcl flow/macros.tcl \
 		flow/pins.tcl flow/south_pins.txt flow/scan_swap.tcl tools/tools.mk,$(TOOL_VERSIONS) $(CORE_PERIOD_PS))
 
 $(FLOORPLAN_DEF): $(BUILD)/floorplan/inputs.sha
@@ -19,7 +21,7 @@ $(FLOORPLAN_DEF): $(BUILD)/floorplan/inputs.sha
 
 # power grid
 $(BUILD)/pdn/inputs.sha: $(FLOORPLAN_DEF) FORCE
-	@$(call stamp,$(FLOORPLAN_DEF) flow/settings.tcl flow/pdn.tcl tools/tools.mk,$(TOOL_VERSIONS) $(CORE_PERIOD_PS))
+	@$(call stamp,$(FLOORPLAN_DEF) flow/settings.tcl $(LEVEL_SETTINGS) flow/pdn.tcl tools/tools.mk,$(TOOL_VERSIONS) $(CORE_PERIOD_PS))
 
 $(PDN_DEF): $(BUILD)/pdn/inputs.sha
 	rm -f $@
@@ -27,7 +29,7 @@ $(PDN_DEF): $(BUILD)/pdn/inputs.sha
 
 # placement
 $(BUILD)/place/inputs.sha: $(PDN_DEF) FORCE
-	@$(call stamp,$(PDN_DEF) $(SYNTH_SDC) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_zones.tcl \
+	@$(call stamp,$(PDN_DEF) $(SYNTH_SDC) flow/settings.tcl $(LEVEL_SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_zones.tcl \
 		tools/tools.mk,$(TOOL_VERSIONS) $(CORE_PERIOD_PS))
 
 $(PLACE_DEF): $(BUILD)/place/inputs.sha
@@ -42,15 +44,29 @@ pdn: $(PDN_DEF)
 
 # floorplan and scan targets
 check-floorplan: $(PLACE_DEF)
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(FLOORPLAN_DEF) \
+	python3 scripts/check_floorplan.py --level $(LEVEL) --settings flow/settings.tcl --floorplan $(FLOORPLAN_DEF) \
 		--placed $(PLACE_DEF) --chains $(BUILD)/place/scan_chains.txt
 
 # The check must fail on this layout, which has a row and a cell in the keep-out, a gearbox
 # bank turned the wrong way and unbalanced chains.
 BAD_FLOORPLAN := tests/cases/floorplan_bad
-test-check-floorplan:
+# It must also fail on this level's own layout under another level's targets: the compact
+# derivative's outline and utilization on a speed grade, and a speed grade's utilization on the
+# derivative.
+OTHER_LEVEL := $(if $(filter lenana_txf_compact,$(LEVEL)),lenana_txf,lenana_txf_compact)
+
+test-check-floorplan: $(PLACE_DEF)
 	mkdir -p $(BUILD)/tests
-	! python3 scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(BAD_FLOORPLAN)/layout.def \
+	! LEVEL=$(OTHER_LEVEL) python3 scripts/check_floorplan.py --level $(OTHER_LEVEL) --settings flow/settings.tcl \
+		--floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF) --chains $(BUILD)/place/scan_chains.txt \
+		> $(BUILD)/tests/check_floorplan_other.log
+	cat $(BUILD)/tests/check_floorplan_other.log
+	grep -q '^level $(OTHER_LEVEL)$$' $(BUILD)/tests/check_floorplan_other.log
+	grep -q '^FAIL utilization' $(BUILD)/tests/check_floorplan_other.log
+	$(if $(filter lenana_txf_compact,$(OTHER_LEVEL)),grep -q '^FAIL outline' $(BUILD)/tests/check_floorplan_other.log)
+	$(if $(filter lenana_txf_compact,$(OTHER_LEVEL)),grep -q '^ *die area .* is over 23000 um2$$' $(BUILD)/tests/check_floorplan_other.log)
+	! LEVEL=lenana_txf python3 scripts/check_floorplan.py --level lenana_txf --settings flow/settings.tcl \
+		--floorplan $(BAD_FLOORPLAN)/layout.def \
 		--placed $(BAD_FLOORPLAN)/layout.def --chains $(BAD_FLOORPLAN)/scan_chains.txt \
 		> $(BUILD)/tests/check_floorplan_bad.log
 	cat $(BUILD)/tests/check_floorplan_bad.log
@@ -58,13 +74,36 @@ test-check-floorplan:
 	grep -q '^FAIL macros' $(BUILD)/tests/check_floorplan_bad.log
 	grep -q '^FAIL scan chains' $(BUILD)/tests/check_floorplan_bad.log
 
-.PHONY: pdn check-floorplan test-check-floorplan
+# congestion map of the placed block, from the placement stage's global route guides
+CONGESTION_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(patsubst %,$(PLATFORM_DIR)/lef/%.lef,$(MACROS))
+CONGESTION_PNG ?= $(BUILD)/place/congestion.png
+
+congestion-map: $(PLACE_DEF)
+	python3 scripts/congestion_map.py --def $(PLACE_DEF) --guide $(BUILD)/place/$(DESIGN).guide \
+		$(addprefix --lef ,$(CONGESTION_LEFS)) --output $(CONGESTION_PNG) --title "$(LEVEL) placed"
+
+picture-congestion:
+	$(MAKE) --no-print-directory congestion-map CONGESTION_PNG=runs/$(LEVEL)_congestion.png
+
+# The map must refuse a guide file with one broken line.
+test-congestion-map:
+	mkdir -p $(BUILD)/tests
+	python3 scripts/congestion_map.py --def tests/cases/congestion_bad/layout.def --guide tests/cases/congestion_bad/good.guide \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --output $(BUILD)/tests/congestion_good.png
+	! python3 scripts/congestion_map.py --def tests/cases/congestion_bad/layout.def --guide tests/cases/congestion_bad/bad.guide \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --output $(BUILD)/tests/congestion_bad.png \
+		> $(BUILD)/tests/congestion_bad.log 2>&1
+	cat $(BUILD)/tests/congestion_bad.log
+	grep -q "^ERROR: .*bad.guide:6: cannot parse guide line" $(BUILD)/tests/congestion_bad.log
+	test ! -e $(BUILD)/tests/congestion_bad.png
+
+.PHONY: pdn check-floorplan test-check-floorplan congestion-map picture-congestion test-congestion-map
 
 # clock tree and timing repair
 CTS_DEF := $(BUILD)/cts/$(DESIGN).def
 
 $(BUILD)/cts/inputs.sha: $(PLACE_DEF) FORCE
-	@$(call stamp,$(PLACE_DEF) $(SYNTH_SDC) flow/settings.tcl flow/cts.tcl tools/tools.mk,$(TOOL_VERSIONS) $(CORE_PERIOD_PS))
+	@$(call stamp,$(PLACE_DEF) $(SYNTH_SDC) flow/settings.tcl $(LEVEL_SETTINGS) flow/cts.tcl tools/tools.mk,$(TOOL_VERSIONS) $(CORE_PERIOD_PS))
 
 $(CTS_DEF): $(BUILD)/cts/inputs.sha
 	rm -f $@
@@ -79,7 +118,7 @@ cts: $(CTS_DEF)
 ROUTE_DEF := $(BUILD)/route/$(DESIGN).def
 
 $(BUILD)/route/inputs.sha: $(CTS_DEF) FORCE
-	@$(call stamp,$(CTS_DEF) $(SYNTH_SDC) flow/settings.tcl flow/route.tcl tools/tools.mk,$(TOOL_VERSIONS) $(CORE_PERIOD_PS))
+	@$(call stamp,$(CTS_DEF) $(SYNTH_SDC) flow/settings.tcl $(LEVEL_SETTINGS) flow/route.tcl tools/tools.mk,$(TOOL_VERSIONS) $(CORE_PERIOD_PS))
 
 $(ROUTE_DEF): $(BUILD)/route/inputs.sha
 	rm -f $@
@@ -93,7 +132,7 @@ route: $(ROUTE_DEF)
 ECO_DEF := $(BUILD)/eco/$(DESIGN).def
 
 $(BUILD)/eco/inputs.sha: $(ROUTE_DEF) FORCE
-	@$(call stamp,$(ROUTE_DEF) $(SYNTH_SDC) constraints/shift.sdc flow/settings.tcl flow/eco.tcl $(ECO_REPAIR_HOOK) \
+	@$(call stamp,$(ROUTE_DEF) $(SYNTH_SDC) constraints/shift.sdc flow/settings.tcl $(LEVEL_SETTINGS) flow/eco.tcl $(ECO_REPAIR_HOOK) \
 		tools/tools.mk,$(TOOL_VERSIONS) $(CORE_PERIOD_PS))
 
 # Passes: the functional mode's repair, scan shift's on its result, each mode at FF alone with
@@ -123,7 +162,7 @@ FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
 FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN).v
 
 $(FINAL_DIR)/inputs.sha: $(ECO_DEF) FORCE
-	@$(call stamp,$(ECO_DEF) $(SYNTH_SDC) flow/settings.tcl flow/final.tcl tools/tools.mk,$(TOOL_VERSIONS) $(CORE_PERIOD_PS))
+	@$(call stamp,$(ECO_DEF) $(SYNTH_SDC) flow/settings.tcl $(LEVEL_SETTINGS) flow/final.tcl tools/tools.mk,$(TOOL_VERSIONS) $(CORE_PERIOD_PS))
 
 $(FINAL_DEF): $(FINAL_DIR)/inputs.sha
 	rm -f $@ $(FINAL_DIR)/$(DESIGN).*.spef $(FINAL_DIR)/$(DESIGN).v

@@ -61,6 +61,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # made from that layout, so that every speed grade fits one chip floorplan.
 set table [open [file join $flow_dir south_pins.txt]]
 set placed 0
+set moved 0
 foreach line [split [read $table] \n] {
   if {[string match #* $line] || [string trim $line] eq ""} {
     continue
@@ -68,6 +69,18 @@ foreach line [split [read $table] \n] {
   lassign $line name layer x y width height
   if {[$block findBTerm $name] eq "NULL"} {
     error "pins: $name of the south pin table is not a port"
+  }
+  foreach move $south_pin_moves {
+    lassign $move from to shift
+    if {$x >= $from && $x < $to} {
+      set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer]] getGridX]
+      set first [lindex $tracks 0]
+      set step [expr {[lindex $tracks 1] - $first}]
+      set track [expr {$first + round((($x + $shift) * $dbu - $first) / $step) * $step}]
+      set x [expr {double($track) / $dbu}]
+      incr moved
+      break
+    }
   }
   place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
   incr placed
@@ -82,4 +95,4 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced]} {
   error "pins: [llength $unplaced] ports without a place, such as [lindex $unplaced 0]"
 }
-puts "pins: $placed south pins from the table"
+puts "pins: $placed south pins from the table, $moved of them moved"

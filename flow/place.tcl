@@ -46,6 +46,7 @@ report_worst_slack -min
 report_checks -path_delay max -group_path_count 10 -format end > [file join $stage_dir setup.rpt]
 report_checks -path_delay max -fields {slew capacitance fanout} > [file join $stage_dir worst_path.rpt]
 global_route -verbose -allow_congestion -congestion_report_file [file join $stage_dir congestion.rpt]
+write_guides [file join $stage_dir $design.guide]
 
 # results
 write_db [file join $stage_dir $design.odb]

@@ -71,6 +71,10 @@ set table_gap 1.08
 # pins
 set pin_edge_layer M4
 set pin_corner_margin 3.0
+# South pins stand as the table flow/south_pins.txt gives them. A level with another outline moves
+# the pins whose x lies in a span: each entry is {from to shift} in um, and a moved pin goes onto
+# the nearest track of its layer.
+set south_pin_moves {}
 
 # power grid
 # straps: width, spacing, pitch and offset (um)
@@ -147,6 +151,9 @@ set macro_clock_pins {clk rclk wclk}
 set macro_clock_gate_master ICGx4_ASAP7_75t_L
 set macro_clock_lead 50
 set macro_clock_lag 15
+# A tree net may feed at most this many SRAM gates, and its driver gets twins for the rest.
+# Empty sets no bound.
+set macro_gate_feed_limit {}
 set macro_gate_gap 1.0
 set cfg_clock_window 30
 set cfg_delay_buffer BUFx4_ASAP7_75t_L
@@ -177,5 +184,19 @@ set fill_cells {}
 foreach flavor {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
+
+# level settings
+# A level other than the two speed grades, such as the compact derivative, overrides some of the
+# settings above in flow/levels/LEVEL.tcl: its outline, macro channels, pin moves, grid pitch and
+# placement density. The speed grades have no such file and take every value above.
+set level_settings ""
+if {[info exists ::env(LEVEL)]} {
+  set level_settings [file join $flow_dir levels $::env(LEVEL).tcl]
+  if {[file exists $level_settings]} {
+    source $level_settings
+  } else {
+    set level_settings ""
   }
 }

@@ -11,7 +11,12 @@ from collections import defaultdict
 # targets from the specification, sections "Size and floorplan" and "Test"
 ASPECT_RATIO = 1.25
 ASPECT_TOLERANCE = 0.005
-START_UTILIZATION = 0.46
+# The compact derivative (specification, Compact derivative) starts fuller in a smaller outline.
+LEVEL_TARGETS = {
+    "lenana_txf": {"start_utilization": 0.46, "max_die_area": None},
+    "lenana_txf_1g25": {"start_utilization": 0.46, "max_die_area": None},
+    "lenana_txf_compact": {"start_utilization": 0.565, "max_die_area": 23000.0},
+}
 UTILIZATION_TOLERANCE = 0.01
 KEEPOUT_WIDTH = 1.0 / 6.0
 KEEPOUT_HEIGHT = 0.25
@@ -482,9 +487,9 @@ def bank_index(name):
 
 # checks
 
-def check_settings(report, settings):
+def check_settings(report, settings, targets):
     problems = []
-    expected = {"aspect_ratio": ASPECT_RATIO, "start_utilization": START_UTILIZATION,
+    expected = {"aspect_ratio": ASPECT_RATIO, "start_utilization": targets["start_utilization"],
                 "keepout_width_fraction": KEEPOUT_WIDTH, "keepout_height_fraction": KEEPOUT_HEIGHT,
                 "scan_chain_count": SCAN_CHAINS}
     for name, value in expected.items():
@@ -522,11 +527,14 @@ def row_boxes(layout, sites):
     return boxes
 
 
-def check_outline(report, layout):
+def check_outline(report, layout, targets):
     x1, y1, x2, y2 = die_box(layout)
     ratio = (y2 - y1) / (x2 - x1)
+    area = (x2 - x1) * (y2 - y1)
     problems = [] if abs(ratio - ASPECT_RATIO) <= ASPECT_TOLERANCE else [f"height over width is {ratio:.4f}"]
-    report.check("outline", problems, f"die {x2 - x1:.3f} x {y2 - y1:.3f} um, ratio {ratio:.4f}")
+    if targets["max_die_area"] is not None and area > targets["max_die_area"]:
+        problems.append(f"die area {area:.1f} um2 is over {targets['max_die_area']:g} um2")
+    report.check("outline", problems, f"die {x2 - x1:.3f} x {y2 - y1:.3f} um, {area:.1f} um2, ratio {ratio:.4f}")
 
 
 def scan_twin_area(master, masters):
@@ -538,7 +546,7 @@ def scan_twin_area(master, masters):
     return master.width * master.height
 
 
-def check_utilization(report, layout, masters, sites):
+def check_utilization(report, layout, masters, sites, targets):
     core = core_box(layout, sites)
     keepout = keepout_box(layout)
     cut = (max(core[0], keepout[0]), max(core[1], keepout[1]), min(core[2], keepout[2]), min(core[3], keepout[3]))
@@ -558,9 +566,10 @@ def check_utilization(report, layout, masters, sites):
     free = (core[2] - core[0]) * (core[3] - core[1]) - keepout_area
     utilization = (cell_area + macro_area) / free
     problems = []
-    if abs(utilization - START_UTILIZATION) > UTILIZATION_TOLERANCE:
+    target = targets["start_utilization"]
+    if abs(utilization - target) > UTILIZATION_TOLERANCE:
         problems.append(f"{100 * utilization:.2f}% is not within {100 * UTILIZATION_TOLERANCE:g} point of "
-                        f"{100 * START_UTILIZATION:g}%")
+                        f"{100 * target:g}%")
     report.check("utilization", problems,
                  f"({cell_area:.1f} cells + {macro_area:.1f} macros) / ({free:.1f} core less keep-out) "
                  f"= {100 * utilization:.2f}%")
@@ -829,6 +838,8 @@ def main():
     parser.add_argument("--floorplan", help="floorplan DEF, for the starting utilization")
     parser.add_argument("--placed", help="placed DEF")
     parser.add_argument("--chains", help="scan chain list of the stitch script")
+    parser.add_argument("--level", default=os.environ.get("LEVEL", "lenana_txf"),
+                        help="level whose targets apply (default: LEVEL, else lenana_txf)")
     args = parser.parse_args()
     report = Report()
     try:
@@ -839,11 +850,15 @@ def main():
         placed_def = args.placed or os.path.join(results, "place", design + ".def")
         chain_list = args.chains or setting(settings, "scan_chain_list")
         masters, sites, layer_widths, via_layers = read_lef(settings["lef_files"])
-        check_settings(report, settings)
+        if args.level not in LEVEL_TARGETS:
+            raise ParseError(f"no targets for level {args.level}")
+        targets = LEVEL_TARGETS[args.level]
+        print(f"level {args.level}")
+        check_settings(report, settings, targets)
         floorplan = read_def(floorplan_def, via_layers)
-        check_utilization(report, floorplan, masters, sites)
+        check_utilization(report, floorplan, masters, sites, targets)
         placed = read_def(placed_def, via_layers)
-        check_outline(report, placed)
+        check_outline(report, placed, targets)
         check_keepout(report, placed, masters, sites, layer_widths)
         check_pins(report, placed)
         check_macros(report, placed, masters, sites, settings)
