@@ -383,6 +383,83 @@ At 800 ps the internal paths lose 88.9 ps and the lane outputs 44.45 ps, since o
 
 The SRAMs' power for the drop analysis scales with the clock. Their figures at 1.125 GHz (1.5 mW for a gearbox regfile, 3.0 mW for each training SRAM, 1.8 mW for the pilot SRAM and 1.2 mW for the schedule SRAM) stand for the energy of their accesses, and the block makes the same accesses per cycle in both grades, so at 1.25 GHz the figures are 1.25 / 1.125 times as high: 1.667, 3.333, 2.0 and 1.333 mW. Whatever leakage they include does not grow with the clock, so the scaled figures err high rather than low. The cells' own power is computed by the sign-off command from the grade's own activity and clock.
 
+Compact derivative
+------------------
+
+A second chip floorplan has less room for its two framers, so the 1.125 GHz block is also built as a compact derivative, level ``lenana_txf_compact``. It has the same RTL, function, clocks, modes, constraints, pins and pin edges, PLL keep-out rule, routing layers, macros and targets as the 1.125 GHz grade, in an outline of at most 23,000 um², 1.25 times as tall as wide. It is a layout of its own, so it is base-layer set 3 with metal revision 0 and reads ``REVISION`` = 0x30 and ``INFO`` = 0x3007_0813 (see Revision field). Its design description, ``design_compact.json``, defines ``TXF_REVISION`` as 8'h30, which ``txf_csr`` takes in place of its own 0x20, and states 0x3007_0813 as the bench's ``TXF_INFO``. Synthesis, the equivalence reference and the sign-off's RTL runs read the define from that description. The grades' descriptions define nothing, so their netlists stay as released, byte for byte.
+
+One set of layout scripts serves all three levels. The derivative's own settings (its outline, the moved south pins and a bound on the SRAM gates per clock net) override the grades' in ``flow/levels/lenana_txf_compact.tcl``, and every other place, channel and pitch follows from the outline by the grades' rules.
+
+Outline
+~~~~~~~
+
+The starting utilization is the derivative's own target. The grades' 46% would need a die of about 26,600 um², which no outline within 23,000 um² can give. The frozen netlist has 5,681.1 um² of cells (counted with the scan flops' area) and 6,048.2 um² of macros. At 56.5% starting utilization the core less the keep-out must hold 20,760 um², and the same equation as for the grades, 0.565 × (23/24) × 1.25 W² ≈ 11,729 um² with the 2.16 um core margin on every side, gives a die of 135.324 by 169.020 um (22,872.5 um², height over width 1.249) once the core is snapped to whole sites and row pairs. The keep-out is a sixth of the die's width by a quarter of its height, measured from the die's northeast corner, so it covers x from 112.770 um and y from 126.765 um (22.55 by 42.26 um). The outline is fixed in the level's settings, so a new netlist does not move it.
+
+The grades leave room where the derivative finds it. Release 2.0's layout is empty in the corners by gearbox pairs 0 and 3, in the northwest and around the north training SRAM, and its cells fill the core less the macros to 29%. The derivative fills the same free area to 38% before repair, and its cells grew to 61% of the core in the trial layout (below), against 48% in the grades.
+
+Floorplan
+~~~~~~~~~
+
+The macros stand as in the grades, by the same rules, since the data still flows west to east with bits and slots south to north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place (lower left, um)
+     - Pins face
+     - Channel in front of the pins
+   * - gearbox banks 0, 2, 4, 6 (pair p = bank / 2)
+     - x 18.36, y 8.784 + 41.184 p
+     - west (R0)
+     - 16.2 um to the FEC pins, for the input registers
+   * - gearbox banks 1, 3, 5, 7
+     - x 26.72, same y
+     - east (MY)
+     - 15.96 um to the training SRAMs, for the row window and rotator
+   * - training SRAM, slots 0 to 63
+     - x 51.037, y 2.16
+     - east (MY)
+     - 12.0 um to the schedule and pilot SRAMs
+   * - training SRAM, slots 64 to 127
+     - x 51.037, y 120.048
+     - east (MY)
+     - 28.48 um to the keep-out's west edge
+   * - schedule SRAM
+     - x 96.287, y 2.16
+     - east (MY)
+     - 20.15 um to the core's east edge
+   * - pilot SRAM
+     - x 96.287, y 24.864
+     - east (MY)
+     - 20.15 um to the core's east edge
+
+Each pair of banks is centred on its quarter of the core height, 41.18 um apart against 45.9 um in the grades, so 13.2 um separate the pairs. The row window and rotator fill the 16 um between the banks and the training SRAMs over the full height, the mapper and crossbar the centre between the training SRAMs, and the sequencer, AXI slave and lane strips the east, as in the grades. Only M5 to M7 cross the macros. Every macro keeps a channel of at least 12 um in front of its pins, against the 6 um the floorplan rule asks, which leaves room for the hold buffers at the SRAM inputs that the post-route repair adds. The densest channel is the rotator's: about 1,020 wires of the cyclic shift cross any horizontal cut through it, against about 750 usable tracks of M3, M5 and M7 in its 16 um, so some 270 run over the banks or the training SRAMs on M5 and M7. The congestion map of the trial (below) shows how full it runs.
+
+Pins
+~~~~
+
+Pins keep their edges, layers and order. The 514 FEC pins spread over the west edge on M4 with 3 um left at each corner, at 0.317 um (6.6 tracks of M4). The lane pins take the east edge below the keep-out, lane 0 south to lane 3 north, on M4: each lane has 30.19 um for its 128 data, 4 control and 1 valid pins and its clock pin in the middle, 0.225 um a pin (4.7 tracks), against 0.252 um in the grades. The 146 south pins (test, scan, AXI4-Lite, clocks and resets) are on M5 as the grades' table places them, in three groups that keep their order. The test pins from x 3.1 to 21.8 um stay, west of the gearbox banks. The scan pins from x 53.5 to 55.4 um stand west of the south training SRAM and move with it by half the width lost (7.452 um). The AXI4-Lite, clock and reset pins from x 123.5 to 140.9 um keep their distance from the east edge (14.904 um). Each moved pin goes onto the nearest M5 track, and the pins of a group keep their spacing of two tracks, since a whole group moves by one amount.
+
+Each lane's launch strip is as long as its pin span, 30.2 um against 33.7 um in the grades, so the paths from the lane buffers to the pins are shorter and the in-lane skew limit of 50 ps keeps more margin than the grades' 18.5 ps at SS.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the grades' pitches (M5 2.7 um, M6 5.4 um, M7 to M9 10.8 um). The workload power stays near 78 mW, so the current per area rises by the area ratio, 1.23, and the grades' drop of 1.14% on VDD would reach about 1.4% if it scaled with it. The 2% limit leaves room, so the grid is not made denser. The trial layout's sign-off run, with the limits' macro powers (21.0 mW in all), measured 1.17% on VDD and 1.03% on VSS, with the worst nodes beside gearbox banks 7 and 5. The drop rose less than the density because its worst nodes sit at the banks, whose own power and distance to the M9 straps are as in the grades.
+
+Clock tree
+~~~~~~~~~~
+
+The targets are the grades': at most 350 ps of ``core_clk`` insertion and 80 ps of skew at the registers, gated registers and SRAMs included, at SS and FF, and 54 ps of clock transition at the clock pins at TT against the 60 ps limit, which our clock report and the sign-off both measure at TT. The sign-off also holds the ``core_clk`` port registers within 5% of the period (44.4 ps) of their mean arrival.
+
+In the first routed trial the SRAM gates of gearbox banks 2 to 7 took their clock from one tree net, whose wire spans 83 um of the height. Its BUFx12f gave 68.6 ps of transition at the gates at TT, and the ``fec_ready`` register on a branch of the same net came 47 ps after the port registers' mean at SS. A BUFx24 on that net still gave 60.1 ps. The level therefore bounds the SRAM gates on one tree net to four: the loads of a net with more are cut by height into groups of four gates, and each group but the driver's own gets a twin of the driver on the same input net, at the group's centre, so every load keeps its level of the tree. The grades set no bound, so their trees are as before.
+
+Trial
+~~~~~
+
+The first layout at this outline was placed, routed and taken through sign-off before the outline was fixed. Global routing ended with no overflow, at 22.5% of the tracks, and the post-route repair met every margin, with +64.6 ps of setup slack at SS. The sign-off failed on the port skew above, and our clock report on the transition, which the bound on SRAM gates per net mended. The record of the trials (``runs/compact_trial.rst``) gives the congestion map, the worst paths and the layout picture.
+
 Revision field
 --------------
 
@@ -391,11 +468,11 @@ Revision field
 * bits 7:4 (``INFO`` bits 31:28), the base-layer set: the layers up to the cells' contacts, which fix every transistor, tie cell and spare cell. This base is set 1. Releases 1.0 and 1.1, which had no such field, read 0 there.
 * bits 3:0 (``INFO`` bits 27:24), the metal revision on that base, in Gray code: metal revision m reads m XOR (m >> 1). This base reads metal revision 0.
 
-So release 1.2's base read ``REVISION`` = 0x10 and ``INFO`` = 0x1007_0813, in both speed grades. Release 1.3 was metal revision 1 on the same base (see Underrun flag), so it read ``REVISION`` = 0x11 and ``INFO`` = 0x1107_0813 in both grades, after its change moved the net of bit 0 to ``revision_alt_0``. Release 2.0 gates the clocks (see Clock gating), which changes the cells, so it is base-layer set 2 with metal revision 0 and reads ``REVISION`` = 0x20 and ``INFO`` = 0x2007_0813 in both grades.
+So release 1.2's base read ``REVISION`` = 0x10 and ``INFO`` = 0x1007_0813, in both speed grades. Release 1.3 was metal revision 1 on the same base (see Underrun flag), so it read ``REVISION`` = 0x11 and ``INFO`` = 0x1107_0813 in both grades, after its change moved the net of bit 0 to ``revision_alt_0``. Release 2.0 gates the clocks (see Clock gating), which changes the cells, so it is base-layer set 2 with metal revision 0 and reads ``REVISION`` = 0x20 and ``INFO`` = 0x2007_0813 in both grades. The compact derivative (see Compact derivative) is a layout of its own on base-layer set 3, so it reads ``REVISION`` = 0x30 and ``INFO`` = 0x3007_0813.
 
 Each of the eight bits comes from its own tie cell (``txf_tie``, a ``TIEHIx1`` for a 1 and a ``TIELOx1`` for a 0, instance ``u_csr.g_revision[i].u_bit``), kept as a cell of its own by synthesis and by every layout stage. The layout places the opposite tie cell (``revision_alt_<i>``) beside each, near the register read logic, with its output unconnected. A metal-only change moves the metal revision one step: since one step of a Gray code changes exactly one bit, it moves one net, that of the bit that changes, from its tie cell to the opposite one beside it, in metal and vias only. Sixteen metal revisions fit on one base; after the sixteenth, or with any change to the base layers, the base-layer set goes up by one and the metal revision starts again at 0.
 
-The RTL states the value in one place, the ``REVISION`` parameter of ``txf_csr``. A metal change sets it to the new value in the same change, so that the RTL and the equivalence proofs agree with the moved net.
+The RTL states the value in one place, the ``REVISION`` parameter of ``txf_csr``, which a level on other base layers replaces through the define ``TXF_REVISION`` in its design description. A metal change sets it to the new value in the same change, so that the RTL and the equivalence proofs agree with the moved net.
 
 The testbench does not hold the value. It expects the ``INFO`` that the design description of the build it checks states as the bench define ``TXF_INFO`` (``design.json`` for 1.125 GHz, ``design_1g25.json`` for 1.25 GHz, and the description of any later build), and a description without it fails the run that reads ``INFO``. Each description states the value that this field prescribes for its build, so a build on another base-layer set or metal revision is checked against its own value with the bench unchanged. Both descriptions of release 2.0 state 0x2007_0813. Both speed grades are built from one RTL and read the same value on the same base. A metal change that only one grade takes gives that grade the next metal revision; a metal revision number is used by one grade only, and the release record says which, so that a value never stands for two layouts.
 
