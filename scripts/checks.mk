@@ -8,10 +8,10 @@ FINAL_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
 XCHECK_TB := scripts/xcheck/xcheck_tb.sv
 XCHECK_NETLIST ?= $(FINAL_NETLIST)
 
-# $(call xcheck_sim,sources,log)
+# $(call xcheck_sim,sources,log,simulator options)
 # The run passes only with a zero exit and its PASS line, so a run that stops
 # early or never starts fails too.
-xcheck_sim = $(call sim_run,xcheck_tb,$(2),$(SCAN_DIR)/cells.v $(1) $(XCHECK_TB)); status=$$?; \
+xcheck_sim = $(call sim_run,xcheck_tb,$(2),$(SCAN_DIR)/cells.v $(1) $(XCHECK_TB),$(3)); status=$$?; \
 	grep -E '^(PASS|FAIL)' $(2) || tail -n 20 $(2); \
 	test $$status -eq 0 && grep -q '^PASS xcheck' $(2)
 
@@ -19,7 +19,7 @@ xcheck: $(SCAN_DIR)/cells.v
 	@test -n "$(RTL_FILES)" || { echo "FAIL xcheck: design.json lists no RTL"; exit 1; }
 	mkdir -p $(CHECKS_DIR)/xcheck
 	python3 scripts/xcheck/kit_stubs.py $(CHECKS_DIR)/xcheck/rtl_stubs.v $(RTL_FILES)
-	$(call xcheck_sim,$(CHECKS_DIR)/xcheck/rtl_stubs.v rtl/models/*.sv $(RTL_FILES),$(CHECKS_DIR)/xcheck/rtl.log)
+	$(call xcheck_sim,$(CHECKS_DIR)/xcheck/rtl_stubs.v rtl/models/*.sv $(RTL_FILES),$(CHECKS_DIR)/xcheck/rtl.log,$(foreach define,$(RTL_DEFINES),"-D$(define)"))
 
 xcheck-netlist: $(SCAN_DIR)/cells.v
 	@test -f $(XCHECK_NETLIST) || { echo "FAIL xcheck-netlist: no netlist at $(XCHECK_NETLIST)"; exit 1; }

@@ -4,10 +4,12 @@ POWER_DIR ?= $(BUILD)/power
 POWER_SIGNOFF ?= $(SIGNOFF_OUT)
 POWER_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
 POWER_LIMITS := signoff/$(LEVEL).limits.toml
-POWER_RELEASE ?= 2.0
+# The compact derivative is first laid out in release 2.1.
+POWER_RELEASE ?= $(if $(filter compact,$(GRADE)),2.1,2.0)
 POWER_REPORT = $(POWER_DIR)/power_$(subst .,_,$(POWER_RELEASE))_$(LEVEL).rpt
 POWER_GRADE_1g125 := 1.125 GHz
 POWER_GRADE_1g25 := 1.25 GHz
+POWER_GRADE_compact := 1.125 GHz compact derivative
 POWER_LIBERTY := $(subst _SS_,_TT_,$(call std_libs,LVT SLVT RVT))
 
 # The workload run takes the RTL, bench and design description from a commit, not from the work
@@ -19,8 +21,9 @@ POWER_RTL = $(call power_json," ".join(d["files"]))
 POWER_BENCH = $(call power_json," ".join(d["bench"]["files"]))
 POWER_BENCH_TOP = $(call power_json,d["bench"]["top"])
 POWER_PERIOD_NS = $(call power_json,d["clocks"][0]["period_ns"])
-# bench defines such as TXF_INFO, quoted for the shell as the sign-off passes them
-POWER_DEFINES = $(shell git show $(POWER_REVISION):$(DESIGN_JSON) | python3 -c 'import json, shlex, sys; d = json.load(sys.stdin); print(" ".join(shlex.quote(f"-D{k}={v}") for k, v in d["bench"].get("defines", {}).items()))')
+# the description's RTL defines (the derivative's TXF_REVISION) and bench defines such as TXF_INFO,
+# quoted for the shell as the sign-off passes them
+POWER_DEFINES = $(shell git show $(POWER_REVISION):$(DESIGN_JSON) | python3 -c 'import json, shlex, sys; d = json.load(sys.stdin); print(" ".join(shlex.quote(f"-D{k}={v}") for k, v in {**(d.get("defines") or {}), **d["bench"].get("defines", {})}.items()))')
 POWER_WORKLOAD = $(shell git show $(POWER_REVISION):signoff/common.toml | python3 -c 'import sys, tomllib; print(tomllib.loads(sys.stdin.read())["power"]["workload"])')
 POWER_COMMIT = $(shell git rev-parse --short $(POWER_REVISION))
 
