@@ -63,7 +63,7 @@ BASE_INFO := $(shell python3 -c 'import json, re, sys; print("0x" + re.sub(r"[^0
 # (values hold no space or double quote).
 RTL_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(f"{k}={v}" for k, v in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' $(DESIGN_JSON) 2>/dev/null)
 
-.PHONY: all synth floorplan south-pins place equiv scan-sim test-scan-sim ci ci-function ci-grade ci-early ci-revision FORCE
+.PHONY: all synth floorplan south-pins place equiv scan-sim test-scan-sim ci ci-function ci-grade ci-compact ci-early ci-revision FORCE
 all: place
 
 # content stamps
@@ -185,9 +185,19 @@ ci-revision: $(PLACE_NETLIST)
 ci-early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
 
+# The compact derivative: its lock, description and bench, its flow through placement, the early
+# run on that DEF and its floorplan check.
+ci-compact:
+	@failed=; \
+	signoff run signoff/lenana_txf_compact.toml --only lock,design,bench --out build/lenana_txf_compact/signoff/function \
+		|| failed="$$failed function"; \
+	$(MAKE) --no-print-directory ci-early check-floorplan GRADE=compact || failed="$$failed layout"; \
+	if [ -n "$$failed" ]; then echo "ci-compact failed:$$failed"; exit 1; fi
+
 ci:
 	@failed=; \
-	for step in ci-function ci-grade place equiv scan-sim test-scan-sim ci-early check-floorplan test-check-floorplan \
+	for step in ci-function ci-grade ci-compact place equiv scan-sim test-scan-sim ci-early check-floorplan test-check-floorplan \
+		test-congestion-map \
 		xcheck test-xcheck test-vt-mix test-clock-report test-capture-timing test-scan-chains test-lef-readback \
 		test-worst-paths test-spare-report test-drc-windows ci-revision test-bench-info test-underrun-mutants \
 		test-underrun-windows test-replay-revision test-model; do \

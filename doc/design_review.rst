@@ -1,7 +1,7 @@
 Lenana-TXF design review
 ========================
 
-The plan was reviewed against the statement of work before design work began, by reading it through concrete cases: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading added the cases from row 12 on, a reading of release 1.1 added rows 16 and 17, and one of release 1.2 row 18. The clock gating plan of release 2.0 was read through its own cases before its RTL, which added rows 19 to 27. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Every bench run named here passes on the RTL.
+The plan was reviewed against the statement of work before design work began, by reading it through concrete cases: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading added the cases from row 12 on, a reading of release 1.1 added rows 16 and 17, and one of release 1.2 row 18. The clock gating plan of release 2.0 was read through its own cases before its RTL, which added rows 19 to 27. The compact derivative's plan (specification, Compact derivative) was read against the statement of work by a reviewer who had no part in it, through lane pins against tracks, macros and channels against the new outline, the rotator's and crossbar's wires against the tracks, the drop, the lane strips and the SRAM inputs' hold buffers, which added rows 28 to 38. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Every bench run named here passes on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,58 @@ The plan was reviewed against the statement of work before design work began, by
      - minor
      - The specification says both.
      - bench runs ``cfgreset`` and ``resets``
+   * - 28
+     - The statement of work's 46% starting utilization needs a die of about 26,600 um², so no outline within the derivative's 23,000 um² can meet it, while the plan said the derivative keeps every target.
+     - serious
+     - The derivative's locked limits bound its outline at 23,000 um², and the specification gives it its own starting utilization of 56.5%. The floorplan check holds each level to its own target.
+     - ``make check-floorplan GRADE=compact`` (56.50%, 22,872.5 um²); ``make test-check-floorplan`` fails the grade's layout under the derivative's targets and the derivative's under the grade's
+   * - 29
+     - The plan named no sign-off configuration for the new level and no CI step for it.
+     - moderate
+     - ``signoff/lenana_txf_compact.toml`` includes the derivative's locked limits, and ``make ci`` runs its lock, description and bench, its flow through placement with the early run on that DEF, and its floorplan check (``ci-compact``).
+     - ``make ci``; the release run of the derivative
+   * - 30
+     - The rotator's cyclic shift crosses any horizontal cut through its 16 um channel with about 1,020 wires, against about 750 usable tracks of M3, M5 and M7 there, and only M6 runs east to west over the macros.
+     - moderate
+     - The specification states the shortfall, and the outline was judged on the congestion map and the router's report before detailed routing. The wires that do not fit run over the banks and the training SRAMs, so the macros stay in place.
+     - the compact trials (router: no overflow at 22.4%, map: channel at about 50%, 99th percentile 80%); detailed routing without violations; sign-off routing and DRC
+   * - 31
+     - The odd banks' 568 SRAM inputs face the rotator's channel, which runs near 80% after repair, so their hold buffers may not find room beside the pins, and the gap of two rows between the schedule and pilot SRAMs is walled by their blockages.
+     - moderate
+     - No blockage was added: the post-route repair places the buffers and its judgement fails the stage when an SRAM input keeps less than 20 ps of hold. The gap stays as in the grades, so that a wire leaving the pilot SRAM's lowest pin clears the schedule SRAM.
+     - the ECO stage's judgement (SRAM input hold at FF); sign-off hold and placement
+   * - 32
+     - A rule of the plan moved any ``core_clk`` port register more than 25 ps after the port registers' mean one level up the tree, which could reach lane launch registers and spread a lane beyond its 50 ps skew.
+     - serious
+     - The rule was dropped. The late register hung from the same overloaded tree net as the SRAM gates, and bounding the gates per net brought it to 18.2 ps. The lane strips keep their own buffers, which the tree and every repair leave alone.
+     - sign-off port skew; ``make lane-window GRADE=compact`` at SS and FF
+   * - 33
+     - The plan quoted the clock transition at TT only, and put a BUFx24 on an 83 um net whose delay is mostly in the wire.
+     - moderate
+     - The limit is the specification's 60 ps at TT (our target 54 ps), which the sign-off reads at TT too, and the clock report also gives SS and FF. The BUFx24 left 60.1 ps, so the SRAM gates are now grouped four to a net by bank pair, each group with a twin of the driver.
+     - ``make clock-report GRADE=compact`` at SS, FF and TT; the compact trials
+   * - 34
+     - The plan's trial said every margin was met while the same layout failed the port skew and the clock transition, and it gave no figures of hold, scan shift, the lane window or the SLVT share.
+     - moderate
+     - The trial record gives each trial's result, what failed and what was not read, and the release run gives every target.
+     - ``runs/compact_trial.rst``; the release 2.1 record
+   * - 35
+     - The plan gave the derivative its own ``REVISION`` without saying what sets it, and a per-level value is at odds with one RTL and with equivalence.
+     - moderate
+     - The derivative's design description defines ``TXF_REVISION`` as 8'h30, which ``txf_csr`` takes in place of 0x20, and synthesis, the equivalence reference, the sign-off's RTL runs and the bench read it from that description. The grades define nothing.
+     - bench run ``densest`` under the derivative's description (``INFO`` 0x3007_0813); sign-off equivalence and RTL check; ``make revision-sim GRADE=compact``
+   * - 36
+     - The plan's drop scaled the grades' 1.14% by the density to 1.4%, while the trial measured 1.17%, and it did not say which macro powers the run used.
+     - minor
+     - The specification names the limits' per-macro powers (21.0 mW in all) and why the drop rose less than the density: the worst nodes sit at the gearbox banks, whose power and distance to the M9 straps are as in the grades.
+     - sign-off drop of the release run
+   * - 37
+     - The plan gave 28.9 um between the north training SRAM and the keep-out, and did not say where the keep-out is measured from.
+     - minor
+     - 28.48 um, and the keep-out is measured from the die's northeast corner.
+     - ``make check-floorplan GRADE=compact`` (keep-out 112.770, 126.765 to 135.324, 169.020)
+   * - 38
+     - The plan's rule for the moved south pins left groups without a rule, so groups moved by different amounts could overlap or share an M5 track.
+     - minor
+     - The specification gives the three groups with their spans: the test pins stay, the scan pins move by 7.452 um and the configuration, clock and reset pins by 14.904 um, each group as a whole, so its pins keep their spacing of two tracks and the groups stay apart.
+     - ``make check-floorplan GRADE=compact`` (pins on their edges and in order); sign-off routing and LVS, which a shared track would fail

@@ -27,3 +27,17 @@ lenana_txf_1g25,setup_slack_ns,0.050725
 lenana_txf_1g25,synth_cells,34159
 lenana_txf_1g25,timed_endpoints,37822
 lenana_txf_1g25,wire_length_um,426206
+lenana_txf_compact,bench_lane_words_per_kcycle,1000
+lenana_txf_compact,cell_area_um2,6790.34
+lenana_txf_compact,core_area_um2,21576.4
+lenana_txf_compact,die_area_um2,22872.5
+lenana_txf_compact,excepted_endpoints,8
+lenana_txf_compact,exceptions,12
+lenana_txf_compact,hold_slack_ns,0.017375
+lenana_txf_compact,max_delays_ns,2.6667
+lenana_txf_compact,period_ns,0.8889
+lenana_txf_compact,power_mw,77.8488
+lenana_txf_compact,setup_slack_ns,0.06744
+lenana_txf_compact,synth_cells,34083
+lenana_txf_compact,timed_endpoints,37826
+lenana_txf_compact,wire_length_um,442695
