@@ -554,6 +554,41 @@ Both grades carry spare cells for a later metal-only fix, and ``INFO`` bits 31:2
 
 The figures come from ``make spare-report`` and the sign-off power check on the layouts of the release 1.2 runs, commit 3bf88de. Almost all of the spares' power is the flops' clock pins, since every other spare input is tied. The clock network's figure holds the 74 spare flops' clock pins and whatever the tree added for them, but the layouts of the two releases differ elsewhere too, so the difference is not the spares' alone. Starting utilization is unchanged at 46% of the frozen outline, since the spares come in after the floorplan.
 
+Compact derivative (release 2.1)
+--------------------------------
+
+A floorplan with less room can take the compact derivative, ``lenana_txf_compact``, instead of the 1.125 GHz grade. It has the grade's RTL, behaviour, clocks, modes, port budgets, lane window and pin order, in a smaller outline with its own layout, on base-layer set 3. Its views come from ``make handoff GRADE=compact`` and are named after the level (``lenana_txf_compact.gds``, ``.lef``, ``_SS.lib`` and so on). Its figures below come from its release run, ``make signoff GRADE=compact SIGNOFF_FLAGS=--release`` from a clean checkout (the run record "Release 2.1").
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - 1.125 GHz grade
+     - Compact derivative
+   * - Outline
+     - 150.228 by 187.920 um (28,231 um²)
+     - 135.324 by 169.020 um (22,872.5 um²)
+   * - PLL keep-out, from the northeast corner
+     - 25.038 by 46.980 um
+     - 22.554 by 42.255 um
+   * - Lane pins, east edge below the keep-out
+     - 0.252 um a pin on M4
+     - 0.225 um a pin on M4
+   * - FEC pins, west edge
+     - 0.354 um a pin on M4
+     - 0.317 um a pin on M4
+   * - ``INFO``
+     - 0x2007_0813
+     - 0x3007_0813: ``REVISION`` 0x30, base-layer set 3 and metal revision 0
+   * - Power at TT on the workload
+     - 77.7 mW
+     - 77.8 mW
+   * - Static drop, VDD and VSS
+     - 1.14% and 1.01%
+     - 1.17% and 1.03%
+
+The pins keep their edges, layers and order, but not their coordinates, so the chip's routes to the block must be drawn for the derivative's LEF. The FEC and lane pins spread evenly over their edges as in the grades. The south pins stand in three groups: the test pins at x 3.1 to 21.8 um as in the grades, the scan pins at x 46.0 to 47.9 um (moved with the south training SRAM) and the AXI4-Lite, clock and reset pins at x 108.6 to 126.1 um, at the same distance from the east edge as in the grades. The supply pins are the M8 and M9 straps at the grades' pitch.
+
 Release 2.0
 -----------
 

@@ -246,3 +246,43 @@ Slacks are in the functional mode. Setup is at SS, and hold at SS before the clo
      - —
      - 0
      - 12,942
+   * - `Compact derivative, first trial <compact_trial.rst>`_, working tree before commit 5acd764, outline 135.324 by 169.020 um
+     - sign-off run: SIGNOFF FAIL (27 passed; port skew of ``fec_ready`` 47.0 ps, no recorded figures), clock report failed (68.6 ps at TT), power 78.42 mW
+     - +64.4
+     - 0
+     - +17.9
+     - 1
+     - 0
+     - 13,133
+   * - `Compact derivative, third trial <compact_trial.rst>`_, commit 6074343, twin drivers for the SRAM gates
+     - GDS; clock report passed (42.7 ps at TT), sign-off clocks passed (port skew 18.2 ps)
+     - +62.5
+     - 0
+     - +18.2
+     - 3
+     - 0
+     - 12,951
+   * - `Release 2.1 <release_2_1.rst>`_, release run, commit 31bd648, compact derivative
+     - SIGNOFF PASS (29 passed, release bars), our own checks and hand-off passed, power 77.85 mW
+     - +67.4
+     - 0
+     - +17.4
+     - —
+     - 0
+     - 12,951
+   * - `Release 2.1 <release_2_1.rst>`_, release run, commit 31bd648, 1.125 GHz, release 2.0's layout
+     - SIGNOFF PASS (29 passed, release bars), our own checks passed, power 77.70 mW, final DEF release 2.0's
+     - +94.2
+     - 0
+     - +17.0
+     - —
+     - 0
+     - 13,046
+   * - `Release 2.1 <release_2_1.rst>`_, release run, commit 31bd648, 1.25 GHz, release 2.0's layout
+     - SIGNOFF PASS (29 passed, release bars), our own checks passed, power 86.28 mW, final DEF release 2.0's
+     - +50.7
+     - 0
+     - +16.5
+     - —
+     - 0
+     - 12,942
