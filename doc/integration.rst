@@ -1,7 +1,7 @@
 Lenana-TXF integration notes
 ============================
 
-Lenana-TXF is the transmit framer of one polarization. It takes 512-bit FEC codeword rows on its west edge and sends one 128-slot symbol word every 888.9 ps on four source-synchronous lanes with forwarded clocks on its east edge, and software configures it over AXI4-Lite. It is one flat ASAP7 hard block, ``lenana_txf``, with twelve SRAM macros inside, and the chip places two instances of it, one for each polarization. The block comes in two speed grades, 1.125 GHz and 1.25 GHz, on the same outline and pins. This page describes the 1.125 GHz grade, and Speed grades gives what differs at 1.25 GHz.
+Lenana-TXF is the transmit framer of one polarization. It takes 512-bit FEC codeword rows on its west edge and sends one 128-slot symbol word every 888.9 ps on four source-synchronous lanes with forwarded clocks on its east edge, and software configures it over AXI4-Lite. It is one flat ASAP7 hard block, ``lenana_txf``, with twelve SRAM macros inside, and the chip places two instances of it, one for each polarization. The block comes in two speed grades, 1.125 GHz and 1.25 GHz, on the same outline and pins, and since release 2.1 also as a compact derivative of the 1.125 GHz grade in a smaller outline. This page describes the 1.125 GHz grade, Speed grades gives what differs at 1.25 GHz, and Compact derivative what differs in the derivative.
 
 The behaviour at the ports is given in the interface, and the reasons behind the numbers in the specification. Release 2.0 is a new layout on new base layers with clock gating, and the section Release 2.0 below gives what that changes for the chip, as the section Release 1.3 does for that release's metal-only change. Unless a figure says otherwise, it comes from the release 1.2 run, commit 3bf88de, which is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit, recorded in the run record "Release 1.2". That run rebuilt the block from synthesis to GDS and passed sign-off and our own checks. Every figure names its run, so it can be found and refreshed after a new run.
 
