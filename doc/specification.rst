@@ -395,7 +395,7 @@ Outline
 
 The starting utilization is the derivative's own target. The grades' 46% would need a die of about 26,600 um², which no outline within 23,000 um² can give. The frozen netlist has 5,681.1 um² of cells (counted with the scan flops' area) and 6,048.2 um² of macros. At 56.5% starting utilization the core less the keep-out must hold 20,760 um², and the same equation as for the grades, 0.565 × (23/24) × 1.25 W² ≈ 11,729 um² with the 2.16 um core margin on every side, gives a die of 135.324 by 169.020 um (22,872.5 um², height over width 1.249) once the core is snapped to whole sites and row pairs. The keep-out is a sixth of the die's width by a quarter of its height, measured from the die's northeast corner, so it covers x from 112.770 um and y from 126.765 um (22.55 by 42.26 um). The outline is fixed in the level's settings, so a new netlist does not move it.
 
-The grades leave room where the derivative finds it. Release 2.0's layout is empty in the corners by gearbox pairs 0 and 3, in the northwest and around the north training SRAM, and its cells fill the core less the macros to 29%. The derivative fills the same free area to 38% before repair, and its cells grew to 61% of the core in the trial layout (below), against 48% in the grades.
+The grades leave room where the derivative finds it. Release 2.0's layout is empty in the corners by gearbox pairs 0 and 3, in the northwest and around the north training SRAM, and its cells fill the core less the macros to 29%. The derivative fills its free area to 39% before repair. With the macros, the final layout uses 60% of the core by the router's count (12,951 um² of cells and macros), against 49% in the 1.125 GHz grade.
 
 Floorplan
 ~~~~~~~~~
