@@ -87,10 +87,11 @@ macro_mw.fakeram7_128x64 = 1.2
 figure = "bench_lane_words_per_kcycle"
 min = 1000
 
-# outline of the derivative: 1.25 times as tall as wide, at most 23,000 um^2 (release 2.0's is 28,231)
+# outline of the derivative, fixed at 135.324 x 169.020 um (22,872.5 um^2, under its 23,000 um^2)
 [[goal]]
 figure = "die_area_um2"
-max = 23000
+min = 22872
+max = 22873
 
 # power at TT on the whole workload run, as the 1.125 GHz grade
 [[goal]]
