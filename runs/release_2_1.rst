@@ -57,7 +57,7 @@ The derivative against the 1.125 GHz grade
      - Source
    * - Die, um²
      - 28,231
-     - 22,872.5 (limit 23,000)
+     - 22,872.5 (limit 23,000 at release 2.1, now 22,872 to 22,873)
      - sign-off goal
    * - Starting utilization
      - 45.52%
@@ -137,6 +137,185 @@ The derivative against the 1.125 GHz grade
      - sign-off figure
 
 The derivative's worst setup path at SS runs from the gearbox's read offset to the read address of bank 5 (+67.4 ps), the read-offset loop that the specification names, and its worst hold paths at FF end on scan inputs of neighbouring lane launch registers (+17.7 ps) and, in scan shift, on ``fec_data[95]`` (+17.4 ps), as in the grades (``make worst-paths``).
+
+Cells and global routing
+------------------------
+
+Both columns come from the release runs' final DEFs: the 1.125 GHz grade's from the run of 31bd648 (99e4da57..., release 2.0's layout) and the derivative's from the run of 0101b10 below (40d99de9..., the same DEF as the run of 31bd648), counted by ``make cell-kinds``. Logic is what synthesis made, with the tie cells that placement adds for constant pins (among them the 512 write-mask ties of the gearbox banks). Scan holds the lockup latches and scan-out buffers of the stitch, and revision the opposite tie cells of ``INFO``. Repair counts the placement and routing repairs' buffers and remapped gates, and the clock tree every tree buffer, lane branch buffer and delay buffer. Spares include their tie cells. Taps, fillers and decaps are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - 1.125 GHz grade, cells
+     - um²
+     - Compact derivative, cells
+     - um²
+   * - Logic
+     - 34,489
+     - 5,737.7
+     - 34,383
+     - 5,730.2
+   * - Scan and revision
+     - 27
+     - 2.1
+     - 29
+     - 2.6
+   * - Port buffers
+     - 597
+     - 51.2
+     - 597
+     - 49.9
+   * - Repair
+     - 3,183
+     - 232.5
+     - 3,268
+     - 228.7
+   * - Hold buffers
+     - 7,603
+     - 647.2
+     - 7,189
+     - 606.9
+   * - Clock tree
+     - 321
+     - 88.0
+     - 310
+     - 82.4
+   * - Spares
+     - 1,050
+     - 108.3
+     - 868
+     - 89.5
+   * - All standard cells
+     - 47,270
+     - 6,867.1
+     - 46,644
+     - 6,790.3
+
+The derivative has 414 fewer hold buffers and 182 fewer spares, the latter from its smaller area.
+
+The router's own measure of the worst global routing cell, from the route stage's last global route, is a cell at 120% of what detailed routing can fill in the 1.125 GHz grade, at (31.9, 75.2) to (34.2, 77.5) um, with 2.7% of the die above 100%, and at 119% in the derivative, at (100.3, 4.6) to (102.6, 6.8) um, with 2.6% of the die above 100%. Neither has overflow on any layer, and they use 17.1% and 23.1% of the tracks. Detailed routing cleared both.
+
+Worst paths of the derivative
+-----------------------------
+
+The five worst paths of each mode at the corner where each check is tightest, from ``make worst-paths`` in the run of 0101b10 (the same report, line for line, as in the run of 31bd648). Slack and arrival are in ps, and cells are those between the start and end pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slack
+     - Cells
+     - Start pin
+     - End pin
+   * - func setup, SS
+     - 67.4
+     - 20
+     - ``u_gearbox.offset[0]``
+     - ``u_gearbox.g_bank[5].u_bank.u_ram/raddr_in[4]``
+   * -
+     - 68.9
+     - 20
+     - ``u_gearbox.offset[0]``
+     - ``u_gearbox.g_bank[4].u_bank.u_ram/raddr_in[4]``
+   * -
+     - 77.0
+     - 15
+     - ``u_slot_select.r1_first[2]``
+     - ``u_slot_select.r2_placed[13]``
+   * -
+     - 87.7
+     - 23
+     - ``u_sequencer.repeat_count[6]``
+     - ``u_sequencer.phase[7]``
+   * -
+     - 98.5
+     - 1
+     - ``u_lanes.lane_data[137]``
+     - ``lane_data[137]`` (against ``lane_fclk1``)
+   * - func hold, FF
+     - 17.7
+     - 0
+     - ``u_lanes.lane_data[220]``
+     - ``u_lanes.lane_data[217]/SI``
+   * -
+     - 17.8
+     - 0
+     - ``u_lanes.lane_data[351]``
+     - ``u_lanes.lane_data[350]/SI``
+   * -
+     - 17.8
+     - 0
+     - ``u_lanes.lane_data[98]``
+     - ``u_lanes.lane_data[97]/SI``
+   * -
+     - 17.9
+     - 0
+     - ``u_lanes.lane_data[32]``
+     - ``u_lanes.lane_data[30]/SI``
+   * -
+     - 18.0
+     - 0
+     - ``u_fec_in.wr_data[113]``
+     - ``u_fec_in.wr_data[58]/SI``
+   * - shift setup, SS
+     - 827.3
+     - 1
+     - ``core_rst_n``
+     - ``u_core_reset_sync.stage1_n/D``
+   * -
+     - 1720.7
+     - 1
+     - ``cfg_rst_n``
+     - ``u_cfg_reset_sync.stage1_n/D``
+   * -
+     - 2211.4
+     - 5
+     - ``scan_lockup_7_61``
+     - ``u_crossbar.l_slots[17]/SI``
+   * -
+     - 2222.6
+     - 3
+     - ``scan_lockup_6_48``
+     - ``u_csr.u_table.pilot/SI``
+   * -
+     - 2310.2
+     - 0
+     - ``u_crossbar.l_slots[86]``
+     - ``scan_lockup_3_524/D``
+   * - shift hold, FF
+     - 17.4
+     - 4
+     - ``fec_data[95]``
+     - ``u_fec_in.wr_data[95]/D``
+   * -
+     - 17.7
+     - 0
+     - ``u_lanes.lane_data[220]``
+     - ``u_lanes.lane_data[217]/SI``
+   * -
+     - 17.8
+     - 4
+     - ``fec_data[180]``
+     - ``u_fec_in.wr_data[180]/D``
+   * -
+     - 17.8
+     - 0
+     - ``u_lanes.lane_data[351]``
+     - ``u_lanes.lane_data[350]/SI``
+   * -
+     - 17.8
+     - 0
+     - ``u_lanes.lane_data[98]``
+     - ``u_lanes.lane_data[97]/SI``
+
+The reset inputs lead the shift mode's setup list because their paths are timed against one functional period by a maximum delay, not against the shift clock. The first scan-chain path comes at +2,211 ps.
+
+The fixed outline
+-----------------
+
+The derivative's locked limits now hold its die area between 22,872 and 22,873 um², as the grades' hold theirs, where release 2.1 held it at most 23,000 um². ``signoff run --only lock`` passes for all three levels. A release run from a clean clone of commit 0101b10, which takes the new limits, with an empty build folder (``make signoff GRADE=compact SIGNOFF_FLAGS=--release``, four threads) gave SIGNOFF PASS lenana_txf_compact, 29 passed, with the goal ``die_area_um2`` = 22,872 among them, the final DEF 40d99de9164fe6939e31dd8b84d13a8ad128ee2bc31718bfa3beda4eac8a6489 again, byte for byte, and our own checks ``signoff passed``. Every figure of that run equals the run of 31bd648's.
 
 DRC draws
 ---------

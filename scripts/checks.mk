@@ -59,7 +59,24 @@ test-vt-mix:
 	cat $(CHECKS_DIR)/vt_mix_bad.log
 	grep -q '^FAIL slvt: 40.0%' $(CHECKS_DIR)/vt_mix_bad.log
 
-.PHONY: xcheck xcheck-netlist test-xcheck vt-mix test-vt-mix
+# standard cells of the routed layout by kind, for the release records
+CELL_KINDS_DEF ?= $(FINAL_DEF)
+CELL_KINDS_LEF = $(wildcard $(LEF_DIR)/asap7sc7p5t_28_*_1x_*.lef) $(patsubst %,$(LEF_DIR)/%.lef,$(MACROS))
+cell_kinds = python3 scripts/cell_kinds.py --def $(1) $(addprefix --lef ,$(CELL_KINDS_LEF)) $(addprefix --macro ,$(MACROS))
+
+cell-kinds:
+	$(call cell_kinds,$(CELL_KINDS_DEF))
+
+# The report must refuse this layout, whose cell eco_patch3 comes from no known step.
+CELL_KINDS_BAD := tests/cases/cell_kinds_bad/layout.def
+
+test-cell-kinds:
+	mkdir -p $(CHECKS_DIR)
+	! $(call cell_kinds,$(CELL_KINDS_BAD)) > $(CHECKS_DIR)/cell_kinds_bad.log
+	cat $(CHECKS_DIR)/cell_kinds_bad.log
+	grep -q '^FAIL cell kinds: no kind for instance eco_patch3 ' $(CHECKS_DIR)/cell_kinds_bad.log
+
+.PHONY: xcheck xcheck-netlist test-xcheck vt-mix test-vt-mix cell-kinds test-cell-kinds
 
 # test capture mode timing
 # The sign-off command times the functional and shift modes only.
