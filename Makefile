@@ -21,8 +21,15 @@ else ifeq ($(GRADE),compact)
 LEVEL := lenana_txf_compact
 CORE_PERIOD_PS := 888.9
 DESIGN_JSON := design_compact.json
+else ifeq ($(GRADE),regfile)
+# The register-file derivative: the 1.125 GHz block with its training, schedule and pilot stores
+# on register files and narrow SRAMs, on base-layer set 4. Its layout settings stand in
+# flow/levels/lenana_txf_regfile.tcl.
+LEVEL := lenana_txf_regfile
+CORE_PERIOD_PS := 888.9
+DESIGN_JSON := design_regfile.json
 else
-$(error GRADE is 1g125 (1.125 GHz, release 1.0), 1g25 (1.25 GHz) or compact (the compact derivative at 1.125 GHz), not $(GRADE))
+$(error GRADE is 1g125 (1.125 GHz, release 1.0), 1g25 (1.25 GHz), compact (the compact derivative at 1.125 GHz) or regfile (the register-file derivative at 1.125 GHz), not $(GRADE))
 endif
 BUILD := build/$(LEVEL)
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
@@ -41,7 +48,9 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 STD_LIB_GROUPS := INVBUF_%_SS_nldm_220122.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz \
 	AO_%_SS_nldm_211120.lib.gz OA_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
 std_libs = $(foreach vt,$(1),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(STD_LIB_GROUPS))))
-MACROS := fakeregfile_64x64 fakeram7_128x64 fakeram_256x64 fakeram7_64x256
+# the level's macros, as its design description lists them
+MACROS := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(DESIGN_JSON) 2>/dev/null)
+export MACROS
 MACRO_LIBS := $(patsubst %,$(LIB_DIR)/%.lib,$(MACROS))
 LIBERTY := $(call std_libs,LVT SLVT RVT) $(MACRO_LIBS)
 SYNTH_LIBERTY := $(call std_libs,LVT SLVT) $(MACRO_LIBS)
@@ -63,7 +72,7 @@ BASE_INFO := $(shell python3 -c 'import json, re, sys; print("0x" + re.sub(r"[^0
 # (values hold no space or double quote).
 RTL_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(f"{k}={v}" for k, v in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' $(DESIGN_JSON) 2>/dev/null)
 
-.PHONY: all synth floorplan south-pins place equiv scan-sim test-scan-sim ci ci-function ci-grade ci-compact ci-early ci-revision FORCE
+.PHONY: all synth floorplan south-pins place equiv scan-sim test-scan-sim ci ci-function ci-grade ci-compact ci-regfile ci-early ci-revision FORCE
 all: place
 
 # content stamps
@@ -162,6 +171,7 @@ test-scan-sim: $(SCAN_NETLIST) $(SCAN_DIR)/cells.v
 
 include scripts/checks.mk
 -include scripts/power.mk
+include scripts/wrapper_mutants.mk
 
 # continuous integration
 # Each step runs even when an earlier one failed, and the run fails if any
@@ -194,12 +204,21 @@ ci-compact:
 	$(MAKE) --no-print-directory ci-early check-floorplan GRADE=compact || failed="$$failed layout"; \
 	if [ -n "$$failed" ]; then echo "ci-compact failed:$$failed"; exit 1; fi
 
+# The register-file derivative, the same steps, and the held bench against the mutants of its memory wrappers.
+ci-regfile:
+	@failed=; \
+	signoff run signoff/lenana_txf_regfile.toml --only lock,design,bench --out build/lenana_txf_regfile/signoff/function \
+		|| failed="$$failed function"; \
+	$(MAKE) --no-print-directory ci-early check-floorplan GRADE=regfile || failed="$$failed layout"; \
+	$(MAKE) --no-print-directory wrapper-mutants test-wrapper-mutants GRADE=regfile || failed="$$failed mutants"; \
+	if [ -n "$$failed" ]; then echo "ci-regfile failed:$$failed"; exit 1; fi
+
 ci:
 	@failed=; \
-	for step in ci-function ci-grade ci-compact place equiv scan-sim test-scan-sim ci-early check-floorplan test-check-floorplan \
+	for step in ci-function ci-grade ci-compact ci-regfile place equiv scan-sim test-scan-sim ci-early check-floorplan test-check-floorplan \
 		test-congestion-map \
 		xcheck test-xcheck test-vt-mix test-clock-report test-capture-timing test-scan-chains test-lef-readback \
-		test-worst-paths test-spare-report test-drc-windows ci-revision test-bench-info test-underrun-mutants \
+		test-worst-paths test-spare-report test-drc-windows test-cell-kinds ci-revision test-bench-info test-underrun-mutants \
 		test-underrun-windows test-replay-revision test-model; do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
@@ -371,7 +390,8 @@ signoff-run: $(FINAL_GDS) $(SYNTH_NETLIST)
 signoff:
 	@failed=; \
 	for step in gds signoff-run worst-paths scan-sim xcheck xcheck-netlist vt-mix lane-window clock-report \
-		capture-timing check-floorplan test-eco revision-sim spare-report power-report test-power-report; do \
+		capture-timing check-floorplan test-eco revision-sim spare-report power-report test-power-report \
+		$(if $(filter regfile,$(GRADE)),wrapper-mutants); do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step SCAN_NETLIST=$(FINAL_NETLIST) || failed="$$failed $$step"; \
 	done; \

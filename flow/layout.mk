@@ -54,17 +54,20 @@ BAD_FLOORPLAN := tests/cases/floorplan_bad
 # derivative's outline and utilization on a speed grade, and a speed grade's utilization on the
 # derivative.
 OTHER_LEVEL := $(if $(filter lenana_txf_compact,$(LEVEL)),lenana_txf,lenana_txf_compact)
+# The register-file derivative keeps its own settings for that run, since the other levels' macro
+# views do not hold its macros.
+OTHER_LEVEL_SETTINGS := $(if $(filter lenana_txf_regfile,$(LEVEL)),$(LEVEL),$(OTHER_LEVEL))
 
 test-check-floorplan: $(PLACE_DEF)
 	mkdir -p $(BUILD)/tests
-	! LEVEL=$(OTHER_LEVEL) python3 scripts/check_floorplan.py --level $(OTHER_LEVEL) --settings flow/settings.tcl \
+	! LEVEL=$(OTHER_LEVEL_SETTINGS) python3 scripts/check_floorplan.py --level $(OTHER_LEVEL) --settings flow/settings.tcl \
 		--floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF) --chains $(BUILD)/place/scan_chains.txt \
 		> $(BUILD)/tests/check_floorplan_other.log
 	cat $(BUILD)/tests/check_floorplan_other.log
 	grep -q '^level $(OTHER_LEVEL)$$' $(BUILD)/tests/check_floorplan_other.log
 	grep -q '^FAIL utilization' $(BUILD)/tests/check_floorplan_other.log
 	$(if $(filter lenana_txf_compact,$(OTHER_LEVEL)),grep -q '^FAIL outline' $(BUILD)/tests/check_floorplan_other.log)
-	$(if $(filter lenana_txf_compact,$(OTHER_LEVEL)),grep -q '^ *die area .* is over 23000 um2$$' $(BUILD)/tests/check_floorplan_other.log)
+	$(if $(filter lenana_txf_compact,$(OTHER_LEVEL)),grep -q '^ *die area .* is outside 22872 to 22873 um2$$' $(BUILD)/tests/check_floorplan_other.log)
 	! LEVEL=lenana_txf python3 scripts/check_floorplan.py --level lenana_txf --settings flow/settings.tcl \
 		--floorplan $(BAD_FLOORPLAN)/layout.def \
 		--placed $(BAD_FLOORPLAN)/layout.def --chains $(BAD_FLOORPLAN)/scan_chains.txt \

@@ -33,6 +33,9 @@ proc macro_size {name} {
 # Pair p is centred on its quarter of the height, like the bits it holds.
 set banks {}
 foreach name [instances_of fakeregfile_64x64] {
+  if {![string match u_gearbox.* $name]} {
+    continue
+  }
   if {![regexp {bank\D*(\d+)} $name -> index]} {
     error "no bank index in $name"
   }
@@ -54,35 +57,83 @@ foreach {even odd} $banks {
 
 # training memories
 # Slots 0 to 63 sit at the centre of the south edge and 64 to 127 at the centre of the
-# north edge, both facing east to the crossbar.
-set training {}
-foreach name [instances_of fakeram7_64x256] {
+# north edge. One macro per half faces east to the crossbar. A level with the halves on four
+# register-file banks each (training_bank_gap set) places each half as two back-to-back pairs,
+# one above the other, with banks 0 and 1 on the edge and every bank facing out of its pair.
+proc training_half {name} {
   if {[regexp {south} $name]} {
-    set key 0
+    return 0
   } elseif {[regexp {north} $name]} {
-    set key 1
-  } elseif {![regexp {(\d+)} $name -> key]} {
-    error "cannot tell the half of $name"
+    return 1
+  } elseif {[regexp {(\d+)} $name -> key]} {
+    return $key
   }
-  lappend training [list $key $name]
+  error "cannot tell the half of $name"
 }
-lassign [lsort -integer -index 0 $training] south north
-lassign [macro_size [lindex $south 1]] training_width training_height
-set training_x [expr {($core_left + $core_right - $training_width) / 2.0}]
 # place_macro rounds a macro up onto the M4 track pitch of its pins, so the north one is
 # rounded down first to stay inside the core.
 set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
 set m4_pitch [expr {double([lindex $m4_tracks 1] - [lindex $m4_tracks 0]) / $dbu}]
-set north_y [expr {floor(($core_top - $training_height) / $m4_pitch) * $m4_pitch}]
-place_macro -macro_name [lindex $south 1] -location [list $training_x $core_bottom] -orientation MY
-place_macro -macro_name [lindex $north 1] -location [list $training_x $north_y] -orientation MY
+if {$training_bank_gap eq ""} {
+  set training {}
+  foreach name [instances_of fakeram7_64x256] {
+    lappend training [list [training_half $name] $name]
+  }
+  lassign [lsort -integer -index 0 $training] south north
+  lassign [macro_size [lindex $south 1]] training_width training_height
+  set training_x [expr {($core_left + $core_right - $training_width) / 2.0}]
+  set north_y [expr {floor(($core_top - $training_height) / $m4_pitch) * $m4_pitch}]
+  place_macro -macro_name [lindex $south 1] -location [list $training_x $core_bottom] -orientation MY
+  place_macro -macro_name [lindex $north 1] -location [list $training_x $north_y] -orientation MY
+} else {
+  set training {}
+  foreach name [instances_of fakeregfile_64x64] {
+    if {![string match u_training.* $name]} {
+      continue
+    }
+    if {![regexp {bank\D*(\d+)} $name -> index]} {
+      error "no bank index in $name"
+    }
+    lappend training [list [training_half $name] $index $name]
+  }
+  if {[llength $training] != 8} {
+    error "expected 8 training banks, found [llength $training]"
+  }
+  lassign [macro_size [lindex $training 0 2]] bank_width bank_height
+  set training_width [expr {2.0 * $bank_width}]
+  set training_x [expr {($core_left + $core_right - $training_width) / 2.0}]
+  set north_y [expr {floor(($core_top - $bank_height) / $m4_pitch) * $m4_pitch}]
+  set north_inner_y [expr {floor(($north_y - $training_bank_gap - $bank_height) / $m4_pitch) * $m4_pitch}]
+  foreach bank $training {
+    lassign $bank half index name
+    set x [expr {$training_x + ($index % 2) * $bank_width}]
+    set orientation [expr {$index % 2 ? "MY" : "R0"}]
+    if {$half == 0} {
+      set y [expr {$core_bottom + ($index / 2) * ($bank_height + $training_bank_gap)}]
+    } elseif {$index < 2} {
+      set y $north_y
+    } else {
+      set y $north_inner_y
+    }
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  }
+}
 
 # schedule and pilot tables
 # They stand in one column east of the south training memory, behind a channel for its pins,
 # with the schedule on the south edge under the pilot table and a gap of two rows between them.
-lassign [instances_of fakeram7_128x64] schedule
-lassign [instances_of fakeram_256x64] pilot
+# A pilot table of two halves on one address stands as a back-to-back pair.
+lassign [instances_of $schedule_master] schedule
 lassign [macro_size $schedule] schedule_width schedule_height
 set table_x [expr {$training_x + $training_width + $table_channel}]
+set pilot_y [expr {$core_bottom + $schedule_height + $table_gap}]
 place_macro -macro_name $schedule -location [list $table_x $core_bottom] -orientation MY
-place_macro -macro_name $pilot -location [list $table_x [expr {$core_bottom + $schedule_height + $table_gap}]] -orientation MY
+set pilot [lsort [instances_of $pilot_master]]
+if {[llength $pilot] == 1} {
+  place_macro -macro_name [lindex $pilot 0] -location [list $table_x $pilot_y] -orientation MY
+} else {
+  lassign $pilot west east
+  lassign [macro_size $west] pilot_width
+  place_macro -macro_name $west -location [list $table_x $pilot_y] -orientation R0
+  place_macro -macro_name $east -location [list [expr {$table_x + $pilot_width}] $pilot_y] -orientation MY
+}

@@ -36,10 +36,6 @@ set lib_files {}
 foreach vt {LVT RVT SLVT} {
   lappend lib_files {*}[lsort [glob [file join $lib_dir asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]]]
 }
-foreach master $macro_masters {
-  lappend lef_files [file join $lef_dir $master.lef]
-  lappend lib_files [file join $lib_dir $master.lib]
-}
 set site asap7sc7p5t
 set rc_script [file join $platform_dir setRC.tcl]
 set tracks_script [file join $platform_dir openRoad make_tracks.tcl]
@@ -67,6 +63,10 @@ set table_channel 12.0
 # Two rows between the schedule and pilot tables: the pilot's lowest read pin sits 48 nm above
 # its edge, and a wire leaving it flush on the schedule breaks M4 spacing to that macro.
 set table_gap 1.08
+set schedule_master fakeram7_128x64
+set pilot_master fakeram_256x64
+# Empty for one training macro per half; a level on four banks per half sets the gap between its pairs.
+set training_bank_gap {}
 
 # pins
 set pin_edge_layer M4
@@ -124,15 +124,6 @@ set scan_chain_list [file join $results_dir place scan_chains.txt]
 set scan_chain_count 16
 set scan_balance 0.05
 
-# corners
-# Timing is repaired at both corners. The SRAMs have one typical view, read at both.
-set corners {SS FF}
-set corner_lib_files [dict create SS $lib_files]
-# The FF files are named after their SS twins, because the kit has a second, newer FF
-# release of some groups that must not be mixed in.
-set ff_lib_files [lmap lib $lib_files {string map {_SS_ _FF_} $lib}]
-dict set corner_lib_files FF $ff_lib_files
-
 # clock tree
 set port_buffer BUFx2_ASAP7_75t_L
 set clock_root_buffer BUFx24_ASAP7_75t_L
@@ -188,9 +179,9 @@ foreach flavor {L R SL} {
 }
 
 # level settings
-# A level other than the two speed grades, such as the compact derivative, overrides some of the
-# settings above in flow/levels/LEVEL.tcl: its outline, macro channels, pin moves, grid pitch and
-# placement density. The speed grades have no such file and take every value above.
+# A level other than the two speed grades, such as a derivative, overrides some of the settings
+# above in flow/levels/LEVEL.tcl: its macros, outline, macro places, pin moves and clock bounds.
+# The speed grades have no such file and take every value above.
 set level_settings ""
 if {[info exists ::env(LEVEL)]} {
   set level_settings [file join $flow_dir levels $::env(LEVEL).tcl]
@@ -200,3 +191,19 @@ if {[info exists ::env(LEVEL)]} {
     set level_settings ""
   }
 }
+
+# macro views
+# They follow the level settings, which may name other macros.
+foreach master $macro_masters {
+  lappend lef_files [file join $lef_dir $master.lef]
+  lappend lib_files [file join $lib_dir $master.lib]
+}
+
+# corners
+# Timing is repaired at both corners. The SRAMs have one typical view, read at both.
+set corners {SS FF}
+set corner_lib_files [dict create SS $lib_files]
+# The FF files are named after their SS twins, because the kit has a second, newer FF
+# release of some groups that must not be mixed in.
+set ff_lib_files [lmap lib $lib_files {string map {_SS_ _FF_} $lib}]
+dict set corner_lib_files FF $ff_lib_files

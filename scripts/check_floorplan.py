@@ -11,11 +11,12 @@ from collections import defaultdict
 # targets from the specification, sections "Size and floorplan" and "Test"
 ASPECT_RATIO = 1.25
 ASPECT_TOLERANCE = 0.005
-# The compact derivative (specification, Compact derivative) starts fuller in a smaller outline.
+# The compact derivative (specification, Compact derivative) starts fuller in its fixed, smaller outline.
 LEVEL_TARGETS = {
-    "lenana_txf": {"start_utilization": 0.46, "max_die_area": None},
-    "lenana_txf_1g25": {"start_utilization": 0.46, "max_die_area": None},
-    "lenana_txf_compact": {"start_utilization": 0.565, "max_die_area": 23000.0},
+    "lenana_txf": {"start_utilization": 0.46, "die_area": None},
+    "lenana_txf_1g25": {"start_utilization": 0.46, "die_area": None},
+    "lenana_txf_compact": {"start_utilization": 0.565, "die_area": (22872.0, 22873.0)},
+    "lenana_txf_regfile": {"start_utilization": 0.46, "die_area": None},
 }
 UTILIZATION_TOLERANCE = 0.01
 KEEPOUT_WIDTH = 1.0 / 6.0
@@ -532,8 +533,8 @@ def check_outline(report, layout, targets):
     ratio = (y2 - y1) / (x2 - x1)
     area = (x2 - x1) * (y2 - y1)
     problems = [] if abs(ratio - ASPECT_RATIO) <= ASPECT_TOLERANCE else [f"height over width is {ratio:.4f}"]
-    if targets["max_die_area"] is not None and area > targets["max_die_area"]:
-        problems.append(f"die area {area:.1f} um2 is over {targets['max_die_area']:g} um2")
+    if targets["die_area"] is not None and not targets["die_area"][0] <= area <= targets["die_area"][1]:
+        problems.append(f"die area {area:.1f} um2 is outside {targets['die_area'][0]:g} to {targets['die_area'][1]:g} um2")
     report.check("outline", problems, f"die {x2 - x1:.3f} x {y2 - y1:.3f} um, {area:.1f} um2, ratio {ratio:.4f}")
 
 
@@ -694,6 +695,53 @@ def check_pins(report, layout):
                  f"from lane 0 south, the rest south")
 
 
+def check_training_macros(problems, macros, rows_box, row_height):
+    """One macro per training half, facing east at the centre of its edge."""
+    training = sorted((name for name, (m, o, b) in macros.items() if m.name == "fakeram7_64x256"),
+                      key=training_order)
+    centre_x = (rows_box[0] + rows_box[2]) / 2
+    for name, side in zip(training, ("south", "north")):
+        master, orient, box = macros[name]
+        facing = turned(pin_edge(master), orient)
+        if facing != "east":
+            problems.append(f"{name} faces {facing}, not east")
+        if ((box[1] - rows_box[1]) if side == "south" else (rows_box[3] - box[3])) >= row_height:
+            problems.append(f"{name} is not on the {side} edge")
+        if abs((box[0] + box[2]) / 2 - centre_x) > 1.0:
+            problems.append(f"{name} is not at the centre of the {side} edge")
+    if len(training) != 2:
+        problems.append(f"expected 2 training memories, found {len(training)}")
+
+
+def check_training_banks(problems, macros, names, rows_box, row_height):
+    """Four banks per training half: two back-to-back pairs, one above the other, banks 0 and 1 on
+    the edge, each half centred on its edge."""
+    centre_x = (rows_box[0] + rows_box[2]) / 2
+    for side in ("south", "north"):
+        half = sorted((bank_index(name), name) for name in names if side in name)
+        if [index for index, name in half] != [0, 1, 2, 3]:
+            problems.append(f"expected banks 0 to 3 in the {side} training half, found {len(half)}")
+            continue
+        boxes = [macros[name][2] for index, name in half]
+        for index, name in half:
+            wanted = "west" if index % 2 == 0 else "east"
+            facing = turned(pin_edge(macros[name][0]), macros[name][1])
+            if facing != wanted:
+                problems.append(f"{name} faces {facing}, not {wanted}")
+        for pair in range(2):
+            even, odd = boxes[2 * pair], boxes[2 * pair + 1]
+            if abs(even[2] - odd[0]) > 1e-3 or abs(even[1] - odd[1]) > 1e-3:
+                problems.append(f"{side} training banks {2 * pair} and {2 * pair + 1} are not back to back")
+        inner = boxes[2][1] >= boxes[0][3] if side == "south" else boxes[2][3] <= boxes[0][1]
+        if not inner or abs(boxes[2][0] - boxes[0][0]) > 1e-3:
+            problems.append(f"{side} training banks 2 and 3 do not stand inward of banks 0 and 1")
+        edge = (boxes[0][1] - rows_box[1]) if side == "south" else (rows_box[3] - boxes[0][3])
+        if edge >= row_height:
+            problems.append(f"{side} training banks 0 and 1 are not on the {side} edge")
+        if abs((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2 - centre_x) > 1.0:
+            problems.append(f"the {side} training half is not at the centre of its edge")
+
+
 def check_macros(report, layout, masters, sites, settings):
     dbu = layout.dbu
     keepout = keepout_box(layout)
@@ -734,7 +782,8 @@ def check_macros(report, layout, masters, sites, settings):
             problems.append(f"{name} faces the keep-out within {reach:g} um")
         notes.append((name, master.name, orient, facing, box))
 
-    banks = [(bank_index(name), name) for name, (m, o, b) in macros.items() if m.name == "fakeregfile_64x64"]
+    banks = [(bank_index(name), name) for name, (m, o, b) in macros.items()
+             if m.name == "fakeregfile_64x64" and "gearbox" in name]
     if len(banks) != 8 or any(index is None for index, name in banks):
         problems.append(f"expected 8 gearbox banks with an index, found {len(banks)}")
     else:
@@ -750,22 +799,13 @@ def check_macros(report, layout, masters, sites, settings):
                 problems.append(f"banks {2 * pair} and {2 * pair + 1} are not back to back")
             if pair and even[1] <= macros[banks[2 * pair - 2][1]][2][3]:
                 problems.append(f"pair {pair} is not north of pair {pair - 1}")
-    training = sorted((name for name, (m, o, b) in macros.items() if m.name == "fakeram7_64x256"),
-                      key=training_order)
-    centre_x = (rows_box[0] + rows_box[2]) / 2
     # On an edge means that no row fits between the macro and the core boundary.
     row_height = min(height for width, height in sites.values())
-    for name, side in zip(training, ("south", "north")):
-        master, orient, box = macros[name]
-        facing = turned(pin_edge(master), orient)
-        if facing != "east":
-            problems.append(f"{name} faces {facing}, not east")
-        if ((box[1] - rows_box[1]) if side == "south" else (rows_box[3] - box[3])) >= row_height:
-            problems.append(f"{name} is not on the {side} edge")
-        if abs((box[0] + box[2]) / 2 - centre_x) > 1.0:
-            problems.append(f"{name} is not at the centre of the {side} edge")
-    if len(training) != 2:
-        problems.append(f"expected 2 training memories, found {len(training)}")
+    training_banks = [name for name, (m, o, b) in macros.items() if m.name == "fakeregfile_64x64" and "training" in name]
+    if training_banks:
+        check_training_banks(problems, macros, training_banks, rows_box, row_height)
+    else:
+        check_training_macros(problems, macros, rows_box, row_height)
     report.check("macros", problems,
                  f"{len(macros)} macros, orientations and channels of {channel:g} um, "
                  f"no pin edge facing the die edge or keep-out within {reach:g} um")

@@ -6,7 +6,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach macro {fakeregfile_64x64 fakeram7_128x64 fakeram_256x64 fakeram7_64x256} {
+foreach macro $::env(MACROS) {
   read_lef $platform/lef/$macro.lef
 }
 read_def $::env(PICTURE_DEF)

@@ -4,12 +4,13 @@ POWER_DIR ?= $(BUILD)/power
 POWER_SIGNOFF ?= $(SIGNOFF_OUT)
 POWER_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
 POWER_LIMITS := signoff/$(LEVEL).limits.toml
-# The compact derivative is first laid out in release 2.1.
-POWER_RELEASE ?= $(if $(filter compact,$(GRADE)),2.1,2.0)
+# The compact derivative is first laid out in release 2.1, the register-file derivative in 2.2.
+POWER_RELEASE ?= $(if $(filter compact,$(GRADE)),2.1,$(if $(filter regfile,$(GRADE)),2.2,2.0))
 POWER_REPORT = $(POWER_DIR)/power_$(subst .,_,$(POWER_RELEASE))_$(LEVEL).rpt
 POWER_GRADE_1g125 := 1.125 GHz
 POWER_GRADE_1g25 := 1.25 GHz
 POWER_GRADE_compact := 1.125 GHz compact derivative
+POWER_GRADE_regfile := 1.125 GHz register-file derivative
 POWER_LIBERTY := $(subst _SS_,_TT_,$(call std_libs,LVT SLVT RVT))
 
 # The workload run takes the RTL, bench and design description from a commit, not from the work

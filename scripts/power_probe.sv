@@ -157,6 +157,32 @@ endmodule
               sram.u_gate.enable, 1'b0) \
   `POWER_GATE(scope``_gate, sram.u_gate, 1'b0, "-")
 
+// The register-file derivative's macros and their gates, named by a string. A register-file bank
+// has a gate on each port, as a gearbox bank has, and an SRAM half has a gate of its own.
+`define POWER_REGFILE(scope, name, clock, bank, address_width) \
+  `POWER_PORT(scope``_read, {name, ".u_ram"}, "read", "rclk", address_width, clock, bank.u_ram.ren_in, \
+              bank.u_rgate.enable, bank.u_ram.raddr_in) \
+  `POWER_PORT(scope``_write, {name, ".u_ram"}, "write", "wclk", address_width + 64, clock, bank.u_ram.wen_in, \
+              bank.u_wgate.enable, {bank.u_ram.waddr_in, bank.u_ram.wdata_in}) \
+  `POWER_PORT(scope``_either, {name, ".u_ram"}, "either", "rclk", 1, clock, bank.u_ram.ren_in | bank.u_ram.wen_in, \
+              bank.u_rgate.enable | bank.u_wgate.enable, 1'b0) \
+  txf_power_gate u_``scope``_rgate (.clk(clock), .running(running), .enable(bank.u_rgate.enable), .changed(1'b0)); \
+  txf_power_gate u_``scope``_wgate (.clk(clock), .running(running), .enable(bank.u_wgate.enable), .changed(1'b0)); \
+  final begin \
+    $display("POWER gate %s.u_rgate %s registers=-", name, u_``scope``_rgate.counts()); \
+    $display("POWER gate %s.u_wgate %s registers=-", name, u_``scope``_wgate.counts()); \
+  end
+
+`define POWER_SRAM(scope, name, clock, half, width) \
+  `POWER_PORT(scope``_either, {name, ".u_ram"}, "either", "clk", width, clock, half.u_ram.ce_in, half.u_gate.enable, \
+              {half.u_ram.we_in, half.u_ram.addr_in, half.u_ram.wd_in}) \
+  `POWER_PORT(scope``_read, {name, ".u_ram"}, "read", "clk", 1, clock, half.u_ram.ce_in & ~half.u_ram.we_in, \
+              half.u_gate.enable, 1'b0) \
+  `POWER_PORT(scope``_write, {name, ".u_ram"}, "write", "clk", 1, clock, half.u_ram.ce_in & half.u_ram.we_in, \
+              half.u_gate.enable, 1'b0) \
+  txf_power_gate u_``scope``_gate (.clk(clock), .running(running), .enable(half.u_gate.enable), .changed(1'b0)); \
+  final $display("POWER gate %s.u_gate %s registers=-", name, u_``scope``_gate.counts());
+
 // A gate, the change flags of the registers behind it and their names for the report
 `define POWER_GATE(scope, gate, changed_term, names) \
   txf_power_gate u_``scope (.clk(gate.clk_in), .running(running), .enable(gate.enable), .changed(|(changed_term))); \
@@ -252,11 +278,28 @@ module txf_power_probe (
     end
   end
 
+`ifdef TXF_REGFILE_MEMORIES
+  // pilot halves, schedule and training banks
+  for (genvar half = 0; half < 2; half++) begin : g_pilot_half
+    `POWER_SRAM(pilot, $sformatf("u_pilot.u_sram.g_half[%0d]", half), u_pilot.u_sram.clk,
+                u_pilot.u_sram.g_half[half], 1 + 8 + 32)
+  end
+
+  `POWER_REGFILE(schedule, "u_sequencer.u_fetch.u_sram", u_sequencer.u_fetch.u_sram.clk, u_sequencer.u_fetch.u_sram, 7)
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_training_bank
+    `POWER_REGFILE(south, $sformatf("u_training.u_south.g_bank[%0d]", bank), u_training.u_south.clk,
+                   u_training.u_south.g_bank[bank], 6)
+    `POWER_REGFILE(north, $sformatf("u_training.u_north.g_bank[%0d]", bank), u_training.u_north.clk,
+                   u_training.u_north.g_bank[bank], 6)
+  end
+`else
   // single-port macros, each behind a gate on its ce
   `POWER_SINGLE_PORT(pilot, u_pilot.u_sram, 1 + 8 + 64)
   `POWER_SINGLE_PORT(schedule, u_sequencer.u_fetch.u_sram, 1 + 7 + 64)
   `POWER_SINGLE_PORT(south, u_training.u_south, 1 + 6 + 256)
   `POWER_SINGLE_PORT(north, u_training.u_north, 1 + 6 + 256)
+`endif
 
   // row window and input register
   logic window_high_changed;

@@ -790,7 +790,10 @@ def report(args):
     figures = signoff["figures"]
     rows = read_instances(args.signoff / "power/instances.tsv")
     activity = read_activity(args.signoff / "activity/activity.tcl")
-    macros = dict(read_macro(args.signoff / f"power/macro{index}.lib") for index in range(4))
+    macro_libs = sorted((args.signoff / "power").glob("macro*.lib"))
+    if not macro_libs:
+        raise InputError(f"{args.signoff / 'power'} has no macro Liberty")
+    macros = dict(read_macro(path) for path in macro_libs)
     limits = read_limits(args.limits)
     cells = read_cells(args.liberty)
     ports, instances = read_netlist(args.netlist)

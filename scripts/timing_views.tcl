@@ -3,7 +3,7 @@
 # Liberty, LEF, DEF and SPEF of one corner, in a session that has none loaded yet.
 proc read_block_views {def spef corner} {
     set platform $::env(FLOW_HOME)/platforms/asap7
-    set macros {fakeregfile_64x64 fakeram7_128x64 fakeram_256x64 fakeram7_64x256}
+    set macros $::env(MACROS)
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach flavour {L R SL} {
         read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
