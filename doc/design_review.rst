@@ -1,7 +1,7 @@
 Lenana-TXF design review
 ========================
 
-The plan was reviewed against the statement of work before design work began, by reading it through concrete cases: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading added the cases from row 12 on, a reading of release 1.1 added rows 16 and 17, and one of release 1.2 row 18. The clock gating plan of release 2.0 was read through its own cases before its RTL, which added rows 19 to 27. The compact derivative's plan (specification, Compact derivative) was read against the statement of work by a reviewer who had no part in it, through lane pins against tracks, macros and channels against the new outline, the rotator's and crossbar's wires against the tracks, the drop, the lane strips and the SRAM inputs' hold buffers, which added rows 28 to 38. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Every bench run named here passes on the RTL.
+The plan was reviewed against the statement of work before design work began, by reading it through concrete cases: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading added the cases from row 12 on, a reading of release 1.1 added rows 16 and 17, and one of release 1.2 row 18. The clock gating plan of release 2.0 was read through its own cases before its RTL, which added rows 19 to 27. The compact derivative's plan (specification, Compact derivative) was read against the statement of work by a reviewer who had no part in it, through lane pins against tracks, macros and channels against the new outline, the rotator's and crossbar's wires against the tracks, the drop, the lane strips and the SRAM inputs' hold buffers, which added rows 28 to 38. The register-file derivative's plan (specification, Register-file derivative) was read the same way by another reviewer with no part in it, through macros and channels against the outline, pin access of the 19 macros, the training and pilot reads at SS, hold at the macro inputs, the drop, the clock tree with its added gates, power and the wrappers' mutants, which added rows 39 to 47. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Every bench run named here passes on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +202,48 @@ The plan was reviewed against the statement of work before design work began, by
      - minor
      - The specification gives the three groups with their spans: the test pins stay, the scan pins move by 7.452 um and the configuration, clock and reset pins by 14.904 um, each group as a whole, so its pins keep their spacing of two tracks and the groups stay apart.
      - ``make check-floorplan GRADE=compact`` (pins on their edges and in order); sign-off routing and LVS, which a shared track would fail
+   * - 39
+     - The plan gave no rule for how a bench must exercise the changed wrappers. A bench that writes whole rows and reads each back at once misses two banks exchanged on one side when their fields hold equal data, an address bit crossed on one port when few rows are used, a write enable that ignores ``we``, and a read enable that ignores ``we``, which no port can show.
+     - serious
+     - The bench is held unchanged in this job. The specification names the cases a bench must cover, and ``make wrapper-mutants GRADE=regfile`` runs the held bench on 12 mutants of the three wrappers: banks or halves exchanged on the read side and on both sides, an address bit crossed on a read and a write port, a lost write enable on a training bank and a pilot half, a mask bit tied low, a port clocked by the other port's gate, a pilot gate on the wrong enable, a read enable stuck high and the schedule reading in write cycles. Nine are killed. The three survivors (banks exchanged on both sides, a read enable stuck high behind its gate, the schedule reading in write cycles) are listed in ``tb/pending`` with the reason that no port shows them.
+     - ``make wrapper-mutants GRADE=regfile`` in CI (``ci-regfile``) and in ``make signoff GRADE=regfile``; ``make test-wrapper-mutants`` sees it fail on a mutant that changes a comment only
+   * - 40
+     - Each port was enabled twice, by its gate and by its enable pin, so a mutant of one is masked by the other and could never be killed.
+     - moderate
+     - Each port's enable is computed once (``write``, ``read``, or ``ce`` for a pilot half) and drives both the gate and the pin, so a fault on that net reaches both. A mutant of the pin alone behind a closed gate stays masked, which the listed survivor of bank 0's read enable shows.
+     - ``make wrapper-mutants GRADE=regfile`` (the gate and pin mutants killed); sign-off ``mutants`` on the derivative
+   * - 41
+     - The drop estimate scaled the grade's worst node beside the gearbox, where nothing changed, and missed the training halves, which now hold 6.0 mW in 973 um², 3.2 times the density of one 64x256 macro.
+     - moderate
+     - The specification calls the scaled 1.7% a guide only and measures the drop on the trial layout before the grid is kept.
+     - sign-off ``ir`` on the trial layout: 1.17% on VDD and 1.02% on VSS, both at gearbox bank 5; the worst node at a training bank drops 0.40% (north bank 1)
+   * - 42
+     - The power estimate seemed to add the limits' per-macro figures, given for the drop analysis, to the Liberty power, which would count two bases.
+     - moderate
+     - The specification states the basis: the sign-off's power adds the limits' figure to each macro's Liberty power, as release 2.0's power report shows (21.0 mW of the grade's 77.7 mW), so the estimate of 85.4 mW uses that one basis and is marked as an estimate from typical-only views.
+     - sign-off ``power`` on the trial layout: 85.7 mW against the limit of 88.0 mW; ``make power-report GRADE=regfile``
+   * - 43
+     - The plan stated neither the hold need at the 1,412 timed macro inputs (a 50 ps hold time, 8 ps of uncertainty and the 20 ps margin) nor whether the hold buffers fit.
+     - moderate
+     - The specification gives the need of about 78 ps per input, the clock scripts' aim of 0 to 50 ps of early clock at every macro pin, and that the channels of at least 16 um hold the buffers.
+     - the post-route repair's judgement on the trial (SRAM input hold at FF and SS) and ``make cell-kinds GRADE=regfile`` (hold buffers)
+   * - 44
+     - The training read's distance was stated as about 60 um, but the far banks of the south half are up to about 94 um (Manhattan) from the die's centre, and the plan gave no path budget.
+     - minor
+     - The specification gives the distances, the budget of about 635 ps after the macro's 218 ps clock-to-output with OCV and uncertainty, and marks it as an estimate.
+     - sign-off ``slack`` and ``make worst-paths GRADE=regfile`` on the trial
+   * - 45
+     - The plan said every channel is at least 16 um and counted the gaps between the training pairs and between the schedule and pilot as four and two rows, while the gearbox pairs stand 15.1 um apart and the gaps are 2.16 and 1.08 um, where a partial row could strand cells.
+     - minor
+     - The specification gives the channels in front of pins (at least 16 um) apart from the gaps where no pin faces, in um, and notes that the tap cells' 1.08 um halo leaves no row in the two narrow gaps.
+     - ``make check-floorplan GRADE=regfile``; the trial's DEF has no row and no cell in either gap
+   * - 46
+     - The plan's lane pitch of 0.238 um did not match its span of 30.2 um for 134 pins, and the FEC pitch of 0.332 um is not a multiple of the M4 track.
+     - minor
+     - The specification gives the spans and the mean pitches, each pin on a track: the 128 data pins of a lane over 30.2 um, and the FEC pins at 0.332 um on average.
+     - ``make check-floorplan GRADE=regfile`` (pins on their edges and in order); sign-off ``placement`` and ``routing``
+   * - 47
+     - The plan said one gate per store would save three gates a half (it saves seven), and the bound of four gates on one tree net has no bound on their span.
+     - minor
+     - The count is corrected. The span is left to the clock report's transition check at TT, which failed the compact derivative's long net before the bound.
+     - ``make clock-report GRADE=regfile`` on the trial (transition at every clock pin and gate)

@@ -194,7 +194,7 @@ Memories
      - 2
      - ``txf_sram_training``
 
-Each wrapper instantiates its macro, and each macro has a behavioural model of our own (``rtl/models/``), written from the LEF's pins: a synchronous read that gives the addressed row after the clock edge, and a write of the whole row. The regfile model asserts that its two ports never meet on one address. The macros' Liberty is typical-only, so their paths carry a 10% derate and every figure that rests on them is an estimate.
+The register-file derivative puts the training, schedule and pilot stores on other macros behind the same wrappers (see Register-file derivative). Each wrapper instantiates its macro, and each macro has a behavioural model of our own (``rtl/models/``), written from the LEF's pins: a synchronous read that gives the addressed row after the clock edge, and a write of the whole row. The regfile model asserts that its two ports never meet on one address. The macros' Liberty is typical-only, so their paths carry a 10% derate and every figure that rests on them is an estimate.
 
 Clock gating
 ------------
@@ -460,6 +460,125 @@ Trial
 
 The first layout at this outline was placed, routed and taken through sign-off before the outline was fixed. Global routing ended with no overflow, at 22.5% of the tracks, and the post-route repair met every margin, with +64.6 ps of setup slack at SS. The sign-off failed on the port skew above, and our clock report on the transition, which the bound on SRAM gates per net mended. The record of the trials (``runs/compact_trial.rst``) gives the congestion map, the worst paths and the layout picture.
 
+Register-file derivative
+------------------------
+
+The register-file derivative, level ``lenana_txf_regfile``, is the 1.125 GHz block built from fewer macro types. It has the same function, clocks, modes, constraints, pins and pin edges, PLL keep-out rule, routing layers and targets as the 1.125 GHz grade. The training, schedule and pilot stores move onto register files and one narrow SRAM, while the gearbox keeps its eight ``fakeregfile_64x64``. It is a layout of its own on base-layer set 4 with metal revision 0, so it reads ``REVISION`` = 0x40 and ``INFO`` = 0x4007_0813. Its design description, ``design_regfile.json``, defines ``TXF_REVISION`` as 8'h40 and ``TXF_REGFILE_MEMORIES``, and states 0x4007_0813 as the bench's ``TXF_INFO``. The other levels define neither, so their netlists and layouts stay as released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Released levels
+     - Derivative (instances in the wrapper)
+   * - Training, two halves of 64 rows by 256 bits
+     - ``fakeram7_64x256``, 33.25 by 46.8 um, one a half
+     - four ``fakeregfile_64x64`` a half on one address (``g_bank[i].u_ram``, bank i holds bits 64i to 64i+63), eight in all, 8.36 by 28.0 um each
+   * - Schedule, 128 by 64
+     - ``fakeram7_128x64``, 16.72 by 21.6 um
+     - one ``fakeregfile_128x64`` (``u_ram``), 8.36 by 33.6 um
+   * - Pilot, 256 by 64
+     - ``fakeram_256x64``, 16.72 by 42.0 um
+     - two ``fakeram7_256x32`` on one address (``g_half[i].u_ram``, half i holds bits 32i to 32i+31), 8.36 by 42.0 um each
+   * - All macros
+     - 12, 6,048.2 um²
+     - 19, 4,728.4 um²
+
+Wrappers
+~~~~~~~~
+
+The units above the three wrappers (``txf_sram_training``, ``txf_sram_schedule``, ``txf_sram_pilot``) do not change, and each wrapper behaves at its ports exactly as before: a read gives the addressed row one cycle after the cycle with ``ce`` high and ``we`` low, a write takes the whole row, and ``rdata`` holds its value through a write cycle and every cycle with ``ce`` low. A register file has a write and a read port on separate clocks, so the wrapper drives ``wen_in`` = ``ce`` and ``we`` and ``ren_in`` = ``ce`` and not ``we``, both on the one address, with the write mask tied high. A read and a write therefore never meet in one cycle, and the read port holds its output in a write cycle as the single-port macro does. The 256x32 halves take ``ce``, ``we`` and the address as the 256x64 macro did.
+
+Clock gates
+~~~~~~~~~~~
+
+Every SRAM clock pin keeps a gate of its own, as in the grades (see Clock gating). A register file's write port is gated on ``ce`` and ``we`` and its read port on ``ce`` and not ``we``, and each pilot half on ``ce``. Each enable is computed once and drives both the gate and the macro's enable pin, so a fault on that net shows at the port. One gate per store would save seven gates a half but would clock both ports of all four banks on every access and hang eight clock pins spread over 58 um on one unbuffered net, and the layout's clock scripts hang each gate beside its own pin. The derivative has 36 SRAM gates against 20: 16 at the gearbox, 16 at the training banks, two at the schedule and two at the pilot halves. The compact derivative's trial showed that 12 gates on one tree net over 83 um give too slow a transition, so the level bounds the SRAM gates on one tree net to four (see Compact derivative, Clock tree).
+
+SRAM clock-pin power
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's power adds the limits' per-macro figure to each macro's power from its Liberty view (release 2.0's power report of the 1.125 GHz grade shows 21.0 mW of the former in its 77.7 mW), so the estimate below works on that basis. Every macro's clock pin costs the same 1.345 pJ a transition in the kit's typical views, so a pin clocked in every cycle at 1.125 GHz takes 3.03 mW, and a gated pin that share of its enabled cycles. In release 2.0's workload run the training gates were enabled in 1.3% of the cycles, the schedule's in 2.6% and the pilot's in 18.3% (release 2.0's power report of the 1.125 GHz grade). An access now clocks one pin in each of four training banks and in each of two pilot halves, so the training store's clock pins take about 0.32 mW against 0.08 mW and the pilot's about 1.11 mW against 0.56 mW, while the schedule stays at 0.08 mW. The limits add 27.0 mW of per-macro power against the grade's 21.0 mW and seven more macros add about 0.9 mW of leakage. From the grade's 77.7 mW we therefore expect about 85.4 mW against the limit of 88.0 mW, before the 16 added gates and their branches. This is an estimate from typical-only views, and power is the target with the least margin.
+
+Outline
+~~~~~~~
+
+The outline follows the statement of work's rule as for the grades: 1.25 times as tall as wide, 46% starting utilization of the core less the keep-out. The netlist has 5,687.2 um² of cells (counted with the scan flops' area) and 4,728.4 um² of macros, and the grades' equation gives a die of 141.156 by 176.580 um (24,925.3 um², height over width 1.251) once the core is snapped to whole sites and row pairs, against the grades' 28,231 um². The keep-out, a sixth of the width by a quarter of the height from the northeast corner, covers x from 117.630 um and y from 132.435 um (23.53 by 44.15 um). The outline is fixed in the level's settings (``flow/levels/lenana_txf_regfile.tcl``).
+
+Floorplan
+~~~~~~~~~
+
+The data flow and so the macro places follow the grades: gearbox banks in back-to-back pairs on the west side, each pair on its quarter of the height, the training store at the centre of the south and north edges, and the tables in a column east of the south training store.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place (lower left, um)
+     - Pins face
+     - Channel in front of the pins
+   * - gearbox banks 0, 2, 4, 6 (pair p = bank / 2)
+     - x 18.36, y 9.696 + 43.104 p
+     - west (R0)
+     - 16.2 um to the FEC pins, for the input registers
+   * - gearbox banks 1, 3, 5, 7
+     - x 26.72, same y
+     - east (MY)
+     - 27.1 um to the training banks, for the row window and rotator
+   * - training banks 0 and 2 of each half
+     - x 62.218; south y 2.16 and 32.352, north y 146.400 and 116.208
+     - west (R0)
+     - 27.1 um, as above
+   * - training banks 1 and 3 of each half
+     - x 70.578, same y
+     - east (MY)
+     - 16.0 um to the tables (south), 38.7 um to the keep-out (north)
+   * - schedule register file
+     - x 94.938, y 2.16
+     - east (MY)
+     - 35.7 um to the core's east edge
+   * - pilot half 0
+     - x 94.938, y 36.864
+     - west (R0)
+     - 16.0 um to the south training banks
+   * - pilot half 1
+     - x 103.298, y 36.864
+     - east (MY)
+     - 27.3 um to the core's east edge
+
+Each training half is two back-to-back pairs, one above the other 2.16 um apart, banks 0 and 1 on the edge. Every bank faces out of its pair, so the 256-bit row leaves a half on both sides, and the crossbar, which takes both halves' 512 bits, has bank faces 27 um to its west (banks 0 and 2) and 16 um to its east (banks 1 and 3). A half is 16.72 by 58.2 um against the 33.25 by 46.8 um of one 64x256 macro, so it gives width back to the logic between the gearbox and the tables. The pilot halves stand back to back 1.08 um above the schedule, as the pilot SRAM did, so the pilot unit reaches half 0 from the west and half 1 from the east. The channel of 16.0 um between the south training banks and the tables serves the east pins of banks 1 and 3 and, above the schedule, the west pins of pilot half 0. Every channel in front of pins is at least 16 um against the 6 um of the floorplan rule, which leaves room for the hold buffers at the macro inputs. The gaps where no pins face are narrower: 15.1 um between the gearbox pairs, 2.16 um between the training pairs and 1.08 um between the schedule and the pilot. The tap cells' halo of 1.08 um around each macro leaves no row in the last two, so no cell can be stranded there.
+
+Pins
+~~~~
+
+Pins keep their edges, layers and order. The 514 FEC pins spread over the west edge on M4, 0.332 um apart on average, each on an M4 track. Each lane's 128 data pins span 30.2 um of the east edge below the keep-out, 0.238 um apart on average against 0.252 um in the grades, with its control, valid and clock pins in the same span. The 146 south pins are on M5 as the grades' table places them: the test pins from x 3.1 to 21.8 um stay, the scan pins west of the south training store move with its centre by half the width lost (4.536 um, to x 49.0 to 50.9 um), and the AXI4-Lite, clock and reset pins keep their distance from the east edge (9.072 um, from x 114.4 um).
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the grades' pitches. The limits give the drop analysis 27.0 mW of macro power (1.5 mW for each 64x64 register file, 1.2 mW for the 128x64 one and 0.9 mW for each 256x32 half) against the grade's 21.0 mW, in an area 0.88 times the grade's. The drop grows with the power density at the macros. The grade's worst drop, 1.14% on VDD beside the gearbox banks, would reach about 1.7% if it scaled with the macro power and the area together. That scaling misses the training halves, which now hold 6.0 mW in 973 um² against 3.0 mW in 1,556 um², about the density of a gearbox pair over twice its length. The estimate is therefore only a guide, and the drop is measured on the trial layout before the grid is kept.
+
+Clock tree
+~~~~~~~~~~
+
+The targets are the grade's: at most 350 ps of ``core_clk`` insertion and 80 ps of skew at the registers, gated registers and all 19 macros included, at SS and FF, and 54 ps of clock transition at the clock pins at TT.
+
+Timing
+~~~~~~
+
+The 64x64 register file and the 256x32 SRAM have the same typical timing arcs in the kit's views as the macros they replace, so the paths to and from the stores keep their budgets. The training read reaches the crossbar from eight macros instead of two. The far banks' read pins of the south half are about 52 to 58 um from the band between the halves and up to about 94 um (Manhattan) from the die's centre. A read leaves its macro 218 ps after the clock in the typical view, so with 5% OCV on it and 25 ps of setup uncertainty about 635 ps remain for the wire, the crossbar's select and the capture setup. That budget is an estimate from typical-only views, and the trial's worst paths check it. The pilot's half 1 reaches a pilot unit west of the pair over the pair on M5 to M7, about 17 um further.
+
+Every macro input has a 50 ps hold time in the only view, so with the 8 ps hold uncertainty and the post-route repair's 20 ps margin, each of the 1,412 timed macro inputs (78 on each 64x64 register file, 80 on the schedule and 42 on each pilot half, against 1,299 in the grade) needs a data path of about 78 ps past its clock. The clock scripts aim every macro clock pin at 0 to 50 ps before the registers' clock at SS (at most 15 ps after it), which adds to the hold side of those paths. The tied write-mask pins need no hold cells. The hold buffers fit in the channels, and the trial counts them.
+
+Verification
+~~~~~~~~~~~~
+
+The held testbench, its README and the mixed replay case run unchanged under the derivative's description. A bench that checks the new wrappers must write rows whose 64-bit fields (32-bit in the pilot) differ from each other and from row to row, read them back after all rows are written and again after a write to another row, reach every address bit of each store, treat an unknown read as a mismatch, and take a store's read data only in the cycle after a read. ``make wrapper-mutants GRADE=regfile`` runs the held bench on mutants of the three wrappers, and those it cannot catch are listed in ``tb/pending`` with the reason (see the design review, row 39).
+
+Trial
+~~~~~
+
+The derivative was placed, routed and taken through the whole sign-off at this outline before the outline was fixed (``runs/regfile_trial.rst``). Global routing ended with no overflow, at 20.0% of the tracks, and detailed routing with no violation. The post-route repair met every margin, and the sign-off run passed every check but its record (no row yet), with +100.2 ps of setup slack at SS, +17.8 ps of hold slack, a drop of 1.17% on VDD and 85.7 mW of workload power against the limit of 88.0 mW.
+
 Revision field
 --------------
 
@@ -468,7 +587,7 @@ Revision field
 * bits 7:4 (``INFO`` bits 31:28), the base-layer set: the layers up to the cells' contacts, which fix every transistor, tie cell and spare cell. This base is set 1. Releases 1.0 and 1.1, which had no such field, read 0 there.
 * bits 3:0 (``INFO`` bits 27:24), the metal revision on that base, in Gray code: metal revision m reads m XOR (m >> 1). This base reads metal revision 0.
 
-So release 1.2's base read ``REVISION`` = 0x10 and ``INFO`` = 0x1007_0813, in both speed grades. Release 1.3 was metal revision 1 on the same base (see Underrun flag), so it read ``REVISION`` = 0x11 and ``INFO`` = 0x1107_0813 in both grades, after its change moved the net of bit 0 to ``revision_alt_0``. Release 2.0 gates the clocks (see Clock gating), which changes the cells, so it is base-layer set 2 with metal revision 0 and reads ``REVISION`` = 0x20 and ``INFO`` = 0x2007_0813 in both grades. The compact derivative (see Compact derivative) is a layout of its own on base-layer set 3, so it reads ``REVISION`` = 0x30 and ``INFO`` = 0x3007_0813.
+So release 1.2's base read ``REVISION`` = 0x10 and ``INFO`` = 0x1007_0813, in both speed grades. Release 1.3 was metal revision 1 on the same base (see Underrun flag), so it read ``REVISION`` = 0x11 and ``INFO`` = 0x1107_0813 in both grades, after its change moved the net of bit 0 to ``revision_alt_0``. Release 2.0 gates the clocks (see Clock gating), which changes the cells, so it is base-layer set 2 with metal revision 0 and reads ``REVISION`` = 0x20 and ``INFO`` = 0x2007_0813 in both grades. The compact derivative (see Compact derivative) is a layout of its own on base-layer set 3, so it reads ``REVISION`` = 0x30 and ``INFO`` = 0x3007_0813. The register-file derivative (see Register-file derivative) is one on base-layer set 4, so it reads ``REVISION`` = 0x40 and ``INFO`` = 0x4007_0813.
 
 Each of the eight bits comes from its own tie cell (``txf_tie``, a ``TIEHIx1`` for a 1 and a ``TIELOx1`` for a 0, instance ``u_csr.g_revision[i].u_bit``), kept as a cell of its own by synthesis and by every layout stage. The layout places the opposite tie cell (``revision_alt_<i>``) beside each, near the register read logic, with its output unconnected. A metal-only change moves the metal revision one step: since one step of a Gray code changes exactly one bit, it moves one net, that of the bit that changes, from its tie cell to the opposite one beside it, in metal and vias only. Sixteen metal revisions fit on one base; after the sixteenth, or with any change to the base layers, the base-layer set goes up by one and the metal revision starts again at 0.
 

@@ -7,15 +7,14 @@ import re
 import shutil
 from pathlib import Path
 
-FILES = ["report.json", "power/instances.tsv", "power/macro0.lib", "power/macro1.lib", "power/macro2.lib",
-         "power/macro3.lib", "activity/activity.tcl"]
-SRAMS = ("fakeregfile_64x64", "fakeram7_128x64", "fakeram_256x64", "fakeram7_64x256")
+FILES = ["report.json", "power/instances.tsv", "activity/activity.tcl"]
+SRAM = re.compile(r"^fake(ram|regfile)")
 RAISE_W = 0.15e-3
 
 
-def lay(folder, signoff, probe, changed):
+def lay(folder, signoff, probe, changed, files):
     """Link the unchanged inputs and write the changed ones."""
-    for name in FILES + ["workload.log"]:
+    for name in files + ["workload.log"]:
         target = folder / ("signoff/" + name if name != "workload.log" else name)
         target.parent.mkdir(parents=True, exist_ok=True)
         if name in changed:
@@ -32,28 +31,38 @@ def main():
     parser.add_argument("--out", required=True, type=Path, help="folder for the cases, emptied first")
     args = parser.parse_args()
 
+    macro_libs = sorted(f"power/{path.name}" for path in (args.signoff / "power").glob("macro*.lib"))
+    files = FILES + macro_libs
     report = json.loads((args.signoff / "report.json").read_text())
     instances = (args.signoff / "power/instances.tsv").read_text().splitlines(keepends=True)
     activity = (args.signoff / "activity/activity.tcl").read_text().splitlines(keepends=True)
     probe = args.probe.read_text().splitlines(keepends=True)
 
-    srams = [n for n, line in enumerate(instances) if line.split("\t")[1] in SRAMS]
+    srams = [n for n, line in enumerate(instances) if SRAM.match(line.split("\t")[1])]
     dropped = instances[srams[-1]].split("\t")[0]
+
+    # the Liberty of the last SRAM's macro
+    dropped_cell = instances[srams[-1]].split("\t")[1]
+    dropped_lib = next(name for name in macro_libs
+                       if re.search(rf"\bcell\s*\(\s*\"?{dropped_cell}\"?\s*\)", (args.signoff / name).read_text()))
 
     # one cell's power raised, internal and total alike, so that only the sum is wrong
     raised = next(n for n, line in enumerate(instances[1:], start=1)
-                  if line.split("\t")[1] not in SRAMS and float(line.split("\t")[5]) > 0)
+                  if not SRAM.match(line.split("\t")[1]) and float(line.split("\t")[5]) > 0)
     fields = instances[raised].rstrip("\n").split("\t")
     fields[2] = repr(float(fields[2]) + RAISE_W)
     fields[5] = repr(float(fields[5]) + RAISE_W)
 
-    # an SRAM gate enabled in one cycle fewer than its port, within the activity check's tolerance
-    gate_line = next(n for n, line in enumerate(probe) if line.startswith("POWER gate u_pilot.u_sram.u_gate "))
-    port_line = next(line for line in probe if line.startswith("POWER sram u_pilot.u_sram.u_ram port=either "))
+    # an SRAM gate enabled in one cycle fewer than its port, within the activity check's tolerance: the
+    # first pilot SRAM's gate
+    gate_line = next(n for n, line in enumerate(probe) if re.match(r"POWER gate u_pilot[.]u_sram\S*[.]u_gate ", line))
+    pilot = probe[gate_line].split()[2].removesuffix(".u_gate")
+    port_line = next(line for line in probe if line.startswith(f"POWER sram {pilot}.u_ram port=either "))
     port_enabled = int(re.search(r" enabled=(\d+)", port_line).group(1))
     short_gate = probe[:gate_line] + [re.sub(r" enabled=\d+", f" enabled={port_enabled - 1}", probe[gate_line], count=1)] \
         + probe[gate_line + 1:]
-    extra_gate = probe + [probe[gate_line].replace("u_pilot.u_sram.u_gate", "u_pilot.u_spare_gate")]
+    extra_gate = probe + [probe[gate_line].replace(f"{pilot}.u_gate", "u_pilot.u_spare_gate")]
+    north_gate = next(line.split()[2] for line in probe if line.startswith("POWER gate u_training.u_north."))
 
     no_section = json.loads(json.dumps(report))
     del no_section["checks"]["power"]
@@ -62,12 +71,12 @@ def main():
 
     cases = [
         ("sram_missing", {"power/instances.tsv": "".join(instances[:srams[-1]] + instances[srams[-1] + 1:])},
-         rf"^FAIL sram: {dropped.replace('.', '[.]')} of the netlist has no row in instances.tsv"),
+         rf"^FAIL sram: {re.escape(dropped)} of the netlist has no row in instances.tsv"),
         ("shares_off", {"power/instances.tsv": "".join(instances[:raised] + ["\t".join(fields) + "\n"]
                                                         + instances[raised + 1:])},
          r"^FAIL total: the shares add up to [0-9.]+ mW, power_mw is [0-9.]+ mW \(\+0\.150 mW"),
         ("no_activity", {"activity/activity.tcl": None}, r"^FAIL input: .*activity[.]tcl: no such file"),
-        ("no_macro_lib", {"power/macro2.lib": None}, r"^FAIL input: .*macro2[.]lib: no such file"),
+        ("no_macro_lib", {dropped_lib: None}, rf"^FAIL input: cell {dropped_cell} is in no Liberty file"),
         ("no_power_section", {"report.json": json.dumps(no_section)}, r"^FAIL input: .* has no checks[.]power section"),
         ("no_power_figure", {"report.json": json.dumps(no_figure)},
          r"^FAIL input: .* has no checks[.]power figure power_mw"),
@@ -83,11 +92,11 @@ def main():
                                                         if not line.startswith("POWER bank u_csr.u_table.row_write "))},
          r"^FAIL probe: no count for register bank u_csr[.]u_table[.]row_write"),
         ("gate_short", {"workload.log": "".join(short_gate)},
-         r"^FAIL sram gate: u_pilot[.]u_sram[.]u_gate is enabled in [0-9]+ cycles, the either port of "
-         r"u_pilot[.]u_sram[.]u_ram in [0-9]+"),
+         rf"^FAIL sram gate: {re.escape(pilot)}[.]u_gate is enabled in [0-9]+ cycles, the either port of "
+         rf"{re.escape(pilot)}[.]u_ram in [0-9]+"),
         ("probe_gate_missing", {"workload.log": "".join(line for line in probe
-                                                        if not line.startswith("POWER gate u_training.u_north.u_gate "))},
-         r"^FAIL gate: u_training[.]u_north[.]u_gate \(.*\) of the netlist has no probe count"),
+                                                        if not line.startswith(f"POWER gate {north_gate} "))},
+         rf"^FAIL gate: {re.escape(north_gate)} \(.*\) of the netlist has no probe count"),
         ("probe_gate_extra", {"workload.log": "".join(extra_gate)},
          r"^FAIL gate: the probe counts u_pilot[.]u_spare_gate, which the netlist does not have"),
         ("probe_failed", {"workload.log": "".join(line.replace("BENCH PASS", "BENCH FAIL 1 mismatches")
@@ -98,7 +107,7 @@ def main():
     shutil.rmtree(args.out, ignore_errors=True)
     args.out.mkdir(parents=True)
     for name, changed, _ in cases:
-        lay(args.out / name, args.signoff, args.probe, changed)
+        lay(args.out / name, args.signoff, args.probe, changed, files)
     (args.out / "cases.tsv").write_text("".join(f"{name}\t{expected}\n" for name, _, expected in cases))
     print(f"power bad inputs: {len(cases)} cases in {args.out}")
 
