@@ -1,7 +1,7 @@
 Lenana-TXF integration notes
 ============================
 
-Lenana-TXF is the transmit framer of one polarization. It takes 512-bit FEC codeword rows on its west edge and sends one 128-slot symbol word every 888.9 ps on four source-synchronous lanes with forwarded clocks on its east edge, and software configures it over AXI4-Lite. It is one flat ASAP7 hard block, ``lenana_txf``, with twelve SRAM macros inside, and the chip places two instances of it, one for each polarization. The block comes in two speed grades, 1.125 GHz and 1.25 GHz, on the same outline and pins, and since release 2.1 also as a compact derivative of the 1.125 GHz grade in a smaller outline. This page describes the 1.125 GHz grade, Speed grades gives what differs at 1.25 GHz, and Compact derivative what differs in the derivative.
+Lenana-TXF is the transmit framer of one polarization. It takes 512-bit FEC codeword rows on its west edge and sends one 128-slot symbol word every 888.9 ps on four source-synchronous lanes with forwarded clocks on its east edge, and software configures it over AXI4-Lite. It is one flat ASAP7 hard block, ``lenana_txf``, with twelve SRAM macros inside, and the chip places two instances of it, one for each polarization. The block comes in two speed grades, 1.125 GHz and 1.25 GHz, on the same outline and pins, since release 2.1 also as a compact derivative of the 1.125 GHz grade in a smaller outline, and since release 2.2 as a register-file derivative on other memory macros. This page describes the 1.125 GHz grade, Speed grades gives what differs at 1.25 GHz, and Compact derivative and Register-file derivative what differs in each derivative.
 
 The behaviour at the ports is given in the interface, and the reasons behind the numbers in the specification. Release 2.0 is a new layout on new base layers with clock gating, and the section Release 2.0 below gives what that changes for the chip, as the section Release 1.3 does for that release's metal-only change. Unless a figure says otherwise, it comes from the release 1.2 run, commit 3bf88de, which is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit, recorded in the run record "Release 1.2". That run rebuilt the block from synthesis to GDS and passed sign-off and our own checks. Every figure names its run, so it can be found and refreshed after a new run.
 
@@ -588,6 +588,44 @@ A floorplan with less room can take the compact derivative, ``lenana_txf_compact
      - 1.17% and 1.03%
 
 The pins keep their edges, layers and order, but not their coordinates, so the chip's routes to the block must be drawn for the derivative's LEF. The FEC and lane pins spread evenly over their edges as in the grades. The south pins stand in three groups: the test pins at x 3.1 to 21.8 um as in the grades, the scan pins at x 46.0 to 47.9 um (moved with the south training SRAM) and the AXI4-Lite, clock and reset pins at x 108.6 to 126.1 um, at the same distance from the east edge as in the grades. The supply pins are the M8 and M9 straps at the grades' pitch.
+
+Register-file derivative (release 2.2)
+--------------------------------------
+
+A chip that keeps fewer macro types can take the register-file derivative, ``lenana_txf_regfile``, instead of the 1.125 GHz grade. It has the grade's behaviour, clocks, modes, port budgets, lane window and pin order. Its training, schedule and pilot stores stand on register files and narrow SRAMs (19 macros against 12), in an outline of its own on base-layer set 4. Its views come from ``make handoff GRADE=regfile`` and are named after the level. Its figures below come from its release run, ``make signoff GRADE=regfile SIGNOFF_FLAGS=--release`` from a clean checkout (the run record "Release 2.2").
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - 1.125 GHz grade
+     - Register-file derivative
+   * - Outline
+     - 150.228 by 187.920 um (28,231 um²)
+     - 141.156 by 176.580 um (24,925.3 um²)
+   * - PLL keep-out, from the northeast corner
+     - 25.038 by 46.980 um
+     - 23.526 by 44.145 um
+   * - Macros
+     - 12: eight ``fakeregfile_64x64``, ``fakeram7_128x64``, ``fakeram_256x64``, two ``fakeram7_64x256``
+     - 19: sixteen ``fakeregfile_64x64``, ``fakeregfile_128x64``, two ``fakeram7_256x32``
+   * - Lane pins, east edge below the keep-out
+     - 0.252 um a pin on M4
+     - 0.238 um a pin on M4, on average
+   * - FEC pins, west edge
+     - 0.354 um a pin on M4
+     - 0.332 um a pin on M4, on average
+   * - ``INFO``
+     - 0x2007_0813
+     - 0x4007_0813: ``REVISION`` 0x40, base-layer set 4 and metal revision 0
+   * - Power at TT on the workload
+     - 77.7 mW
+     - 85.7 mW
+   * - Static drop, VDD and VSS
+     - 1.14% and 1.01%
+     - 1.17% and 1.02%
+
+The per-macro powers of the drop analysis are 1.5 mW for each 64x64 register file, 1.2 mW for the 128x64 one and 0.9 mW for each 256x32 SRAM, 27.0 mW in all against the grade's 21.0 mW, and the chip's supply budget for each instance must take the higher workload power. The pins keep their edges, layers and order, but not their coordinates, so the chip's routes to the block must be drawn for the derivative's LEF. The south pins stand in three groups: the test pins at x 3.1 to 21.8 um as in the grades, the scan pins at x 49.0 to 50.9 um (moved with the south training store) and the AXI4-Lite, clock and reset pins at x 114.4 to 131.9 um, at the same distance from the east edge as in the grades. In test the derivative has 36 SRAM clock gates against the grade's 20, each with ``scan_en`` as its test enable, and the same 16 chains on the same ports.
 
 Release 2.0
 -----------

@@ -303,7 +303,7 @@ Configuration registers:
      - see fields
      - bits 7:0 ``XBAR_WINDOW`` (19), bits 15:8 densest pitch (8), bits 23:16 latency in cycles (7), bits 31:24 ``REVISION``: bits 31:28 base-layer set (2), bits 27:24 metal revision in Gray code (0); release 2.0 reads 0x2007_0813
 
-Register writes take only the byte lanes that ``WSTRB`` selects, and bits outside the fields are ignored and read 0. A write to ``STATUS`` or ``INFO`` ends with SLVERR and no effect. ``REVISION`` names the layout, not the behaviour: releases 1.0 and 1.1 read 0 there, release 1.2 reads 0x10, release 1.3 reads 0x11, release 2.0 reads 0x20 and the compact derivative of release 2.1 reads 0x30 (base-layer set 3), and the Lenana-TXF specification (Revision field) says how a metal-only change moves it. A write to ``PILOT_PITCH`` or ``PILOT_LAST_ROW`` while ``ENABLE`` is 1 or ``STATUS.RUNNING`` is 1 ends with SLVERR and no effect. The pitch check applies to the value after the byte lanes are merged. ``CTRL`` can be written at any time.
+Register writes take only the byte lanes that ``WSTRB`` selects, and bits outside the fields are ignored and read 0. A write to ``STATUS`` or ``INFO`` ends with SLVERR and no effect. ``REVISION`` names the layout, not the behaviour: releases 1.0 and 1.1 read 0 there, release 1.2 reads 0x10, release 1.3 reads 0x11, release 2.0 reads 0x20 the compact derivative of release 2.1 reads 0x30 (base-layer set 3) and the register-file derivative of release 2.2 reads 0x40 (base-layer set 4), and the Lenana-TXF specification (Revision field) says how a metal-only change moves it. A write to ``PILOT_PITCH`` or ``PILOT_LAST_ROW`` while ``ENABLE`` is 1 or ``STATUS.RUNNING`` is 1 ends with SLVERR and no effect. The pitch check applies to the value after the byte lanes are merged. ``CTRL`` can be written at any time.
 
 Table accesses
 --------------

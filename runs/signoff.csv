@@ -41,3 +41,17 @@ lenana_txf_compact,setup_slack_ns,0.06744
 lenana_txf_compact,synth_cells,34083
 lenana_txf_compact,timed_endpoints,37826
 lenana_txf_compact,wire_length_um,442695
+lenana_txf_regfile,bench_lane_words_per_kcycle,1000
+lenana_txf_regfile,cell_area_um2,6905.85
+lenana_txf_regfile,core_area_um2,23571.4
+lenana_txf_regfile,die_area_um2,24925.3
+lenana_txf_regfile,excepted_endpoints,8
+lenana_txf_regfile,exceptions,12
+lenana_txf_regfile,hold_slack_ns,0.017833
+lenana_txf_regfile,max_delays_ns,2.6667
+lenana_txf_regfile,period_ns,0.8889
+lenana_txf_regfile,power_mw,85.6661
+lenana_txf_regfile,setup_slack_ns,0.100243
+lenana_txf_regfile,synth_cells,34097
+lenana_txf_regfile,timed_endpoints,38080
+lenana_txf_regfile,wire_length_um,444099
