@@ -15,7 +15,7 @@ Commands
    * - Command
      - What it does
    * - ``make ci``
-     - the test command: the function sign-off (lock, design, bench, mutants, coverage), the 1.25 GHz grade's lock, design description and bench at its period (``make ci-grade``), the compact derivative's lock, design description and bench, its flow through placement with the early sign-off on that DEF and its floorplan check (``make ci-compact``), the flow through placement, equivalence of the placed netlist with the RTL, the scan shift simulation, the early sign-off on the placed DEF, the floorplan check, the four-state reset check, the revision read on the placed netlist (``make ci-revision``), the bench against a wrong ``TXF_INFO``, the underrun flag's mutants and window variants, the replay across base-layer sets (``make test-replay-revision``), the reference model's examples with the committed case (``make test-model``), and the failure demonstrations of our own checks
+     - the test command: the function sign-off (lock, design, bench, mutants, coverage), the 1.25 GHz grade's lock, design description and bench at its period (``make ci-grade``), the compact derivative's lock, design description and bench, its flow through placement with the early sign-off on that DEF and its floorplan check (``make ci-compact``), the same for the register-file derivative with the held bench on its wrapper mutants (``make ci-regfile``), the flow through placement, equivalence of the placed netlist with the RTL, the scan shift simulation, the early sign-off on the placed DEF, the floorplan check, the four-state reset check, the revision read on the placed netlist (``make ci-revision``), the bench against a wrong ``TXF_INFO``, the underrun flag's mutants and window variants, the replay across base-layer sets (``make test-replay-revision``), the reference model's examples with the committed case (``make test-model``), and the failure demonstrations of our own checks
    * - ``make synth``, ``make floorplan``, ``make place``, ``make cts``, ``make route``, ``make eco``, ``make final``, ``make gds``
      - the flow, one stage each, each leaving a database and a DEF under ``build/LEVEL/``; ``make eco`` repairs the routed block on its extracted parasitics, in the functional mode, in scan shift and at FF alone with the budgets read as sign-off reads them, and fails if a hold margin, a limit or a router marker is left
    * - ``make south-pins``
@@ -46,6 +46,8 @@ Commands
      - the replay case across base-layer sets: the whole bench on a copy of the RTL whose revision field holds 0x30 must pass under a description stating 0x3007_0813 and fail in every run under 0x2007_0813, the replay's ``INFO`` read included, and the ``vectors`` run must fail on copies of the case with another read's value changed, the read-from-description mark moved to another read, and ``INFO``'s value recorded (``tests/cases/replay_revision/run_replay.py``); the target must see the test fail with a bench whose replay skips its ``INFO`` read. ``make test-model`` runs the reference model's worked examples and compares the case generator's output with ``tests/cases/mixed_*.hex``.
    * - ``make worst-paths``
      - the five worst setup and hold paths of each mode at its worst corner, read from the whole sign-off run's own timing reports into ``build/LEVEL/signoff/worst_paths.rpt``, as ``make signoff`` does after its sign-off run, with every corner's worst slack compared to the run's figures. It builds nothing and fails when there is no run.
+   * - ``make wrapper-mutants GRADE=regfile``, ``make test-wrapper-mutants GRADE=regfile``
+     - the held bench on each mutant of the register-file derivative's memory wrappers (``tests/cases/wrapper_mutants/*.patch``, applied to a copy of the RTL), every run of the description's bench until one fails; it fails when the design as it stands fails a run or a mutant survives that ``tests/cases/wrapper_mutants/survivors.tsv`` does not list with its reason, and when a listed one is killed. The test must see it fail on a mutant that changes a comment only. ``make signoff GRADE=regfile`` runs the first.
    * - ``make cell-kinds``, ``make test-cell-kinds``
      - standard-cell count and area of the final DEF by kind (logic, scan, revision, port buffers, repair, hold buffers, clock tree, spares), with every instance sorted by the step that named it; an instance of no known step fails the report. ``CELL_KINDS_DEF`` picks another DEF. The test must see it refuse ``tests/cases/cell_kinds_bad``.
    * - ``signoff run signoff/LEVEL_running.toml --only power --out DIR``
@@ -57,7 +59,7 @@ Each stage reruns only when the content of its inputs changes. ``build/`` may be
 Rebuilding a release
 --------------------
 
-Check out the commit that the release runs used and run ``make signoff SIGNOFF_FLAGS=--release`` for each level of the release (``GRADE=1g25`` and, from release 2.1, ``GRADE=compact``) with an empty build folder. Each release's own RTL, flow and checks rebuild it, and the final DEFs' sha256 hashes below are what to compare with. The last such rebuilds were release 1.3's from fde05bc, and release 2.0's layouts from 796d50b and again from 31bd648. The releases and their records are listed in the README, and every run is in the `run table <../runs/runs.rst>`_.
+Check out the commit that the release runs used and run ``make signoff SIGNOFF_FLAGS=--release`` for each level of the release (``GRADE=1g25`` and, from release 2.1, ``GRADE=compact``, and from release 2.2, ``GRADE=regfile``) with an empty build folder. Each release's own RTL, flow and checks rebuild it, and the final DEFs' sha256 hashes below are what to compare with. The last such rebuilds were release 1.3's from fde05bc, and release 2.0's layouts from 796d50b and again from 31bd648. The releases and their records are listed in the README, and every run is in the `run table <../runs/runs.rst>`_.
 
 .. list-table::
    :header-rows: 1

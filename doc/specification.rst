@@ -502,7 +502,7 @@ The sign-off's power adds the limits' per-macro figure to each macro's power fro
 Outline
 ~~~~~~~
 
-The outline follows the statement of work's rule as for the grades: 1.25 times as tall as wide, 46% starting utilization of the core less the keep-out. The netlist has 5,687.2 um² of cells (counted with the scan flops' area) and 4,728.4 um² of macros, and the grades' equation gives a die of 141.156 by 176.580 um (24,925.3 um², height over width 1.251) once the core is snapped to whole sites and row pairs, against the grades' 28,231 um². The keep-out, a sixth of the width by a quarter of the height from the northeast corner, covers x from 117.630 um and y from 132.435 um (23.53 by 44.15 um). The outline is fixed in the level's settings (``flow/levels/lenana_txf_regfile.tcl``).
+The outline follows the statement of work's rule as for the grades: 1.25 times as tall as wide, 46% starting utilization of the core less the keep-out. The first netlist had 5,687.2 um² of cells (counted with the scan flops' area) and 4,728.4 um² of macros, and the grades' equation gives a die of 141.156 by 176.580 um (24,925.3 um², height over width 1.251) once the core is snapped to whole sites and row pairs, against the grades' 28,231 um². The released netlist has 5,688.5 um² of cells, which gives the same die (45.94% starting utilization). The keep-out, a sixth of the width by a quarter of the height from the northeast corner, covers x from 117.630 um and y from 132.435 um (23.53 by 44.15 um). The outline is fixed in the level's settings (``flow/levels/lenana_txf_regfile.tcl``).
 
 Floorplan
 ~~~~~~~~~

@@ -1,7 +1,7 @@
 Register-file derivative: trials at the planned outline
 =======================================================
 
-We took the register-file derivative (``make ... GRADE=regfile``) from synthesis to the final layout at the outline that the statement of work's rule gives, 141.156 by 176.580 um (24,925.3 um², from 5,687.2 um² of cells and 4,728.4 um² of macros at 46% starting utilization), each run with four threads in two to three minutes. Every macro and pin took its place by the rules of the specification's section Register-file derivative. Slacks below are in the functional mode with scan flops, clock gates, 5% OCV and the 25 ps setup and 8 ps hold uncertainty, at placement with ideal clocks and from the clock tree on with propagated clocks.
+We took the register-file derivative (``make ... GRADE=regfile``) from synthesis to the final layout at the outline that the statement of work's rule gives, 141.156 by 176.580 um (24,925.3 um², from the first netlist's 5,687.2 um² of cells and 4,728.4 um² of macros at 46% starting utilization; the trial layout's netlist has 5,688.5 um², which gives the same die), each run with four threads in two to three minutes. Every macro and pin took its place by the rules of the specification's section Register-file derivative. Slacks below are in the functional mode with scan flops, clock gates, 5% OCV and the 25 ps setup and 8 ps hold uncertainty, at placement with ideal clocks and from the clock tree on with propagated clocks.
 
 Runs that failed on the way
 ---------------------------

@@ -286,3 +286,43 @@ Slacks are in the functional mode. Setup is at SS, and hold at SS before the clo
      - —
      - 0
      - 12,942
+   * - `Register-file derivative, first run <regfile_trial.rst>`_, working tree before commit f890689, one clock gate per store
+     - clock tree stage: stopped, a gate drove more than one macro clock pin
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+   * - `Register-file derivative, second run <regfile_trial.rst>`_, working tree before commit f890689, a gate per macro clock pin
+     - GDS; floorplan check failed (north training banks 0.028 um above the core)
+     - +45.6
+     - 0
+     - +17.0
+     - 0
+     - 0
+     - not read
+   * - `Register-file derivative, trial layout <regfile_trial.rst>`_, commit f890689 (scripts), outline 141.156 by 176.580 um
+     - sign-off run: SIGNOFF FAIL on ``record`` alone (28 passed, no row yet), then SIGNOFF PASS with ``--record``; our own checks and hand-off passed, power 85.67 mW
+     - +100.2
+     - 0
+     - +17.8
+     - 0
+     - 0
+     - 11,764
+   * - `Release 2.2 <release_2_2.rst>`_, release run, commit 09b0122, register-file derivative
+     - SIGNOFF PASS (29 passed, release bars), our own checks and hand-off passed, power 85.67 mW, final DEF the trial layout's
+     - +100.2
+     - 0
+     - +17.8
+     - —
+     - 0
+     - 11,764
+   * - `Release 2.2 <release_2_2.rst>`_, release run, commit 09b0122, 1.125 GHz, release 2.0's layout
+     - SIGNOFF PASS (29 passed, release bars), our own checks passed, power 77.70 mW, final DEF release 2.0's
+     - +94.2
+     - 0
+     - +17.0
+     - —
+     - 0
+     - 13,046
