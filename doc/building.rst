@@ -59,7 +59,7 @@ Each stage reruns only when the content of its inputs changes. ``build/`` may be
 Rebuilding a release
 --------------------
 
-Check out the commit that the release runs used and run ``make signoff SIGNOFF_FLAGS=--release`` for each level of the release (``GRADE=1g25`` and, from release 2.1, ``GRADE=compact``, and from release 2.2, ``GRADE=regfile``) with an empty build folder. Each release's own RTL, flow and checks rebuild it, and the final DEFs' sha256 hashes below are what to compare with. The last such rebuilds were release 1.3's from fde05bc, and release 2.0's layouts from 796d50b and again from 31bd648. The releases and their records are listed in the README, and every run is in the `run table <../runs/runs.rst>`_.
+Check out the commit that the release runs used and run ``make signoff SIGNOFF_FLAGS=--release`` for each level of the release (``GRADE=1g25`` and, from release 2.1, ``GRADE=compact``, and from release 2.2, ``GRADE=regfile``) with an empty build folder. Each release's own RTL, flow and checks rebuild it, and the final DEFs' sha256 hashes below are what to compare with. The last such rebuilds were release 1.3's from fde05bc, and release 2.0's layouts from 796d50b, from 31bd648 and again in release 2.2. The releases and their records are listed in the README, and every run is in the `run table <../runs/runs.rst>`_.
 
 .. list-table::
    :header-rows: 1
@@ -69,43 +69,57 @@ Check out the commit that the release runs used and run ``make signoff SIGNOFF_F
      - 1.125 GHz
      - 1.25 GHz
      - Compact
+     - Register-file
+   * - 2.2
+     - 09b0122 (register-file, 1.125 GHz), ffb090b (1.25 GHz, compact)
+     - ``99e4da57c97e84caec15a0d7233d67921fd0973975215f2764a4c7fae0bc1e9c``
+     - ``6cce147db30f2ef288afae4618ca64d4166b66eb6cd9548ee74b62ca9457ed17``
+     - ``40d99de9164fe6939e31dd8b84d13a8ad128ee2bc31718bfa3beda4eac8a6489``
+     - ``490f87797c85862773e2082f5f0aaabf8c04003c415e686daf51366263ada618``
    * - 2.1
      - 31bd648
      - ``99e4da57c97e84caec15a0d7233d67921fd0973975215f2764a4c7fae0bc1e9c``
      - ``6cce147db30f2ef288afae4618ca64d4166b66eb6cd9548ee74b62ca9457ed17``
      - ``40d99de9164fe6939e31dd8b84d13a8ad128ee2bc31718bfa3beda4eac8a6489``
+     - none
    * - 2.0.1
      - 796d50b
      - ``99e4da57c97e84caec15a0d7233d67921fd0973975215f2764a4c7fae0bc1e9c``
      - ``6cce147db30f2ef288afae4618ca64d4166b66eb6cd9548ee74b62ca9457ed17``
+     - none
      - none
    * - 2.0
      - b8e476e
      - ``99e4da57c97e84caec15a0d7233d67921fd0973975215f2764a4c7fae0bc1e9c``
      - ``6cce147db30f2ef288afae4618ca64d4166b66eb6cd9548ee74b62ca9457ed17``
      - none
+     - none
    * - 1.3
      - 485cbca
      - ``024517a5b986d7fc2f49f4b625181ffdb4eb67a779aca77b1c1fe27225a55db7``
      - ``0bac706b4d5a769ea40be436b1e30d335464b94d06c6fb171e25e856d7da8dbc``
+     - none
      - none
    * - 1.2
      - 3bf88de
      - ``6ae0692ea382a63f144532a0c67fb937fa868478010fa89f8729fb9091b04142``
      - ``95384cd049ac58a8700d08f61933e5e194327538b84f5547288da287a68d3a2f``
      - none
+     - none
    * - 1.1
      - dedba6b
      - ``ba0e17a5a5f81ac84752578bf9df9993323c782cf72dffe37f068ffbd8bb555c``
      - ``0b345585794977b1e2bac3259f95a2e2af87c8642bca3d07ecbb89978116c843``
+     - none
      - none
    * - 1.0
      - 3c677fb
      - ``ba0e17a5a5f81ac84752578bf9df9993323c782cf72dffe37f068ffbd8bb555c``
      - none
      - none
+     - none
 
-Release 1.1 kept release 1.0's layout of the 1.125 GHz grade, and releases 2.0.1 and 2.1 kept release 2.0's layouts of both grades.
+Release 1.1 kept release 1.0's layout of the 1.125 GHz grade, releases 2.0.1, 2.1 and 2.2 kept release 2.0's layouts of both grades, and release 2.2 kept release 2.1's layout of the compact derivative.
 
 Repository layout
 -----------------

@@ -326,3 +326,19 @@ Slacks are in the functional mode. Setup is at SS, and hold at SS before the clo
      - —
      - 0
      - 13,046
+   * - `Release 2.2 <release_2_2.rst>`_, release run, commit ffb090b, 1.25 GHz, release 2.0's layout
+     - SIGNOFF PASS (29 passed, release bars), our own checks passed, power 86.28 mW, final DEF release 2.0's
+     - +50.7
+     - 0
+     - +16.5
+     - —
+     - 0
+     - 12,942
+   * - `Release 2.2 <release_2_2.rst>`_, release run, commit ffb090b, compact derivative, release 2.1's layout
+     - SIGNOFF PASS (29 passed, release bars), our own checks passed, power 77.85 mW, final DEF release 2.1's; an earlier run in another clean clone had its sign-off run killed for lack of memory
+     - +67.4
+     - 0
+     - +17.4
+     - —
+     - 0
+     - 12,951
