@@ -4,7 +4,7 @@ Lenana-TXF is the transmit framer of one polarization in an 800G-class coherent 
 
 <img src="runs/lenana_txf_layout.png" width="360" alt="final layout of the 1.125 GHz grade without wires: macros, cells, PLL keep-out and pins">
 
-The 1.125 GHz grade without its wires, drawn by `make picture-layout` from the final DEF of release 2.0's deciding run (99e4da57), which 2.0.1 and 2.1 rebuilt byte for byte. The gearbox banks stand on the west side, the training SRAMs on the south and north edges, and the schedule and pilot SRAMs on the south edge east of centre. The PLL keep-out is in the northeast corner. FEC pins are on the west edge, lane pins on the east edge, and AXI, clock, reset and test pins on the south edge. The other pictures are linked from the run records.
+The 1.125 GHz grade without its wires, drawn by `make picture-layout` from the final DEF of release 2.0's deciding run (99e4da57), which 2.0.1, 2.1 and 2.2 rebuilt byte for byte. The gearbox banks stand on the west side, the training SRAMs on the south and north edges, and the schedule and pilot SRAMs on the south edge east of centre. The PLL keep-out is in the northeast corner. FEC pins are on the west edge, lane pins on the east edge, and AXI, clock, reset and test pins on the south edge. The other pictures are linked from the run records.
 
 | Level | `GRADE` | `core_clk` | Base-layer set | `INFO` |
 |---|---|---|---|---|
@@ -81,6 +81,7 @@ Closed in every level:
 Open:
 
 - One control mutant survives the bench in every level and stays on `tb/pending`. The table engine drops its busy flag before the configuration domain drops its request, which no port shows, and the bars are met ([Release 2.0.1](runs/release_2_0_1.rst), What stays open).
+- In the register-file derivative three wrapper mutants survive the held bench, and two draw mutants that the sign-off sets aside at single-port SRAMs survive at its register files. No port shows any of them, and all five are listed in `tb/pending` ([Release 2.2](runs/release_2_2.rst), What stays open).
 
 Not run in full, or resting on estimates:
 
@@ -93,7 +94,6 @@ Not run in full, or resting on estimates:
 - The bench keeps release 1.3's limits on the underrun flag. No read samples between E and E + 2 of a stop, the words of the last seven issue cycles before a core reset are not compared, and no run covers a table access cut short by a configuration reset ([Bench and power report after release 1.3](runs/bench_power_1_3.rst), The underrun flag in every cycle).
 - The running-window power target is met by only 1.9 and 2.1 mW. About 1.4 mW still idles behind gates that open on every valid, and gating it on a change of the pitch would need its own review ([Release 2.0](runs/release_2_0.rst), Power).
 - The running-window power target is not set for the two derivatives and was not run on them ([Release 2.1](runs/release_2_1.rst), [Release 2.2](runs/release_2_2.rst), What stays open).
-- In the register-file derivative three wrapper mutants survive the held bench, and two draw mutants that the sign-off sets aside at single-port SRAMs survive at its register files. No port shows any of them, and all five are listed in `tb/pending` ([Release 2.2](runs/release_2_2.rst), What stays open).
 - The power report's idle cycles, savings and register clock-pin share are estimates, and glitch power is left out because activity comes from a run without cell delays ([Release 2.0](runs/release_2_0.rst), Power).
 - The kit's SRAMs have no layout, so their cells in the GDS are empty, and the PLL keep-out is in the LEF abstract and the DEF but draws nothing in the GDS ([integration notes](doc/integration.rst), Estimates and gaps).
 - The congestion maps are our own estimate from the route guides without the power straps, and read higher than the router on M2 and M3, whose report is the measure of overflow ([Compact derivative trials](runs/compact_trial.rst), Congestion).
