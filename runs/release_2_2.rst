@@ -48,6 +48,8 @@ Each ran in a clean clone with an empty build folder, at four threads. The regis
 
 The derivative's ``record`` check passed against the row of ``runs/signoff.csv`` written by a whole run with ``--record`` on the trial layout in the working build, the same final DEF. Every figure of the two grades' runs equals release 2.0.1's, and every figure of the compact derivative's equals release 2.1's. The compact derivative's first run in a clean clone of ffb090b rebuilt the same final DEF, but its sign-off run was killed when the machine ran out of memory, with two whole sign-off runs, a hand-off and two DRC draws at once. The run above was made again in a new clean clone with less beside it.
 
+CI (``.ci/run`` in a clean clone of 0a49039, with an empty HOME and the environment cleared but for PATH and PDK_ROOT) passed in 970 s, with the derivative's steps (``ci-regfile``: lock, design and bench, placement, the early run, the floorplan check and the wrapper mutants with their failure test) and the cell report's failure test among them. An earlier CI run, on f890689 while two sign-off runs shared the machine, passed in 1,349 s.
+
 
 The derivative against the 1.125 GHz grade
 -------------------------------------------
