@@ -217,7 +217,7 @@ ci:
 	@failed=; \
 	for step in ci-function ci-grade ci-compact ci-regfile place equiv scan-sim test-scan-sim ci-early check-floorplan test-check-floorplan \
 		test-congestion-map \
-		xcheck test-xcheck test-vt-mix test-clock-report test-capture-timing test-scan-chains test-lef-readback \
+		xcheck test-xcheck test-vt-mix test-clock-report test-clock-report-sram test-capture-timing test-scan-chains test-lef-readback \
 		test-worst-paths test-spare-report test-drc-windows test-cell-kinds ci-revision test-bench-info test-underrun-mutants \
 		test-underrun-windows test-replay-revision test-model; do \
 		echo "== $$step"; \

@@ -213,7 +213,29 @@ test-clock-report: $(PLACE_DEF)
 	grep -q '^clock report FF: FAIL$$' $(BUILD)/checks/clock_report_bad.log
 	grep -q '^clock transition at TT: .* at the clock pins .*: FAIL$$' $(BUILD)/checks/clock_report_bad.log
 
-.PHONY: clock-report test-clock-report
+# The check must fail on the final layout once the gate in front of one SRAM clock pin is fed from
+# near the root of the tree, while the registers alone stay within the limits, and pass without it.
+CLOCK_SRAM_HOOK := tests/cases/clock_sram_early/move_gate.tcl
+
+test-clock-report-sram: $(FINAL_DEF)
+	mkdir -p $(BUILD)/checks
+	! CLOCK_HOOK=$(CURDIR)/$(CLOCK_SRAM_HOOK) $(PNR) scripts/clock_report.tcl \
+		> $(BUILD)/checks/clock_report_sram.log 2>&1
+	grep -E '^clock_sram_early|^core_clk +(registers|all)|over all|clock report' $(BUILD)/checks/clock_report_sram.log
+	for corner in SS FF; do \
+		grep -q "^core_clk at $$corner over all .*: FAIL$$" $(BUILD)/checks/clock_report_sram.log || exit 1; \
+		grep -q "^clock report $$corner: FAIL$$" $(BUILD)/checks/clock_report_sram.log || exit 1; \
+	done
+	pin=$$(sed -n 's/^clock_sram_early: .* in front of //p' $(BUILD)/checks/clock_report_sram.log | sort -u); \
+	test -n "$$pin"; \
+	awk -v pin="$$pin" '$$1 == "core_clk" && $$2 == "registers" { rows++; if ($$6 > 350 || $$7 > 80) bad = 1 } \
+		$$1 == "core_clk" && $$2 == "all" { alls++; if ($$8 != pin) bad = 1 } \
+		END { exit !(rows == 3 && alls == 3 && !bad) }' $(BUILD)/checks/clock_report_sram.log
+	$(PNR) scripts/clock_report.tcl > $(BUILD)/checks/clock_report_sram_good.log 2>&1
+	grep -q '^clock report: PASS$$' $(BUILD)/checks/clock_report_sram_good.log
+	@echo "clock report: fails with one SRAM clock pin ahead of the registers, passes without it"
+
+.PHONY: clock-report test-clock-report test-clock-report-sram
 
 # spare cells
 # Every spare and tie cell with its place and group, and the revision field's tie cells, from the

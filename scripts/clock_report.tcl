@@ -1,5 +1,5 @@
-# core_clk insertion delay and skew at SS and FF, registers and SRAMs apart, and clock transitions at SS,
-# FF and TT, from the final layout
+# core_clk insertion delay and skew at SS, FF and TT over every sink, registers and SRAM clock pins
+# together (each kind also apart), and clock transitions at SS, FF and TT, from the final layout
 
 set script [file normalize [info script]]
 set project [file dirname [file dirname $script]]
@@ -26,7 +26,7 @@ if {![info exists ::env(CLOCK_CORNER)]} {
 }
 set corner $::env(CLOCK_CORNER)
 
-# limits at the registers, in ps
+# limits over every core_clk sink, registers and SRAM clock pins together, in ps
 set insertion_limit 350.0
 set skew_limit 80.0
 # Clock transitions keep a tenth in hand below their limits: 60 ps at the clock pins at TT, which the
@@ -98,6 +98,10 @@ if {$spef eq {}} {
 }
 set ::clock_tree_built 1
 read_sdc $sdc
+# CLOCK_HOOK names a script that changes the layout here, for the report's own test.
+if {[info exists ::env(CLOCK_HOOK)]} {
+    source $::env(CLOCK_HOOK)
+}
 
 # Late rising arrival of a clock at a pin, as report_arrival prints it.
 proc clock_arrival {pin clock} {
@@ -109,24 +113,66 @@ proc clock_arrival {pin clock} {
 }
 
 # clock pins by kind
-# Arrivals are late, with the constraints' derates, so insertion reads at its longest. Skew is
-# the spread of those arrivals over the pins of one kind.
+# The sinks are the registers' clock pins and every macro input on a clock net. Arrivals are late,
+# with the constraints' derates, so insertion reads at its longest. Skew is the spread of those
+# arrivals over the pins of one kind, and over all sinks of core_clk together. A register reached by
+# neither clock, or a macro clock pin that core_clk does not reach, fails the report.
+set block [ord::get_db_block]
+set sram_pins {}
+set macro_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macros} {
+        continue
+    }
+    incr macro_count
+    set found 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            lappend sram_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            set found 1
+        }
+    }
+    if {!$found} {
+        puts "clock report $corner: FAIL, macro [$inst getName] has no pin on a clock net"
+        exit 1
+    }
+}
+if {[llength $macros] && !$macro_count} {
+    puts "clock report $corner: FAIL, none of the macros $macros is in the layout"
+    exit 1
+}
 set rows {}
+set reached [dict create]
 foreach clock {core_clk cfg_clk} {
     set arrivals [dict create registers {} SRAMs {}]
     foreach pin [get_pins -of_objects [all_registers -clock $clock -cells] -filter "direction == input"] {
         if {![get_property $pin is_register_clock]} {
             continue
         }
-        set arrival [clock_arrival $pin $clock]
-        if {$arrival eq {}} {
+        set name [get_full_name $pin]
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $macros} {
             continue
         }
-        set kind registers
-        if {[get_property [get_cells -of_objects $pin] ref_name] in $macros} {
-            set kind SRAMs
+        set arrival [clock_arrival $pin $clock]
+        if {$arrival eq {}} {
+            dict lappend reached $name {}
+            continue
         }
-        dict lappend arrivals $kind [list $arrival [get_full_name $pin]]
+        dict lappend reached $name $clock
+        dict lappend arrivals registers [list $arrival $name]
+    }
+    if {$clock eq "core_clk"} {
+        foreach pin $sram_pins {
+            set name [get_full_name $pin]
+            set arrival [clock_arrival $pin $clock]
+            if {$arrival eq {}} {
+                puts "clock report $corner: FAIL, no core_clk arrival at the macro clock pin $name"
+                exit 1
+            }
+            dict lappend arrivals SRAMs [list $arrival $name]
+        }
+        dict set arrivals all [concat [dict get $arrivals registers] [dict get $arrivals SRAMs]]
     }
     dict for {kind list} $arrivals {
         if {![llength $list]} {
@@ -143,9 +189,14 @@ foreach clock {core_clk cfg_clk} {
             $latest [expr {$latest - $earliest}] $first_pin $last_pin]
     }
 }
+dict for {name clocks} $reached {
+    if {![llength [join $clocks]]} {
+        puts "clock report $corner: FAIL, no clock arrival at the register clock pin $name"
+        exit 1
+    }
+}
 
 # clock transitions
-set block [ord::get_db_block]
 set sink_worst {0.0 none}
 set tree_worst {0.0 none}
 foreach net [$block getNets] {
@@ -183,28 +234,35 @@ foreach {where worst limit} [list "at the clock pins" $sink_worst $sink_slew_lim
 }
 
 puts [format "clock insertion and skew at %s, in ps" $corner]
-puts [format "%-9s %-9s %6s %8s %8s %8s %8s  %s" clock pins count earliest mean latest skew "latest pin"]
+puts [format "%-9s %-9s %6s %8s %8s %8s %8s  %-44s %s" clock pins count earliest mean latest skew "earliest pin" "latest pin"]
 foreach row $rows {
     lassign $row clock kind count earliest mean latest skew first_pin last_pin
-    puts [format "%-9s %-9s %6d %8.1f %8.1f %8.1f %8.1f  %s" $clock $kind $count $earliest $mean $latest $skew $last_pin]
+    puts [format "%-9s %-9s %6d %8.1f %8.1f %8.1f %8.1f  %-44s %s" $clock $kind $count $earliest $mean $latest $skew \
+        $first_pin $last_pin]
     if {$clock eq "core_clk" && $kind eq "registers"} {
         set register_mean $mean
-        set register_row $row
-        if {$latest > $insertion_limit || $skew > $skew_limit} {
-            set failed 1
-        }
+    }
+    if {$clock eq "core_clk" && $kind eq "all"} {
+        set all_row $row
     }
 }
-if {![info exists register_row]} {
+if {![info exists register_mean] || ![info exists all_row]} {
     puts "clock report $corner: FAIL, no register of core_clk is timed"
     exit 1
 }
 foreach row $rows {
     lassign $row clock kind count earliest mean
-    if {$clock ne "core_clk" || $kind ne "registers"} {
+    if {$kind ni {registers all} || $clock ne "core_clk"} {
         puts [format "%s %s: mean %.1f ps from the core_clk registers' mean" $clock $kind [expr {$mean - $register_mean}]]
     }
 }
-puts [format "limits: insertion at most %.0f and skew at most %.0f at the core_clk registers" $insertion_limit $skew_limit]
+lassign $all_row clock kind count earliest mean latest skew
+set verdict PASS
+if {$latest > $insertion_limit || $skew > $skew_limit} {
+    set verdict FAIL
+    set failed 1
+}
+puts [format "core_clk at %s over all %d sinks (%d registers, %d SRAM clock pins): insertion %.1f ps of %.0f, skew %.1f ps of %.0f: %s" \
+    $corner $count [expr {$count - [llength $sram_pins]}] [llength $sram_pins] $latest $insertion_limit $skew $skew_limit $verdict]
 puts "clock report $corner: [expr {$failed ? "FAIL" : "PASS"}]"
 exit $failed
