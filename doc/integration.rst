@@ -269,6 +269,8 @@ Clocks
 
 Paths between ``core_clk`` and ``cfg_clk`` are timed as synchronous paths, with no synchronizer, because both clocks come from one PLL. The chip must therefore deliver every rising edge of ``cfg_clk`` within 20 ps of the matching ``core_clk`` edge at our pins. The constraints add these 20 ps to the uncertainty between the two clocks in both directions, which gives 45 ps for setup and 28 ps for hold on the crossing paths (25 ps and 8 ps everywhere else). A larger offset is not covered by the sign-off. The design review (row 13) shows how a 40 ps offset breaks a hold-repaired crossing path by 32 ps while block sign-off stays clean.
 
+The chip must also deliver ``core_clk`` at our pin with its high phase between 45% and 55% of the period. Each lane clock rises on the falling edge of ``core_clk``, and the constraints and the lane window report take exactly half a period, so each 1% of duty-cycle error moves the lane window by 8.9 ps at 1.125 GHz and 8.0 ps at 1.25 GHz, a longer high phase toward the side after the edge. At 5% the narrowest sides at SS, less the 280 ps and the uncertainty (25 ps before the edge, 8 ps after it), keep 20.0 ps in the 1.25 GHz grade (after: 348.0 − 40 − 288), 46.0 ps in the compact derivative (before: 395.4 − 44.4 − 305), 51.5 ps in the register-file derivative (after: 383.9 − 44.4 − 288) and 52.2 ps in the 1.125 GHz grade (after: 384.6 − 44.4 − 288). The windows are from ``make lane-window`` on each level's released final DEF.
+
 Inside the block the two trees end close together. The figures below come from ``make clock-report`` on the layout of the release 1.2 run, commit 3bf88de, and count from the clock pins. They are late arrivals with the constraints' derates, so the insertion reads at its longest. The port budgets count from a register near the constraints' own mean, which reads lower (264.1 ps for ``core_clk`` at SS, see Port budgets and Hand-off views).
 
 .. list-table::
@@ -320,7 +322,7 @@ Sign-off's check covers the 8,565 register clock pins only, the 74 spare flops a
 Forwarded lane clocks
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each ``lane_fclk[i]`` is ``core_clk`` through one inverter in lane i's launch strip, followed by delay buffers up to the pin. The inverter hangs on one of the strip's two clock buffers, which also clock the lane's launch registers and are both fed from the same leaf of the tree. The delay buffers (three in every lane in the release 1.2 run, commit 3bf88de) were added until the clock's rising edge, less half a period, met the lane's mean data arrival at SS. So at the pins the clock rises half a period (444.4 ps) after the lane's data changes, in the middle of the data eye. The receiver samples lane i on the rising edge of ``lane_fclk[i]``. At our pins, ``lane_data``, ``lane_ctl`` and ``lane_valid`` of lane i must be valid 280 ps before that edge and stay valid 280 ps after it. The skew between the pins of one lane must stay within 50 ps (with the clock edge shifted by half a period), and the skew across lanes within 200 ps.
+Each ``lane_fclk[i]`` is ``core_clk`` through one inverter in lane i's launch strip, followed by delay buffers up to the pin. The inverter hangs on one of the strip's two clock buffers, which also clock the lane's launch registers and are both fed from the same leaf of the tree. The delay buffers (three in every lane in the release 1.2 run, commit 3bf88de) were added until the clock's rising edge, less half a period, met the lane's mean data arrival at SS. So at the pins the clock rises half a period (444.4 ps) after the lane's data changes, in the middle of the data eye, for a ``core_clk`` high phase of exactly half the period (see Clocks for the range that integration must keep). The receiver samples lane i on the rising edge of ``lane_fclk[i]``. At our pins, ``lane_data``, ``lane_ctl`` and ``lane_valid`` of lane i must be valid 280 ps before that edge and stay valid 280 ps after it. The skew between the pins of one lane must stay within 50 ps (with the clock edge shifted by half a period), and the skew across lanes within 200 ps.
 
 The figures below come from ``make lane-window`` on the layout of the release 1.2 run, commit 3bf88de. The window is the narrowest valid time before and after the rising edge of the lane's clock at the pins.
 
@@ -382,7 +384,7 @@ Resets
 
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous, active-low inputs. Each goes only into its own two-flop synchronizer, clocked in its own domain, which both asserts and releases on that clock. Assertion is synchronous as well, because every functional register has a synchronous reset, so the domain's clock must run while its reset is low. The wire from each pin to its synchronizer is bounded to one period of its clock.
 
-Counting the rising edges at which the input is sampled low as e0, e1 and so on, the synchronized reset is low from e1. From just after e1 every ready and AXI valid output of the domain is low, so no handshake completes at e2 or later, and the domain's logic is reset at e2. The lane launch registers are reset at e2 too. On release the synchronized reset rises two edges after the input rises, and the domain's ports may accept a transfer from the next edge on. The interface, Resets, gives the full rules.
+The interface, Resets, gives the edges at which each domain's reset acts and its ports resume, and the power-up rule that bring-up step 1 keeps.
 
 Each domain may be reset alone.
 
@@ -394,7 +396,7 @@ Each domain may be reset alone.
      - The other domain
    * - ``core_rst_n``
      - ``fec_ready`` and ``lane_valid`` low, ``lane_data`` and ``lane_ctl`` zero, the gearbox emptied and the read position returned to the start of the next accepted row
-     - register accesses work as usual and ``STATUS.CORE_RESET`` reads 1. Table accesses end with SLVERR and no effect, and a table access already under way when the core reset comes ends with SLVERR, leaving the row wholly old or wholly new
+     - register accesses work as usual and ``STATUS.CORE_RESET`` reads 1. A table access ends as the interface, Table accesses, gives for a core reset
    * - ``cfg_rst_n``
      - AXI readies and valids low, registers back to their reset values, which clears ``ENABLE``. A transaction accepted before the reset was seen gets no response
      - the framer drains as after a disable and returns to idle, and the gearbox keeps its rows and read position. Words in flight keep the configuration they started with
@@ -403,10 +405,9 @@ If ``ENABLE`` is still 1 when a core reset ends, the framer leaves idle and star
 
 A bring-up that follows these rules runs as below.
 
-1. Start ``core_clk`` and ``cfg_clk`` with aligned edges, with ``test_mode`` and ``scan_en`` low, and hold both resets low for at least one rising edge of each clock.
-2. Release both resets, in either order.
-3. Wait for ``STATUS.CORE_RESET`` to read 0, then load every schedule entry, pilot row and training row that the framer will use, because the tables come up with unknown contents.
-4. Write ``PILOT_PITCH`` and ``PILOT_LAST_ROW`` where their reset values (16 and 255) do not suit, then set ``CTRL.ENABLE``.
+1. Start ``core_clk`` and ``cfg_clk`` with aligned edges, with ``test_mode`` and ``scan_en`` low. At power-up, hold both resets low together for at least four ``cfg_clk`` periods (7.12 ns at 1.125 GHz, 6.4 ns at 1.25 GHz), then release them in either order.
+2. Wait for ``STATUS.CORE_RESET`` to read 0, then load every schedule entry, pilot row and training row that the framer will use, because the tables hold unknown values after power-up.
+3. Write ``PILOT_PITCH`` and ``PILOT_LAST_ROW`` where their reset values (16 and 255) do not suit, then set ``CTRL.ENABLE``.
 
 Port budgets
 ------------

@@ -246,7 +246,7 @@ The cycle timing gives the flag in every cycle from the ports. In the start-up c
 
 A write to ``CTRL`` with ``WSTRB[0]`` set and ``WDATA[1]`` = 1 (``CLEAR_UNDERRUN``) clears the flag. The write changes ``ENABLE`` as usual, and a write that leaves byte 0 out of ``WSTRB`` clears nothing. The clear takes effect at the ``cfg_clk`` edge at which ``ENABLE`` takes its new value. An underrun in the ``core_clk`` cycle that ends at that edge wins over the clear, so the flag reads 1 afterwards and no underrun after the clear is lost. Underruns in earlier cycles, the ``core_clk`` cycle just before included, are cleared.
 
-A ``STATUS`` read samples the flag at the ``cfg_clk`` edge after its read address handshake, the edge before ``RVALID`` rises. It shows every underrun whose cycle ended at an earlier ``core_clk`` edge, so an underrun shows in a read that samples one or two ``core_clk`` cycles after the underrun cycle ends, whichever ``cfg_clk`` edge comes first. A core reset clears the flag, from the edge at which the core domain's logic is reset (see Resets). A configuration reset leaves it as it is, like the gearbox's rows.
+A ``STATUS`` read, sampled as under Registers, shows every underrun whose cycle ended at an earlier ``core_clk`` edge, so an underrun shows in a read that samples one or two ``core_clk`` cycles after the underrun cycle ends, whichever ``cfg_clk`` edge comes first. A core reset clears the flag, from the edge at which the core domain's logic is reset (see Resets). A configuration reset leaves it as it is, like the gearbox's rows.
 
 Registers
 ---------
@@ -286,7 +286,7 @@ Configuration registers:
      - ``STATUS``
      - RO
      - 0x0000_0000
-     - bit 0 ``RUNNING``, bit 1 ``DRAINING`` (``ENABLE`` is 0 and words are still in flight), bit 2 ``CORE_RESET`` (core domain in reset), bit 3 ``UNDERRUN`` (sticky, see Underrun flag)
+     - bit 0 ``RUNNING``, bit 1 ``DRAINING`` (``ENABLE`` is 0 and words are still in flight), bit 2 ``CORE_RESET`` (1 from e1 of a core reset until its synchronized reset rises, see Resets), bit 3 ``UNDERRUN`` (sticky, see Underrun flag); every bit is sampled at the ``cfg_clk`` edge after the read address handshake
    * - 0x008
      - ``PILOT_PITCH``
      - RW
@@ -303,12 +303,12 @@ Configuration registers:
      - see fields
      - bits 7:0 ``XBAR_WINDOW`` (19), bits 15:8 densest pitch (8), bits 23:16 latency in cycles (7), bits 31:24 ``REVISION``: bits 31:28 base-layer set (2), bits 27:24 metal revision in Gray code (0); release 2.0 reads 0x2007_0813
 
-Register writes take only the byte lanes that ``WSTRB`` selects, and bits outside the fields are ignored and read 0. A write to ``STATUS`` or ``INFO`` ends with SLVERR and no effect. ``REVISION`` names the layout, not the behaviour: releases 1.0 and 1.1 read 0 there, release 1.2 reads 0x10, release 1.3 reads 0x11, release 2.0 reads 0x20 the compact derivative of release 2.1 reads 0x30 (base-layer set 3) and the register-file derivative of release 2.2 reads 0x40 (base-layer set 4), and the Lenana-TXF specification (Revision field) says how a metal-only change moves it. A write to ``PILOT_PITCH`` or ``PILOT_LAST_ROW`` while ``ENABLE`` is 1 or ``STATUS.RUNNING`` is 1 ends with SLVERR and no effect. The pitch check applies to the value after the byte lanes are merged. ``CTRL`` can be written at any time.
+Register writes take only the byte lanes that ``WSTRB`` selects, and bits outside the fields are ignored and read 0. A write to ``STATUS`` or ``INFO`` ends with SLVERR and no effect. ``REVISION`` names the layout, not the behaviour: releases 1.0 and 1.1 read 0 there, release 1.2 reads 0x10, release 1.3 reads 0x11, release 2.0 reads 0x20, the compact derivative of release 2.1 reads 0x30 (base-layer set 3) and the register-file derivative of release 2.2 reads 0x40 (base-layer set 4), and the Lenana-TXF specification (Revision field) says how a metal-only change moves it. A write to ``PILOT_PITCH`` or ``PILOT_LAST_ROW`` while ``ENABLE`` is 1 or ``STATUS.RUNNING`` is 1 ends with SLVERR and no effect. ``ENABLE`` and ``RUNNING`` are judged at the ``cfg_clk`` edge after the handshake, as a ``STATUS`` read accepted in the same cycle samples them. The pitch check applies to the value after the byte lanes are merged. ``CTRL`` can be written at any time.
 
 Table accesses
 --------------
 
-A table read or write ends with OKAY only while ``ENABLE`` is 0, ``STATUS.RUNNING`` is 0 and the core domain is out of reset. Otherwise it ends with SLVERR, no effect and ``RDATA`` of 0. A table write changes only the bytes that ``WSTRB`` selects in the addressed 32-bit word: the block reads the whole row, merges the bytes and writes the row back, so the rest of the row keeps its contents. A write with ``WSTRB`` of 0 ends with OKAY and changes nothing. After reset the tables hold unknown values: software loads every entry and row that the framer will use.
+A table read or write ends with SLVERR, no effect and ``RDATA`` of 0 if ``ENABLE`` or ``STATUS.RUNNING`` is 1 (judged as under Registers). It reaches the core domain at the second ``cfg_clk`` edge after its handshake, later only behind an access cut short by a configuration reset. It ends with SLVERR, a write leaving the row wholly old or wholly new, if the core domain's logic is reset at a ``core_clk`` edge after that and before the ``cfg_clk`` edge that precedes the rise of its ``BVALID`` or ``RVALID``. A core reset that is over by the edge at which the access reaches the core domain does not affect it. Otherwise it ends with OKAY. A table write changes only the bytes that ``WSTRB`` selects in the addressed 32-bit word: the block reads the whole row, merges the bytes and writes the row back, so the rest of the row keeps its contents. A write with ``WSTRB`` of 0 ends with OKAY and changes nothing. The tables keep their contents through a reset of either domain and hold unknown values only after power-up, so software loads every entry and row that the framer will use.
 
 Requests that meet
 ------------------
@@ -318,8 +318,8 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - Write (AW and W) and read (AR) valid in the same cycle while the slave is free
-     - the write is served first, then the read
+   * - Write (AW and W) and read (AR) valid while the slave is free
+     - the slave chooses at a ``cfg_clk`` edge at which it is free, from the valids sampled there, a write (AW and W both valid) before a read, and the chosen request's handshake comes at the next ``cfg_clk`` edge; the other request waits
    * - AW and W arrive in different cycles
      - the slave waits for both and takes them in one cycle (``AWREADY`` and ``WREADY`` rise together)
    * - A second request while one is open
@@ -338,13 +338,15 @@ Requests that meet
 Resets
 ------
 
-Each reset input passes through a two-flop synchronizer in its own domain, for assertion and release alike. Number the rising edges of the domain's clock at which the reset input is sampled low e0, e1 and so on. The synchronized reset is low from e1. From just after e1 every ready and every AXI valid output of the domain is low, so no handshake completes at e2 or later, and the domain's logic is reset at e2. We say the reset is seen at e2. The lane launch registers are reset at e2 too, so ``lane_valid`` falls at e2. On release the synchronized reset rises two edges after the input rises, and the domain's ports may accept a transfer from the first edge after that.
+Each reset input passes through a two-flop synchronizer in its own domain, for assertion and release alike. Number the rising edges of the domain's clock at which the reset input is sampled low e0, e1 and so on. The synchronized reset is low from e1. From just after e1 every ready and every AXI valid output of the domain is low, so no handshake completes at e2 or later, and the domain's logic is reset at e2. We say the reset is seen at e2. The lane launch registers are reset at e2 too, so ``lane_valid`` falls at e2. On release the synchronized reset rises two edges after the input rises. ``fec_ready`` is high from the edge at which the core domain's synchronized reset rises, while the gearbox has room. The AXI slave's first handshake comes at the earliest two ``cfg_clk`` edges after the edge at which the configuration domain's synchronized reset rises.
 
-While the core domain is in reset, ``fec_ready`` and ``lane_valid`` are low, ``lane_data`` and ``lane_ctl`` are 0, the gearbox is emptied, and table accesses end with SLVERR and no effect. Register accesses work as usual and ``STATUS.CORE_RESET`` reads 1. If ``ENABLE`` is still 1 when the core reset ends, the framer leaves idle and starts a new superframe.
+At power-up, hold both resets low together for at least four ``cfg_clk`` periods (7.12 ns at 1.125 GHz, 6.4 ns at 1.25 GHz), then release them in either order. A reset of one domain alone after power-up follows the other rules of this section.
+
+While the core domain is in reset, ``fec_ready`` and ``lane_valid`` are low, ``lane_data`` and ``lane_ctl`` are 0, the gearbox is emptied, and table accesses end as under Table accesses. Register accesses work as usual and ``STATUS.CORE_RESET`` reads 1. If ``ENABLE`` is still 1 when the core reset ends, the framer leaves idle and starts a new superframe.
 
 While the configuration domain is in reset, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low, and the registers return to their reset values, which clears ``ENABLE``. The framer then drains as after a disable, and the gearbox keeps its rows. A transaction accepted before the reset was seen gets no response.
 
-A table write is carried out in the core domain from a complete copy of the request, so a reset of either domain during it leaves the row either wholly old or wholly new. If the core domain is reset during a table access, the access ends with SLVERR.
+A table write is carried out in the core domain from a complete copy of the request, so a reset of either domain during it leaves the row either wholly old or wholly new.
 
 Scan and test
 -------------
