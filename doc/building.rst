@@ -22,8 +22,8 @@ Commands
      - remakes the table of south-edge pins (``flow/south_pins.txt``) from a final DEF; the committed table was made from release 1.0's
    * - ``make equiv``, ``make scan-sim``, ``make xcheck``, ``make xcheck-netlist``, ``make vt-mix``, ``make lane-window``, ``make clock-report``, ``make capture-timing``, ``make check-floorplan``
      - our own checks of the targets that the sign-off command does not measure
-   * - ``make test-check-floorplan``, ``make test-xcheck``, ``make test-vt-mix``, ``make test-scan-sim``, ``make test-clock-report``, ``make test-scan-chains``, ``make test-lef-readback``, ``make test-handoff-sdc``, ``make test-eco``, ``make test-capture-timing``, ``make test-worst-paths``
-     - each of our own checks run on a bad input, on which it must fail: a floorplan that breaks each target, RTL whose write response has no reset, a layout with 40% SLVT, a netlist whose scan chain is cut at one flop, the placed block before its clock tree (clock report and capture timing), a chain list with two flops swapped, an abstract without the keep-out, a hand-off SDC with one budget changed, the ECO stage with a repair that does nothing (in each of its passes) or that leaves no setup path timed, and a small hand-written sign-off output whose timing reports are broken or disagree with its figures; the lane window report failed on the first routed block (run record `First routed block <../runs/routed_block_first.rst>`_)
+   * - ``make test-check-floorplan``, ``make test-xcheck``, ``make test-vt-mix``, ``make test-scan-sim``, ``make test-clock-report``, ``make test-clock-report-sram``, ``make test-scan-chains``, ``make test-lef-readback``, ``make test-handoff-sdc``, ``make test-eco``, ``make test-capture-timing``, ``make test-worst-paths``
+     - each of our own checks run on a bad input, on which it must fail: a floorplan that breaks each target, RTL whose write response has no reset, a layout with 40% SLVT, a netlist whose scan chain is cut at one flop, the placed block before its clock tree (clock report and capture timing), the final layout with the gate of one SRAM clock pin fed from near the root of the tree (clock report, which must pass again without it; in CI this builds the 1.125 GHz grade through its final stage), a chain list with two flops swapped, an abstract without the keep-out, a hand-off SDC with one budget changed, the ECO stage with a repair that does nothing (in each of its passes) or that leaves no setup path timed, and a small hand-written sign-off output whose timing reports are broken or disagree with its figures; the lane window report failed on the first routed block (run record `First routed block <../runs/routed_block_first.rst>`_)
    * - ``make revision-sim``, ``make test-revision-sim``
      - the revision field as a metal-only change would move it, on the final netlist: ``INFO`` read over AXI with the netlist as it is (whose value is the bench define ``TXF_INFO`` of the grade's design description), with the net of the next metal revision's bit moved to its opposite tie cell (``revision_alt_<i>``), and with all eight bits moved, each of which must read as the Lenana-TXF specification (Revision field) predicts. ``REVISION_NETLIST`` picks another netlist, and ``REVISION_FLAGS=--add-opposite`` adds the opposite cells to the synthesized netlist, which has none. The test target must see the check fail on a tie cell cut off its net, two tie nets swapped, a tie net folded into a constant, a read that is never accepted, a netlist that does not build and one that does not exist. ``make signoff`` runs the check on the final netlist, and ``make ci`` runs both targets on the placed netlist (``make ci-revision``), which already holds the opposite cells.
    * - ``make spare-report``, ``make test-spare-report``

@@ -219,7 +219,7 @@ The figures of both grades below come from the release 1.2 runs, ``make signoff 
    * - Skew within a lane and across lanes, SS
      - 19.9 / 19.9 ps
      - 13.4 / 18.5 ps
-   * - ``core_clk`` latest insertion and skew, SS
+   * - ``core_clk`` latest insertion and skew at the registers, SS
      - 304.9 / 34.3 ps
      - 295.4 / 27.4 ps
    * - Worst clock pin transition at TT
@@ -271,31 +271,43 @@ Paths between ``core_clk`` and ``cfg_clk`` are timed as synchronous paths, with 
 
 The chip must also deliver ``core_clk`` at our pin with its high phase between 45% and 55% of the period. Each lane clock rises on the falling edge of ``core_clk``, and the constraints and the lane window report take exactly half a period, so each 1% of duty-cycle error moves the lane window by 8.9 ps at 1.125 GHz and 8.0 ps at 1.25 GHz, a longer high phase toward the side after the edge. At 5% the narrowest sides at SS, less the 280 ps and the uncertainty (25 ps before the edge, 8 ps after it), keep 20.0 ps in the 1.25 GHz grade (after: 348.0 − 40 − 288), 46.0 ps in the compact derivative (before: 395.4 − 44.4 − 305), 51.5 ps in the register-file derivative (after: 383.9 − 44.4 − 288) and 52.2 ps in the 1.125 GHz grade (after: 384.6 − 44.4 − 288). The windows are from ``make lane-window`` on each level's released final DEF.
 
-Inside the block the two trees end close together. The figures below come from ``make clock-report`` on the layout of the release 1.2 run, commit 3bf88de, and count from the clock pins. They are late arrivals with the constraints' derates, so the insertion reads at its longest. The port budgets count from a register near the constraints' own mean, which reads lower (264.1 ps for ``core_clk`` at SS, see Port budgets and Hand-off views).
+Inside the block the two trees end close together. The figures below come from ``make clock-report`` of commit a54b8ce on each level's released final DEF (99e4da57, 6cce147d, 40d99de9 and 490f8779, rebuilt byte for byte), SS / FF, and count from the clock pins. They are late arrivals with the constraints' derates, so the insertion reads at its longest. The limits hold over every ``core_clk`` sink: the registers, gated ones included, and every SRAM clock pin, read and write clocks alike (20 in the grades and the compact derivative, 36 in the register-file derivative). The port budgets count from a register near the constraints' own mean, which reads lower (264.1 ps for ``core_clk`` at SS in release 1.2, see Port budgets and Hand-off views).
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock arrival at the registers
-     - SS
-     - FF
-   * - ``core_clk``, mean
-     - 285.2 ps
-     - 176.5 ps
-   * - ``core_clk``, latest (limit 350 ps)
-     - 304.9 ps
-     - 191.0 ps
-   * - ``core_clk``, skew (limit 80 ps)
-     - 34.3 ps
-     - 24.8 ps
-   * - ``cfg_clk``, mean
-     - 277.8 ps
-     - 164.5 ps
+   * - Clock arrival, SS / FF
+     - 1.125 GHz grade
+     - 1.25 GHz grade
+     - Compact derivative
+     - Register-file derivative
+   * - ``core_clk``, latest sink (limit 350 ps)
+     - 313.5 / 193.9 ps
+     - 292.6 / 178.2 ps
+     - 285.3 / 179.2 ps
+     - 296.7 / 185.1 ps
+   * - ``core_clk``, skew over all sinks (limit 80 ps)
+     - 46.0 / 28.5 ps
+     - 29.8 / 19.3 ps
+     - 32.9 / 28.0 ps
+     - 39.4 / 27.6 ps
+   * - ``core_clk`` registers, mean
+     - 287.2 / 177.7 ps
+     - 273.9 / 169.9 ps
+     - 265.8 / 163.2 ps
+     - 271.0 / 167.6 ps
    * - SRAM clock pins, mean against the ``core_clk`` registers
-     - −19.2 ps
-     - −12.3 ps
+     - +13.2 / +4.0 ps
+     - +7.9 / −0.7 ps
+     - +4.4 / −0.7 ps
+     - +4.8 / +1.0 ps
+   * - ``cfg_clk`` registers, mean
+     - 291.4 / 172.1 ps
+     - 259.3 / 151.3 ps
+     - 257.6 / 150.2 ps
+     - 259.4 / 151.1 ps
 
-Every clock transition keeps a tenth of its limit in hand, as the specification derives under Budgets. Each lane strip has two clock buffers, one for its south half and one for its north half, because a single buffer for all 134 clock pins of a strip gave 58.7 ps at TT. The first two rows come from the same clock report.
+Every clock transition keeps a tenth of its limit in hand, as the specification derives under Budgets. Each lane strip has two clock buffers, one for its south half and one for its north half, because a single buffer for all 134 clock pins of a strip gave 58.7 ps at TT. The first two rows come from the clock report of the release 1.2 run, commit 3bf88de.
 
 .. list-table::
    :header-rows: 1

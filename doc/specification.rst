@@ -286,11 +286,11 @@ Release 2.0 gates the clocks of the SRAMs and of the register banks that idle, o
 
 Not gated: the lane launch registers and the forwarded lane clocks. The launch registers take a new value in all but 0.6% of the cycles in which the framer runs (0.37 mW estimated over the whole run), and a lane's data and its clock inverter hang from one branch so that the lane window and the 50 ps pin skew rest on equal paths; a gate on the data side alone would add its delay to the data and not to the clock. The lane clocks must run whenever ``core_clk`` does. Also not gated: the registers of G0 (their load decision is the late fire decision), registers of 64 flops or fewer besides the rows above, the ``cfg_clk`` domain (0.07 mW of clock cells), and the spare flops.
 
-**Place in the tree.** An SRAM gate takes the place of release 1.3's SRAM clock buffer. Before the tree is built its clock pin is taken off ``core_clk`` and the gate is moved into the channel in front of its macro pin, so that its output drives that one pin over a short wire. After the tree is built its clock pin joins the register tree at the input net of the free leaf buffer nearest the pin, or one level up when that leaves the macro nearer 0 to 50 ps ahead of its neighbour registers. The smallest gate is slower than the buffer it replaces (31.6 ps against 20.8 ps at SS into 5.8 fF), so the flow gives the SRAM gates the kit's ``ICGx4``, under the wrapper's instance name. The tree step stops when a macro pin is left more than 15 ps after its neighbour registers. In release 2.0's layouts every SRAM gate went one level up, which the step expects to leave the macro pins between 10.4 ps after and 21.5 ps before their neighbour registers at SS at 1.125 GHz (0.6 ps after to 11.7 ps before at 1.25 GHz), against 25 to 40 ps before in release 1.3. Hold at the SRAM inputs loses what the lead lost, so the post-route repair adds hold buffers at those pins. A register gate stands below the upper tree, and the tree builder builds and balances the subtree below it against the ungated leaves. The SDC needs no line for a gate: the timer propagates ``core_clk`` through it and checks its enable like a latch input.
+**Place in the tree.** An SRAM gate takes the place of release 1.3's SRAM clock buffer. Before the tree is built its clock pin is taken off ``core_clk`` and the gate is moved into the channel in front of its macro pin, so that its output drives that one pin over a short wire. After the tree is built its clock pin joins the register tree at the input net of the free leaf buffer nearest the pin, or one level up when that leaves the macro nearer 0 to 50 ps ahead of its neighbour registers. The smallest gate is slower than the buffer it replaces (31.6 ps against 20.8 ps at SS into 5.8 fF), so the flow gives the SRAM gates the kit's ``ICGx4``, under the wrapper's instance name. The tree step stops when a macro pin is left more than 15 ps after its neighbour registers, and it sets no bound on how far ahead a move up leaves one; the clock report judges every macro clock pin with the registers (Insertion and skew). In release 2.0's layouts every SRAM gate went one level up, which the step expects to leave the macro pins between 10.4 ps after and 21.5 ps before their neighbour registers at SS at 1.125 GHz (0.6 ps after to 11.7 ps before at 1.25 GHz), against 25 to 40 ps before in release 1.3. Hold at the SRAM inputs loses what the lead lost, so the post-route repair adds hold buffers at those pins. A register gate stands below the upper tree, and the tree builder builds and balances the subtree below it against the ungated leaves. The SDC needs no line for a gate: the timer propagates ``core_clk`` through it and checks its enable like a latch input.
 
 **Enable timing.** A gate's clock arrives earlier than its registers' clock: an SRAM gate by one leaf buffer, about 25 ps at SS, and a register gate by its own delay and its subtree's, about 60 to 120 ps at SS for the gates of 500 flops or more. The gate's setup on its enable is 45 to 57 ps at SS. An enable launched at the registers' arrival therefore has about 888.9 − 25 − 120 − 57 = 687 ps at 1.125 GHz and 800 − 25 − 120 − 57 = 598 ps at 1.25 GHz. Every new enable is a register output or a few gates from registers of the same clock, and none waits for the fire decision. The pilot SRAM's ``ce`` is the deepest, about six levels. The one enable from a port is release 1.0's ``u_fec_in.u_in_gate`` (``accept``, from ``fec_valid`` with its 400 ps input budget), which had 109 ps of setup slack at 1.25 GHz in release 1.3. Hold at the gate is the latch closing at the gate's clock edge against an enable launched by a register clocked later, so the lead adds to the hold slack at FF instead of taking from it (88.8 and 116.2 ps on the two gates of release 1.3). The sign-off's timing checks both at every corner, and the post-route repair keeps the register hold margin of 15 ps at gate enables too. The worst setup path of release 1.3 at 1.25 GHz (``r1_first`` to ``r2_placed``, 28.6 ps) now ends behind ``u_slot_select.u_r1_gate``, so the balance of that gate's subtree decides it.
 
-**Insertion and skew.** Below a register gate the tree builder balances the gated leaves against the free ones, within the 80 ps skew and 350 ps insertion of ``core_clk``. The gate stage replaces about one buffer level of the subtree, so the insertion at its registers stays near that of the free leaves; the clock report checks both limits on the final views with the gated registers included.
+**Insertion and skew.** Below a register gate the tree builder balances the gated leaves against the free ones, within the 80 ps skew and 350 ps insertion of ``core_clk``. The gate stage replaces about one buffer level of the subtree, so the insertion at its registers stays near that of the free leaves; the clock report checks both limits on the final views over every ``core_clk`` sink together: the registers, gated ones included, and every macro clock pin (the read and write clocks of a two-port macro both count).
 
 **Test.** In ``shift`` (``scan_en`` = 1) every gate passes the clock, so every scan flop shifts and every SRAM is clocked as in release 1.3. In capture (``test_mode`` = 1, ``scan_en`` = 0) every gate follows its functional enable, which comes from scan flops, so a fault on a register gate's enable shows in the flops behind it, while the gates' own latches are not scanned. The SRAMs are black boxes in capture, so nothing observes the enable, test enable or clock pins of the 20 SRAM gates, nor the ``held`` ≥ 2 compare that feeds only the read-clock gates. These faults are untested by scan. ``scan_en`` is constant by case analysis in every mode, so the tester must settle it at every test-enable pin while the shift clock is low (2.5 ns), before the next rising edge. Each gate's latch is open in that phase, so the first capture edge already sees the functional enable.
 
@@ -346,7 +346,7 @@ Data flows west to east, and bits and slots run south to north on every stage. T
 
 Signals use M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, and M7, M8 and M9 straps, with M8 and M9 as the block's supply pins. Static drop must stay within 2% per rail at the statement of work's macro powers.
 
-The ``core_clk`` tree uses M5 and above with a non-default rule and strong buffers, within 350 ps of insertion delay and 80 ps of skew. The ``cfg_clk`` tree ends within about 30 ps of it. Each lane's launch registers and its clock inverter hang from one branch, which ends in two buffers of the same size. SRAM clock gates join the register tree after it is built, each in front of its macro pin, which keeps the macros near their neighbour registers' arrival (see Clock gating), so that the macro inputs need few hold buffers. Synthesis maps to LVT, with SLVT only where a path needs it, and the layout's repair moves cells that have slack to RVT, which has far less leakage. SLVT must stay at or below 35% of cells. The routed block at commit 2d60f35 was 93.3% RVT, 5.7% LVT and 1.0% SLVT.
+The ``core_clk`` tree uses M5 and above with a non-default rule and strong buffers, within 350 ps of insertion delay and 80 ps of skew over all its sinks, SRAM clock pins included. The ``cfg_clk`` tree ends within about 30 ps of it. Each lane's launch registers and its clock inverter hang from one branch, which ends in two buffers of the same size. SRAM clock gates join the register tree after it is built, each in front of its macro pin, which keeps the macros near their neighbour registers' arrival (see Clock gating), so that the macro inputs need few hold buffers. Synthesis maps to LVT, with SLVT only where a path needs it, and the layout's repair moves cells that have slack to RVT, which has far less leakage. SLVT must stay at or below 35% of cells. The routed block at commit 2d60f35 was 93.3% RVT, 5.7% LVT and 1.0% SLVT.
 
 Speed grades
 ------------
@@ -451,7 +451,7 @@ The grid keeps the grades' pitches (M5 2.7 um, M6 5.4 um, M7 to M9 10.8 um). The
 Clock tree
 ~~~~~~~~~~
 
-The targets are the grades': at most 350 ps of ``core_clk`` insertion and 80 ps of skew at the registers, gated registers and SRAMs included, at SS and FF, and 54 ps of clock transition at the clock pins at TT against the 60 ps limit, which our clock report and the sign-off both measure at TT. The sign-off also holds the ``core_clk`` port registers within 5% of the period (44.4 ps) of their mean arrival.
+The targets are the grades': at most 350 ps of ``core_clk`` insertion and 80 ps of skew over every ``core_clk`` sink, gated registers and SRAM clock pins included, at SS and FF, and 54 ps of clock transition at the clock pins at TT against the 60 ps limit, which our clock report and the sign-off both measure at TT. The sign-off also holds the ``core_clk`` port registers within 5% of the period (44.4 ps) of their mean arrival.
 
 In the first routed trial the SRAM gates of gearbox banks 2 to 7 took their clock from one tree net, whose wire spans 83 um of the height. Its BUFx12f gave 68.6 ps of transition at the gates at TT, and the ``fec_ready`` register on a branch of the same net came 47 ps after the port registers' mean at SS. A BUFx24 on that net still gave 60.1 ps. The level therefore bounds the SRAM gates on one tree net to four: the loads of a net with more are cut by height into groups of four gates, and each group but the driver's own gets a twin of the driver on the same input net, at the group's centre, so every load keeps its level of the tree. The grades set no bound, so their trees are as before.
 
@@ -560,7 +560,7 @@ The grid keeps the grades' pitches. The limits give the drop analysis 27.0 mW of
 Clock tree
 ~~~~~~~~~~
 
-The targets are the grade's: at most 350 ps of ``core_clk`` insertion and 80 ps of skew at the registers, gated registers and all 19 macros included, at SS and FF, and 54 ps of clock transition at the clock pins at TT.
+The targets are the grade's: at most 350 ps of ``core_clk`` insertion and 80 ps of skew over every ``core_clk`` sink, gated registers and the 36 clock pins of the 19 macros included, at SS and FF, and 54 ps of clock transition at the clock pins at TT.
 
 Timing
 ~~~~~~

@@ -25,7 +25,7 @@ The chip team's view of the block is in the [integration notes](doc/integration.
 | Test capture, setup at SS / hold at FF | shift clock at SS, TT and FF | +830.0 / +17.5 ps | +695.3 / +16.8 ps | +826.2 / +17.9 ps | +835.5 / +18.2 ps |
 | Hold margin at FF, registers / SRAM inputs | 15 / 20 ps at SS and FF, extracted | +17.5 / +22.2 ps | +17.0 / +26.8 ps | +18.2 / +25.3 ps | +17.5 / +22.5 ps |
 | Clock transition at the clock pins, TT | 60 ps, kept under 54 ps | 41.7 ps | 42.0 ps | 42.7 ps | 53.5 ps |
-| `core_clk` insertion / skew at the registers, SS | 350 / 80 ps, gated registers included | 313.5 / 46.0 ps | 284.2 / 21.5 ps | 285.3 / 32.9 ps | 296.7 / 39.4 ps |
+| `core_clk` insertion / skew over every sink (registers, gated registers and SRAM clock pins), SS; FF | 350 / 80 ps | 313.5 / 46.0 ps; 193.9 / 28.5 ps | 292.6 / 29.8 ps; 178.2 / 19.3 ps | 285.3 / 32.9 ps; 179.2 / 28.0 ps | 296.7 / 39.4 ps; 185.1 / 27.6 ps |
 | Lane window at the pins, narrowest, SS | valid 280 ps before and after the lane clock | 384.6 ps | 348.0 ps | 388.3 ps | 383.9 ps |
 | Skew within a lane / across lanes, SS | 50 / 200 ps | 18.5 / 27.8 ps | 21.3 / 23.0 ps | 14.2 / 17.7 ps | 16.4 / 25.5 ps |
 | Throughput, lane words per 1000 cycles | one 128-slot word per cycle | 1000 | 1000 | 1000 | 1000 |
@@ -47,7 +47,7 @@ Each column is named after a release run from a clean checkout:
 - Compact derivative: `make signoff GRADE=compact SIGNOFF_FLAGS=--release` on commit 0101b10, final DEF 40d99de9, which equals release 2.1's run of commit 31bd648 in the DEF and every figure ([Release 2.1](runs/release_2_1.rst)).
 - Register-file derivative: `make signoff GRADE=regfile SIGNOFF_FLAGS=--release` on commit 09b0122, final DEF 490f8779 ([Release 2.2](runs/release_2_2.rst)).
 
-Both grades' final DEFs are release 2.0's, and releases 2.1 and 2.2 rebuilt them byte for byte, as release 2.2 did the compact derivative's. Their linked reports are release 2.0's, which release 2.0.1 reproduced but for the power reports' headers. The running-window power was measured at release 2.0 on the same layouts and not run again. Slacks that touch an SRAM rest on the macros' typical-only Liberty, so they are estimates. Hold margins come from the post-route repair stage, and the capture, clock, lane, Vt, spare and revision figures from our own reports. The worst paths of each mode are listed in the records of releases 2.0, 2.1 and 2.2, and every run is in the [run table](runs/runs.rst).
+Both grades' final DEFs are release 2.0's, and releases 2.1 and 2.2 rebuilt them byte for byte, as release 2.2 did the compact derivative's. Their linked reports are release 2.0's, which release 2.0.1 reproduced but for the power reports' headers. The running-window power was measured at release 2.0 on the same layouts and not run again. Slacks that touch an SRAM rest on the macros' typical-only Liberty, so they are estimates. Hold margins come from the post-route repair stage, and the capture, clock, lane, Vt, spare and revision figures from our own reports. The `core_clk` row comes from `make clock-report` of commit a54b8ce on each column's final DEF, rebuilt byte for byte ([Clock sinks](runs/clock_sinks.rst)). The worst paths of each mode are listed in the records of releases 2.0, 2.1 and 2.2, and every run is in the [run table](runs/runs.rst).
 
 ## Releases
 
