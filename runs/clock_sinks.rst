@@ -54,7 +54,7 @@ The flow ran from synthesis to the final stage for all four levels in a new buil
      - PASS
      - PASS
 
-Every SRAM clock pin lies within the registers' spread except in the 1.25 GHz grade, where the write clock of gearbox bank 6 is the latest sink at SS (292.6 ps against 284.2 ps for the latest register), which takes the skew over all sinks from 21.5 to 29.8 ps. Every level meets both limits over all sinks, so each layout stays as released and needs no new sign-off. The report's lines at SS, as printed:
+Every SRAM clock pin lies within the registers' spread except in the 1.25 GHz grade, where the write clock of gearbox bank 6 is the latest sink at SS (292.6 ps against 284.2 ps for the latest register), which takes the skew over all sinks from 21.5 to 29.8 ps. Every level meets both limits over all sinks, so each layout stays as released; the release runs below signed each off again unchanged. The report's lines at SS, as printed:
 
 .. code-block:: text
 
@@ -88,6 +88,11 @@ Failure test
      - 194.4 / 126.7 ps
 
 The placed block's test (``make test-clock-report``) still fails as before, now on all sinks at SS, FF and TT.
+
+Release runs with the new report
+--------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` with each level's ``GRADE``, each in a clean clone with an empty build folder, 4 threads: the 1.125 GHz grade on commit b625965, the other three on commit 15d0ae7 (which changes only the interface's wording after b625965). Each rebuilt its released final DEF byte for byte, gave SIGNOFF PASS with 29 checks passed, and passed every one of our own checks, the clock report over all sinks with the figures above among them. ``.ci/run`` in clean clones with an empty HOME passed on b625965 (16 min 57 s) and 15d0ae7 (16 min 39 s), ``make test-clock-report-sram`` on the 1.125 GHz grade's final layout among its steps.
 
 Lane windows
 ------------

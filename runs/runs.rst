@@ -343,7 +343,7 @@ Slacks are in the functional mode. Setup is at SS, and hold at SS before the clo
      - 0
      - 12,951
    * - `Clock sinks and lane windows <clock_sinks.rst>`_, commit a54b8ce, the four levels' released layouts
-     - final stage, rebuilt byte for byte (99e4da57, 6cce147d, 40d99de9, 490f8779); clock report over every ``core_clk`` sink passed in each level (skew at SS 46.0, 29.8, 32.9 and 39.4 ps), its new failure test passed in each; lane window report; no sign-off run, since no layout changed
+     - final stage, rebuilt byte for byte (99e4da57, 6cce147d, 40d99de9, 490f8779); clock report over every ``core_clk`` sink passed in each level (skew at SS 46.0, 29.8, 32.9 and 39.4 ps), its new failure test passed in each; lane window report; release runs of b625965 (1.125 GHz) and 15d0ae7 (the other three): SIGNOFF PASS (29 passed) and our own checks passed in each level, final DEFs unchanged
      - —
      - —
      - —

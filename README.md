@@ -47,7 +47,7 @@ Each column is named after a release run from a clean checkout:
 - Compact derivative: `make signoff GRADE=compact SIGNOFF_FLAGS=--release` on commit 0101b10, final DEF 40d99de9, which equals release 2.1's run of commit 31bd648 in the DEF and every figure ([Release 2.1](runs/release_2_1.rst)).
 - Register-file derivative: `make signoff GRADE=regfile SIGNOFF_FLAGS=--release` on commit 09b0122, final DEF 490f8779 ([Release 2.2](runs/release_2_2.rst)).
 
-Both grades' final DEFs are release 2.0's, and releases 2.1 and 2.2 rebuilt them byte for byte, as release 2.2 did the compact derivative's. Their linked reports are release 2.0's, which release 2.0.1 reproduced but for the power reports' headers. The running-window power was measured at release 2.0 on the same layouts and not run again. Slacks that touch an SRAM rest on the macros' typical-only Liberty, so they are estimates. Hold margins come from the post-route repair stage, and the capture, clock, lane, Vt, spare and revision figures from our own reports. The `core_clk` row comes from `make clock-report` of commit a54b8ce on each column's final DEF, rebuilt byte for byte ([Clock sinks](runs/clock_sinks.rst)). The worst paths of each mode are listed in the records of releases 2.0, 2.1 and 2.2, and every run is in the [run table](runs/runs.rst).
+Both grades' final DEFs are release 2.0's, and releases 2.1 and 2.2 rebuilt them byte for byte, as release 2.2 did the compact derivative's. Their linked reports are release 2.0's, which release 2.0.1 reproduced but for the power reports' headers. The running-window power was measured at release 2.0 on the same layouts and not run again. Slacks that touch an SRAM rest on the macros' typical-only Liberty, so they are estimates. Hold margins come from the post-route repair stage, and the capture, clock, lane, Vt, spare and revision figures from our own reports. The `core_clk` row comes from `make clock-report` of commit a54b8ce on each column's final DEF, rebuilt byte for byte, and release runs of b625965 and 15d0ae7 gave the same DEFs, figures and SIGNOFF PASS in every level ([Clock sinks](runs/clock_sinks.rst)). The worst paths of each mode are listed in the records of releases 2.0, 2.1 and 2.2, and every run is in the [run table](runs/runs.rst).
 
 ## Releases
 
