@@ -286,7 +286,7 @@ Configuration registers:
      - ``STATUS``
      - RO
      - 0x0000_0000
-     - bit 0 ``RUNNING``, bit 1 ``DRAINING`` (``ENABLE`` is 0 and words are still in flight), bit 2 ``CORE_RESET`` (1 from e1 of a core reset until its synchronized reset rises, see Resets), bit 3 ``UNDERRUN`` (sticky, see Underrun flag); every bit is sampled at the ``cfg_clk`` edge after the read address handshake
+     - bit 0 ``RUNNING``, bit 1 ``DRAINING`` (``ENABLE`` is 0 and words are still in flight), bit 2 ``CORE_RESET`` (1 from e1 of a core reset until its synchronized reset rises, see Resets), bit 3 ``UNDERRUN`` (sticky, see Underrun flag); every bit is sampled at the ``cfg_clk`` edge after the read address handshake, and ``RVALID`` rises at the next ``cfg_clk`` edge
    * - 0x008
      - ``PILOT_PITCH``
      - RW
@@ -308,7 +308,7 @@ Register writes take only the byte lanes that ``WSTRB`` selects, and bits outsid
 Table accesses
 --------------
 
-A table read or write ends with SLVERR, no effect and ``RDATA`` of 0 if ``ENABLE`` or ``STATUS.RUNNING`` is 1 (judged as under Registers). It reaches the core domain at the second ``cfg_clk`` edge after its handshake, later only behind an access cut short by a configuration reset. It ends with SLVERR, a write leaving the row wholly old or wholly new, if the core domain's logic is reset at a ``core_clk`` edge after the one at which it reaches the core domain and before the ``cfg_clk`` edge that precedes the rise of its ``BVALID`` or ``RVALID``. A core reset that is over by the edge at which it reaches the core domain does not affect it. Otherwise it ends with OKAY. A table write changes only the bytes that ``WSTRB`` selects in the addressed 32-bit word: the block reads the whole row, merges the bytes and writes the row back, so the rest of the row keeps its contents. A write with ``WSTRB`` of 0 ends with OKAY and changes nothing. The tables keep their contents through a reset of either domain and hold unknown values only after power-up, so software loads every entry and row that the framer will use.
+A table read or write ends with SLVERR, no effect and ``RDATA`` of 0 if ``ENABLE`` or ``STATUS.RUNNING`` is 1 (judged as under Registers). It reaches the core domain at the second ``cfg_clk`` edge after its handshake, later only behind an access cut short by a configuration reset. It ends with SLVERR, a read with ``RDATA`` of 0 and a write leaving the row wholly old or wholly new, if the core domain's logic is reset at a ``core_clk`` edge after the one at which it reaches the core domain and before the ``cfg_clk`` edge that precedes the rise of its ``BVALID`` or ``RVALID``. A core reset that is over by the edge at which it reaches the core domain does not affect it. Otherwise it ends with OKAY. A table write changes only the bytes that ``WSTRB`` selects in the addressed 32-bit word: the block reads the whole row, merges the bytes and writes the row back, so the rest of the row keeps its contents. A write with ``WSTRB`` of 0 ends with OKAY and changes nothing. The tables keep their contents through a reset of either domain and hold unknown values only after power-up, so software loads every entry and row that the framer will use.
 
 Requests that meet
 ------------------
